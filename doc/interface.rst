@@ -1,0 +1,384 @@
+Interface specification
+=======================
+
+The geometry shader output assembler (``gsoa``) takes the vertex records that four shader clusters emit, splits each invocation's vertices into strips, turns every strip into a list of triangles with the strip's winding, and delivers the triangles to setup and to stream-out in primitive order. This document states what is seen at the ports and registers of the top level. It is written so that a testbench can check the block from it alone.
+
+All ports are synchronous to ``clk`` except the AHB-Lite slave, which is synchronous to ``hclk``, and the two resets. The two clocks are asynchronous to each other.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low, asserted asynchronously
+   * - ``hclk``
+     - in
+     - 1
+     - Fabric clock for the AHB-Lite slave, 400 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - Fabric reset, active low, asserted asynchronously
+   * - ``emitN_valid`` (N = 0 to 3)
+     - in
+     - 1
+     - Cluster N offers a record
+   * - ``emitN_ready``
+     - out
+     - 1
+     - The slice of cluster N takes the record
+   * - ``emitN_data``
+     - in
+     - 192
+     - Emit record (see Emit record)
+   * - ``token_valid``
+     - in
+     - 1
+     - An order token is offered
+   * - ``token_ready``
+     - out
+     - 1
+     - The token is taken
+   * - ``token_data``
+     - in
+     - 16
+     - Order token: cluster in bits 1:0, order tag in bits 15:2
+   * - ``setup_valid``
+     - out
+     - 1
+     - A triangle is offered to setup
+   * - ``setup_ready``
+     - in
+     - 1
+     - Setup takes the triangle
+   * - ``setup_data``
+     - out
+     - 496
+     - Triangle (see Triangle)
+   * - ``so_valid``
+     - out
+     - 1
+     - A triangle is offered to stream-out
+   * - ``so_ready``
+     - in
+     - 1
+     - Stream-out takes the triangle
+   * - ``so_data``
+     - out
+     - 496
+     - Triangle
+   * - ``ahb_hsel`` ... ``ahb_hresp``
+     - 
+     - 
+     - AHB-Lite slave: ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready`` in; ``hrdata[31:0]``, ``hreadyout``, ``hresp`` out
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - Test mode: bypasses the reset synchronizers and lets ``scan_en`` open the clock gates
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 34
+     - Scan chains (see Test)
+
+Handshakes
+----------
+
+Every ``valid``/``ready`` pair transfers one item on a rising edge of ``clk`` at which both are high. The rules below hold on every such port, in both directions.
+
+* A sender that raises ``valid`` keeps it high, with the data unchanged, until the transfer.
+* The block never lets a ``valid`` output depend on a ``ready`` input in the same cycle.
+* ``emitN_ready`` and ``token_ready`` never depend on ``emitN_valid`` or ``token_valid`` in the same cycle.
+* ``setup_ready`` and ``so_ready`` must not wait for ``setup_valid`` or ``so_valid``. A stream-out unit that is idle or disabled holds ``so_ready`` high. The block's forward progress depends on this rule in the base revision, in which a triangle loads only when both readies are high.
+
+Emit record
+-----------
+
+A cluster sends the records of one invocation back to back, and its invocations in primitive order. Records of two invocations never interleave on one port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 127:0
+     - Position, four fp32 values, carried and not interpreted
+   * - 159:128
+     - Attribute handle, carried and not interpreted
+   * - 161:160
+     - Stream ID
+   * - 162
+     - Cut: the strip ends after this vertex
+   * - 163
+     - First record of the invocation
+   * - 164
+     - Last record of the invocation
+   * - 165
+     - Empty: the invocation emitted no vertex, and this record only opens and closes it
+   * - 175:166
+     - Declared maximum vertex count minus one (read on the first record)
+   * - 189:176
+     - Order tag (read on the first record)
+   * - 191:190
+     - Reserved, ignored
+
+Invocations and strips
+----------------------
+
+A record with the first bit set opens an invocation, takes its declared maximum and order tag, and is its first vertex. A record with the empty bit set carries no vertex, and is taken as both the first and the last record of an invocation with no vertex, whatever its first and last bits say. Every other record is the next vertex of the open invocation. A record with the last bit set closes the invocation after its vertex is taken.
+
+A strip ends after a vertex with the cut bit set, and at the end of the invocation. A vertex whose stream ID differs from that of the previous vertex of its invocation ends the strip before it and starts a new one. A strip of k vertices (v0 to vk-1) gives k - 2 triangles. Triangle i of the strip (counting from 0) has the vertices (vi, vi+1, vi+2) when i is even, and (vi+1, vi, vi+2) when i is odd, so that every triangle keeps the winding of the strip. A strip of one or two vertices gives no triangle.
+
+The vertices past the declared maximum count of an invocation are dropped and counted in ``DROPPED``. A dropped record whose last bit is set still closes the invocation.
+
+Protocol errors are handled as follows, so that every invocation ends exactly once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Outcome
+   * - A first (or empty) record arrives while an invocation is open
+     - The open invocation is closed as it stands, ``ERROR.unclosed[N]`` is set, and the record opens the next invocation
+   * - A record arrives that is neither first nor empty while no invocation is open
+     - The record is dropped, counted in ``STRAY`` and flags ``ERROR.stray[N]``
+   * - A vertex arrives past the declared maximum
+     - The vertex is dropped and counted in ``DROPPED``; its last bit is still honoured
+
+Order tokens and primitive order
+--------------------------------
+
+An order token names the cluster (bits 1:0) and the full 14-bit order tag (bits 15:2) of one invocation. Tokens arrive in primitive order. The block delivers every triangle of the invocation that the oldest token names, in the order in which its slice formed them, before any triangle of the next token's invocation. The token for an invocation may arrive before or after its records. The block holds up to 128 tokens beyond the two that it is working on. An invocation with no triangle (an empty invocation, one whose strips are all shorter than three vertices, or one whose vertices were all dropped) still consumes its token.
+
+When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
+
+The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. One invocation with no triangle between two others also costs no cycle. Each further consecutive invocation with no triangle costs one cycle.
+
+Triangle
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 159:0
+     - Vertex 0: bits 159:0 of its emit record (position and attribute handle)
+   * - 319:160
+     - Vertex 1
+   * - 479:320
+     - Vertex 2
+   * - 481:480
+     - Stream ID
+   * - 482
+     - First triangle of the invocation
+   * - 483
+     - First triangle of its strip
+   * - 484
+     - Odd triangle of its strip (vertices 0 and 1 swapped)
+   * - 486:485
+     - Cluster
+   * - 495:487
+     - Order tag, low 9 bits
+
+Binding and output rule
+-----------------------
+
+A triangle is bound for setup when ``CONTROL.raster_enable`` is set and its stream ID equals ``CONTROL.raster_stream``. It is bound for stream-out when bit ``stream ID`` of ``CONTROL.so_enable`` is set. It can be bound for both, one or neither. A triangle bound for neither is dropped without a cycle of its own and counted in ``UNBOUND``. The binding is decided with the ``CONTROL`` value in force in the cycle in which the triangle is loaded into the output stage. A ``CONTROL`` write therefore applies to every triangle loaded after it takes effect in the core, and never to a triangle already offered. Which triangles of a running stream fall before and after the change is free, because the write crosses from the fabric clock.
+
+The output stage holds one triangle for setup and one for stream-out, each with its own ``valid``. In the base revision the next triangle is loaded only in a cycle in which both ``setup_ready`` and ``so_ready`` are high. At that load, each port's ``valid`` is set if the triangle is bound for it and cleared otherwise. A port's ``valid`` also clears when that port takes its triangle. With both readies held high, setup receives one triangle per core cycle on long strips.
+
+Revision ``eco_a`` changes only this rule: the next triangle is loaded when every port that it is bound for can take it (its ``valid`` is low or its ``ready`` is high), and only the ports that it is bound for load. A port that the triangle is not bound for keeps its own pending triangle. Stream-out can therefore fall behind setup, and triangles still reach each port in primitive order.
+
+Flow control and admission
+--------------------------
+
+Each slice holds 128 vertex records in its ring and 32 closed invocations in its table, beside the open one. In the base revision a record is taken while the ring has a free entry and, for a first or empty record, the table has room: one free entry, or two while an invocation is open, because that record closes the open invocation too. A ring entry is freed when the strip converter has read its vertex.
+
+Revision ``eco_b`` adds one rule for the next stepping: a first record that is not empty is taken only when the ring's free entries number at least its declared maximum count, capped at 128. An empty record is taken as in the base revision.
+
+Latency and throughput
+----------------------
+
+Without contention (the invocation's token already waiting, queues empty, both readies high), a triangle is offered at setup 6 cycles after the transfer of its last vertex at the emit port, and at most 10. With long strips on all four clusters and both readies high, setup receives one triangle in every core cycle.
+
+Registers
+---------
+
+The registers are 32 bits wide and word aligned. Only word accesses (``hsize`` = 2) are supported. An access of another size, or to an address not listed, is answered OKAY, reads 0 and changes nothing. No register has a side effect on read. Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x47534F41
+     - Block identifier
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - bit 0 ``raster_enable``; bits 2:1 ``raster_stream``; bits 7:4 ``so_enable[3:0]``
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - bit 0 ``stopped`` (tag mismatch, cleared only by a core reset)
+   * - 0x00C
+     - ``ERROR``
+     - RW1C
+     - 0x00000000
+     - bits 3:0 ``unclosed[3:0]``; bits 7:4 ``stray[3:0]``; bit 8 ``tag``
+   * - 0x010
+     - ``COUNT_CLEAR``
+     - WO
+     - 
+     - bit k clears counter k (the counter at 0x020 + 4k); reads 0
+   * - 0x020 + 4N
+     - ``RECORDS[N]`` (N = 0 to 3)
+     - RO
+     - 0
+     - Records taken at emit port N
+   * - 0x030
+     - ``SETUP_TRIANGLES``
+     - RO
+     - 0
+     - Triangles taken by setup
+   * - 0x034
+     - ``SO_TRIANGLES``
+     - RO
+     - 0
+     - Triangles taken by stream-out
+   * - 0x038
+     - ``INVOCATIONS``
+     - RO
+     - 0
+     - Tokens retired by the merge, one per invocation
+   * - 0x03C
+     - ``DROPPED``
+     - RO
+     - 0
+     - Vertices dropped past the declared maximum, all clusters
+   * - 0x040
+     - ``STRAY``
+     - RO
+     - 0
+     - Records dropped with no invocation open, all clusters
+   * - 0x044
+     - ``UNBOUND``
+     - RO
+     - 0
+     - Triangles bound for neither port
+
+The counters are 32 bits and wrap. Where requests meet on one register, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - A counter is read while it counts
+     - The read returns the value of one core cycle during the access; whether events of that cycle are included is free
+   * - A ``COUNT_CLEAR`` write meets an event of the same counter in the same core cycle
+     - The clear wins: the counter reads 0 afterwards, and that event is not counted
+   * - A write of 1 to an ``ERROR`` bit meets a new error of that bit in the same core cycle
+     - The new error wins: the bit stays set
+   * - A ``CONTROL`` write in mid-traffic
+     - See Binding and output rule
+
+A write takes effect in the core before its AHB data phase ends, so a read that follows it returns the new value.
+
+AHB-Lite slave
+--------------
+
+The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back, about 3 ``hclk`` cycles for a read or a write. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
+
+Resets
+------
+
+``rst_n`` resets the core: the slices, the merge, the token intake, the registers and the counters. ``hresetn`` resets the AHB-Lite slave and the fabric half of the register bridge. Each reset may be asserted alone, at any time and for any length, while the other domain runs.
+
+Core reset (``rst_n``). The reset is asserted at once through a synchronizer, released through its two stages, and then passes two further registers without an asynchronous clear. The handshakes are gated from the last of these. Counting rising edges of ``clk`` after ``rst_n`` falls, and after it rises (edge 1 is the first in each case), the windows are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Window
+     - Behaviour
+   * - Edges 1 and 2 after ``rst_n`` falls
+     - Transfers may still complete on every port. Their items are lost in the reset.
+   * - From edge 3 after ``rst_n`` falls to edge 5 after ``rst_n`` rises
+     - ``emitN_ready``, ``token_ready``, ``setup_valid`` and ``so_valid`` are low, and the block ignores ``emitN_valid``, ``token_valid``, ``setup_ready`` and ``so_ready``. No transfer completes.
+   * - From edge 6 after ``rst_n`` rises
+     - The gating has ended. Each port takes its first transfer as soon as its logic is ready, at edge 8 at the latest.
+
+A core reset loses every item held in the block, clears every register and counter to its reset value, and clears ``STATUS.stopped``. It also makes AHB accesses fail, as follows. The core holds a reset status while its reset is asserted and for 16 ``clk`` cycles after the release, which is more than 5 ``hclk`` periods at the specified clocks, and the fabric half sees it through a two-register synchronizer. While the fabric half sees the status, every access is answered with ERROR, and an access that was waiting for the core is withdrawn and answered with ERROR. The core half ignores requests while its status is set, and after that acts only on a request that it has seen low first. An access answered with ERROR is therefore never executed. The windows, for an access by its address phase, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Address phase
+     - Outcome
+   * - Completed OKAY before ``rst_n`` falls
+     - Executed. A write is then cleared by the reset.
+   * - From 4 ``hclk`` edges after ``rst_n`` falls, to 20 ``clk`` cycles after ``rst_n`` rises
+     - ERROR, not executed
+   * - From 20 ``clk`` cycles plus 4 ``hclk`` edges after ``rst_n`` rises
+     - OKAY, executed normally
+   * - Otherwise (around either end of the window)
+     - OKAY and executed, or ERROR and not executed; which is free
+
+A core reset pulse of any length, however short, is seen by both halves, since the synchronizer is cleared asynchronously and the status is stretched.
+
+Fabric reset (``hresetn``). The slave returns to idle. An access that the core half had started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
+
+Test
+----
+
+In ``test_mode`` the reset synchronizers pass ``rst_n`` and ``hresetn`` straight through, and ``scan_en`` opens every clock gate. Scan is full: every register except the first stage of each synchronizer is on a chain. A chain holds registers of one clock only and at most 800 of them. The chains are assigned to ``scan_in`` and ``scan_out`` as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bits
+     - Chains
+   * - 5:0, 11:6, 17:12, 23:18
+     - Slices 0, 1, 2 and 3, six chains each
+   * - 31:24
+     - Merge, eight chains
+   * - 32
+     - Top, ``clk`` registers
+   * - 33
+     - Top, ``hclk`` registers
+
+Shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en`` high. A chain's length and order are given by the layout's scan report.

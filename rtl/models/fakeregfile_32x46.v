@@ -1,0 +1,31 @@
+// simulation model of the register-file macro, pins as in its LEF and Liberty
+module fakeregfile_32x46 (
+  input              wclk,
+  input              rclk,
+  input              wen_in,
+  input  [4:0]       waddr_in,
+  input  [45:0]      wdata_in,
+  input  [45:0]      wmask_in,
+  input              ren_in,
+  input  [4:0]       raddr_in,
+  output reg [45:0]  rdata_out
+);
+
+  reg [45:0] memory [0:31];
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  // a read of the row being written in the same cycle returns unknown data
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in)
+        rdata_out <= {46{1'bx}};
+      else
+        rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
