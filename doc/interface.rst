@@ -318,7 +318,7 @@ A write takes effect in the core before its AHB data phase ends, so a read that 
 AHB-Lite slave
 --------------
 
-The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back, about 3 ``hclk`` cycles for a read or a write. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
+The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back: 5 wait states for an access that follows an idle cycle and 6 for one that follows another access, at the specified clocks. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
 
 Resets
 ------
@@ -340,7 +340,7 @@ Core reset (``rst_n``). The reset is asserted at once through a synchronizer, re
    * - From edge 6 after ``rst_n`` rises
      - The gating has ended. Each port takes its first transfer as soon as its logic is ready, at edge 8 at the latest.
 
-A core reset loses every item held in the block, clears every register and counter to its reset value, and clears ``STATUS.stopped``. It also makes AHB accesses fail, as follows. The core holds a reset status while its reset is asserted and for 16 ``clk`` cycles after the release, which is more than 5 ``hclk`` periods at the specified clocks, and the fabric half sees it through a two-register synchronizer. While the fabric half sees the status, every access is answered with ERROR, and an access that was waiting for the core is withdrawn and answered with ERROR. The core half ignores requests while its status is set, and after that acts only on a request that it has seen low first. An access answered with ERROR is therefore never executed. The windows, for an access by its address phase, are:
+A core reset loses every item held in the block, clears every register and counter to its reset value, and clears ``STATUS.stopped``. It also makes AHB accesses fail, as follows. The core holds a reset status while its reset is asserted and for 16 ``clk`` cycles after the release, which is more than 5 ``hclk`` periods at the specified clocks, and the fabric half sees it through a two-register synchronizer. While the fabric half sees the status, every access is answered with ERROR, and an access that was waiting for the core is withdrawn and answered with ERROR. The core half ignores requests while its status is set, and after that acts only on a request that it has seen low first. An access answered with ERROR is therefore never executed once the reset has ended. An access that the core executed at one of the first two ``clk`` edges after ``rst_n`` falls can still be answered with ERROR, but its effect is cleared by the reset. The windows, for an access by its address phase, are:
 
 .. list-table::
    :header-rows: 1
