@@ -1,0 +1,94 @@
+Design review
+=============
+
+The architecture was reviewed before design work from the requirements and the architecture alone, by working concrete cases through it. A second review of the same material added cases S1 to S4. Every finding below was fixed in the architecture or in the interface specification. The last column names the test or run that covers the finding, and says where that test has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the merge over slice 3 only, slice 2's bus of about 500 wires has to run east along a 10 um channel, which holds fewer tracks than the bus has wires.
+     - high
+     - The merge spans slices 2 and 3, which enter its south edge; slices 0 and 1 enter its west edge from a corridor. No bus runs along a channel, and no edge carries more than about 12 pins per um.
+     - Floorplan check (pins per um, channel widths, macro positions) and global route of the top without overflow (not run yet)
+   * - R2
+     - Raster stream 0 with stream-out enabled for stream 1 only: once a stream 1 triangle waits at stream-out, setup triangles also wait for ``so_ready`` under the first form of ``eco_a``.
+     - high
+     - The setup and stream-out registers have separate load enables from the start. Under ``eco_a`` a triangle loads when every port it is bound for can take it, and a port keeps its own pending triangle.
+     - Merge pipeline model under both load rules; ``eco_a`` testbench run with ``so_ready`` held low (with the ECO)
+   * - R3
+     - A lost last record merges two invocations, a token then meets the wrong tag, and every later invocation of that cluster goes out one token early.
+     - high
+     - A first record while an invocation is open closes it with an error bit; a stray record is dropped and counted; a tag mismatch sets a sticky error and stops the merge until a core reset.
+     - Testbench run ``errors``; message model with a lost last record
+   * - R4
+     - Configuration and counter flops behind clock gates whose enables are idle during reset never see a clock edge, so they keep unknown or old values after reset.
+     - high
+     - Every clock gate that covers flops with a reset value has the reset in its enable.
+     - Four-state reset simulation; testbench run ``core_reset`` reads back every reset value
+   * - R5
+     - The partition's registered reset lags the synchronizer by a cycle, so ports accept two transfers into logic that is entering reset.
+     - medium
+     - The handshakes are gated from the cycle the core reset is asserted inside the block until the cycle after every register behind them has left reset. The windows are stated in cycles.
+     - Testbench assertions on every port in runs ``core_reset`` and ``stalls``
+   * - R6
+     - An invocation that ends in a one-vertex strip ends with a marker; if the marker takes a load slot, the next invocation's first triangle reaches setup a cycle late.
+     - medium
+     - A marker never takes a load slot. It is popped and the candidate of the same cycle comes from the slice that the next token names.
+     - Testbench run ``strips`` (no gap at a switch); merge pipeline model
+   * - R7
+     - An empty invocation that declares 128 vertices waits under ``eco_b`` until the ring is empty, although it writes no vertex.
+     - medium
+     - The ``eco_b`` rule applies only to a first record whose empty bit is clear.
+     - ``eco_b`` testbench case with an empty invocation and a nearly full ring (with the ECO); message model under ``eco_b``
+   * - R8
+     - With a queue of two and a credit count that includes the read in flight, the converter issues two reads in three cycles.
+     - medium
+     - The converter holds a read at the macro output until the queue takes it and only then issues the next read.
+     - Testbench run ``workload`` at queue depths 2 and 4
+   * - R9
+     - After reset both valids are low; a stream-out unit whose ready waits for valid keeps ``so_ready`` low, and under the base rule nothing ever loads.
+     - medium
+     - The interface requires that the setup and stream-out readies never wait for valid, and that an idle or disabled stream-out holds its ready high.
+     - Testbench sinks assert the rule in every run
+   * - R10
+     - The core reset status reaches the fabric 5 to 7.5 ns late, so an access in that gap gets ERROR and still executes after the reset, and a short reset pulse is missed.
+     - medium
+     - The status is stretched in the core to 16 clock cycles, the fabric answers ERROR and withdraws a pending request while it sees the status, and the core acts only on a request seen low first. The windows are stated in cycles.
+     - Testbench run ``core_reset``
+   * - R11
+     - The setup outputs have 889 - 578 - 27 = 284 ps, and the clock arrival at the output stage was unbudgeted.
+     - medium
+     - The budget counts from the mean clock arrival, the top's tree balances the partitions' insertion delays, and the clock enters on the north edge near the middle.
+     - Port budgets and port skew in the top's sign-off; flat timing (not run yet)
+   * - R12
+     - Counting the slice gives far fewer cells than 20,000 at every accepted queue depth, so outlines sized on the estimate start far below 46%.
+     - medium
+     - The depth is set nearest the estimate, the planned size is corrected from the counted figures, and outlines come from the counted areas.
+     - First synthesis run record
+   * - S1
+     - ``rst_n`` falls just before a clock edge. The synchronizer is cleared asynchronously, so a valid or ready gated by its output can change at any point of the cycle and be sampled half way by the neighbours.
+     - high
+     - Two plain registers without an asynchronous clear follow the synchronizer. Only the second drives the synchronous resets and the handshake gating.
+     - Reset structure in the crossing check; testbench run ``core_reset``
+   * - S2
+     - A core reset shorter than one ``hclk`` period: the bridge raises a request before it sees the status, the core leaves reset and sees the request rise, the write executes, and the master then gets ERROR.
+     - high
+     - The core ignores requests while its stretched status is set and afterwards acts only on a request that it has seen low first. The status lasts 16 core cycles, more than 5 ``hclk`` periods.
+     - Testbench run ``core_reset`` (short pulse during a write)
+   * - S3
+     - The first AHB write after ``hresetn`` rises falls in the cycles in which the slave is still held by its release synchronizer; the master sees it complete and the slave never captures it.
+     - medium
+     - The address phase is captured by registers without reset, and ``ahb_hreadyout`` is held low in the data phase until the slave has left reset and executes the access.
+     - Testbench run ``fabric_reset``
+   * - S4
+     - A slice's table holds 31 closed invocations and A is open; A's last record is lost and B's first record is admitted with one free entry; B's arrival closes A into the last entry, and B's close then overwrites an unconverted invocation.
+     - medium
+     - While an invocation is open, a first or empty record is admitted only when the table has two free entries. The rule is kept in ``eco_b``.
+     - Testbench run ``errors``; message model

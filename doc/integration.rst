@@ -1,0 +1,112 @@
+Integration notes
+=================
+
+The assembler is delivered as one hard block, ``gsoa``, for each geometry engine of the chip. Its outline is a rectangle twice as wide as it is tall, with the emit ports along the south edge and the clock entering from the north. Inside it are four ring slices and the merge as hardened partitions, and 17 SRAM macros. The ports, registers and reset behaviour are specified in the interface specification, and the timing budgets at the pins in the specification (section Timing budgets).
+
+Hand-off views
+--------------
+
+The views are built for each revision by ``make handoff``, which writes them under ``build/handoff/<revision>/``. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - View
+     - Content
+   * - GDS
+     - The routed top with the partitions and SRAM macros merged in
+   * - LEF abstract
+     - Outline, pins and obstructions of the top
+   * - Liberty timing model
+     - One model for each sign-off corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+   * - Netlist
+     - Gate-level Verilog of the top with its partitions
+   * - SPEF
+     - Parasitics extracted from the routed top
+   * - SDC
+     - The top's constraints for the modes ``func`` and ``shift``
+
+The SRAM macros have only a typical timing view, which sign-off derates by 10%. Timing on paths through a macro is therefore an estimate in every view. By design, no port path passes through a macro.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 25 35
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Serves
+   * - ``clk``
+     - 1.125 GHz (0.889 ns)
+     - 100 MHz
+     - Core, every port except the AHB-Lite slave
+   * - ``hclk``
+     - 400 MHz (2.5 ns)
+     - 100 MHz
+     - AHB-Lite slave
+
+The two clocks are asynchronous, and no phase or frequency relation between them is assumed. The port budgets count from the mean clock arrival at the block's port registers. The block's insertion delay is carried in its timing model, and the chip's tree must balance ``clk`` at the block's pin against the clock of the neighbours that drive and receive its ports.
+
+Resets
+------
+
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time and for any length. No order between them is needed at power-up or later. The release is synchronized inside the block, so its clock must run for the release to take effect. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
+
+Handshakes
+----------
+
+``setup_ready`` and ``so_ready`` must never wait for ``setup_valid`` or ``so_valid``. A stream-out unit that is idle or disabled must hold ``so_ready`` high. In the base revision a triangle loads only when both readies are high, so a ready that waits for valid stops the block for good. The clusters and the token source must hold ``valid`` and the data until the transfer.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - South
+     - ``emit0_`` to ``emit3_`` in cluster order, ``emit0_`` at the west end, each over its own slice
+   * - East
+     - ``setup_``
+   * - North
+     - ``so_`` over the merge, and ``clk`` near the middle of the edge
+   * - West
+     - ``token_``, ``ahb_``, ``hclk``, ``rst_n``, ``hresetn``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The block routes signals on M1 to M7 and carries its power mesh on M7 to M9. Routing over the block is limited to what the LEF abstract leaves open.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M7, M8 and M9 has feed points on M9, which stand for the chip grid in the block's own analysis. The chip grid must connect to them.
+
+The static IR drop limit of 3% on each rail is spent inside the block, 2% in the top's grid and 1% in each partition's. The block's analysis takes the M9 feed points as ideal sources, so any drop in the chip grid before them is outside this budget. Every SRAM macro is taken to draw 2 mW.
+
+Scan
+----
+
+The block has full scan in 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``, shifted at 100 MHz on ``clk`` and ``hclk`` with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses the reset synchronizers and lets ``scan_en`` open the clock gates. ``rst_n`` and ``hresetn`` must be held high while shifting, because the synchronizers' second stages are on the chains and are cleared asynchronously. In functional operation ``test_mode`` and ``scan_en`` must be held low. The assignment of chains to pins is in the interface specification, and the length and order of each chain in the layout's scan report.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Revision
+     - Difference at the ports
+   * - ``base``
+     - As the interface specification states for the base revision
+   * - ``eco_a``
+     - A triangle waits only for the ports that it is bound for, so stream-out can fall behind setup. This revision is held until the owners of stream-out approve that behaviour.
+   * - ``eco_b``
+     - A slice admits a non-empty invocation's first vertex only when its ring can hold the declared maximum. ``emitN_ready`` can therefore stay low longer than in the base. This revision is for the next stepping.
+
+Both changes are applied to the routed base with its SRAMs, pins and clock tree unchanged. The pins, the outline and the timing budgets are the same in every revision, so a revision can replace another without change to the chip's floorplan or constraints. The behaviour that differs is stated in the interface specification (sections Binding and output rule, and Flow control and admission). Each revision has its own timing model, because a change adds and resizes cells.

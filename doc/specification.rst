@@ -1,0 +1,511 @@
+Specification
+=============
+
+The geometry shader output assembler (``gsoa``) sits in one geometry engine of the GPU and collects the vertices that four shader clusters emit for geometry shader invocations. It splits every invocation's vertices into strips at cut markers, converts each strip into a triangle list that keeps the strip's winding, and delivers the triangles to setup and to stream-out in primitive order, each tagged with its stream ID. The block is built in ASAP7 for a core clock of 1.125 GHz as a top level with five hardened partitions: four instances of the ring slice ``gsoa_slice``, one for each cluster, and one merge ``gsoa_merge``.
+
+Ports, records, registers, handshake rules and reset behaviour are given in the interface specification and are not repeated here.
+
+Data flow
+---------
+
+Each cluster sends the records of an invocation back to back on its own emit port and its invocations in primitive order. The slice of that cluster writes every accepted record into its ring of 128 entries and keeps the invocation's ring base, count, declared maximum and order tag. Once the invocation closes, these move from flops into the invocation table. The strip converter reads the ring in order, one record per cycle, and keeps the last two vertices of the current strip in a window. From the third vertex of a strip on, every record read completes one triangle, which is written into the triangle queue. Vertices 0 and 1 are swapped in every odd triangle of a strip.
+
+A slice never sees the global order. It converts its own invocations as far as its queue allows and offers the queue head to the merge.
+
+The merge reads order tokens, which name the cluster of each invocation in primitive order. It takes entries from the slice that the oldest token names until that invocation's last entry, and in the next cycle takes them from the slice that the following token names. The output stage binds every triangle to setup, to stream-out, to both or to neither, as the interface specification states.
+
+Partition bus
+-------------
+
+Each slice drives one bus to the merge. An entry carries a triangle without its cluster, which the merge adds from the bus it arrived on, and three fields for ordering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Signal
+     - Bits
+     - Content
+   * - ``tri_vertices``
+     - 480
+     - Vertices 0, 1 and 2, each bits 159:0 of its emit record
+   * - ``tri_stream``
+     - 2
+     - Stream ID
+   * - ``tri_first_invocation``
+     - 1
+     - First triangle of the invocation
+   * - ``tri_first_strip``
+     - 1
+     - First triangle of its strip
+   * - ``tri_odd``
+     - 1
+     - Odd triangle of its strip
+   * - ``tri_tag``
+     - 14
+     - Full order tag of the invocation
+   * - ``tri_last``
+     - 1
+     - Last entry of the invocation
+   * - ``tri_marker``
+     - 1
+     - The entry carries no triangle
+   * - ``tri_valid``, ``tri_ready``
+     - 2
+     - Handshake
+
+A bus therefore has 503 wires. A marker closes an invocation whose last triangle has already left the slice, or that formed no triangle at all (an empty invocation, a strip shorter than three vertices, or vertices that were all dropped). The merge consumes a marker without output.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Unit
+     - Level
+     - Contents
+   * - Emit intake
+     - slice
+     - Two-entry skid buffer behind a registered ``emit_ready``, the open invocation's base, count, declared maximum and tag in flops, drop past the declared maximum, admission rule, ring write
+   * - Ring
+     - slice
+     - 128 records of 192 bits in three 128x64 macros (bits 63:0, 127:64 and 191:128)
+   * - Invocation table
+     - slice
+     - 32 closed invocations of 46 bits in one 32x46 macro
+   * - Strip converter
+     - slice
+     - Read pointer, held read, window of two vertices, triangle assembly and flags, marker generation
+   * - Triangle queue
+     - slice
+     - ``TRI_QUEUE_DEPTH`` entries in flops, whose head drives the partition bus
+   * - Token FIFO
+     - merge
+     - 128 tokens in one 128x64 macro (one token per row) and the next two tokens in flops
+   * - Input buffers
+     - merge
+     - One two-entry buffer for each slice, with a registered ready
+   * - Ordered selector
+     - merge
+     - Current slice register, four-way select, switch rule, marker look-through, tag check
+   * - Output stage
+     - merge
+     - Setup and stream-out registers, each with its own valid and load enable, binding
+   * - AHB-Lite slave and bridge
+     - top
+     - Fabric-domain slave, four-phase request and acknowledge to the core-domain register file
+   * - Registers and counters
+     - top
+     - Configuration, status, errors and statistics counters, in the core domain
+   * - Token intake
+     - top
+     - Two-entry buffer at the west edge
+   * - Reset and test control
+     - top
+     - Reset synchronizers, reset status stretch, scan control
+
+``TRI_QUEUE_DEPTH`` may be 2, 3 or 4 and is set after the first synthesis (see Sizes). Throughput must be the same at every value.
+
+Pipeline and latency
+--------------------
+
+The count below is for a triangle whose invocation's token is already waiting, with empty queues and both readies high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Stage
+   * - 0
+     - The last vertex is accepted at the emit port
+   * - 1
+     - Record in the intake register, ring write and count update
+   * - 2
+     - The converter sees the new count and issues the ring read
+   * - 3
+     - Read data passes the window mux into the triangle queue
+   * - 4
+     - Queue head on the partition bus, written into the merge input buffer
+   * - 5
+     - Selector and output stage load
+   * - 6
+     - Triangle valid at setup
+
+A triangle reaches setup 6 cycles after its last vertex enters, against the limit of 10 cycles. The four spare cycles are kept for timing. A stage added to meet timing spends one of them, and this table is then updated so that the count stays exact.
+
+Flow control
+------------
+
+Registered readies
+~~~~~~~~~~~~~~~~~~
+
+Every port of a partition is driven by a register or ends in one, with one exception. ``setup_ready`` and ``so_ready`` reach the load enables of the merge output stage in the cycle in which they arrive. No valid depends on a ready in the same cycle.
+
+A ready that is a flop output reaches the sender one cycle after the state that it reflects. The receiver must then still take the item that was sent while the ready was high, so each receiving buffer has two entries. One entry holds the item waiting for its consumer, and the other takes the item already in flight. At full rate the buffer holds one entry and the ready stays high. This covers the round trip between partitions, because both directions of the partition bus run register to register within one cycle. The same argument applies to the emit intake and to the top's token intake.
+
+A slice's queue pops on ``tri_valid`` and ``tri_ready``, where ``tri_ready`` is the merge input buffer's registered not-full.
+
+Ring read
+~~~~~~~~~
+
+The ring read is the longest loop in the slice, because the read is issued one cycle and its data reaches the queue the next. A credit count that includes the read in flight would stall a queue of two entries every third cycle. The converter therefore holds a read at the macro output, with its address held and its entry not yet freed, until the queue takes the data. It issues the next read only then. The take depends only on registered state (the queue's occupancy and its pop), and the held data waits at the macro output as a third place beside the two queue entries. A read is therefore issued in every cycle in which a triangle leaves, and the slice keeps one triangle per cycle at a depth of 2.
+
+Output stage
+~~~~~~~~~~~~
+
+The setup and stream-out registers have separate load enables. In the base revision both equal the advance of the candidate, which needs ``setup_ready`` and ``so_ready`` both high. At the load each port's valid is set if the triangle is bound for it, and a port's valid clears when that port accepts. A triangle bound for neither port is dropped at the load.
+
+When the loaded entry is its invocation's last, the current slice register takes the next token's cluster, so the next candidate comes from that slice's input buffer. A marker never takes a load slot. When the selected buffer's head is a marker, it is popped and the candidate of the same cycle comes from the slice that the following token names. This is why two tokens are kept in flops.
+
+Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
+
+When a token's tag differs from the full tag of the selected slice's head entry, the merge sets a sticky error and stops with both output valids low until a core reset.
+
+Admission
+~~~~~~~~~
+
+A ring entry is freed when the converter has read it into the window. The admission rules of the base revision and of ``eco_b`` are stated in the interface specification.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 18 10 20
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+     - Clocks
+   * - ``u_slice*`` ring banks 0 to 2
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 12
+     - ``wclk`` and ``rclk`` on ``clk``
+   * - ``u_slice*`` invocation table
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - 4
+     - ``wclk`` and ``rclk`` on ``clk``
+   * - ``u_merge`` token FIFO
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1
+     - ``wclk`` and ``rclk`` on ``clk``
+
+Every macro sits behind a wrapper (``gsoa_ram_128x64``, ``gsoa_ram_32x46``) with its write mask tied high. The simulation models of the macros are the project's own. The macros' signal pins lie on M4 along one long side, which is the west side in the unflipped orientation, and their obstructions cover M1 to M4.
+
+The macros have only a typical Liberty view. It gives read data 218 ps after ``rclk`` and a setup and hold time of 50 ps on every input. Sign-off derates instances with only a typical view by 10%, which makes the read about 240 ps. Every figure on a path through a macro is an estimate for this reason.
+
+No read relies on a write to the same row in the same cycle, since the macro then returns unknown data. A ring entry is read at least one cycle after its write, and the open invocation's table entry stays in flops until the invocation closes.
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.889 ns (1.125 GHz)
+     - Core: slices, merge, token intake, registers, counters, core half of the bridge
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - Fabric: AHB-Lite slave and the fabric half of the bridge
+
+The two clocks are asynchronous. The only crossings are the bridge's request and acknowledge, its data (held stable while the request is up), and the core reset status read by the fabric domain. Request, acknowledge and status cross through synchronizers.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. Two plain registers without an asynchronous clear follow each synchronizer, and only the second drives synchronous resets and the handshake gating. This keeps an asynchronous edge off every path that a neighbour samples. For the core, the first of these registers is in the top and the second on the ``rst`` port of each partition (and in the top for its own logic), so the reset is registered in each partition before it fans out. Every other flop resets synchronously or has no reset (datapath).
+
+The handshake outputs are gated off from the cycle in which the reset takes effect inside the block until the cycle after every register behind them has left reset. No port therefore accepts a transfer while the logic behind it is in reset.
+
+The core holds a reset status, stretched in the core domain, which crosses to the fabric domain through a synchronizer. While the fabric half sees it, the bridge answers with ERROR and withdraws a pending request, and the core half acts only on a request edge that it sees after leaving reset. An access reported as failed is therefore never executed. The windows of both resets, in cycles, are stated in the interface specification.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``ICGx*_ASAP7_75t_*`` cells behind the wrapper ``gsoa_clock_gate``. They serve the triangle queue, the window, the merge input buffers, the counters and the configuration registers. A gate that covers flops with a reset value has the partition's reset in its enable, so that the synchronous reset reaches those flops. Registers enabled from ``setup_ready`` or ``so_ready`` are not gated (see Output stage).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0
+     - ``clk`` 0.889 ns, ``hclk`` 2.5 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` timed as an input
+     - ``clk`` and ``hclk`` 10 ns (100 MHz)
+
+In ``test_mode`` the reset synchronizers are bypassed by their ports and ``scan_en`` opens every clock gate.
+
+Scan
+~~~~
+
+Scan is full. Every flop except the first stage of each synchronizer is on a chain. A chain holds flops of one clock domain only and at most 800 of them. ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` are declared in the RTL at every level, and every partition's chains run straight to the top's scan pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Level
+     - Chains
+     - Clock domains
+   * - ``gsoa_slice``
+     - 6
+     - ``clk``
+   * - ``gsoa_merge``
+     - 8
+     - ``clk``
+   * - ``gsoa`` (top logic)
+     - 2
+     - one for ``clk``, one for ``hclk``
+
+The block has 34 chains in all. Their assignment to the scan pins is in the interface specification.
+
+Timing budgets
+--------------
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and at FF (0.77 V, 0 C), with 5% on-chip variation on cells and nets, early and late. Clock uncertainty is 27 ps for setup and 8 ps for hold. Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 10 17 25
+
+   * - Ports
+     - Interface
+     - Clock
+     - External delay
+     - Left inside the block
+   * - ``emit0_`` to ``emit3_``
+     - emit, valid/ready, 192 bits
+     - ``clk``
+     - 400 ps
+     - 462 ps
+   * - ``token_``
+     - order tokens, valid/ready, 16 bits
+     - ``clk``
+     - 356 ps
+     - 506 ps
+   * - ``setup_``
+     - setup, valid/ready, 496 bits
+     - ``clk``
+     - 578 ps
+     - 284 ps
+   * - ``so_``
+     - stream-out, valid/ready, 496 bits
+     - ``clk``
+     - 444 ps
+     - 418 ps
+   * - ``ahb_``
+     - AHB-Lite slave, 32 bits
+     - ``hclk``
+     - 1.25 ns
+     - 1.223 ns
+   * - all ports, mode ``shift``
+     - 
+     - both
+     - 3 ns
+     - 6.973 ns
+
+The last column is the period less the external delay and the setup uncertainty, before the flop's setup time, the clock-to-output delay and the derate. Input and output delays apply alike to both directions of an interface.
+
+Port budgets count from the mean clock arrival at the registers. An insertion delay common to all registers costs nothing, but the skew of a port register against the mean does. The top's clock tree balances the partitions' insertion delays so that every port register lies within sign-off's port skew limit of the mean.
+
+Setup ready
+~~~~~~~~~~~
+
+``setup_ready`` leaves 889 - 578 = 311 ps of the cycle. Less 27 ps of uncertainty, the flop's setup time and the derate, about 250 ps remain from the pin to the enables of about 1,030 flops, most of them the two 496-bit output registers. The output stage is therefore placed at the die's east edge within 30 um of the setup pins. ``so_ready`` reaches the same enables with 418 ps, which pays for its longer route from the north edge.
+
+Setup outputs
+~~~~~~~~~~~~~
+
+The setup outputs must leave the pin within 889 - 578 - 27 = 284 ps of the mean clock arrival. The output stage's clock skew against the mean, its clock-to-output delay and its path to the pin must fit in that sum together.
+
+Partition buses
+~~~~~~~~~~~~~~~
+
+A partition bus runs register to register across the top, over up to about 300 um. Each partition spends at most a quarter of the period (222 ps) between its register and its pin. The top keeps 889 - 2 x 222 - 27 = 418 ps for the buffered route between the partitions.
+
+Partitions and floorplan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Instances
+     - Outline
+   * - ``gsoa_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - From its counted cell area at 46%, at least 72 um tall for the macro stacks
+   * - ``gsoa_merge``
+     - ``u_merge``
+     - From its counted cell area at 46% and its pin spans
+   * - ``gsoa``
+     - top
+     - The smallest 2:1 rectangle (width twice the height) that holds the slice row and the merge
+
+::
+
+                  clk     stream-out (north edge, over the merge)
+     +---------------------------------------------------------+
+     | token intake, bridge,  |             merge              |
+     | registers, counters,   |  slices 0, 1 enter west edge   | setup
+     | bus corridor           |  slices 2, 3 enter south edge  | (east)
+     |  slice 0     |  slice 1     |  slice 2     |  slice 3     |
+     +---------------------------------------------------------+
+          emit0          emit1          emit2          emit3     (south edge)
+     tokens, AHB-Lite, hclk, resets and scan on the west edge
+
+Placement
+~~~~~~~~~
+
+The slices stand in cluster order along the south edge, each under its own emit pins. The merge spans slices 2 and 3, with its east edge about 10 um from the die's. Slices 2 and 3 enter the merge straight up through its south edge. Slices 0 and 1 reach its west edge through the corridor above them, which also holds the token intake, the bridge, the registers and the counters. The channels between partitions are 10 um wide and never wider than 12 um.
+
+No bus runs along a channel. A 12 um channel holds 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch), 437 in all, which is fewer than the 503 wires of one bus.
+
+In a slice the intake sits at the south edge under the emit pins, the converter in the middle, and the queue along the north edge under the bus pins. In the merge the input buffers lie along the south and west edges next to their slices, and the output stage lies along the east edge (setup) and in the north-east corner (stream-out).
+
+Pins
+~~~~
+
+No partition edge carries more than about 12 pins per um on M2, M4 and M6. The bounds below follow from that density and do not depend on synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Edge
+     - Pins
+     - Shortest edge at 12 pins per um
+   * - Slice north (partition bus)
+     - 503
+     - 42 um
+   * - Slice south (emit port)
+     - 194
+     - 16 um
+   * - Merge west (buses of slices 0 and 1)
+     - 1,006
+     - 84 um, plus the token macro if it stands on that edge
+   * - Merge south (buses of slices 2 and 3)
+     - 1,006
+     - 84 um, which the span over two slices exceeds
+   * - Merge east and north (setup, stream-out)
+     - 498 each
+     - 42 um each
+
+``clk`` enters on the north edge near the middle of the die, so the trunk to the five partitions and the top's registers is short and even.
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Macro
+     - Place
+     - Pins face
+   * - Slice ring banks 0 and 1
+     - Stacked on the slice's west edge, flush with the core edge
+     - East (mirrored)
+   * - Slice ring bank 2 and invocation table
+     - Stacked on the slice's east edge, flush with the core edge
+     - West
+   * - Merge token FIFO
+     - North-west corner of the merge, clear of every bus edge
+     - East (mirrored)
+
+The west stack of a slice is 2 x 33.6 = 67.2 um tall and the east stack 33.6 + 16.8 = 50.4 um, so a slice is at least 72 um tall with the macro halos.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M6. The top routes on M1 to M7 and uses only M7 over the partitions.
+
+A partition's grid has M1 and M2 rails, M5 and M6 straps, and a grid over each macro that connects to the macro's M4 power pins. Its power pins are on M6. The top adds rails and M5 and M6 straps in its own rows and a mesh on M7, M8 and M9. Its M7 drops onto the partitions' M6 pins, and feed points on M9 stand for the chip grid.
+
+The static IR drop limit of 3% on each rail is shared between the levels, since their drops add. Each partition may drop 1% and the top 2%. Every SRAM macro is taken to draw 2 mW in this analysis.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Cells are LVT or RVT by default. SLVT is used only where slack needs it, and never for more than 32% of the cells of a level.
+
+Sizes
+-----
+
+The planned sizes are about 20,000 cells for each slice, 21,000 for the merge and 12,000 for the top, about 113,000 placed cells in all, and all of them are estimates. An estimate built up from the slice's units gives about 4,500 cells at a queue depth of 2 and about 6,500 at 4, so the first synthesis decides the sizes. No logic is added to reach a size. The queue depth is set to the accepted value that brings the slice nearest its estimate, and the sizes below replace the estimates from then on.
+
+Each partition's outline is derived from its synthesized cell area, taken as 46% of the area outside the macros and their halos. A scan flop takes about 0.36 um2 and a gate 0.06 to 0.13 um2. The shape then follows from the pin bounds and macro stacks above. The die is the smallest 2:1 rectangle that holds the slice row, the channels and the merge. Top-level area beyond the partitions holds the registers, counters, corridor buffers and the top's share of the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Cells
+     - Cell area (um2)
+     - Outline (um)
+   * - ``gsoa_slice`` (each)
+     - see the first synthesis run record
+     - see the first synthesis run record
+     - see the first synthesis run record
+   * - ``gsoa_merge``
+     - see the first synthesis run record
+     - see the first synthesis run record
+     - see the first synthesis run record
+   * - ``gsoa`` (top logic)
+     - see the first synthesis run record
+     - see the first synthesis run record
+     - see the first synthesis run record
+   * - Die
+     - 
+     - 
+     - see the first synthesis run record
+
+The chosen ``TRI_QUEUE_DEPTH`` is also given in the first synthesis run record.
+
+Late changes
+------------
+
+Two functional changes are made after netlist freeze. Each is applied on its own to the frozen routed database of the base revision, so three revisions are delivered: ``base``, ``eco_a`` and ``eco_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Revision
+     - Level
+     - Change
+   * - ``eco_a``
+     - ``gsoa_merge``
+     - The candidate advances when every port that it is bound for can take it (that port's valid is clear or its ready is high), and only the bound ports' registers load. A port keeps its own pending triangle, so stream-out can run behind setup. Only the roots of the two load enables change.
+   * - ``eco_b``
+     - ``gsoa_slice``
+     - A first record that is not empty is admitted only when the ring's free entries number at least its declared maximum, capped at 128. An empty record is admitted as in the base, and the table rule of the base is kept.
+
+``eco_a`` is held until the owners of stream-out approve that stream-out may run behind setup. ``eco_b`` is intended for the next stepping.
+
+Each change must stay under 150 gates. The SRAMs, the pins and the clock tree stay as they are, and at most 1% of a partition's cells may move. Cells may be added or resized. New flops join existing clock leaves and scan chains. Each revision is signed off at its own level and at the top, and its netlist is proved equivalent to its changed RTL.
