@@ -212,9 +212,9 @@ Revision ``eco_a`` changes only this rule: the next triangle is loaded when ever
 Flow control and admission
 --------------------------
 
-Each slice holds 128 vertex records in its ring and 32 closed invocations in its table, beside the open one. A record taken at the port first enters a two-entry buffer, and ``emitN_ready`` falls while that buffer is full. The rules below admit the record at the head of that buffer into the ring, so the port can take up to two records beyond them, which then wait. In the base revision a record is admitted while the ring has a free entry and, for a first or empty record, the table has room: one free entry, or two while an invocation is open, because that record closes the open invocation too. A ring entry is freed when the strip converter has read its vertex.
+Each slice holds 128 vertex records in its ring and 32 closed invocations in its table, beside the open one. A record taken at the port first enters a two-entry buffer, and ``emitN_ready`` falls while that buffer is full. The rules below admit the record at the head of that buffer into the ring, so the port can take up to two records beyond them, which then wait. In the base revision a record is admitted while the ring has a free entry and, for a first or empty record, the table has room: one free entry, or two while an invocation is open, because that record closes the open invocation too. A ring entry is freed when the strip converter has read its vertex. A first or empty record that meets an open invocation closes it in one cycle and is admitted in the next.
 
-Revision ``eco_b`` adds one rule for the next stepping: a first record that is not empty is admitted only when the ring's free entries number at least its declared maximum count, capped at 128. An empty record is admitted as in the base revision. A first or empty record that meets an open invocation closes it in one cycle and is admitted in the next.
+Revision ``eco_b`` adds one rule for the next stepping: a first record that is not empty is admitted only when the ring's free entries number at least its declared maximum count, capped at 128. An empty record is admitted as in the base revision.
 
 Latency and throughput
 ----------------------
