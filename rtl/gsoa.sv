@@ -50,7 +50,7 @@ module gsoa (
 );
 
   logic                core_reset;
-  logic                port_block;
+  logic [6:0]          port_block;
   logic                core_status;
   logic [3:0]          emit_ready;
   logic [3:0]          tri_valid;
@@ -105,19 +105,19 @@ module gsoa (
   );
 
   // gated handshakes
-  assign emit0_ready = emit_ready[0] & !port_block;
-  assign emit1_ready = emit_ready[1] & !port_block;
-  assign emit2_ready = emit_ready[2] & !port_block;
-  assign emit3_ready = emit_ready[3] & !port_block;
-  assign token_ready = intake_ready & !port_block;
-  assign setup_valid = merge_setup_valid & !port_block;
-  assign so_valid = merge_so_valid & !port_block;
+  assign emit0_ready = emit_ready[0] & !port_block[0];
+  assign emit1_ready = emit_ready[1] & !port_block[1];
+  assign emit2_ready = emit_ready[2] & !port_block[2];
+  assign emit3_ready = emit_ready[3] & !port_block[3];
+  assign token_ready = intake_ready & !port_block[4];
+  assign setup_valid = merge_setup_valid & !port_block[5];
+  assign so_valid = merge_so_valid & !port_block[6];
 
   // ring slices, one per cluster
   gsoa_slice u_slice0 (
     .clk                  (clk),
     .rst                  (core_reset),
-    .emit_valid           (emit0_valid & !port_block),
+    .emit_valid           (emit0_valid & !port_block[0]),
     .emit_ready           (emit_ready[0]),
     .emit_data            (emit0_data),
     .tri_valid            (tri_valid[0]),
@@ -143,7 +143,7 @@ module gsoa (
   gsoa_slice u_slice1 (
     .clk                  (clk),
     .rst                  (core_reset),
-    .emit_valid           (emit1_valid & !port_block),
+    .emit_valid           (emit1_valid & !port_block[1]),
     .emit_ready           (emit_ready[1]),
     .emit_data            (emit1_data),
     .tri_valid            (tri_valid[1]),
@@ -169,7 +169,7 @@ module gsoa (
   gsoa_slice u_slice2 (
     .clk                  (clk),
     .rst                  (core_reset),
-    .emit_valid           (emit2_valid & !port_block),
+    .emit_valid           (emit2_valid & !port_block[2]),
     .emit_ready           (emit_ready[2]),
     .emit_data            (emit2_data),
     .tri_valid            (tri_valid[2]),
@@ -195,7 +195,7 @@ module gsoa (
   gsoa_slice u_slice3 (
     .clk                  (clk),
     .rst                  (core_reset),
-    .emit_valid           (emit3_valid & !port_block),
+    .emit_valid           (emit3_valid & !port_block[3]),
     .emit_ready           (emit_ready[3]),
     .emit_data            (emit3_data),
     .tri_valid            (tri_valid[3]),
@@ -222,7 +222,7 @@ module gsoa (
   gsoa_token_intake u_token_intake (
     .clk       (clk),
     .rst       (core_reset),
-    .in_valid  (token_valid & !port_block),
+    .in_valid  (token_valid & !port_block[4]),
     .in_ready  (intake_ready),
     .in_data   (token_data),
     .out_valid (merge_token_valid),
@@ -278,10 +278,10 @@ module gsoa (
     .token_ready             (merge_token_ready),
     .token_data              (merge_token_data),
     .setup_valid             (merge_setup_valid),
-    .setup_ready             (setup_ready & !port_block),
+    .setup_ready             (setup_ready),
     .setup_data              (setup_data),
     .so_valid                (merge_so_valid),
-    .so_ready                (so_ready & !port_block),
+    .so_ready                (so_ready),
     .so_data                 (so_data),
     .raster_enable           (raster_enable),
     .raster_stream           (raster_stream),

@@ -3,7 +3,7 @@ module gsoa_core_reset (
   input  logic rst_n,
   input  logic test_mode,
   output logic core_reset,
-  output logic port_block,
+  output logic [6:0] port_block,
   output logic core_status
 );
 
@@ -26,8 +26,10 @@ module gsoa_core_reset (
   end
 
   // port gating, core_reset or its previous cycle
+  // One copy per port group (emit 0 to 3, token, setup, stream-out), so that
+  // no single register has to reach ports on different edges of the die.
   always_ff @(posedge clk) begin
-    port_block <= reset_stage | core_reset;
+    port_block <= {7{reset_stage | core_reset}};
   end
 
   // reset status for the bridge, stretched 16 cycles past the release
