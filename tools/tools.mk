@@ -1,0 +1,91 @@
+GATESYN ?= gatesyn
+EQCHECK ?= eqcheck
+LAYPNR ?= laypnr
+POPPY ?= poppy
+TOOL_THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+SYNTH_DIR ?= build/synth
+EQCHECK_DIR ?= build/eqcheck
+
+# slow corner of the kit; SLVT is priced at its full leakage, so it goes only where a path needs it
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_NLDM = $(ASAP7_DIR)/lib/NLDM
+SYNTH_VTS ?= RVT LVT SLVT
+SYNTH_LEAK_PRICE ?= 1
+vt_liberty = $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_$(group)_$(1)_SS_nldm_*.lib.gz)) $(ASAP7_NLDM)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+SYNTH_LIBERTY = $(foreach vt,$(SYNTH_VTS),$(call vt_liberty,$(vt))) $(ASAP7_NLDM)/fakeregfile_128x64.lib $(ASAP7_NLDM)/fakeregfile_32x46.lib
+SYNTH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VTS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt:%VT=%)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_32x46.lef
+
+# per level
+SYNTH_BLACKBOXES_gsoa = gsoa_slice gsoa_merge
+EQCHECK_CLOCKS_gsoa = clk hclk
+EQCHECK_BUDGET_S ?= 3600
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+comma = ,
+
+# a stamp is rewritten only when the hash of its inputs and command changes, so that dates alone redo nothing
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(subst ','\'',$(2))'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# synthesis
+synth_command = SIGNOFF_MODE=func SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBERTY='$(SYNTH_LIBERTY)' SYNTH_LEF='$(SYNTH_LEF)' \
+	SYNTH_PARAMETERS='$(SYNTH_PARAMETERS_$(1))' SYNTH_BLACKBOXES='$(SYNTH_BLACKBOXES_$(1))' \
+	$(if $(SYNTH_LEAK_PRICE),SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE)) \
+	$(GATESYN) tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) $(call design_files,$(1))
+
+$(SYNTH_DIR)/%/inputs.sha256: tools_always
+	$(call content_stamp,tools/synth.tcl constraints/ports.tcl constraints/$*.sdc designs/$*.json $(call design_files,$*),$(shell $(GATESYN) --version) $(call synth_command,$*))
+
+$(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
+	rm -rf $(@D)/stages
+	$(call synth_command,$*) > $(@D)/synth.log 2>&1 || { tail -n 40 $(@D)/synth.log; exit 1; }
+
+synth-slice: $(SYNTH_DIR)/gsoa_slice/synth.v
+synth-merge: $(SYNTH_DIR)/gsoa_merge/synth.v
+synth-top: $(SYNTH_DIR)/gsoa/synth.v
+
+# equivalence of a netlist with its RTL; EQCHECK_SCAN=1 for a netlist with stitched chains
+EQCHECK_NETLIST_gsoa_slice ?= $(SYNTH_DIR)/gsoa_slice/synth.v
+EQCHECK_NETLIST_gsoa_merge ?= $(SYNTH_DIR)/gsoa_merge/synth.v
+EQCHECK_NETLIST_gsoa ?= $(SYNTH_DIR)/gsoa/synth.v
+reference_command = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBERTY)) $(addprefix --blackbox ,$(SYNTH_BLACKBOXES_$(1))) \
+	$(addprefix -G ,$(SYNTH_PARAMETERS_$(1))) $(if $(EQCHECK_SCAN),--remove-port scan_out) \
+	--findings $(EQCHECK_DIR)/$(1)/in/ref.findings -o $(EQCHECK_DIR)/$(1)/in/ref.v $(call design_files,$(1))
+
+.SECONDEXPANSION:
+$(EQCHECK_DIR)/%/inputs.sha256: $$(EQCHECK_NETLIST_$$*) tools_always
+	$(call content_stamp,$(EQCHECK_NETLIST_$*) tools/eqcheck_job.yaml tools/drop_output.py designs/$*.json $(call design_files,$*),$(shell $(EQCHECK) --version) $(EQCHECK_SCAN) $(call reference_command,$*))
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs in in/
+$(EQCHECK_DIR)/%/report.json: $(EQCHECK_DIR)/%/inputs.sha256
+	rm -rf $(@D)/in $(@D)/report.json
+	mkdir -p $(@D)/in
+	cp -r $(SYNTH_DIR)/$*/stages $(@D)/in/stages
+	$(if $(EQCHECK_SCAN),python3 tools/drop_output.py scan_out,cp) $(EQCHECK_NETLIST_$*) $(@D)/in/synth.v
+	$(call reference_command,$*) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
+	sed -e 's/@TOP@/$*/g' -e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBERTY),'$(lib)'))|" \
+		-e "s/@CLOCKS@/$(subst $() ,$(comma) ,$(foreach clock,$(or $(EQCHECK_CLOCKS_$*),clk),'$(clock)'))/" \
+		-e 's/@CONTROL_RULE@/$(if $(EQCHECK_CLOCKS_$*),off,on)/' -e 's/@THREADS@/$(TOOL_THREADS)/' \
+		-e 's/@BUDGET@/$(EQCHECK_BUDGET_S)/' tools/eqcheck_job.yaml > $(@D)/job.yaml
+	$(if $(EQCHECK_SCAN),echo 'constants: {scan_en: 0}' >> $(@D)/job.yaml)
+	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -n 40 run.log; exit 1; }
+
+eqcheck-slice: $(EQCHECK_DIR)/gsoa_slice/report.json
+eqcheck-merge: $(EQCHECK_DIR)/gsoa_merge/report.json
+eqcheck-top: $(EQCHECK_DIR)/gsoa/report.json
+
+# layout scripts and the testbench
+LAYPNR_RUN = $(LAYPNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+PNR = $(LAYPNR_RUN)
+POPPY_SIM = $(POPPY) sim
+bench_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard rtl/models/*.v) \
+	$(shell python3 -c 'import json; d = json.load(open("designs/gsoa.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+bench-%:
+	$(POPPY_SIM) $(bench_files) --top gsoa_tb +test=$* +period_ns=0.889
+
+.PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256 $(EQCHECK_DIR)/%/inputs.sha256
+.PHONY: tools_always synth-slice synth-merge synth-top eqcheck-slice eqcheck-merge eqcheck-top
