@@ -1,0 +1,48 @@
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+
+# clk
+if {$mode eq "shift"} {
+    set period 10000
+} else {
+    set period 889
+}
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test control
+if {$mode eq "shift"} {
+    # shift mode: the reset synchronizers are bypassed and scan_en is timed below
+    set_case_analysis 1 [get_ports test_mode]
+} else {
+    # functional mode and the layout flow: the reset bypasses are off
+    set_case_analysis 0 [get_ports test_mode]
+}
+if {$mode eq "func"} {
+    # functional mode: the scan enable is held off
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] ports.tcl]
+
+# token macro, typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# port budgets
+set core [at_mean_arrival clk]
+if {$mode eq "shift"} {
+    port_budgets $core {{slice* token_* setup_* so_* raster_* stopped event_* rst scan_in scan_out scan_en} 3000}
+} else {
+    # setup's ready and data use the die's east edge: 578 ps at the top's pin and 22 ps for its port buffer and edge wire
+    # so_ready reaches the same load enables in the cycle it arrives, so it is held to setup's budget and not its own 444 ps
+    port_budgets $core {{setup_ready setup_valid setup_data so_ready} 600}
+    # stream-out data leaves by the north edge above the stream-out stage: 444 + 22 ps
+    port_budgets $core {{so_valid so_data} 466}
+    # the other ports are register to register paths across the top, of which the merge spends a quarter period
+    port_budgets $core [list {slice* token_* raster_* so_enable stopped event_* rst scan_in scan_out} [expr {round(0.75 * $period)}]]
+}
+if {$mode eq "flow"} {
+    # the layout flow times scan_en so that it gets its buffer tree and the chains their hold repair
+    port_budgets $core {scan_en 0}
+}

@@ -1,0 +1,29 @@
+include = ["signoff/gsoa_slice.limits.toml", "signoff/gsoa_slice.ports.toml"]
+design = "designs/gsoa_slice.json"
+
+[files]
+synth = "build/synth/gsoa_slice/synth.v"
+def = "build/pnr/gsoa_slice/final.def"
+gds = "build/pnr/gsoa_slice/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gsoa_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gsoa_slice.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["rtl/models/fakeregfile_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains, so the scan ports are rewired after synthesis"
