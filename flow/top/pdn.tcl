@@ -1,0 +1,14 @@
+# a mesh over everything on M7 to M9, whose M9 straps stand for the chip grid
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Vias at the default cut pitch break the spacing rules of V6 and V8, so both
+# connections take a wider one.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# partitions: M7 drops onto their M6 supply pins
+define_pdn_grid -name partitions -macro -cells {gsoa_slice gsoa_merge} -voltage_domains CORE
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
