@@ -1,5 +1,5 @@
 module gsoa_slice #(
-  parameter int TRI_QUEUE_DEPTH = 2
+  parameter int TRI_QUEUE_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst,
