@@ -359,7 +359,7 @@ A core reset loses every item held in the block, clears every register and count
 
 A core reset pulse of any length, however short, is seen by both halves, since the synchronizer is cleared asynchronously and the status is stretched.
 
-Fabric reset (``hresetn``). The slave returns to idle. An access that the core half had started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
+Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset, and an access whose data phase was open is abandoned. An access that the core half had started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
 
 Test
 ----

@@ -25,16 +25,13 @@ module gsoa_ahb_slave (
 
   logic       reset_n_sync;
   logic       fabric_reset;
-  logic       fabric_reset_before;
   logic       core_busy;
   logic       acknowledged;
   logic       take;
-  logic [2:0] take_history;
   logic [9:0] phase_address;
   logic       phase_write;
   logic       phase_word;
   logic       waiting;
-  logic       abandon;
   logic       active;
   logic       fail;
   logic       local_done;
@@ -52,7 +49,6 @@ module gsoa_ahb_slave (
   // the synchronizer output falls asynchronously, so it reaches one flop only
   always_ff @(posedge hclk) begin
     fabric_reset <= !reset_n_sync;
-    fabric_reset_before <= fabric_reset;
   end
 
   // crossings from the core
@@ -77,14 +73,7 @@ module gsoa_ahb_slave (
       phase_write <= ahb_hwrite;
       phase_word <= (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
     end
-    take_history <= {take_history[1:0], take};
   end
-
-  // A data phase that is open at the first reset edge is dropped, unless its
-  // address phase came at the edge that first saw the reset. Later in the
-  // reset only an access taken after the release can be open, and it is held
-  // until the logic has left reset, which takes at most three edges more.
-  assign abandon = fabric_reset & !take_history[0] & (!fabric_reset_before | (take_history[2:1] == 2'b00));
 
   // A request cut off by a fabric reset can still be acknowledged about five
   // clk cycles after it rose, which may be after the slave has left reset.
@@ -104,16 +93,18 @@ module gsoa_ahb_slave (
   assign core_done = active & !core_busy & request & acknowledged;
   assign launch = active & !core_busy & phase_word & !request & !acknowledged & (settle == 2'd0);
 
-  // No plain reset on the response, because an address phase taken while the
-  // slave is still in reset must hold ahb_hreadyout low.
-  always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
-      waiting <= take;
-      ahb_hreadyout <= !take;
-      ahb_hresp <= 1'b0;
-    end else if (abandon) begin
+  // The response is cleared by hresetn itself, because the bus needs
+  // ahb_hreadyout high for as long as hresetn is low. Its release is
+  // synchronous to hclk on the bus, so the first address phase after it can
+  // hold ahb_hreadyout low while the rest of the slave is still in reset.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
       waiting <= 1'b0;
       ahb_hreadyout <= 1'b1;
+      ahb_hresp <= 1'b0;
+    end else if (ahb_hready) begin
+      waiting <= take;
+      ahb_hreadyout <= !take;
       ahb_hresp <= 1'b0;
     end else if (fail) begin
       waiting <= 1'b0;
