@@ -12,7 +12,39 @@ module gsoa_merge (
   input  logic [13:0]  slice0_tag,
   input  logic         slice0_last,
   input  logic         slice0_marker,
-  // slice1_*, slice2_*, slice3_* alike
+
+  input  logic         slice1_valid,
+  output logic         slice1_ready,
+  input  logic [479:0] slice1_vertices,
+  input  logic [1:0]   slice1_stream,
+  input  logic         slice1_first_invocation,
+  input  logic         slice1_first_strip,
+  input  logic         slice1_odd,
+  input  logic [13:0]  slice1_tag,
+  input  logic         slice1_last,
+  input  logic         slice1_marker,
+
+  input  logic         slice2_valid,
+  output logic         slice2_ready,
+  input  logic [479:0] slice2_vertices,
+  input  logic [1:0]   slice2_stream,
+  input  logic         slice2_first_invocation,
+  input  logic         slice2_first_strip,
+  input  logic         slice2_odd,
+  input  logic [13:0]  slice2_tag,
+  input  logic         slice2_last,
+  input  logic         slice2_marker,
+
+  input  logic         slice3_valid,
+  output logic         slice3_ready,
+  input  logic [479:0] slice3_vertices,
+  input  logic [1:0]   slice3_stream,
+  input  logic         slice3_first_invocation,
+  input  logic         slice3_first_strip,
+  input  logic         slice3_odd,
+  input  logic [13:0]  slice3_tag,
+  input  logic         slice3_last,
+  input  logic         slice3_marker,
 
   input  logic         token_valid,
   output logic         token_ready,
@@ -41,4 +73,166 @@ module gsoa_merge (
   input  logic [7:0]   scan_in,
   output logic [7:0]   scan_out
 );
+
+  // core reset
+  logic reset;
+
+  always_ff @(posedge clk)
+    reset <= rst;
+
+  assign scan_out = '0;
+
+  // slice entries
+  logic [3:0]        slice_valid;
+  logic [3:0]        slice_ready;
+  logic [3:0][500:0] slice_entry;
+
+  assign slice_valid = {slice3_valid, slice2_valid, slice1_valid, slice0_valid};
+  assign slice_entry[0] = {slice0_marker, slice0_last, slice0_tag, slice0_odd, slice0_first_strip, slice0_first_invocation, slice0_stream, slice0_vertices};
+  assign slice_entry[1] = {slice1_marker, slice1_last, slice1_tag, slice1_odd, slice1_first_strip, slice1_first_invocation, slice1_stream, slice1_vertices};
+  assign slice_entry[2] = {slice2_marker, slice2_last, slice2_tag, slice2_odd, slice2_first_strip, slice2_first_invocation, slice2_stream, slice2_vertices};
+  assign slice_entry[3] = {slice3_marker, slice3_last, slice3_tag, slice3_odd, slice3_first_strip, slice3_first_invocation, slice3_stream, slice3_vertices};
+  assign slice0_ready = slice_ready[0];
+  assign slice1_ready = slice_ready[1];
+  assign slice2_ready = slice_ready[2];
+  assign slice3_ready = slice_ready[3];
+
+  // input buffers
+  logic [3:0][1:0][500:0] entries;
+  logic [3:0][1:0][493:0] entry_triangles;
+  logic [3:0]             read_pointer;
+  logic [3:0]             head_valid;
+  logic [3:0]             head_marker;
+  logic [3:0]             head_last;
+  logic [3:0][13:0]       head_tag;
+  logic [3:0][1:0]        head_stream;
+  logic [3:0]             second_valid;
+  logic [3:0]             second_marker;
+  logic [3:0]             second_last;
+  logic [3:0][13:0]       second_tag;
+  logic [3:0][1:0]        second_stream;
+  logic [3:0]             pop_marker;
+  logic [3:0]             pop_load;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_input
+    gsoa_merge_input u_input (
+      .clk           (clk),
+      .reset         (reset),
+      .scan_en       (scan_en),
+      .in_valid      (slice_valid[slice]),
+      .in_ready      (slice_ready[slice]),
+      .in_entry      (slice_entry[slice]),
+      .pop_marker    (pop_marker[slice]),
+      .pop_load      (pop_load[slice]),
+      .entries       (entries[slice]),
+      .read_pointer  (read_pointer[slice]),
+      .head_valid    (head_valid[slice]),
+      .head_marker   (head_marker[slice]),
+      .head_last     (head_last[slice]),
+      .head_tag      (head_tag[slice]),
+      .head_stream   (head_stream[slice]),
+      .second_valid  (second_valid[slice]),
+      .second_marker (second_marker[slice]),
+      .second_last   (second_last[slice]),
+      .second_tag    (second_tag[slice]),
+      .second_stream (second_stream[slice])
+    );
+
+    assign entry_triangles[slice][0] = entries[slice][0][493:0];
+    assign entry_triangles[slice][1] = entries[slice][1][493:0];
+  end
+
+  // token FIFO
+  logic        current_valid;
+  logic [1:0]  current_cluster;
+  logic [13:0] current_tag;
+  logic        next_valid;
+  logic [1:0]  next_cluster;
+  logic [13:0] next_tag;
+  logic        retire_marker;
+  logic        retire_candidate;
+  logic        retire_load;
+
+  gsoa_merge_tokens u_tokens (
+    .clk              (clk),
+    .reset            (reset),
+    .token_valid      (token_valid),
+    .token_ready      (token_ready),
+    .token_data       (token_data),
+    .current_valid    (current_valid),
+    .current_cluster  (current_cluster),
+    .current_tag      (current_tag),
+    .next_valid       (next_valid),
+    .next_cluster     (next_cluster),
+    .next_tag         (next_tag),
+    .retire_marker    (retire_marker),
+    .retire_candidate (retire_candidate),
+    .retire_load      (retire_load),
+    .event_invocation (event_invocation)
+  );
+
+  // ordered selector
+  logic [3:0][1:0] select;
+  logic            loadable;
+  logic            bound_setup;
+  logic            bound_so;
+  logic            advance;
+
+  gsoa_merge_selector u_selector (
+    .clk              (clk),
+    .reset            (reset),
+    .current_valid    (current_valid),
+    .current_cluster  (current_cluster),
+    .current_tag      (current_tag),
+    .next_valid       (next_valid),
+    .next_cluster     (next_cluster),
+    .next_tag         (next_tag),
+    .read_pointer     (read_pointer),
+    .head_valid       (head_valid),
+    .head_marker      (head_marker),
+    .head_last        (head_last),
+    .head_tag         (head_tag),
+    .head_stream      (head_stream),
+    .second_valid     (second_valid),
+    .second_marker    (second_marker),
+    .second_last      (second_last),
+    .second_tag       (second_tag),
+    .second_stream    (second_stream),
+    .raster_enable    (raster_enable),
+    .raster_stream    (raster_stream),
+    .so_enable        (so_enable),
+    .advance          (advance),
+    .select           (select),
+    .loadable         (loadable),
+    .bound_setup      (bound_setup),
+    .bound_so         (bound_so),
+    .pop_marker       (pop_marker),
+    .pop_load         (pop_load),
+    .retire_marker    (retire_marker),
+    .retire_candidate (retire_candidate),
+    .retire_load      (retire_load),
+    .stopped          (stopped)
+  );
+
+  // output stage
+  gsoa_merge_output u_output (
+    .clk              (clk),
+    .reset            (reset),
+    .entries          (entry_triangles),
+    .select           (select),
+    .loadable         (loadable),
+    .bound_setup      (bound_setup),
+    .bound_so         (bound_so),
+    .advance          (advance),
+    .setup_valid      (setup_valid),
+    .setup_ready      (setup_ready),
+    .setup_data       (setup_data),
+    .so_valid         (so_valid),
+    .so_ready         (so_ready),
+    .so_data          (so_data),
+    .event_setup      (event_setup),
+    .event_so         (event_so),
+    .event_unbound    (event_unbound)
+  );
+
 endmodule
