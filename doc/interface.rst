@@ -170,7 +170,7 @@ An order token names the cluster (bits 1:0) and the full 14-bit order tag (bits 
 
 When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
 
-The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. One invocation with no triangle between two others also costs no cycle. Each further consecutive invocation with no triangle costs one cycle.
+The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge looks through one marker in the cycle in which it reaches the head, so the first marker at a switch costs no cycle and each further one costs one cycle. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle.
 
 Triangle
 --------

@@ -158,7 +158,7 @@ Output stage
 
 The setup and stream-out registers have separate load enables. In the base revision both equal the advance of the candidate, which needs ``setup_ready`` and ``so_ready`` both high. At the load each port's valid is set if the triangle is bound for it, and a port's valid clears when that port accepts. A triangle bound for neither port is dropped at the load.
 
-When the loaded entry is its invocation's last, the current slice register takes the next token's cluster, so the next candidate comes from that slice's input buffer. A marker never takes a load slot. When the selected buffer's head is a marker, it is popped and the candidate of the same cycle comes from the slice that the following token names. This is why two tokens are kept in flops.
+When the loaded entry is its invocation's last, the current slice register takes the next token's cluster, so the next candidate comes from that slice's input buffer. A marker never takes a load slot. When the selected buffer's head is a marker, it is popped and the candidate of the same cycle comes from the slice that the following token names. This is why two tokens are kept in flops. One marker is looked through per cycle. A second marker at the same switch (an invocation that ends in a strip too short for a triangle, followed by an empty one) costs one idle cycle at setup, which meets the specification's rule that the merge switches to the next invocation's slice in the cycle after the last triangle, and keeps the selector a single look-ahead deep.
 
 Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
 
