@@ -100,46 +100,40 @@ module gsoa_merge (
   // input buffers
   logic [3:0][1:0][500:0] entries;
   logic [3:0][1:0][493:0] entry_triangles;
+  logic [3:0][1:0]        occupied;
   logic [3:0]             read_pointer;
-  logic [3:0]             head_valid;
-  logic [3:0]             head_marker;
-  logic [3:0]             head_last;
-  logic [3:0][13:0]       head_tag;
-  logic [3:0][1:0]        head_stream;
-  logic [3:0]             second_valid;
-  logic [3:0]             second_marker;
-  logic [3:0]             second_last;
-  logic [3:0][13:0]       second_tag;
-  logic [3:0][1:0]        second_stream;
+  logic [3:0][1:0]        slot_marker;
+  logic [3:0][1:0]        slot_last;
+  logic [3:0][1:0][13:0]  slot_tag;
+  logic [3:0][1:0][1:0]   slot_stream;
   logic [3:0]             pop_marker;
-  logic [3:0]             pop_load;
+  logic [3:0][1:0]        select;
+  logic [3:0][1:0]        load_select;
+  logic                   ports_ready;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_input
     gsoa_merge_input u_input (
-      .clk           (clk),
-      .reset         (reset),
-      .scan_en       (scan_en),
-      .in_valid      (slice_valid[slice]),
-      .in_ready      (slice_ready[slice]),
-      .in_entry      (slice_entry[slice]),
-      .pop_marker    (pop_marker[slice]),
-      .pop_load      (pop_load[slice]),
-      .entries       (entries[slice]),
-      .read_pointer  (read_pointer[slice]),
-      .head_valid    (head_valid[slice]),
-      .head_marker   (head_marker[slice]),
-      .head_last     (head_last[slice]),
-      .head_tag      (head_tag[slice]),
-      .head_stream   (head_stream[slice]),
-      .second_valid  (second_valid[slice]),
-      .second_marker (second_marker[slice]),
-      .second_last   (second_last[slice]),
-      .second_tag    (second_tag[slice]),
-      .second_stream (second_stream[slice])
+      .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .in_valid     (slice_valid[slice]),
+      .in_ready     (slice_ready[slice]),
+      .in_entry     (slice_entry[slice]),
+      .pop_marker   (pop_marker[slice]),
+      .ports_ready  (ports_ready),
+      .load_select  (load_select[slice]),
+      .entries      (entries[slice]),
+      .occupied     (occupied[slice]),
+      .read_pointer (read_pointer[slice])
     );
 
-    assign entry_triangles[slice][0] = entries[slice][0][493:0];
-    assign entry_triangles[slice][1] = entries[slice][1][493:0];
+    for (genvar index = 0; index < 2; index++) begin : g_slot
+      assign entry_triangles[slice][index] = entries[slice][index][493:0];
+      assign slot_marker[slice][index] = entries[slice][index][500];
+      assign slot_last[slice][index] = entries[slice][index][499];
+      assign slot_tag[slice][index] = entries[slice][index][498:485];
+      assign slot_stream[slice][index] = entries[slice][index][481:480];
+    end
   end
 
   // token FIFO
@@ -151,7 +145,6 @@ module gsoa_merge (
   logic [13:0] next_tag;
   logic        retire_marker;
   logic        retire_candidate;
-  logic        retire_load;
 
   gsoa_merge_tokens u_tokens (
     .clk              (clk),
@@ -167,16 +160,14 @@ module gsoa_merge (
     .next_tag         (next_tag),
     .retire_marker    (retire_marker),
     .retire_candidate (retire_candidate),
-    .retire_load      (retire_load),
+    .ports_ready      (ports_ready),
     .event_invocation (event_invocation)
   );
 
   // ordered selector
-  logic [3:0][1:0] select;
   logic            loadable;
   logic            bound_setup;
   logic            bound_so;
-  logic            advance;
 
   gsoa_merge_selector u_selector (
     .clk              (clk),
@@ -188,29 +179,22 @@ module gsoa_merge (
     .next_cluster     (next_cluster),
     .next_tag         (next_tag),
     .read_pointer     (read_pointer),
-    .head_valid       (head_valid),
-    .head_marker      (head_marker),
-    .head_last        (head_last),
-    .head_tag         (head_tag),
-    .head_stream      (head_stream),
-    .second_valid     (second_valid),
-    .second_marker    (second_marker),
-    .second_last      (second_last),
-    .second_tag       (second_tag),
-    .second_stream    (second_stream),
+    .occupied         (occupied),
+    .slot_marker      (slot_marker),
+    .slot_last        (slot_last),
+    .slot_tag         (slot_tag),
+    .slot_stream      (slot_stream),
     .raster_enable    (raster_enable),
     .raster_stream    (raster_stream),
     .so_enable        (so_enable),
-    .advance          (advance),
     .select           (select),
+    .load_select      (load_select),
     .loadable         (loadable),
     .bound_setup      (bound_setup),
     .bound_so         (bound_so),
     .pop_marker       (pop_marker),
-    .pop_load         (pop_load),
     .retire_marker    (retire_marker),
     .retire_candidate (retire_candidate),
-    .retire_load      (retire_load),
     .stopped          (stopped)
   );
 
@@ -223,7 +207,7 @@ module gsoa_merge (
     .loadable         (loadable),
     .bound_setup      (bound_setup),
     .bound_so         (bound_so),
-    .advance          (advance),
+    .ports_ready      (ports_ready),
     .setup_valid      (setup_valid),
     .setup_ready      (setup_ready),
     .setup_data       (setup_data),

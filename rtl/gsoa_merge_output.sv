@@ -7,7 +7,7 @@ module gsoa_merge_output (
   input  logic                   loadable,
   input  logic                   bound_setup,
   input  logic                   bound_so,
-  output logic                   advance,
+  output logic                   ports_ready,
 
   output logic                   setup_valid,
   input  logic                   setup_ready,
@@ -35,16 +35,23 @@ module gsoa_merge_output (
   end
 
   // load enables
-  // setup_ready and so_ready reach only the advance root. Everything else is
-  // settled from registers when the readies arrive. Only a bound port loads,
-  // which the ports cannot tell from loading both, so the two registers have
-  // their own enable trees.
+  // ports_ready is formed once. It meets the load decision and the binding,
+  // which are settled from registers, in the last gate before each enable
+  // tree, and the pops and retires take it the same way. Only a bound port
+  // loads, which the ports cannot tell from loading both, so the two
+  // registers have their own enable trees.
+  logic advance;
+  logic setup_loadable;
+  logic so_loadable;
   logic load_setup;
   logic load_so;
 
-  assign advance = loadable & setup_ready & so_ready;
-  assign load_setup = advance & bound_setup;
-  assign load_so = advance & bound_so;
+  assign ports_ready = setup_ready & so_ready;
+  assign setup_loadable = loadable & bound_setup;
+  assign so_loadable = loadable & bound_so;
+  assign advance = loadable & ports_ready;
+  assign load_setup = setup_loadable & ports_ready;
+  assign load_so = so_loadable & ports_ready;
 
   // output registers
   always_ff @(posedge clk) begin

@@ -1,115 +1,64 @@
 module gsoa_merge_selector (
-  input  logic             clk,
-  input  logic             reset,
+  input  logic                  clk,
+  input  logic                  reset,
 
-  input  logic             current_valid,
-  input  logic [1:0]       current_cluster,
-  input  logic [13:0]      current_tag,
-  input  logic             next_valid,
-  input  logic [1:0]       next_cluster,
-  input  logic [13:0]      next_tag,
+  input  logic                  current_valid,
+  input  logic [1:0]            current_cluster,
+  input  logic [13:0]           current_tag,
+  input  logic                  next_valid,
+  input  logic [1:0]            next_cluster,
+  input  logic [13:0]           next_tag,
 
-  input  logic [3:0]       read_pointer,
-  input  logic [3:0]       head_valid,
-  input  logic [3:0]       head_marker,
-  input  logic [3:0]       head_last,
-  input  logic [3:0][13:0] head_tag,
-  input  logic [3:0][1:0]  head_stream,
-  input  logic [3:0]       second_valid,
-  input  logic [3:0]       second_marker,
-  input  logic [3:0]       second_last,
-  input  logic [3:0][13:0] second_tag,
-  input  logic [3:0][1:0]  second_stream,
+  input  logic [3:0]            read_pointer,
+  input  logic [3:0][1:0]       occupied,
+  input  logic [3:0][1:0]       slot_marker,
+  input  logic [3:0][1:0]       slot_last,
+  input  logic [3:0][1:0][13:0] slot_tag,
+  input  logic [3:0][1:0][1:0]  slot_stream,
 
-  input  logic             raster_enable,
-  input  logic [1:0]       raster_stream,
-  input  logic [3:0]       so_enable,
+  input  logic                  raster_enable,
+  input  logic [1:0]            raster_stream,
+  input  logic [3:0]            so_enable,
 
-  input  logic             advance,
-  output logic [3:0][1:0]  select,
-  output logic             loadable,
-  output logic             bound_setup,
-  output logic             bound_so,
-  output logic [3:0]       pop_marker,
-  output logic [3:0]       pop_load,
-  output logic             retire_marker,
-  output logic             retire_candidate,
-  output logic             retire_load,
-  output logic             stopped
+  output logic [3:0][1:0]       select,
+  output logic [3:0][1:0]       load_select,
+  output logic                  loadable,
+  output logic                  bound_setup,
+  output logic                  bound_so,
+  output logic [3:0]            pop_marker,
+  output logic                  retire_marker,
+  output logic                  retire_candidate,
+  output logic                  stopped
 );
 
-  // marker look-through
-  // A marker at the current slice's head is popped without a load slot. The
-  // candidate of the same cycle comes from the next token's slice, or from the
-  // entry behind the marker when both tokens name one slice.
-  logic       same_slice;
-  logic       look_through;
-  logic       use_second;
-  logic [1:0] candidate_slice;
+  // slot selects
+  // head_select names the head slot of the current token's slice. behind_select
+  // names the entry that follows a marker there: the second slot of the same
+  // slice when both tokens name it, or else the head slot of the next token's
+  // slice. Both come from registers in two gates.
+  logic            same_slice;
+  logic [3:0][1:0] head_select;
+  logic [3:0][1:0] behind_select;
 
   assign same_slice = next_cluster == current_cluster;
-  assign look_through = current_valid & head_valid[current_cluster] & head_marker[current_cluster];
-  assign use_second = look_through & same_slice;
-  assign candidate_slice = look_through ? next_cluster : current_cluster;
-
-  // candidate
-  logic candidate_last;
-  logic behind_last;
-
-  assign behind_last = same_slice ? second_last[current_cluster] : head_last[next_cluster];
-  assign candidate_last = look_through ? behind_last : head_last[current_cluster];
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_select
-    logic slice_selected;
-    logic second_selected;
+    logic behind_pointer;
 
-    assign slice_selected = candidate_slice == 2'(slice);
-    assign second_selected = read_pointer[slice] ^ use_second;
-    assign select[slice][0] = slice_selected & ~second_selected;
-    assign select[slice][1] = slice_selected & second_selected;
+    assign behind_pointer = read_pointer[slice] ^ same_slice;
+    assign head_select[slice][0] = (current_cluster == 2'(slice)) & ~read_pointer[slice];
+    assign head_select[slice][1] = (current_cluster == 2'(slice)) & read_pointer[slice];
+    assign behind_select[slice][0] = (next_cluster == 2'(slice)) & ~behind_pointer;
+    assign behind_select[slice][1] = (next_cluster == 2'(slice)) & behind_pointer;
   end
 
-  // conditions per slice
-  // Every head is compared with both tokens, and each case is formed for every
-  // slice before the token clusters select one. This keeps the load decision a
-  // few gates from the registers, ahead of setup_ready.
-  logic [3:0] direct_load;
-  logic [3:0] marker_match;
-  logic [3:0] head_wrong;
-  logic [3:0] other_load;
-  logic [3:0] other_wrong;
-  logic [3:0] second_load;
-  logic [3:0] second_wrong;
-
-  for (genvar slice = 0; slice < 4; slice++) begin : g_case
-    logic head_current_equal;
-    logic head_next_equal;
-    logic second_next_equal;
-
-    assign head_current_equal = head_tag[slice] == current_tag;
-    assign head_next_equal = head_tag[slice] == next_tag;
-    assign second_next_equal = second_tag[slice] == next_tag;
-    assign direct_load[slice] = head_valid[slice] & ~head_marker[slice] & head_current_equal;
-    assign marker_match[slice] = head_valid[slice] & head_marker[slice] & head_current_equal;
-    assign head_wrong[slice] = head_valid[slice] & ~head_current_equal;
-    assign other_load[slice] = head_valid[slice] & ~head_marker[slice] & head_next_equal;
-    assign other_wrong[slice] = head_valid[slice] & ~head_next_equal;
-    assign second_load[slice] = second_valid[slice] & ~second_marker[slice] & second_next_equal;
-    assign second_wrong[slice] = second_valid[slice] & ~second_next_equal;
-  end
-
-  // binding
-  // The configuration is registered here and every head is bound before the
-  // clusters select, so that the bound ports are known ahead of setup_ready.
+  // conditions per slot
+  // Every slot is compared with both tokens straight from its flops, and the
+  // one-hot selects pick the results, so no pointer mux sits in front of the
+  // comparators.
   logic       raster_enable_q;
   logic [1:0] raster_stream_q;
   logic [3:0] so_enable_q;
-  logic [3:0] head_setup;
-  logic [3:0] head_so;
-  logic [3:0] second_setup;
-  logic [3:0] second_so;
-  logic       behind_setup;
-  logic       behind_so;
 
   always_ff @(posedge clk) begin
     raster_enable_q <= raster_enable;
@@ -117,31 +66,67 @@ module gsoa_merge_selector (
     so_enable_q <= so_enable;
   end
 
-  for (genvar slice = 0; slice < 4; slice++) begin : g_bind
-    assign head_setup[slice] = raster_enable_q & (head_stream[slice] == raster_stream_q);
-    assign head_so[slice] = so_enable_q[head_stream[slice]];
-    assign second_setup[slice] = raster_enable_q & (second_stream[slice] == raster_stream_q);
-    assign second_so[slice] = so_enable_q[second_stream[slice]];
+  logic [3:0][1:0] slot_head_load;
+  logic [3:0][1:0] slot_head_marker;
+  logic [3:0][1:0] slot_head_wrong;
+  logic [3:0][1:0] slot_behind_load;
+  logic [3:0][1:0] slot_behind_wrong;
+  logic [3:0][1:0] slot_setup;
+  logic [3:0][1:0] slot_so;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice
+    for (genvar index = 0; index < 2; index++) begin : g_slot
+      logic current_equal;
+      logic next_equal;
+      logic triangle;
+
+      assign current_equal = slot_tag[slice][index] == current_tag;
+      assign next_equal = slot_tag[slice][index] == next_tag;
+      assign triangle = occupied[slice][index] & ~slot_marker[slice][index];
+      assign slot_head_load[slice][index] = triangle & current_equal;
+      assign slot_head_marker[slice][index] = occupied[slice][index] & slot_marker[slice][index] & current_equal;
+      assign slot_head_wrong[slice][index] = occupied[slice][index] & ~current_equal;
+      assign slot_behind_load[slice][index] = triangle & next_equal;
+      assign slot_behind_wrong[slice][index] = occupied[slice][index] & ~next_equal;
+      assign slot_setup[slice][index] = raster_enable_q & (slot_stream[slice][index] == raster_stream_q);
+      assign slot_so[slice][index] = so_enable_q[slot_stream[slice][index]];
+    end
   end
 
-  assign behind_setup = same_slice ? second_setup[current_cluster] : head_setup[next_cluster];
-  assign behind_so = same_slice ? second_so[current_cluster] : head_so[next_cluster];
-  assign bound_setup = look_through ? behind_setup : head_setup[current_cluster];
-  assign bound_so = look_through ? behind_so : head_so[current_cluster];
+  // marker look-through
+  // A marker at the current slice's head is popped without a load slot, and
+  // the candidate of the same cycle is the entry behind it. The select and the
+  // candidate's own fields follow the head's marker bit alone, which differs
+  // from the exact look-through only when nothing can load.
+  logic marker_ahead;
+  logic look_through;
+
+  assign marker_ahead = |(head_select & slot_marker);
+  assign look_through = current_valid & |(head_select & occupied & slot_marker);
+  assign select = marker_ahead ? behind_select : head_select;
+
+  // candidate fields
+  logic candidate_last;
+
+  assign candidate_last = |(select & slot_last);
+  assign bound_setup = |(select & slot_setup);
+  assign bound_so = |(select & slot_so);
 
   // tag check and load decision
-  logic behind_load;
-  logic behind_wrong;
+  logic head_load;
+  logic head_marker;
   logic head_mismatch;
+  logic behind_load;
   logic candidate_mismatch;
   logic stop;
 
-  assign behind_load = same_slice ? second_load[current_cluster] : other_load[next_cluster];
-  assign behind_wrong = same_slice ? second_wrong[current_cluster] : other_wrong[next_cluster];
-  assign head_mismatch = current_valid & head_wrong[current_cluster];
-  assign candidate_mismatch = look_through & next_valid & behind_wrong;
+  assign head_load = |(head_select & slot_head_load);
+  assign head_marker = |(head_select & slot_head_marker);
+  assign head_mismatch = current_valid & |(head_select & slot_head_wrong);
+  assign behind_load = |(behind_select & slot_behind_load);
+  assign candidate_mismatch = look_through & next_valid & |(behind_select & slot_behind_wrong);
   assign stop = stopped | head_mismatch | candidate_mismatch;
-  assign loadable = ~stopped & current_valid & (direct_load[current_cluster] | marker_match[current_cluster] & next_valid & behind_load);
+  assign loadable = ~stopped & current_valid & (head_load | head_marker & next_valid & behind_load);
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -153,11 +138,10 @@ module gsoa_merge_selector (
   // pops and retires
   assign retire_marker = look_through & ~stop;
   assign retire_candidate = loadable & candidate_last;
-  assign retire_load = advance & candidate_last;
+  assign load_select = loadable ? select : '0;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_pop
     assign pop_marker[slice] = retire_marker & (current_cluster == 2'(slice));
-    assign pop_load[slice] = advance & (candidate_slice == 2'(slice));
   end
 
 endmodule

@@ -15,7 +15,7 @@ module gsoa_merge_tokens (
 
   input  logic        retire_marker,
   input  logic        retire_candidate,
-  input  logic        retire_load,
+  input  logic        ports_ready,
   output logic        event_invocation
 );
 
@@ -28,23 +28,37 @@ module gsoa_merge_tokens (
   logic        read_enable;
   logic [6:0]  read_row;
   logic [63:0] read_data;
-  logic        push;
 
-  assign push = token_valid & token_ready;
   assign current_cluster = current_token[1:0];
   assign current_tag = current_token[15:2];
   assign next_cluster = next_token[1:0];
   assign next_tag = next_token[15:2];
 
+  // arrival register
+  // The port ends in this register, so token_valid and token_data reach no
+  // decision in the cycle they arrive.
+  logic        arrival_valid;
+  logic [15:0] arrival_token;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      arrival_valid <= 1'b0;
+    else
+      arrival_valid <= token_valid & token_ready;
+  end
+
+  always_ff @(posedge clk)
+    arrival_token <= token_data;
+
   // token memory
-  // Every accepted token is written to its row, and a token that goes straight
+  // Every arriving token is written to its row, and a token that goes straight
   // to the flops frees that row in the same cycle. This keeps the write port
   // independent of the output readies.
   gsoa_ram_128x64 u_ram (
     .clk           (clk),
-    .write_enable  (push),
+    .write_enable  (arrival_valid),
     .write_address (write_address),
-    .write_data    ({48'd0, token_data}),
+    .write_data    ({48'd0, arrival_token}),
     .read_enable   (read_enable),
     .read_address  (read_row),
     .read_data     (read_data)
@@ -52,7 +66,7 @@ module gsoa_merge_tokens (
 
   // oldest token outside the flops
   // read_valid is set while the macro output holds row read_address. With no
-  // stored row, an arriving token bypasses the macro.
+  // stored row, the arriving token bypasses the macro.
   logic        incoming_valid;
   logic [15:0] incoming_token;
   logic        stored_none;
@@ -60,8 +74,8 @@ module gsoa_merge_tokens (
 
   assign stored_none = stored == 8'd0;
   assign stored_several = stored > 8'd1;
-  assign incoming_valid = read_valid | (push & stored_none);
-  assign incoming_token = read_valid ? read_data[15:0] : token_data;
+  assign incoming_valid = read_valid | (arrival_valid & stored_none);
+  assign incoming_token = read_valid ? read_data[15:0] : arrival_token;
 
   // next state without a retiring load
   logic [1:0]  occupancy;
@@ -85,11 +99,13 @@ module gsoa_merge_tokens (
   logic        current_valid_load;
   logic [15:0] current_token_load;
   logic        next_valid_load;
+  logic        taken_load;
 
   assign remaining_load = remaining_hold - 2'd1;
   assign current_valid_load = remaining_load != 2'd0 || incoming_valid;
   assign current_token_load = remaining_load == 2'd0 ? incoming_token : next_token;
   assign next_valid_load = remaining_load == 2'd1 && incoming_valid;
+  assign taken_load = incoming_valid;
 
   // read port
   // The macro pins never wait for the readies. When the candidate would retire
@@ -103,26 +119,26 @@ module gsoa_merge_tokens (
   assign read_enable = read_valid ? read_after & stored_several : ~stored_none;
   assign read_row = read_after ? read_address_after : read_address;
 
-  // row count
-  // push follows the token port late in the cycle, so the count is formed for
-  // both cases and push only selects.
-  logic       slot_free;
-  logic       taken;
-  logic [7:0] stored_above;
-  logic [7:0] stored_below;
-  logic [7:0] stored_idle;
-  logic [7:0] stored_pushed;
-  logic [7:0] stored_next;
-  logic       read_valid_next;
+  // row count and read state for both cases of the retiring load
+  logic [7:0] stored_arrived;
+  logic [7:0] stored_hold;
+  logic [7:0] stored_load;
+  logic       read_valid_hold;
+  logic       read_valid_load;
 
-  assign slot_free = retire_load | remaining_hold != 2'd2;
-  assign taken = incoming_valid & slot_free;
-  assign stored_above = stored + 8'd1;
-  assign stored_below = stored - 8'd1;
-  assign stored_idle = read_valid & slot_free ? stored_below : stored;
-  assign stored_pushed = (read_valid | stored_none) & slot_free ? stored : stored_above;
-  assign stored_next = push ? stored_pushed : stored_idle;
-  assign read_valid_next = read_enable ? read_after == taken : read_valid & ~taken;
+  assign stored_arrived = stored + {7'd0, arrival_valid};
+  assign stored_hold = stored_arrived - {7'd0, taken_hold};
+  assign stored_load = stored_arrived - {7'd0, taken_load};
+  assign read_valid_hold = read_enable ? read_after == taken_hold : read_valid & ~taken_hold;
+  assign read_valid_load = read_enable ? read_after == taken_load : read_valid & ~taken_load;
+
+  // retire_load arrives late and only selects between the two cases, so no
+  // arithmetic follows it
+  logic       retire_load;
+  logic [6:0] read_address_hold;
+
+  assign retire_load = ports_ready & retire_candidate;
+  assign read_address_hold = taken_hold ? read_address_after : read_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -132,15 +148,13 @@ module gsoa_merge_tokens (
       read_address <= 7'd0;
       stored <= 8'd0;
       read_valid <= 1'b0;
-      token_ready <= 1'b0;
     end else begin
       current_valid <= retire_load ? current_valid_load : current_valid_hold;
       next_valid <= retire_load ? next_valid_load : next_valid_hold;
-      write_address <= write_address + {6'd0, push};
-      read_address <= taken ? read_address_after : read_address;
-      stored <= stored_next;
-      read_valid <= read_valid_next;
-      token_ready <= ~stored_next[7];
+      write_address <= write_address + {6'd0, arrival_valid};
+      read_address <= retire_load & taken_load ? read_address_after : read_address_hold;
+      stored <= retire_load ? stored_load : stored_hold;
+      read_valid <= retire_load ? read_valid_load : read_valid_hold;
     end
   end
 
@@ -149,24 +163,38 @@ module gsoa_merge_tokens (
     next_token <= retire_load ? incoming_token : next_token_hold;
   end
 
+  // port ready
+  // Every token taken at the port must find a free row when it leaves the
+  // arrival register. The ready counts the stored rows, the arrival register
+  // and a transfer of this cycle, which selects between the two limits at the
+  // end. Retires are not waited for.
+  always_ff @(posedge clk) begin
+    if (reset)
+      token_ready <= 1'b0;
+    else
+      token_ready <= token_valid & token_ready ? stored_arrived < 8'd127 : stored_arrived < 8'd128;
+  end
+
   // retire events
   // A marker and a load can retire two tokens in one cycle, and the second
   // pulse is sent in a later cycle. The owed count stays below four, because
   // two retires need both flops full and at most one token enters them a cycle.
   logic [1:0] owed;
-  logic [2:0] owed_total;
-  logic       owed_any;
+  logic [2:0] owed_hold;
+  logic [1:0] owed_next_hold;
+  logic       owed_any_hold;
 
-  assign owed_total = {1'b0, owed} + {2'd0, retire_marker} + {2'd0, retire_load};
-  assign owed_any = owed_total != 3'd0;
+  assign owed_hold = {1'b0, owed} + {2'd0, retire_marker};
+  assign owed_any_hold = owed_hold != 3'd0;
+  assign owed_next_hold = 2'(owed_hold - {2'd0, owed_any_hold});
 
   always_ff @(posedge clk) begin
     if (reset) begin
       owed <= 2'd0;
       event_invocation <= 1'b0;
     end else begin
-      owed <= 2'(owed_total - {2'd0, owed_any});
-      event_invocation <= owed_any;
+      owed <= retire_load ? owed_hold[1:0] : owed_next_hold;
+      event_invocation <= retire_load | owed_any_hold;
     end
   end
 
