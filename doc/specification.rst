@@ -83,7 +83,7 @@ Units
      - ``TRI_QUEUE_DEPTH`` entries in flops, whose head drives the partition bus
    * - Token FIFO
      - merge
-     - 128 tokens in one 128x64 macro (one token per row) and the next two tokens in flops
+     - An arrival register at the port, 128 tokens in one 128x64 macro (one token per row) and the next two tokens in flops
    * - Input buffers
      - merge
      - One two-entry buffer for each slice, with a registered ready
@@ -160,7 +160,7 @@ The setup and stream-out registers have separate load enables. In the base revis
 
 When the loaded entry is its invocation's last, the current slice register takes the next token's cluster, so the next candidate comes from that slice's input buffer. A marker never takes a load slot. When the selected buffer's head is a marker, it is popped and the candidate of the same cycle comes from the slice that the following token names. This is why two tokens are kept in flops. One marker is looked through per cycle. A second marker at the same switch (an invocation that ends in a strip too short for a triangle, followed by an empty one) costs one idle cycle at setup, which meets the specification's rule that the merge switches to the next invocation's slice in the cycle after the last triangle, and keeps the selector a single look-ahead deep.
 
-Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
+Every merge input ends in a register. The free slot of each input buffer takes the partition bus in every cycle and the bus valid only marks it occupied, and a token waits one cycle in an arrival register before it is written into the macro or the token flops. Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
 
 When a token's tag differs from the full tag of the selected slice's head entry, the merge sets a sticky error and stops with both output valids low until a core reset.
 
