@@ -1,0 +1,138 @@
+# the project's own checks that need the simulator or the layout tool
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 2
+# final or 2_place
+CHECK_STAGE ?= final
+CHECK_MODELS = $(CHECKS_DIR)/models/cells.v
+MACRO_MODELS = rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_32x46.v
+GATE_SIM = $(POPPY) sim -nospecify --threads $(CHECK_THREADS)
+check_netlist = $(PNR_DIR)/$(1)/$(CHECK_STAGE).v
+
+$(CHECK_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(ASAP7_DIR)/verilog/stdcell --out $@
+
+# scan shift through every chain; the top runs with its partitions' netlists and chains
+scan_top_slice = gsoa_slice
+scan_top_merge = gsoa_merge
+scan_top_top = gsoa
+scan_netlists_slice = $(call check_netlist,gsoa_slice)
+scan_netlists_merge = $(call check_netlist,gsoa_merge)
+scan_netlists_top = $(call check_netlist,gsoa) $(call check_netlist,gsoa_slice) $(call check_netlist,gsoa_merge)
+scan_chains_slice = --chains $(PNR_DIR)/gsoa_slice/scan_chains.txt
+scan_chains_merge = --chains $(PNR_DIR)/gsoa_merge/scan_chains.txt
+scan_chains_top = --chains $(PNR_DIR)/gsoa/scan_chains.txt \
+	$(foreach part,u_slice0:0 u_slice1:6 u_slice2:12 u_slice3:18,--part $(part):$(PNR_DIR)/gsoa_slice/scan_chains.txt) \
+	--part u_merge:24:$(PNR_DIR)/gsoa_merge/scan_chains.txt
+scan_chains_bad = --chains tests/cases/checks_bad/scan_bad_chains.txt
+scan_top_bad = scan_bad
+scan_netlists_bad = tests/cases/checks_bad/scan_bad.v
+
+# runs the scan check of one level into a folder: level, folder
+define scan_check
+	@mkdir -p $(2)
+	python3 scripts/scan_shift.py bench --top $(scan_top_$(1)) $(addprefix --netlist ,$(scan_netlists_$(1))) $(scan_chains_$(1)) \
+		--bench $(2)/scan_tb.sv --expect $(2)/expect.json > $(2)/check.log 2>&1 || { cat $(2)/check.log; exit 1; }
+	$(GATE_SIM) --top scan_tb $(CHECK_MODELS) $(MACRO_MODELS) $(scan_netlists_$(1)) $(2)/scan_tb.sv > $(2)/sim.log 2>&1 \
+		|| { status=$$?; tail -n 20 $(2)/sim.log; echo "FAIL simulation: exit $$status"; exit 1; }
+	python3 scripts/scan_shift.py judge --expect $(2)/expect.json --log $(2)/sim.log > $(2)/judge.log 2>&1; \
+		status=$$?; grep -v '^PASS chain' $(2)/judge.log; exit $$status
+endef
+
+check-scan-slice check-scan-merge check-scan-top: check-scan-%: $(CHECK_MODELS)
+	$(call scan_check,$*,$(CHECKS_DIR)/scan/$*)
+
+check-scan: check-scan-slice check-scan-merge check-scan-top
+
+# the check must refuse a broken, a mis-ordered and a mixed chain, a flop left off and a synchronizer on a chain
+check-bad-scan: $(CHECK_MODELS)
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-bad-run > $(CHECKS_DIR)/bad/scan.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/scan.log; echo "scan_shift passed bad chains"; exit 1; fi
+	@for expected in $$(cat tests/cases/checks_bad/scan_expected.txt); do \
+		grep -q "^FAIL $$expected:" $(CHECKS_DIR)/bad/scan.log \
+		|| { cat $(CHECKS_DIR)/bad/scan.log; echo "scan_shift missed $$expected"; exit 1; }; done
+	@grep '^FAIL' $(CHECKS_DIR)/bad/scan.log
+
+check-scan-bad-run:
+	$(call scan_check,bad,$(CHECKS_DIR)/scan/bad)
+
+# no control output unknown after reset, from unknown registers
+reset_x_files_rtl = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(call design_files,gsoa)
+reset_x_files_netlist = -nospecify $(CHECK_MODELS) $(MACRO_MODELS) \
+	$(call check_netlist,gsoa) $(call check_netlist,gsoa_slice) $(call check_netlist,gsoa_merge)
+reset_x_files_bad = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
+	$(filter-out rtl/gsoa_merge%,$(call design_files,gsoa)) tests/cases/checks_bad/merge_unreset.sv
+
+check-reset-x-rtl check-reset-x-netlist check-reset-x-bad-run: check-reset-x-%: $(CHECK_MODELS)
+	@mkdir -p $(CHECKS_DIR)/reset_x
+	$(POPPY) sim --threads $(CHECK_THREADS) --top reset_x_tb $(reset_x_files_$(patsubst %-run,%,$*)) tests/reset_x_tb.sv \
+		> $(CHECKS_DIR)/reset_x/$*.log 2>&1; status=$$?; \
+		grep -m 20 '^ERROR\|^RESET X' $(CHECKS_DIR)/reset_x/$*.log; \
+		grep -q '^RESET X PASS' $(CHECKS_DIR)/reset_x/$*.log && [ $$status -eq 0 ] \
+		|| { tail -n 5 $(CHECKS_DIR)/reset_x/$*.log; echo "FAIL reset_x: exit $$status"; exit 1; }
+
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+# the check must refuse a merge whose setup valid has no reset
+check-bad-reset-x:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x-bad-run > $(CHECKS_DIR)/bad/reset_x.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/reset_x.log; echo "the reset bench passed an unreset valid"; exit 1; fi
+	@grep -m 3 '^ERROR\|^RESET X FAIL' $(CHECKS_DIR)/bad/reset_x.log
+	@grep -q 'u_merge.setup_valid is x' $(CHECKS_DIR)/bad/reset_x.log || { echo "the reset bench failed for another reason"; exit 1; }
+
+# flat timing across the hierarchy, on the netlists and parasitics that sign-off wrote for each level
+FLAT_SIGNOFF_DIR ?= build/signoff
+FLAT_TIMER = $(LAYPNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
+flat_netlist = $(FLAT_SIGNOFF_DIR)/$(1)/layout/final.v
+flat_spef = $(FLAT_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+flat_inputs_top = FLAT_TOP=gsoa FLAT_SDC=constraints/gsoa.sdc \
+	FLAT_NETLISTS="$(call flat_netlist,gsoa) $(call flat_netlist,gsoa_slice) $(call flat_netlist,gsoa_merge)" \
+	FLAT_SPEFS="$(foreach index,0 1 2 3,u_slice$(index) $(call flat_spef,gsoa_slice,$(1))) u_merge $(call flat_spef,gsoa_merge,$(1)) - $(call flat_spef,gsoa,$(1))"
+flat_inputs_bad = FLAT_TOP=flat_bad FLAT_SDC=tests/cases/checks_bad/flat_bad.sdc FLAT_NETLISTS=tests/cases/checks_bad/flat_bad.v \
+	FLAT_SPEFS="- tests/cases/checks_bad/flat_bad.spef"
+flat_inputs_missing = FLAT_TOP=flat_bad FLAT_SDC=tests/cases/checks_bad/flat_bad.sdc FLAT_NETLISTS=tests/cases/checks_bad/flat_bad.v \
+	FLAT_SPEFS="- tests/cases/checks_bad/flat_missing.spef"
+
+# design, mode, corner: the mode's SDC at the slow or fast corner
+define flat_check
+	@mkdir -p $(CHECKS_DIR)/flat
+	FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(2) FLAT_CORNER=$(3) $(call flat_inputs_$(1),$(3)) $(FLAT_TIMER) scripts/flat_timing.tcl \
+		> $(CHECKS_DIR)/flat/$(1)_$(2)_$(3).log 2>&1; status=$$?; \
+		grep '^PASS\|^FAIL\|^INFO\|^NOTE\|^FIGURE\|^FAILED\|^PASSED' $(CHECKS_DIR)/flat/$(1)_$(2)_$(3).log; \
+		grep -q '^PASSED' $(CHECKS_DIR)/flat/$(1)_$(2)_$(3).log && [ $$status -eq 0 ]
+endef
+
+define flat_target
+check-flat-timing-$(1)-$(2):
+	$$(call flat_check,top,$(1),$(shell echo $(2) | tr a-z A-Z))
+.PHONY: check-flat-timing-$(1)-$(2)
+endef
+$(foreach mode,func shift,$(foreach corner,ss ff,$(eval $(call flat_target,$(mode),$(corner)))))
+
+check-flat-timing: check-flat-timing-func-ss check-flat-timing-func-ff check-flat-timing-shift-ss check-flat-timing-shift-ff
+
+check-flat-bad-run:
+	$(call flat_check,bad,func,SS)
+
+check-flat-missing-run:
+	$(call flat_check,missing,func,SS)
+
+# the check must refuse negative slack, a net without parasitics and a missing parasitics file
+check-bad-flat-timing:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-bad-run > $(CHECKS_DIR)/bad/flat_timing.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/flat_timing.log; echo "flat_timing passed negative slack"; exit 1; fi
+	@for expected in parasitics setup hold; do grep -q "^FAIL $$expected:" $(CHECKS_DIR)/bad/flat_timing.log \
+		|| { cat $(CHECKS_DIR)/bad/flat_timing.log; echo "flat_timing missed $$expected"; exit 1; }; done
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-missing-run > $(CHECKS_DIR)/bad/flat_timing_missing.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/flat_timing_missing.log; echo "flat_timing passed without parasitics"; exit 1; fi
+	@grep -q '^FAIL run' $(CHECKS_DIR)/bad/flat_timing_missing.log || { cat $(CHECKS_DIR)/bad/flat_timing_missing.log; echo "flat_timing failed for another reason"; exit 1; }
+	@grep -h '^FAIL' $(CHECKS_DIR)/bad/flat_timing.log $(CHECKS_DIR)/bad/flat_timing_missing.log
+
+.PHONY: check-flat-timing check-flat-bad-run check-flat-missing-run check-bad-flat-timing
+
+.PHONY: check-scan check-scan-slice check-scan-merge check-scan-top check-bad-scan check-scan-bad-run \
+	check-reset-x check-reset-x-rtl check-reset-x-netlist check-bad-reset-x check-reset-x-bad-run
