@@ -89,3 +89,11 @@ bench-%:
 
 .PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256 $(EQCHECK_DIR)/%/inputs.sha256
 .PHONY: tools_always synth-slice synth-merge synth-top eqcheck-slice eqcheck-merge eqcheck-top
+
+# the slice's placed netlist, with its chains stitched, against the RTL
+PLACED_EQUIVALENCE_DIR ?= build/ci/equivalence
+equivalence-slice-placed:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck-slice EQCHECK_NETLIST_gsoa_slice=$(PNR_DIR)/gsoa_slice/2_place.v \
+		EQCHECK_SCAN=1 EQCHECK_DIR=$(PLACED_EQUIVALENCE_DIR)
+
+.PHONY: equivalence-slice-placed
