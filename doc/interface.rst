@@ -168,9 +168,11 @@ Order tokens and primitive order
 
 An order token names the cluster (bits 1:0) and the full 14-bit order tag (bits 15:2) of one invocation. Tokens arrive in primitive order. The block delivers every triangle of the invocation that the oldest token names, in the order in which its slice formed them, before any triangle of the next token's invocation. The token for an invocation may arrive before or after its records. The block holds up to 128 tokens beyond the two that it is working on. An invocation with no triangle (an empty invocation, one whose strips are all shorter than three vertices, or one whose vertices were all dropped) still consumes its token.
 
+An invocation whose last record is lost stays open in its slice until the cluster sends its next first or empty record, which closes it. Until then the token of that invocation, and every later token, waits at the merge. A cluster that loses the last record of the final invocation it sends therefore holds the merge until it sends another invocation or the core is reset.
+
 When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
 
-The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge looks through one marker in the cycle in which it reaches the head, so the first marker at a switch costs no cycle and each further one costs one cycle. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle.
+The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle: a marker met in the next cycle costs one cycle, because only one token has been taken in since.
 
 Triangle
 --------
@@ -318,7 +320,7 @@ A write takes effect in the core before its AHB data phase ends, so a read that 
 AHB-Lite slave
 --------------
 
-The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back: 5 wait states for an access that follows an idle cycle and 6 for one that follows another access, at the specified clocks. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
+The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back. At the specified clocks a word access takes 5 wait states when at least two idle cycles precede its address phase. An access that follows another access, or a single idle cycle, first waits for the four-phase handshake of the previous access to close, and takes 5 to 7 wait states, depending on the phase between the two asynchronous clocks. Any other access (not a word, or not aligned) is answered after 1 wait state without reaching the core. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
 
 Resets
 ------

@@ -136,7 +136,9 @@ module gsoa_merge_selector (
   end
 
   // pops and retires
-  assign retire_marker = look_through & ~stop;
+  // A marker whose own tag matches is consumed even when the entry behind it
+  // stops the merge, because its invocation has ended and counts as retired.
+  assign retire_marker = look_through & ~stopped & ~head_mismatch;
   assign retire_candidate = loadable & candidate_last;
   assign load_select = loadable ? select : '0;
 

@@ -1,0 +1,249 @@
+Ordering models
+===============
+
+The order in which triangles leave the assembler rests on a small protocol between the clusters, the slices, the token FIFO and the merge. Two Murphi models check it at the smallest sizes at which requests collide. The message model follows records, table entries, queue entries and tokens as messages between independent units. The merge pipeline model follows the merge cycle by cycle, with its token registers, input buffers and output registers. Both check order, loss, duplication and deadlock. Both are in ``formal/`` and are run by ``make model``, outside CI.
+
+Running the models
+------------------
+
+``make model`` generates a checker for every configuration with Rumur (the Debian package ``rumur``), compiles it with ``cc -O2 -mcx16``, and runs it with 4 threads, a memory bound and a time-out of five minutes. A configuration passes only when the checker ends with no error and reports its state count. An error trace, a deadlock, a time-out, a failed build and an output that cannot be read are failures. Every configuration is run, and the target fails if any of them failed. The outputs are written under ``build/model/`` (``MODEL_DIR``), one folder for each configuration, with the checker's full log and a one-line verdict.
+
+``make model-bad`` runs each model once with a seeded fault and passes only when the checker fails with the failure that the fault must cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Configuration
+     - Model
+     - Setting
+   * - ``messages-base``
+     - Message model
+     - Base admission
+   * - ``messages-eco_b``
+     - Message model
+     - ``eco_b`` admission
+   * - ``pipeline-base``
+     - Merge pipeline model
+     - Base load rule, switch rule of the interface specification
+   * - ``pipeline-eco_a``
+     - Merge pipeline model
+     - ``eco_a`` load rule, switch rule of the interface specification
+   * - ``messages-table-one-free`` (seeded fault)
+     - Message model
+     - A first record that meets an open invocation is admitted with one free table entry
+   * - ``pipeline-marker-load-slot`` (seeded fault)
+     - Merge pipeline model
+     - A marker at the head takes a load slot instead of being looked through
+   * - ``pipeline-first-switch-rule`` (first wording)
+     - Merge pipeline model
+     - Base load rule, switch rule that also owes a load to a token still in the FIFO
+
+The switch rules are explained under the merge pipeline model.
+
+Message model
+-------------
+
+The model (``formal/gsoa_messages.m``) contains a token source, two clusters with their slices, and the merge. The primitive order of the invocations and the cluster of each are chosen first, and every later step is one message between two units.
+
+* A cluster sends the records of its invocations in order. A first record is chosen with its empty bit, declared maximum, cut and last bits, and is held on the port until the slice admits it. Vertex records follow, and any vertex may carry a cut. The last record may be lost where the same cluster sends a later invocation, and one stray record may arrive at a slice with no invocation open.
+* The slice admits records by the base or the ``eco_b`` rule into its ring, keeps the open invocation apart, and moves it into the table when it closes. A first record that meets an open invocation closes it and sets the unclosed error bit. A vertex past the declared maximum is dropped and still closes the invocation if its last bit is set.
+* The converter reads one ring entry at a time from the oldest invocation, counting strips, and pushes a triangle, or a marker with the last bit, into the triangle queue. A read needs a free queue entry, as the held read of the specification does.
+* Tokens enter the token FIFO in primitive order. The merge takes the oldest token and then takes entries from that cluster's queue until the invocation's last entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Size
+     - Model
+     - Design
+   * - Clusters
+     - 2
+     - 4
+   * - Invocations in a run
+     - 3
+     - unbounded
+   * - Records of one invocation
+     - 1 to 3
+     - 1 to 1,024 and more
+   * - Declared maximum
+     - 1 to 4
+     - 1 to 1,024
+   * - Ring entries
+     - 3
+     - 128
+   * - Table entries (closed invocations)
+     - 2
+     - 32
+   * - Triangle queue entries
+     - 2
+     - 2 to 4
+   * - Token FIFO entries
+     - 2
+     - 128 and two in flops
+
+The admission rules are those of the interface specification (section Flow control and admission). In the base, a record is admitted while the ring has a free entry. A first or empty record also needs one free table entry, or two while an invocation is open, because it closes that invocation as well. Under ``eco_b`` a first record that is not empty also needs as many free ring entries as its declared maximum, capped at the ring size. The model admits a first record that meets an open invocation in one step with two free table entries, where the design closes the open invocation in one cycle and admits the record in the next with one free entry. The outcome is the same, because only that close writes the table between the two cycles.
+
+Checks
+~~~~~~
+
+Every message that its receiver does not expect stops the check: a ring entry or a queue entry of another invocation, a marker without the last bit, and a write into a full ring, table or queue. The merge checks that each entry belongs to the oldest token, that the triangles of an invocation arrive numbered from 0 without a gap or a repeat, and that tokens retire in primitive order. At the last entry of an invocation, the count of its triangles must equal the count that the cluster's own records give by the strip rule (a strip of k admitted vertices gives k - 2 triangles). When every token has retired, every ring, table and queue must be empty, and each slice's unclosed bit must be set exactly where its cluster lost a last record.
+
+Every rule but the final idle one consumes a record, a token or an entry, so the model's state graph has no cycle. A state other than the end in which no rule is enabled is therefore the only form that a deadlock can take, and the checker reports it as such.
+
+Left out
+~~~~~~~~
+
+* Stream IDs, the first and odd flags, and vertex data. A change of stream ends a strip in the same way as a cut, so the model has cuts only.
+* Cycle timing, the emit skid buffer, the held read and the token registers. Any unit may wait for any number of steps.
+* Invocations of more than three records, so an invocation forms at most one triangle here. The order of triangles within an invocation is checked in the merge pipeline model.
+* The tag check and the merge's stop, since the token source never sends a wrong tag.
+* A last record lost on a cluster's final invocation (see Findings).
+* Reset, the counters, and every error bit other than unclosed and stray.
+
+Results
+~~~~~~~
+
+Figures from ``make model`` and ``make model-bad``, run on the model files of the commit that added this table, with Rumur 2025.02.02 and GCC 12.4, 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 15 30
+
+   * - Configuration
+     - States
+     - Time (s)
+     - Result
+   * - ``messages-base``
+     - 9,360,040
+     - 106
+     - pass
+   * - ``messages-eco_b``
+     - 8,704,798
+     - 104
+     - pass
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster holds its first record on the port until the slice admits it, as the emit handshake requires. A cluster that could pick another record whenever one is refused would hide every admission stall. With the record held, a probe of ``eco_b`` without the cap at the ring size deadlocks at once, because a first record that declares 4 vertices never finds 4 free entries in a ring of 3. The cap is therefore needed, and a testbench case of ``eco_b`` with a declared maximum above 128 covers it in the design.
+
+The seeded fault ``messages-table-one-free`` gives the shortest overflow of the table. One cluster sends three invocations. The first closes and stays in the table because its vertex has not been read, the second opens and loses its last record, and the third's first record is admitted with one free table entry. Closing the second invocation fills the table, and closing the third overflows it.
+
+A last record lost on the final invocation of a cluster leaves that invocation open. Its token then waits at the merge, and every later token waits with it, until that cluster sends another first record. The interface specification now states this outcome. The model lets a last record be lost only where the same cluster sends a later invocation.
+
+Merge pipeline model
+--------------------
+
+The model (``formal/gsoa_merge_pipeline.m``) contains the merge of two slices, cycle by cycle, as the specification describes it (section Output stage). The primitive order is chosen first. Every cycle then draws, independently, ``setup_ready``, ``so_ready``, the binding of the candidate triangle, an entry offered by each slice and a token offered to the FIFO.
+
+* Each slice offers the entries of its invocations in order: triangles numbered from 0, the last of them with the last bit, or a marker with the last bit after zero to two triangles. An entry is written into the merge's two-entry input buffer only when that buffer was not full at the start of the cycle, which is the registered ready.
+* Tokens wait in a FIFO of two, and one token a cycle moves into the two token registers (current and next).
+* A triangle at the head of the current slice's buffer is the candidate. A marker at that head is popped in the same cycle without a load slot, and the candidate is then the entry that follows it: the first entry of the next token's slice, or the second entry of the same buffer when both tokens name one slice. One marker is looked through per cycle.
+* Under the base rule the candidate loads when ``setup_ready`` and ``so_ready`` are both high, and each port's valid is then set if the triangle is bound for it. Under ``eco_a`` it loads when every port it is bound for has its valid low or its ready high, and only those ports load. A triangle bound for neither port loads and is dropped. A port's valid clears when that port takes its triangle.
+* A load of a last entry, and a popped marker, each retire one token, so a cycle can retire two.
+
+The readies never wait for valid. The binding is drawn again in every cycle, which also covers a ``CONTROL`` write in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Size
+     - Model
+     - Design
+   * - Slices
+     - 2
+     - 4
+   * - Invocations in a run
+     - 5
+     - unbounded
+   * - Triangles of one invocation
+     - 0 to 2
+     - unbounded
+   * - Input buffer entries for each slice
+     - 2
+     - 2
+   * - Token registers
+     - 2
+     - 2
+   * - Token FIFO entries
+     - 2
+     - 128
+
+Checks
+~~~~~~
+
+The head of the current slice and the entry behind a marker must belong to the invocations that the two tokens name. At every load the candidate must be the next triangle of the current invocation, a popped marker must follow all of its invocation's triangles, and tokens must retire in primitive order. A port register must never be loaded while it holds a triangle that its port has not taken. Each port register therefore passes the triangles bound for its port once each and in load order, which is primitive order. Under ``eco_a``, a triangle bound only for setup must load whenever setup can take it, whatever ``so_ready`` and ``so_valid`` are. This keeps setup running with ``so_ready`` held low. When every token has retired, the FIFO, the token registers and the buffers must be empty.
+
+The switch rule is checked as a cycle that is owed a load. A cycle owes a load when the current head is a triangle, or when the head is a marker and the entry behind it is a triangle. If the load rule allows that triangle, it must load in that cycle. The switch rule of the interface specification (section Order tokens and primitive order) takes the entry behind the marker from the token in the next register only. The first wording of that rule also counted a token that was still in the FIFO, from its second cycle there on, and is kept as a configuration that must fail (see Findings and decisions).
+
+A cycle that changes the state moves an entry, a token or a triangle forward, so the only cycles in the state graph return a state to itself. A state whose every cycle returns it to itself is reported as a deadlock. The end of the stream toggles a flag, which keeps it apart from that case.
+
+Left out
+~~~~~~~~
+
+* The slices, which are reduced to entries offered in any cycle that the ready allows.
+* Vertex data and stream IDs, of which only the binding is kept.
+* The tag check and the stop, since the offered entries always carry the right tag.
+* The read latency of the token macro, beyond one token a cycle into the registers.
+* The event counters, including the second retire pulse of a cycle that retires two tokens.
+* Reset.
+
+Results
+~~~~~~~
+
+Figures from ``make model`` and ``make model-bad``, run on the model files of the commit that added this table, with Rumur 2025.02.02 and GCC 12.4, 4 threads. A failing run stops at its first error, so its state count is the part explored until then, and it changes from run to run with the order in which the threads meet states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 15 30
+
+   * - Configuration
+     - States
+     - Time (s)
+     - Result
+   * - ``pipeline-base``
+     - 305,089
+     - 57
+     - pass
+   * - ``pipeline-eco_a``
+     - 278,335
+     - 55
+     - pass
+   * - ``pipeline-first-switch-rule`` (must fail)
+     - 118,440
+     - 9
+     - fails as expected: cycle lost at the output
+
+Findings and decisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first wording of the interface's switch rule, in which the first marker at a switch never cost a cycle, failed in both revisions when two tokens retire in one cycle. The sequence is the shortest that the checker found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Token
+     - Cluster
+     - Records
+   * - 0
+     - A
+     - One empty record
+   * - 1
+     - B
+     - Three vertices of one strip, giving one triangle
+   * - 2
+     - A
+     - One empty record
+   * - 3
+     - B
+     - Three or more vertices of one strip
+
+All four tokens are in the block before the records arrive, and both readies are high. In the cycle in which the merge looks through the marker of invocation 0, it loads the only triangle of invocation 1, so tokens 0 and 1 retire together. The token registers take one token a cycle, so in the next cycle only token 2 is in them. The marker of invocation 2 is popped alone, and the first triangle of invocation 3 loads one cycle later. Setup therefore sees one idle cycle between the triangles of invocations 1 and 3, although the marker of invocation 2 is the first marker at that switch. The same happens whichever clusters send invocations 2 and 3, and under ``eco_a`` also with setup's ready low when invocation 1's triangle is bound for neither port. An invocation 1 with two triangles retires its token a cycle after token 0, and no cycle is lost. The interface specification was then settled on the design's behaviour, which meets the requirement that the merge switch to the next invocation's slice in the cycle after the last triangle: a marker is looked through in the same cycle only when the token that follows it is already in the registers, and the extra cycle after a double retire is stated there. ``pipeline-base`` and ``pipeline-eco_a`` check that rule. The first wording is kept as the configuration ``pipeline-first-switch-rule``, which ``make model-bad`` expects to fail with a cycle lost at the output. The sequence above is a case of the testbench's ``strips`` run.
+
+The first wording had to be read with a token that has just arrived in mind. Such a token cannot be in the token registers by the next cycle, so that configuration counts a token in the FIFO only from its second cycle there on.
+
+The binding is drawn in every cycle, not once for each triangle, so a triangle that waits may change its binding. This covers a ``CONTROL`` write while a triangle waits.

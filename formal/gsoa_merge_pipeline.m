@@ -1,0 +1,398 @@
+const
+  CLUSTERS: 2;
+  INVOCATIONS: 5;
+  MAX_TRIANGLES: 2;
+  BUFFER_SIZE: 2;
+  TOKEN_FIFO_SIZE: 2;
+
+  -- revision, switch rule and seeded fault, set by the make fragment
+  ECO_A: false;
+  WAITING_TOKEN_OWES: false;
+  MARKER_LOAD_SLOT: false;
+
+type
+  cluster_t: 0..CLUSTERS-1;
+  tag_t: 0..INVOCATIONS-1;
+  number_t: 0..INVOCATIONS;
+  seq_t: 0..MAX_TRIANGLES;
+  buffer_count_t: 0..BUFFER_SIZE;
+  fifo_count_t: 0..TOKEN_FIFO_SIZE;
+  offer_t: enum { NOTHING, TRIANGLE, LAST_TRIANGLE, MARKER };
+
+  -- seq is the number of triangles of the invocation before this entry
+  entry_t: record
+    marker: boolean;
+    last: boolean;
+    tag: tag_t;
+    seq: seq_t;
+  end;
+
+  token_t: record
+    valid: boolean;
+    cluster: cluster_t;
+    tag: tag_t;
+  end;
+
+  -- waiting is set once a token has spent a whole cycle in the FIFO
+  waiting_t: record
+    cluster: cluster_t;
+    tag: tag_t;
+    waiting: boolean;
+  end;
+
+  producer_t: record
+    position: number_t;
+    active: boolean;
+    tag: tag_t;
+    formed: seq_t;
+  end;
+
+  buffer_t: record
+    entries: array [0..BUFFER_SIZE-1] of entry_t;
+    count: buffer_count_t;
+  end;
+
+
+var
+  owner: array [tag_t] of cluster_t;
+  dispatched: number_t;
+  producer: array [cluster_t] of producer_t;
+  buffer: array [cluster_t] of buffer_t;
+  tokens_sent: number_t;
+  fifo: array [0..TOKEN_FIFO_SIZE-1] of waiting_t;
+  fifo_count: fifo_count_t;
+  current: token_t;
+  next: token_t;
+  setup_valid: boolean;
+  so_valid: boolean;
+  delivered: seq_t;
+  retired: number_t;
+  done: boolean;
+
+function Running(): boolean;
+begin
+  return dispatched = INVOCATIONS;
+end;
+
+function NextInvocation(c: cluster_t): number_t;
+begin
+  for k: tag_t do
+    if k >= producer[c].position & owner[k] = c then return k; end;
+  end;
+  return INVOCATIONS;
+end;
+
+function CanOffer(c: cluster_t; offer: offer_t): boolean;
+begin
+  if offer = NOTHING then return true; end;
+  if buffer[c].count = BUFFER_SIZE then return false; end;
+  if !producer[c].active & NextInvocation(c) = INVOCATIONS then return false; end;
+  if offer = MARKER then return true; end;
+  if !producer[c].active then return offer = LAST_TRIANGLE | MAX_TRIANGLES > 1; end;
+  if offer = TRIANGLE then return producer[c].formed + 1 < MAX_TRIANGLES; end;
+  return producer[c].formed < MAX_TRIANGLES;
+end;
+
+-- selector
+
+function HeadValid(): boolean;
+begin
+  return current.valid & buffer[current.cluster].count > 0;
+end;
+
+function LookThrough(): boolean;
+begin
+  return HeadValid() & buffer[current.cluster].entries[0].marker & !MARKER_LOAD_SLOT;
+end;
+
+-- entry index of the next token's invocation, past the marker
+function BehindIndex(token: token_t): buffer_count_t;
+begin
+  if token.cluster = current.cluster then return 1; else return 0; end;
+end;
+
+function BehindValid(token: token_t): boolean;
+begin
+  return token.valid & buffer[token.cluster].count > BehindIndex(token);
+end;
+
+function CandidateValid(): boolean;
+var behind: entry_t;
+begin
+  if !HeadValid() then return false; end;
+  if !LookThrough() then return true; end;
+  if !BehindValid(next) then return false; end;
+  behind := buffer[next.cluster].entries[BehindIndex(next)];
+  return !behind.marker;
+end;
+
+function CandidateCluster(): cluster_t;
+begin
+  if LookThrough() then return next.cluster; else return current.cluster; end;
+end;
+
+function CandidateIndex(): buffer_count_t;
+begin
+  if LookThrough() then return BehindIndex(next); else return 0; end;
+end;
+
+function CandidateTriangle(): boolean;
+begin
+  return CandidateValid() & !buffer[CandidateCluster()].entries[CandidateIndex()].marker;
+end;
+
+function Allowed(setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so: boolean): boolean;
+begin
+  if !ECO_A then return setup_ready & so_ready; end;
+  return (bound_setup -> !setup_valid | setup_ready) & (bound_so -> !so_valid | so_ready);
+end;
+
+-- A cycle owes a load for a triangle at the current head, or for one behind a
+-- single marker whose following token is in the flops. WAITING_TOKEN_OWES
+-- also owes one for a token still in the FIFO from its second cycle there on,
+-- the first wording of the switch rule, which the design does not meet.
+function Owed(): boolean;
+var lookahead: token_t;
+begin
+  if !HeadValid() then return false; end;
+  if !buffer[current.cluster].entries[0].marker then return true; end;
+  lookahead := next;
+  if WAITING_TOKEN_OWES & !next.valid & fifo_count > 0 then
+    if fifo[0].waiting then
+      lookahead.valid := true;
+      lookahead.cluster := fifo[0].cluster;
+      lookahead.tag := fifo[0].tag;
+    end;
+  end;
+  if !BehindValid(lookahead) then return false; end;
+  return !buffer[lookahead.cluster].entries[BehindIndex(lookahead)].marker;
+end;
+
+-- updates
+
+procedure Pop(c: cluster_t; index: buffer_count_t);
+begin
+  alias b: buffer[c] do
+    assert index < b.count "pop of an empty buffer entry";
+    for i := 0 to BUFFER_SIZE-2 do
+      if i >= index & i + 1 < b.count then b.entries[i] := b.entries[i+1]; end;
+    end;
+    undefine b.entries[b.count-1];
+    b.count := b.count - 1;
+  end;
+end;
+
+procedure Produce(c: cluster_t; offer: offer_t);
+begin
+  alias p: producer[c] do
+    if offer != NOTHING then
+      if !p.active then
+        p.tag := NextInvocation(c);
+        p.position := p.tag + 1;
+        p.formed := 0;
+        p.active := true;
+      end;
+
+      alias b: buffer[c] do
+        assert b.count < BUFFER_SIZE "input buffer overflow";
+        b.entries[b.count].marker := offer = MARKER;
+        b.entries[b.count].last := offer != TRIANGLE;
+        b.entries[b.count].tag := p.tag;
+        b.entries[b.count].seq := p.formed;
+        b.count := b.count + 1;
+      end;
+
+      if offer != MARKER then p.formed := p.formed + 1; end;
+      if offer != TRIANGLE then
+        p.active := false;
+        undefine p.tag;
+        undefine p.formed;
+      end;
+    end;
+  end;
+end;
+
+-- a port register is loaded only when empty or taken in the same cycle
+procedure Load(var valid: boolean; bound: boolean);
+begin
+  assert !valid "pending triangle overwritten";
+  valid := bound;
+end;
+
+procedure RetireToken();
+begin
+  assert current.tag = retired "token retired out of order";
+  retired := retired + 1;
+  current := next;
+  undefine next;
+  next.valid := false;
+end;
+
+function Finished(): boolean;
+begin
+  return retired = INVOCATIONS & !setup_valid & !so_valid;
+end;
+
+startstate "reset"
+begin
+  undefine owner;
+  dispatched := 0;
+  for c: cluster_t do
+    undefine producer[c];
+    producer[c].position := 0;
+    producer[c].active := false;
+    undefine buffer[c];
+    buffer[c].count := 0;
+  end;
+  tokens_sent := 0;
+  undefine fifo;
+  fifo_count := 0;
+  undefine current;
+  current.valid := false;
+  undefine next;
+  next.valid := false;
+  setup_valid := false;
+  so_valid := false;
+  delivered := 0;
+  retired := 0;
+  done := false;
+end;
+
+ruleset c: cluster_t do
+  rule "dispatch"
+    dispatched < INVOCATIONS
+  ==>
+  begin
+    owner[dispatched] := c;
+    dispatched := dispatched + 1;
+  end;
+end;
+
+-- one core cycle with every input of the merge
+ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so: boolean;
+        offer0: offer_t; offer1: offer_t; token: boolean do
+  rule "cycle"
+    Running()
+    & ((bound_setup | bound_so) -> CandidateTriangle())
+    & CanOffer(0, offer0)
+    & CanOffer(1, offer1)
+    & (token -> tokens_sent < INVOCATIONS & fifo_count < TOKEN_FIFO_SIZE)
+  ==>
+  var look_through: boolean;
+      candidate_valid: boolean;
+      candidate: entry_t;
+      candidate_cluster: cluster_t;
+      candidate_index: buffer_count_t;
+      head: entry_t;
+      load: boolean;
+      owed: boolean;
+      retires: 0..2;
+  begin
+    -- selection from the registers
+    look_through := LookThrough();
+    candidate_valid := CandidateValid();
+    owed := Owed();
+    undefine head;
+    undefine candidate;
+    undefine candidate_cluster;
+    undefine candidate_index;
+    if HeadValid() then
+      head := buffer[current.cluster].entries[0];
+      assert head.tag = current.tag "head entry of another invocation";
+    end;
+    if look_through & BehindValid(next) then
+      assert buffer[next.cluster].entries[BehindIndex(next)].tag = next.tag "entry behind the marker of another invocation";
+    end;
+    if candidate_valid then
+      candidate_cluster := CandidateCluster();
+      candidate_index := CandidateIndex();
+      candidate := buffer[candidate_cluster].entries[candidate_index];
+    end;
+
+    -- load rule
+    load := candidate_valid & Allowed(setup_ready, so_ready, bound_setup, bound_so);
+
+    assert owed & Allowed(setup_ready, so_ready, bound_setup, bound_so) -> load & !candidate.marker
+      "cycle lost at the output";
+    assert ECO_A & CandidateTriangle() & bound_setup & !bound_so & (!setup_valid | setup_ready) -> load
+      "setup held back by stream-out";
+
+    -- output registers
+    if setup_ready then setup_valid := false; end;
+    if so_ready then so_valid := false; end;
+    if load & !candidate.marker then
+      if !ECO_A | bound_setup then Load(setup_valid, bound_setup); end;
+      if !ECO_A | bound_so then Load(so_valid, bound_so); end;
+    end;
+
+    -- pops and order within the invocation
+    retires := 0;
+    if look_through then
+      assert head.seq = delivered "triangle lost before the marker";
+      delivered := 0;
+      retires := 1;
+    end;
+    if load then
+      assert candidate.seq = delivered "triangle out of order or repeated";
+      if candidate.last then
+        delivered := 0;
+        retires := retires + 1;
+      elsif !candidate.marker then
+        delivered := delivered + 1;
+      end;
+      Pop(candidate_cluster, candidate_index);
+    end;
+    if look_through then Pop(current.cluster, 0); end;
+    if retires > 0 then RetireToken(); end;
+    if retires > 1 then RetireToken(); end;
+
+    -- one token a cycle from the FIFO into the two token registers
+    if fifo_count > 0 & !next.valid then
+      if current.valid then
+        next.valid := true;
+        next.cluster := fifo[0].cluster;
+        next.tag := fifo[0].tag;
+      else
+        current.valid := true;
+        current.cluster := fifo[0].cluster;
+        current.tag := fifo[0].tag;
+      end;
+      for i := 1 to TOKEN_FIFO_SIZE-1 do
+        if i < fifo_count then fifo[i-1] := fifo[i]; end;
+      end;
+      undefine fifo[fifo_count-1];
+      fifo_count := fifo_count - 1;
+    end;
+    for i := 0 to TOKEN_FIFO_SIZE-1 do
+      if i < fifo_count then fifo[i].waiting := true; end;
+    end;
+    if token then
+      fifo[fifo_count].waiting := false;
+      fifo[fifo_count].cluster := owner[tokens_sent];
+      fifo[fifo_count].tag := tokens_sent;
+      fifo_count := fifo_count + 1;
+      tokens_sent := tokens_sent + 1;
+    end;
+
+    -- slice entries arrive behind the registered ready
+    Produce(0, offer0);
+    Produce(1, offer1);
+  end;
+end;
+
+-- Every cycle that changes the state moves an entry, a token or a triangle
+-- forward, so a state whose every cycle leads back to itself is a deadlock.
+-- The end of the stream toggles a flag to keep it apart from that case.
+rule "end of stream"
+  Finished()
+==>
+begin
+  done := !done;
+end;
+
+invariant "the last token leaves the merge empty"
+  retired = INVOCATIONS ->
+    (fifo_count = 0 & !next.valid & !current.valid
+     & forall c: cluster_t do
+         buffer[c].count = 0 & !producer[c].active & NextInvocation(c) = INVOCATIONS
+       end);

@@ -1,0 +1,96 @@
+# ordering protocol models, run outside CI
+
+MODEL_DIR ?= build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+MODEL_MEMORY_KB ?= 4194304
+RUMUR ?= rumur
+MODEL_CC ?= cc
+
+MODEL_DEADLOCK_gsoa_messages = stuck
+MODEL_DEADLOCK_gsoa_merge_pipeline = stuttering
+
+# configurations: model file and the constants that differ from the file
+MODEL_FILE_messages-base = gsoa_messages
+MODEL_SET_messages-base =
+MODEL_FILE_messages-eco_b = gsoa_messages
+MODEL_SET_messages-eco_b = ECO_B=true
+MODEL_FILE_pipeline-base = gsoa_merge_pipeline
+MODEL_SET_pipeline-base = WAITING_TOKEN_OWES=false
+MODEL_FILE_pipeline-eco_a = gsoa_merge_pipeline
+MODEL_SET_pipeline-eco_a = ECO_A=true WAITING_TOKEN_OWES=false
+
+# seeded faults and the failure that each must produce
+MODEL_FILE_messages-table-one-free = gsoa_messages
+MODEL_SET_messages-table-one-free = TABLE_ONE_FREE=true
+MODEL_EXPECT_messages-table-one-free = invocation table overflow
+MODEL_FILE_pipeline-marker-load-slot = gsoa_merge_pipeline
+MODEL_SET_pipeline-marker-load-slot = MARKER_LOAD_SLOT=true WAITING_TOKEN_OWES=false
+MODEL_EXPECT_pipeline-marker-load-slot = cycle lost at the output
+
+# the first wording of the switch rule, which also owed a load to a token still in the FIFO; the design
+# takes one token a cycle into its registers, and the specification was settled on that
+MODEL_FILE_pipeline-first-switch-rule = gsoa_merge_pipeline
+MODEL_SET_pipeline-first-switch-rule = WAITING_TOKEN_OWES=true
+MODEL_EXPECT_pipeline-first-switch-rule = cycle lost at the output
+
+MODEL_RUNS = messages-base messages-eco_b pipeline-base pipeline-eco_a
+MODEL_BAD_RUNS = messages-table-one-free pipeline-marker-load-slot pipeline-first-switch-rule
+
+.PHONY: model model-bad
+
+# Every configuration is run, and the target fails if any of them did.
+model:
+	@failed=0; \
+	for run in $(MODEL_RUNS); do \
+	  $(MAKE) --no-print-directory model-run-$$run || failed=1; \
+	done; \
+	exit $$failed
+
+# A seeded fault passes only when its checker reports the expected failure.
+model-bad:
+	@failed=0; \
+	$(foreach run,$(MODEL_BAD_RUNS), \
+	if $(MAKE) --no-print-directory model-run-$(run); then \
+	  echo "$(run): the seeded fault was not caught"; \
+	  failed=1; \
+	elif grep -qF "$(MODEL_EXPECT_$(run))" $(MODEL_DIR)/$(run)/verdict; then \
+	  echo "$(run): caught as expected"; \
+	else \
+	  echo "$(run): failed for another reason than the seeded fault"; \
+	  failed=1; \
+	fi;) \
+	exit $$failed
+
+model-run-%:
+	@dir=$(MODEL_DIR)/$*; \
+	rm -rf $$dir; \
+	mkdir -p $$dir; \
+	verdict() { echo "$$1" | tee $$dir/verdict; }; \
+	test -n "$(MODEL_FILE_$*)" || { verdict "$*: FAIL, no such configuration"; exit 1; }; \
+	cp formal/$(MODEL_FILE_$*).m $$dir/model.m; \
+	for setting in $(MODEL_SET_$*); do \
+	  name=$${setting%%=*}; \
+	  value=$${setting#*=}; \
+	  sed -i "s/^  $$name: [a-z]*;$$/  $$name: $$value;/" $$dir/model.m; \
+	  grep -q "^  $$name: $$value;$$" $$dir/model.m || { verdict "$*: FAIL, constant $$name not set"; exit 1; }; \
+	done; \
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$(MODEL_FILE_$*)) \
+	  --output $$dir/model.c $$dir/model.m > $$dir/rumur.log 2>&1 || { verdict "$*: FAIL, rumur: $$(head -n 1 $$dir/rumur.log)"; exit 1; }; \
+	$(MODEL_CC) -O2 -mcx16 -pthread -o $$dir/checker $$dir/model.c > $$dir/cc.log 2>&1 || { verdict "$*: FAIL, compiler: $$(head -n 1 $$dir/cc.log)"; exit 1; }; \
+	start=$$(date +%s%N); \
+	code=0; \
+	( ulimit -v $(MODEL_MEMORY_KB); exec timeout $(MODEL_TIMEOUT) $$dir/checker ) > $$dir/checker.log 2>&1 || code=$$?; \
+	seconds=$$(( ($$(date +%s%N) - start) / 1000000000 )); \
+	explored=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, [0-9]* rules fired in .*/\1/p' $$dir/checker.log); \
+	error=$$(awk '/error trace for the error:/ { getline; getline; sub(/^[[:space:]]*/, ""); print; exit }' $$dir/checker.log); \
+	figures="$${explored:-no} states, $$seconds s"; \
+	if [ $$code -eq 124 ]; then \
+	  verdict "$*: FAIL, time-out after $(MODEL_TIMEOUT) s"; exit 1; \
+	elif [ $$code -eq 0 ] && [ -n "$$explored" ] && grep -q '^[[:space:]]*No error found\.' $$dir/checker.log; then \
+	  verdict "$*: pass, $$figures"; \
+	elif [ -n "$$error" ]; then \
+	  verdict "$*: FAIL, $$error, $$figures"; exit 1; \
+	else \
+	  verdict "$*: FAIL, unparsed result with exit code $$code, $$figures"; exit 1; \
+	fi
