@@ -81,13 +81,13 @@ def write_words(path, words, digits):
             out.write(f"{word:0{digits}x}\n")
 
 
-def main():
+def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=11)
     parser.add_argument("--invocations", type=int, default=160)
     parser.add_argument("--control", type=lambda text: int(text, 0), default=0x55)
     parser.add_argument("--out", type=Path, default=Path(__file__).resolve().parent.parent / "tests" / "cases")
-    arguments = parser.parse_args()
+    arguments = parser.parse_args(argv)
 
     emits, tokens, model = build(arguments.seed, arguments.invocations, arguments.control)
     setup, so = model.setup_stream(), model.so_stream()

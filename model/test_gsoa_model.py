@@ -1,3 +1,6 @@
+from pathlib import Path
+
+import gen_vectors
 from gsoa_model import (DROPPED, INVOCATIONS, STRAY, UNBOUND, Assembler, field_of, make_record,
                         make_token)
 
@@ -116,3 +119,21 @@ def test_binding_and_unbound_count():
     assert [field_of(t, 480, 2) for t in model.setup_stream()] == [1]
     assert [field_of(t, 480, 2) for t in model.so_stream()] == [3]
     assert model.counters[UNBOUND] == 1
+
+
+def test_empty_record_closes_an_open_invocation():
+    model = Assembler(control=0x11)
+    model.token(make_token(2, 5))
+    model.token(make_token(2, 6))
+    send_strip(model, 2, [1, 2, 3, 4], tag=5, max_count=8, last=False)
+    model.emit(2, make_record(9, empty=True, first=True, last=False, tag=6))
+    assert len(model.setup_stream()) == 2
+    assert model.counters[INVOCATIONS] == 2
+    assert model.error_bits() == 0x004
+
+
+def test_committed_vectors_match_the_model(tmp_path):
+    cases = Path(__file__).resolve().parent.parent / "tests" / "cases"
+    gen_vectors.main(["--out", str(tmp_path)])
+    for written in sorted(tmp_path.glob("model_*.hex")):
+        assert written.read_text() == (cases / written.name).read_text(), written.name

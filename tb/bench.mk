@@ -35,7 +35,7 @@ bench: $(BENCH_BINARY) $(BENCH_DATA)
 	  if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "$$run pass $$milliseconds ms"; \
 	  else \
-	    echo "$$run FAIL $$milliseconds ms: $$(grep -m 1 -i 'error' $$log)"; \
+	    echo "$$run FAIL $$milliseconds ms: $$(grep -m 1 '%Error' $$log)"; \
 	    failed=1; \
 	  fi; \
 	  grep '^FIGURE' $$log || true; \

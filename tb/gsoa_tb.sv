@@ -114,20 +114,20 @@ module gsoa_tb;
     forever #(hclk_period_ns / 2.0) hclk = ~hclk;
   end
 
-  // core edges and resets
+  // core edges and resets, where transfers at the first LOST_EDGES edges after rst_n falls are lost in the reset
+  localparam int LOST_EDGES = 2;
+
   longint  edge_count;
   longint  fall_edge;
   longint  rise_edge;
   realtime fall_time;
   realtime rise_time;
   bit      first_release_done;
-  bit      rst_changed;
 
   always @(negedge rst_n) begin
     if ($realtime > 0) begin
       fall_edge = edge_count + 1;
       fall_time = $realtime;
-      rst_changed = 1;
       hold_offered_items();
     end
   end
@@ -135,8 +135,37 @@ module gsoa_tb;
   always @(posedge rst_n) begin
     rise_edge = edge_count + 1;
     rise_time = $realtime;
-    rst_changed = 1;
   end
+
+  // Every change of a handshake output is timed, glitches included. Each must fall on a clk rising edge, also when
+  // rst_n falls just before one, because the outputs come from registers and never from a synchronizer.
+  realtime clk_edge_time;
+  realtime clk_period_seen;
+  realtime handshake_changes [$];
+  string   handshake_names [$];
+
+  always @(emit_ready[0]) note_handshake_change("emit0_ready");
+  always @(emit_ready[1]) note_handshake_change("emit1_ready");
+  always @(emit_ready[2]) note_handshake_change("emit2_ready");
+  always @(emit_ready[3]) note_handshake_change("emit3_ready");
+  always @(token_ready) note_handshake_change("token_ready");
+  always @(setup_valid) note_handshake_change("setup_valid");
+  always @(so_valid) note_handshake_change("so_valid");
+
+  function automatic void note_handshake_change(string name);
+    handshake_changes.push_back($realtime);
+    handshake_names.push_back(name);
+  endfunction
+
+  function automatic void check_handshake_changes(longint n);
+    foreach (handshake_changes[i])
+      if (n > 1 && handshake_changes[i] < clk_edge_time)
+        bench_error($sformatf("edge %0d: %s changed at %0.3f ns, %0.0f ps before the clk edge (rst_n fell at %0.3f ns)",
+                              n, handshake_names[i], handshake_changes[i], (clk_edge_time - handshake_changes[i]) * 1000.0,
+                              fall_time));
+    handshake_changes.delete();
+    handshake_names.delete();
+  endfunction
 
   // sources and sinks
   int          emit_idle_percent [4];
@@ -162,10 +191,6 @@ module gsoa_tb;
   bit          previous_token_valid;
   bit          previous_token_ready;
   logic [15:0] previous_token_data;
-  logic        early_emit_ready [4];
-  logic        early_token_ready;
-  logic        early_setup_valid;
-  logic        early_so_valid;
   bit          waiting_first [5];
 
   // measurements
@@ -232,16 +257,13 @@ module gsoa_tb;
     previous_token_ready = 0;
     previous_token_data = '0;
     waiting_first[4] = 0;
-    rst_changed = 0;
     forever begin
       @(posedge clk);
       edge_count++;
+      if (edge_count > 1) clk_period_seen = $realtime - clk_edge_time;
+      clk_edge_time = $realtime;
       #(early_ns);
-      for (int c = 0; c < 4; c++) early_emit_ready[c] = emit_ready[c];
-      early_token_ready = token_ready;
-      early_setup_valid = setup_valid;
-      early_so_valid = so_valid;
-      rst_changed = 0;
+      check_handshake_changes(edge_count);
       #(drive_ns - early_ns);
       for (int c = 0; c < 4; c++) begin
         emit_valid[c] = next_emit_valid[c];
@@ -261,8 +283,8 @@ module gsoa_tb;
     longint    since_fall = n - fall_edge + 1;
     bit        released = rise_time > fall_time;
     longint    since_rise = released ? n - rise_edge + 1 : 0;
-    bit        gated = since_fall >= 3 && (!released || since_rise <= 5);
-    bit        lost = since_fall <= 2;
+    bit        gated = since_fall > LOST_EDGES && (!released || since_rise <= 5);
+    bit        lost = since_fall <= LOST_EDGES;
     bit        power_up;
     bit        fresh [2];
     bit        both_ready_before;
@@ -279,21 +301,11 @@ module gsoa_tb;
     out_data[0] = setup_data;
     out_data[1] = so_data;
 
-    if (gated && since_fall == 3) begin
+    if (gated && since_fall == LOST_EDGES + 1) begin
       model.reset(n);
       expected_port[0].delete();
       expected_port[1].delete();
       reopen_pending_epoch(n);
-    end
-
-    // handshake outputs come from registers
-    if (!rst_changed && !power_up) begin
-      for (int c = 0; c < 4; c++)
-        if (early_emit_ready[c] !== emit_ready[c])
-          bench_error($sformatf("edge %0d: emit%0d_ready changed inside the cycle", n, c));
-      if (early_token_ready !== token_ready) bench_error($sformatf("edge %0d: token_ready changed inside the cycle", n));
-      if (early_setup_valid !== setup_valid) bench_error($sformatf("edge %0d: setup_valid changed inside the cycle", n));
-      if (early_so_valid !== so_valid) bench_error($sformatf("edge %0d: so_valid changed inside the cycle", n));
     end
 
     // no transfer while the logic behind a port is in reset
@@ -451,7 +463,7 @@ module gsoa_tb;
   // AHB-Lite master, a single process that takes its requests from the tasks below
 
   typedef enum int {RESPONSE_OKAY, RESPONSE_ERROR, RESPONSE_ABORTED} response_t;
-  typedef enum int {BUS_TRANSFER, BUS_CHECK, BUS_CHECK_ALL} bus_operation_t;
+  typedef enum int {BUS_TRANSFER, BUS_CHECK, BUS_CHECK_ALL, BUS_BURST} bus_operation_t;
 
   longint         hclk_count;
   realtime        last_hclk_edge;
@@ -469,6 +481,8 @@ module gsoa_tb;
   logic [31:0]    bus_write_data;
   int             bus_other_wait;
   bit             bus_quiet;
+  bit             bus_nonseq;
+  realtime        bus_address_edge;
   logic [31:0]    bus_read_data;
   response_t      bus_response;
 
@@ -523,14 +537,59 @@ module gsoa_tb;
     end
   end
 
+  // AHB outputs change at an hclk rising edge, or when hresetn falls, after which they hold OKAY with no wait state
+  realtime ahb_changes [$];
+  realtime hresetn_falls [$];
+
+  always @(ahb_hreadyout, ahb_hresp, ahb_hrdata) ahb_changes.push_back($realtime);
+
+  always @(negedge hresetn) begin
+    hresetn_falls.push_back($realtime);
+    #0.001;
+    while (hresetn === 1'b0) begin
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        bench_error($sformatf("%0.3f ns: hresetn is low and the slave answers hreadyout %b, hresp %b", $realtime,
+                              ahb_hreadyout, ahb_hresp));
+      @(ahb_hreadyout, ahb_hresp, hresetn);
+    end
+  end
+
+  initial begin
+    realtime edge_time;
+    forever begin
+      @(posedge hclk);
+      edge_time = $realtime;
+      #(hclk_guard_ns);
+      foreach (ahb_changes[i]) begin
+        bit at_fall;
+        at_fall = 0;
+        foreach (hresetn_falls[f])
+          if (hresetn_falls[f] == ahb_changes[i]) at_fall = 1;
+        if (ahb_changes[i] > 0.0 && ahb_changes[i] < edge_time && !at_fall)
+          bench_error($sformatf("an AHB output changed at %0.3f ns, between hclk edges", ahb_changes[i]));
+      end
+      ahb_changes.delete();
+      hresetn_falls.delete();
+    end
+  end
+
   // the slave's responses
-  bit ahb_in_data;
-  bit ahb_error_first;
-  int ahb_wait_cycles;
+  bit      ahb_in_data;
+  bit      ahb_error_first;
+  int      ahb_wait_cycles;
+  int      ahb_idle_cycles;
+  int      ahb_idle_before;
+  bit      ahb_word;
+  realtime ahb_address_time;
+  realtime hresetn_rise_time;
+
+  always @(posedge hresetn) hresetn_rise_time = $realtime;
 
   initial begin
     ahb_in_data = 0;
     ahb_error_first = 0;
+    ahb_idle_cycles = 0;
+    hresetn_rise_time = 0;
     forever begin
       @(posedge hclk);
       #(hclk_period_ns - hclk_guard_ns);
@@ -560,6 +619,9 @@ module gsoa_tb;
       end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b1) begin
         if (ahb_error_first) bench_error("AHB ERROR response ended as OKAY");
         ahb_in_data = 0;
+        if (ahb_word && ahb_idle_before >= 2 && far_from_resets(ahb_address_time) && ahb_wait_cycles != 6)
+          bench_error($sformatf("a word access addressed at %0.3f ns after %0d idle cycles took %0d wait states, expected 5",
+                                ahb_address_time, ahb_idle_before, ahb_wait_cycles - 1));
       end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0) begin
         if (ahb_error_first) bench_error("AHB ERROR response dropped hresp");
       end else begin
@@ -573,7 +635,21 @@ module gsoa_tb;
       ahb_in_data = 1;
       ahb_error_first = 0;
       ahb_wait_cycles = 0;
+      ahb_idle_before = ahb_idle_cycles;
+      ahb_idle_cycles = 0;
+      ahb_word = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
+      ahb_address_time = last_hclk_edge + hclk_period_ns;
+    end else if (!ahb_in_data) begin
+      ahb_idle_cycles++;
     end
+  endfunction
+
+  // Only word accesses after two or more idle cycles, far from either reset, are held to 5 wait states here. The
+  // bursts of the registers run hold closer spacings to the counts of the specification.
+  function automatic bit far_from_resets(realtime address_time);
+    realtime core_quiet = rise_time + 20 * clk_period_seen + 5 * hclk_period_ns;
+    return hresetn && address_time > hresetn_rise_time + 10 * hclk_period_ns && rise_time > fall_time &&
+           address_time > core_quiet;
   endfunction
 
   // a write whose outcome a core reset may hide is only known to have been possible
@@ -596,7 +672,7 @@ module gsoa_tb;
     ahb_owned = 1;
     ahb_hsel = 1;
     ahb_haddr = bus_address;
-    ahb_htrans = chance(80) ? 2'b10 : 2'b11;
+    ahb_htrans = bus_nonseq || chance(80) ? 2'b10 : 2'b11;
     ahb_hwrite = bus_write;
     ahb_hsize = bus_size;
     ahb_hwdata = $urandom;
@@ -605,6 +681,7 @@ module gsoa_tb;
       hclk_sample_point();
       sampled_ready = ahb_hready === 1'b1;
       sampled_reset = hresetn;
+      if (sampled_ready && sampled_reset) bus_address_edge = last_hclk_edge + hclk_period_ns;
       if (sampled_ready && sampled_reset && is_control) begin
         ahb_epoch = model.add_epoch(bus_write_data[7:0] & CONTROL_MASK[7:0], edge_count);
         ahb_epoch_reset = 0;
@@ -662,6 +739,84 @@ module gsoa_tb;
     ahb_owned = 0;
   endtask
 
+  // Word accesses, each address phase driven in the data phase of the one before, or burst_gap idle cycles after
+  // it ends. A CONTROL write tells the model what it did, as in bus_transfer.
+  int          burst_gap;
+  bit          burst_write [$];
+  logic [11:0] burst_address [$];
+  logic [31:0] burst_data [$];
+  logic [31:0] burst_read [$];
+  response_t   burst_response [$];
+  int          burst_waits [$];
+
+  task automatic drive_burst_address(int index);
+    ahb_hsel = 1;
+    ahb_haddr = burst_address[index];
+    ahb_htrans = 2'b10;
+    ahb_hwrite = burst_write[index];
+    ahb_hsize = 3'd2;
+  endtask
+
+  task automatic bus_burst();
+    int count = burst_address.size();
+    int next_address = 0;
+    int in_data = -1;
+    int idle = 0;
+    bit on_bus = 1;
+    int epochs [$];
+    burst_read.delete();
+    burst_response.delete();
+    burst_waits.delete();
+    for (int i = 0; i < count; i++) begin
+      burst_read.push_back('0);
+      burst_response.push_back(RESPONSE_ABORTED);
+      burst_waits.push_back(0);
+      epochs.push_back(-1);
+    end
+    ahb_owned = 1;
+    other_slave_wait = 0;
+    drive_burst_address(0);
+    while (in_data >= 0 || next_address < count) begin
+      logic sampled_ready;
+      logic sampled_resp;
+      logic [31:0] sampled_data;
+      hclk_sample_point();
+      sampled_ready = ahb_hready;
+      sampled_resp = ahb_hresp;
+      sampled_data = ahb_hrdata;
+      if (sampled_ready === 1'b1 && on_bus && burst_write[next_address] && burst_address[next_address] == ADDR_CONTROL)
+        epochs[next_address] = model.add_epoch(burst_data[next_address][7:0] & CONTROL_MASK[7:0], edge_count);
+      if (in_data >= 0 && sampled_ready === 1'b1) begin
+        burst_response[in_data] = sampled_resp === 1'b0 ? RESPONSE_OKAY : RESPONSE_ERROR;
+        burst_read[in_data] = sampled_data;
+        if (epochs[in_data] >= 0)
+          model.end_epoch(epochs[in_data], burst_response[in_data] == RESPONSE_OKAY ? EPOCH_OK : EPOCH_DEAD, edge_count);
+      end else if (in_data >= 0) begin
+        burst_waits[in_data]++;
+      end
+      hclk_drive_point();
+      if (sampled_ready === 1'b1) begin
+        if (on_bus) begin
+          in_data = next_address;
+          ahb_hwdata = burst_data[in_data];
+          next_address++;
+          idle = 0;
+        end else begin
+          in_data = -1;
+          idle++;
+        end
+        on_bus = next_address < count && (burst_gap == 0 || in_data < 0 && idle >= burst_gap);
+        if (on_bus) begin
+          drive_burst_address(next_address);
+        end else begin
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+        end
+      end
+    end
+    ahb_owned = 0;
+  endtask
+
   // read a register and hold it to the model, allowing a read in traffic the span of its access
   task automatic bus_check(logic [11:0] address);
     longint low_before;
@@ -699,6 +854,7 @@ module gsoa_tb;
       case (bus_operation)
         BUS_TRANSFER: bus_transfer();
         BUS_CHECK: bus_check(bus_address);
+        BUS_BURST: bus_burst();
         default: begin
           automatic logic [11:0] addresses[$] = '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_ERROR, ADDR_COUNT_CLEAR};
           for (int k = 0; k < COUNTERS; k++) addresses.push_back(ADDR_COUNTERS + 12'(4 * k));
@@ -735,11 +891,46 @@ module gsoa_tb;
     response = bus_response;
   endtask
 
+  // a NONSEQ access as the first after a reset, its address phase driven at once
+  task automatic ahb_first(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                           output logic [31:0] read_data, output response_t response);
+    bus_nonseq = 1;
+    ahb_start(write, address, 3'd2, write_data, 0, read_data, response);
+    bus_nonseq = 0;
+  endtask
+
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [2:0] size,
                               input logic [31:0] write_data, output logic [31:0] read_data, output response_t response);
     bus_call(BUS_TRANSFER, 0, write, address, size, write_data, 0, 1);
     read_data = bus_read_data;
     response = bus_response;
+  endtask
+
+  // Word accesses back to back, or with idle cycles between them, checked for their answers and wait states: 5 for
+  // an access that follows an idle cycle and 6 for one that follows another access.
+  task automatic ahb_burst(bit writes[$], logic [11:0] addresses[$], logic [31:0] values[$], int gap = 0);
+    burst_write = writes;
+    burst_address = addresses;
+    burst_data = values;
+    burst_gap = gap;
+    bus_call(BUS_BURST, 0, 0, 0, 3'd2, 0, 0, 1);
+    begin
+      string counts = "";
+      foreach (burst_waits[i]) counts = $sformatf("%s %0d", counts, burst_waits[i]);
+      $display("burst with %0d idle cycles between accesses, wait states:%s", gap, counts);
+    end
+    foreach (addresses[i]) begin
+      int waits = i == 0 || gap > 0 ? 5 : 6;
+      string direction = "read";
+      string what;
+      if (writes[i]) direction = "write";
+      what = $sformatf("access %0d of a burst, %s of %03h", i, direction, addresses[i]);
+      if (burst_response[i] != RESPONSE_OKAY) bench_error($sformatf("%s answered %s", what, burst_response[i].name()));
+      if (!writes[i] && burst_read[i] !== values[i])
+        bench_error($sformatf("%s returned %08h, expected %08h", what, burst_read[i], values[i]));
+      if (burst_waits[i] != waits)
+        bench_error($sformatf("%s took %0d wait states, expected %0d", what, burst_waits[i], waits));
+    end
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
@@ -885,8 +1076,9 @@ module gsoa_tb;
     check_registers();
   endtask
 
-  // Invocation A, then k invocations with no triangle on other clusters, then C, which may trail A by k - 1 idle
-  // cycles at most. The records go in well ahead of the tokens, so every entry already waits when the merge needs it.
+  // Invocation A, then k invocations with no triangle on other clusters, then C. A that ends in a short strip leaves
+  // a marker too. The merge looks through one marker for free at the switch and takes a cycle for each further one.
+  // The records go in well ahead of the tokens, so every entry already waits when the merge needs it.
   task automatic gap_case(int k, int ending, int kind);
     int order[$] = '{0, 1, 2, 3};
     int clusters[$];
@@ -942,7 +1134,8 @@ module gsoa_tb;
       longint first_triangle_c = model.stream[log_c.first_entry].accepted_setup;
       longint record_edge = 0;
       longint token_edge = 0;
-      int allowed = k > 1 ? k - 1 : 0;
+      int markers = k + (ending != 0 ? 1 : 0);
+      int allowed = markers > 1 ? markers - 1 : 0;
       for (int b = first_a; b <= first_c; b++) begin
         if (model.token_log[b].record_edge > record_edge) record_edge = model.token_log[b].record_edge;
         if (model.token_log[b].token_edge > token_edge) token_edge = model.token_log[b].token_edge;
@@ -950,7 +1143,7 @@ module gsoa_tb;
       if (record_edge > model.stream[log_a.first_entry].accepted_setup - 4 || token_edge > last_a - 8)
         bench_error($sformatf("gap case %0d/%0d/%0d: the invocations were not waiting in time", k, ending, kind));
       if (first_triangle_c - last_a - 1 > allowed)
-        bench_error($sformatf("edge %0d: setup took the first triangle of cluster %0d, %0d cycles after the last of cluster %0d (ending %0d) and %0d invocations with no triangle, %0d allowed",
+        bench_error($sformatf("edge %0d: setup took the first triangle of cluster %0d, %0d cycles after the last of cluster %0d (ending %0d) and %0d invocations with no triangle, %0d idle cycles allowed",
                               first_triangle_c, clusters[k + 1], first_triangle_c - last_a - 1, clusters[0], ending, k,
                               allowed));
     end
@@ -1031,7 +1224,9 @@ module gsoa_tb;
     check_registers();
   endtask
 
-  // cluster 3 holds the merge while cluster 1 fills its table, then A loses its last record and B must wait
+  // Cluster 3 holds the merge while cluster 1 closes 31 invocations and opens A, which loses its last record. B's
+  // first record then finds one free table entry and needs two, so it waits at the head of the emit buffer, and
+  // the port takes B's second record at most before the merge moves on.
   task automatic table_admission();
     int lengths[$];
     int streams[$];
@@ -1042,30 +1237,33 @@ module gsoa_tb;
     traffic.emit_queue[3].push_back(make_record(traffic.new_vertex(3), 2'd0, 0, 1, 0, 0, 8, blocker_tag));
     traffic.emit_queue[3].push_back(make_record(traffic.new_vertex(3), 2'd0, 0, 0, 0, 0, 8, blocker_tag));
     traffic.push_strip(1, 30, 0);
-    for (int i = 0; i < 31; i++) traffic.push_token(1, traffic.push_empty(1));
+    for (int i = 0; i < 30; i++) traffic.push_token(1, traffic.push_empty(1));
     lengths = '{4};
     streams = '{0};
     traffic.push_token(1, traffic.push_invocation(1, lengths, streams, 0, 0, 1));
     tag = traffic.take_tag(1);
     traffic.push_token(1, tag);
     watched_cluster = 1;
-    watched_record = make_record(traffic.new_vertex(1), 2'd0, 0, 1, 0, 0, 3, tag);
+    watched_record = make_record(traffic.new_vertex(1), 2'd0, 0, 0, 0, 0, 4, tag);
     watched_edge = -1;
+    traffic.emit_queue[1].push_back(make_record(traffic.new_vertex(1), 2'd0, 0, 1, 0, 0, 4, tag));
+    traffic.emit_queue[1].push_back(make_record(traffic.new_vertex(1), 2'd0, 0, 0, 0, 0, 4, tag));
     traffic.emit_queue[1].push_back(watched_record);
-    traffic.emit_queue[1].push_back(make_record(traffic.new_vertex(1), 2'd0, 0, 0, 0, 0, 3, tag));
-    traffic.emit_queue[1].push_back(make_record(traffic.new_vertex(1), 2'd0, 0, 0, 1, 0, 3, tag));
+    traffic.emit_queue[1].push_back(make_record(traffic.new_vertex(1), 2'd0, 0, 0, 1, 0, 4, tag));
     wait_cycles(400);
     release_edge = edge_count;
     traffic.emit_queue[3].push_back(make_record(traffic.new_vertex(3), 2'd0, 0, 0, 1, 0, 8, blocker_tag));
     wait_idle();
     if (watched_edge >= 0 && watched_edge <= release_edge)
-      bench_error($sformatf("edge %0d: a first record was taken while the table had no room for it and the unclosed invocation",
+      bench_error($sformatf("edge %0d: B's third record was taken while the table had no room for B and the unclosed invocation",
                             watched_edge));
-    if (watched_edge < 0) bench_error("the first record after the lost last record was never taken");
-    $display("table admission: B's first record was taken %0d cycles after cluster 3 released the merge",
+    if (watched_edge < 0) bench_error("B's third record was never taken");
+    $display("table admission: B's third record was taken %0d cycles after cluster 3 released the merge",
              watched_edge - release_edge);
     watched_cluster = -1;
   endtask
+
+  string late_errors [$];
 
   task automatic run_errors();
     int lengths[$];
@@ -1128,6 +1326,23 @@ module gsoa_tb;
     for (int k = COUNT_SETUP; k < COUNTERS; k++) check_register(ADDR_COUNTERS + 12'(4 * k), 1);
 
     // only a core reset restarts the block
+    restart();
+
+    // mismatches met by each slice, in each slot of its input buffer, directly and behind a marker
+    for (int kind = 0; kind < 3; kind++)
+      for (int c = 0; c < 4; c++)
+        for (int slot = 0; slot < 2; slot++) begin
+          tag_mismatch(c, slot, kind);
+          restart();
+        end
+    traffic.push_random_traffic(12, 4'hF, 50);
+    wait_idle();
+    check_registers();
+    foreach (late_errors[i]) $display("%s", late_errors[i]);
+    if (late_errors.size() > 0) bench_error($sformatf("%0d mismatch cases left INVOCATIONS out of range", late_errors.size()));
+  endtask
+
+  task automatic restart();
     core_mid_cycle();
     rst_n = 0;
     wait_cycles(8);
@@ -1138,9 +1353,67 @@ module gsoa_tb;
     traffic.settle(model);
     wait_idle();
     check_registers();
-    traffic.push_random_traffic(12, 4'hF, 50);
-    wait_idle();
-    check_registers();
+  endtask
+
+  // X, whose token carries another tag, reaches the merge right after a core reset, sitting in the given slot of
+  // cluster c's input buffer. The merge meets it at the head after an invocation of c (kind 0), behind the marker of
+  // an empty invocation of another cluster (kind 1), or behind the marker of an empty invocation of c that waited in
+  // the same buffer while another cluster was served (kind 2). The records go in ahead of the tokens, and the
+  // invocation served before X is long, so that every entry waits in its buffer when the merge reaches it.
+  task automatic tag_mismatch(int c, int slot, int kind);
+    int lengths[$];
+    int streams[$];
+    int other = (c + 1 + $urandom_range(2)) % 4;
+    logic [13:0] tags[$];
+    int clusters[$];
+    streams = '{0};
+    if (kind == 2) begin
+      if (slot == 0) begin
+        lengths = '{3};
+        clusters.push_back(c);
+        tags.push_back(traffic.push_invocation(c, lengths, streams));
+      end
+      lengths = '{20};
+      clusters.push_back(other);
+      tags.push_back(traffic.push_invocation(other, lengths, streams));
+      clusters.push_back(c);
+      tags.push_back(traffic.push_empty(c));
+    end else begin
+      lengths = '{20 + slot};
+      clusters.push_back(c);
+      tags.push_back(traffic.push_invocation(c, lengths, streams));
+      if (kind == 1) begin
+        clusters.push_back(other);
+        tags.push_back(traffic.push_empty(other));
+      end
+    end
+    lengths = '{4};
+    clusters.push_back(c);
+    tags.push_back(traffic.push_invocation(c, lengths, streams) + 14'd3);
+    clusters.push_back(other);
+    tags.push_back(traffic.push_invocation(other, lengths, streams));
+    wait_cycles(40);
+    foreach (clusters[i]) traffic.push_token(clusters[i], tags[i]);
+    wait_cycles(80);
+    model.finalize();
+    if (!model.stopped) bench_error($sformatf("mismatch %0d/%0d/%0d: the model did not stop", c, slot, kind));
+    check_register(ADDR_STATUS, 1);
+    check_register(ADDR_ERROR, 1);
+    for (int k = COUNT_SETUP; k < COUNTERS; k++)
+      if (k != COUNT_INVOCATIONS) check_register(ADDR_COUNTERS + 12'(4 * k), 1);
+
+    // The empty invocation ahead of X consumes its token, so it counts as retired. The run goes on and reports
+    // a miss at its end, so that the cases after it still run.
+    begin
+      logic [31:0] value;
+      longint low;
+      longint high;
+      model.expected_range(ADDR_COUNTERS + 12'(4 * COUNT_INVOCATIONS), 1, low, high);
+      read_register(ADDR_COUNTERS + 12'(4 * COUNT_INVOCATIONS), value);
+      if (value < low || value > high)
+        late_errors.push_back($sformatf("mismatch %0d/%0d/%0d: INVOCATIONS reads %0d, expected %0d to %0d", c, slot, kind,
+                                        value, low, high));
+    end
   endtask
 
   // tokens well ahead of their invocations, of which the block holds 128 beyond the two it works on
@@ -1199,8 +1472,9 @@ module gsoa_tb;
     check_registers();
   endtask
 
-  // rst_n falls in a core cycle in which every emit port offers a record from the middle of an invocation
-  task automatic core_reset_fall_in_traffic();
+  // rst_n falls in a core cycle in which every emit port offers a record from the middle of an invocation, in
+  // mid-cycle or the given time ahead of a clk edge
+  task automatic core_reset_fall_in_traffic(real ahead_ns = 0.0);
     for (int c = 0; c < 4; c++) traffic.push_strip(c, $urandom_range(60, 90), $urandom_range(1));
     traffic.push_random_traffic(8, 4'h3, 50);
     wait_cycles(40);
@@ -1212,15 +1486,125 @@ module gsoa_tb;
           middle = 0;
       if (middle) break;
     end
+    if (ahead_ns > 0.0) begin
+      realtime next_edge = clk_edge_time + clk_period_seen;
+      if (next_edge - $realtime > ahead_ns) begin
+        #(next_edge - $realtime - ahead_ns);
+      end else begin
+        @(posedge clk);
+        #(clk_period_seen - ahead_ns);
+      end
+    end
     rst_n = 0;
+  endtask
+
+  // A reset alone in traffic, each edge of rst_n the given time ahead of a clk edge. The pulse spans low_cycles
+  // further clk edges, or none at all when low_cycles is negative, and every port offers an item at the release.
+  task automatic core_reset_at(real fall_ahead_ns, int low_cycles, real rise_ahead_ns);
+    realtime fell;
+    core_reset_fall_in_traffic(fall_ahead_ns);
+    fell = $realtime;
+    traffic.offer_at_release();
+    if (low_cycles < 0) begin
+      #(fall_ahead_ns - rise_ahead_ns);
+    end else begin
+      repeat (low_cycles + 1) @(posedge clk);
+      #(clk_period_seen - rise_ahead_ns);
+    end
+    rst_n = 1;
+    $display("core reset from %0.3f to %0.3f ns, %0.0f ps and %0.0f ps ahead of clk edges", fell, $realtime,
+             fall_ahead_ns * 1000.0, rise_ahead_ns * 1000.0);
+    wait_cycles(40);
+    traffic.settle(model);
+    wait_idle();
+    check_registers();
+  endtask
+
+  // the drive point whose next hclk edge, plus offset_ns, lies ahead_ns before a clk edge
+  task automatic drive_point_for_clk_phase(real offset_ns, real ahead_ns);
+    for (int tries = 0; tries < 1000; tries++) begin
+      realtime point;
+      real since;
+      real ahead;
+      hclk_drive_point();
+      point = last_hclk_edge + hclk_period_ns + offset_ns;
+      since = point - clk_edge_time;
+      ahead = clk_period_seen - (since - clk_period_seen * $floor(since / clk_period_seen));
+      if (ahead > ahead_ns - 0.006 && ahead < ahead_ns + 0.006) return;
+    end
+    bench_error($sformatf("no hclk edge lies %0.0f ps ahead of a clk edge", ahead_ns * 1000.0));
+  endtask
+
+  // the hclk rising edge that is the count-th after time_ns
+  function automatic realtime hclk_edge_after(realtime time_ns, int count);
+    real passed = (time_ns - last_hclk_edge) / hclk_period_ns;
+    return last_hclk_edge + hclk_period_ns * ($floor(passed) + count);
+  endfunction
+
+  // Reads of ID in a row, from before rst_n falls to after the ERROR window closes. Those whose address
+  // phase lies from the 4th hclk edge after the fall to 20 clk cycles after the rise must fail, and those from the
+  // 4th hclk edge after that point on must succeed.
+  task automatic error_window(int low_cycles);
+    realtime fell;
+    realtime rose;
+    realtime addressed [$];
+    response_t responses [$];
+    logic [31:0] values [$];
+    fork
+      begin
+        wait_cycles(12);
+        core_mid_cycle();
+        rst_n = 0;
+        fell = $realtime;
+        wait_cycles(low_cycles);
+        #(period_ns * 0.3);
+        rst_n = 1;
+        rose = $realtime;
+      end
+      begin
+        realtime stop = $realtime + period_ns * (low_cycles + 60) + hclk_period_ns * 12;
+        while ($realtime < stop) begin
+          bus_call(BUS_TRANSFER, 0, 0, ADDR_ID, 3'd2, 0, 0, 1);
+          addressed.push_back(bus_address_edge);
+          responses.push_back(bus_response);
+          values.push_back(bus_read_data);
+        end
+      end
+    join
+    foreach (addressed[i]) begin
+      bit must_fail = addressed[i] >= hclk_edge_after(fell, 4) && addressed[i] <= rose + 20 * clk_period_seen;
+      bit must_pass = addressed[i] < fell - hclk_period_ns || addressed[i] >= hclk_edge_after(rose + 20 * clk_period_seen, 4);
+      if (must_fail && responses[i] != RESPONSE_ERROR)
+        bench_error($sformatf("read of ID addressed at %0.3f ns, %0.3f ns after rst_n fell and %0.3f ns after it rose, answered %s",
+                              addressed[i], addressed[i] - fell, addressed[i] - rose, responses[i].name()));
+      if (must_pass && (responses[i] != RESPONSE_OKAY || values[i] != ID_VALUE))
+        bench_error($sformatf("read of ID addressed at %0.3f ns, %0.3f ns after rst_n rose, answered %s, %08h",
+                              addressed[i], addressed[i] - rose, responses[i].name(), values[i]));
+    end
+    wait_cycles(40);
+    traffic.settle(model);
+    wait_idle();
+    check_registers();
   endtask
 
   task automatic run_core_reset();
     logic [31:0] value;
     response_t response;
+    real race_ahead_ns[$] = '{0.010, 0.150, 0.300, 0.450, 0.600, 0.750, 0.880};
     start_run(32'h31);
     set_traffic(0, 0, 90, 90);
     ahb_decoys = 1;
+
+    // every counter and error bit set before the first reset, which must clear each of them
+    begin
+      int lengths[$] = '{5};
+      int streams[$] = '{3};
+      traffic.push_stray(2);
+      traffic.push_token(1, traffic.push_invocation(1, lengths, streams, 0, 2, 1));
+      traffic.push_strip(1, 4, 1);
+      wait_idle();
+      check_registers();
+    end
 
     // a long reset in traffic, an access inside it and one in the first hclk cycle after it
     core_reset_fall_in_traffic();
@@ -1246,6 +1630,10 @@ module gsoa_tb;
     wait_idle();
     check_registers();
 
+    // reads of ID through a reset, held to the ERROR window by the hclk edge of their address phase
+    error_window(6);
+    error_window(0);
+
     // a short reset in traffic
     write_register(ADDR_CONTROL, 32'h31);
     core_reset_fall_in_traffic();
@@ -1256,6 +1644,14 @@ module gsoa_tb;
     traffic.settle(model);
     wait_idle();
     check_registers();
+
+    // resets alone in traffic at odd offsets from the clk edges, several just ahead of one
+    core_reset_at(0.010, 6, 0.010);
+    core_reset_at(period_ns - 0.010, 0, 0.500);
+    core_reset_at(0.010, 0, 0.010);
+    core_reset_at(0.300, 2, 0.777);
+    core_reset_at(0.600, -1, 0.250);
+    core_reset_at(0.137, 1, period_ns - 0.030);
 
     // pulses well under one hclk period while a write waits for the core
     set_traffic(0, 0, 100, 100);
@@ -1287,6 +1683,47 @@ module gsoa_tb;
                response.name(), value);
       check_registers();
     end
+
+    // A pulse from 0.1 to 1.0 ns after the hclk edge that takes a write's address phase, before the bridge raises
+    // its request at the next edge. The write may fail or execute, but its answer must say which.
+    foreach (race_ahead_ns[i]) begin
+      logic [31:0] written = 32'h10 + 32'(i) * 32'h20 + 32'(i % 4) * 2;
+      realtime address_edge;
+      realtime fell;
+      realtime clk_after;
+      write_register(ADDR_CONTROL, 32'h71);
+      drive_point_for_clk_phase(0.1, race_ahead_ns[i]);
+      fork
+        ahb_start(1, ADDR_CONTROL, 3'd2, written, 0, value, response);
+        begin
+          @(posedge hclk);
+          address_edge = $realtime;
+          #0.1;
+          rst_n = 0;
+          fell = $realtime;
+          fork
+            begin
+              @(posedge clk);
+              clk_after = $realtime;
+            end
+          join_none
+          #0.9;
+          rst_n = 1;
+        end
+      join
+      wait_cycles(40);
+      read_register(ADDR_CONTROL, value);
+      $display("core reset racing a write, address phase at %0.3f ns, rst_n falling %0.0f ps ahead of a clk edge: %s, CONTROL %08h",
+               address_edge, (clk_after - fell) * 1000.0, response.name(), value);
+      if (response == RESPONSE_ERROR && value != CONTROL_RESET)
+        bench_error($sformatf("race %0d: a write answered ERROR was executed (CONTROL %08h)", i, value));
+      if (response == RESPONSE_OKAY && value != (written & CONTROL_MASK))
+        bench_error($sformatf("race %0d: a write answered OKAY was not executed (CONTROL %08h, written %08h)", i, value,
+                              written));
+      if (response == RESPONSE_ABORTED) bench_error($sformatf("race %0d: the write was aborted", i));
+      check_registers();
+    end
+
     traffic.push_random_traffic(20, 4'hF, 50);
     wait_idle();
     check_registers();
@@ -1328,7 +1765,7 @@ module gsoa_tb;
     repeat (3) @(posedge hclk);
     #(hclk_period_ns * 0.4);
     hresetn = 1;
-    ahb_start(1, ADDR_CONTROL, 3'd2, 32'h91, 0, value, response);
+    ahb_first(1, ADDR_CONTROL, 32'h91, value, response);
     if (response != RESPONSE_OKAY)
       bench_error($sformatf("the write in the first hclk cycle after hresetn rose answered %s", response.name()));
     read_register(ADDR_CONTROL, value);
@@ -1344,13 +1781,37 @@ module gsoa_tb;
     if (window_count + 2 < earlier_count) bench_error("setup slowed down during the fabric reset");
     log_setup_edges = 0;
 
-    // a fabric reset with no access, and one during a read
+    // a fabric reset with no access, then a read as the first access
     wait_cycles(100);
     #(hclk_period_ns * 0.3);
     hresetn = 0;
     #(hclk_period_ns * 1.7);
     hresetn = 1;
-    check_register(ADDR_CONTROL, 0);
+    ahb_first(0, ADDR_CONTROL, 0, value, response);
+    if (response != RESPONSE_OKAY || value != 32'h91)
+      bench_error($sformatf("the read in the first hclk cycle after hresetn rose answered %s, %08h", response.name(),
+                            value));
+
+    // hresetn falling 10 ps ahead of an hclk edge while a read waits for the core, and rising 10 ps after one, then a
+    // read of ID
+    hclk_drive_point();
+    fork
+      ahb_start(0, ADDR_CONTROL, 3'd2, 0, 0, value, response);
+      begin
+        repeat (2) @(posedge hclk);
+        #(hclk_period_ns - 0.010);
+        hresetn = 0;
+      end
+    join
+    if (response != RESPONSE_ABORTED) bench_error("the read before hresetn was not cut off by it");
+    repeat (3) @(posedge hclk);
+    #0.010;
+    hresetn = 1;
+    ahb_first(0, ADDR_ID, 0, value, response);
+    if (response != RESPONSE_OKAY || value != ID_VALUE)
+      bench_error($sformatf("the read of ID just after hresetn rose answered %s, %08h", response.name(), value));
+
+    // a fabric reset during a read
     hclk_drive_point();
     fork
       ahb_start(0, ADDR_ID, 3'd2, 0, 0, value, response);
@@ -1377,6 +1838,7 @@ module gsoa_tb;
 
     // unmapped reads and CONTROL's own bits
     foreach (unmapped[i]) begin
+      read_register(ADDR_ID, value);
       ahb_transfer(0, unmapped[i], 3'd2, 0, value, response);
       if (response != RESPONSE_OKAY || value != 0)
         bench_error($sformatf("unmapped read of %03h: %s %08h", unmapped[i], response.name(), value));
@@ -1420,6 +1882,7 @@ module gsoa_tb;
       if (response != RESPONSE_OKAY) bench_error($sformatf("write of size %0d answered %s", size, response.name()));
       ahb_transfer(1, ADDR_COUNT_CLEAR, 3'(size), 32'hFFFF_FFFF, value, response);
       ahb_transfer(1, ADDR_ERROR, 3'(size), 32'hFFFF_FFFF, value, response);
+      read_register(ADDR_ID, value);
       ahb_transfer(0, ADDR_ID, 3'(size), 0, value, response);
       if (response != RESPONSE_OKAY || value != 0)
         bench_error($sformatf("read of ID with size %0d: %s %08h", size, response.name(), value));
@@ -1458,6 +1921,27 @@ module gsoa_tb;
     check_register(ADDR_COUNTERS + 12'(4 * COUNT_SO), 0);
     wait_idle();
     check_registers();
+
+    // test_mode with scan_en low and neither reset asserted leaves traffic and registers as they were
+    core_mid_cycle();
+    test_mode = 1;
+    set_traffic(10, 10, 90, 90);
+    traffic.push_random_traffic(12, 4'hF, 40);
+    write_register(ADDR_CONTROL, 32'h35);
+    wait_idle();
+    check_registers();
+    core_mid_cycle();
+    test_mode = 0;
+
+    // A read right behind a write of the same register returns the new value, at several phases of clk, with the
+    // accesses back to back and then one idle cycle apart.
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles($urandom_range(1, 7));
+      ahb_burst('{1, 0, 1, 0, 0, 0, 1, 0, 0}, '{ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_ID, 12'h048,
+                ADDR_CONTROL, ADDR_STATUS, ADDR_CONTROL},
+                '{32'hFFFF_FFA3, 32'hA3, 32'h5C, 32'h54, ID_VALUE, 32'h0, 32'h35, 32'h0, 32'h35}, i % 2);
+    end
+    check_register(ADDR_CONTROL, 1);
   endtask
 
   // stimulus and expected streams made by the Python model
@@ -1531,6 +2015,7 @@ module gsoa_tb;
     first_release_done = 0;
     ahb_owned = 0;
     ahb_decoys = 0;
+    bus_nonseq = 0;
     ahb_epoch = -1;
     watched_cluster = -1;
     last_offer_edge = -100;
