@@ -85,7 +85,7 @@ bench_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wil
 	$(shell python3 -c 'import json; d = json.load(open("designs/gsoa.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 
 bench-%:
-	$(POPPY_SIM) $(bench_files) --top gsoa_tb +test=$* +period_ns=0.889
+	$(POPPY_SIM) $(bench_files) --top gsoa_tb +test=$(subst $(comma), +,$*) +period_ns=0.889
 
 .PRECIOUS: $(SYNTH_DIR)/%/inputs.sha256 $(EQCHECK_DIR)/%/inputs.sha256
 .PHONY: tools_always synth-slice synth-merge synth-top eqcheck-slice eqcheck-merge eqcheck-top
