@@ -21,37 +21,37 @@ The architecture was reviewed before design work from the requirements and the a
      - Raster stream 0 with stream-out enabled for stream 1 only: once a stream 1 triangle waits at stream-out, setup triangles also wait for ``so_ready`` under the first form of ``eco_a``.
      - high
      - The setup and stream-out registers have separate load enables from the start. Under ``eco_a`` a triangle loads when every port it is bound for can take it, and a port keeps its own pending triangle.
-     - Merge pipeline model under both load rules; ``eco_a`` testbench run with ``so_ready`` held low (with the ECO)
+     - Merge pipeline model under both load rules (passes: ``pipeline-base``, ``pipeline-eco_a``); the ``eco_a`` testbench run with ``so_ready`` held low comes with the ECO and has not run
    * - R3
      - A lost last record merges two invocations, a token then meets the wrong tag, and every later invocation of that cluster goes out one token early.
      - high
      - A first record while an invocation is open closes it with an error bit; a stray record is dropped and counted; a tag mismatch sets a sticky error and stops the merge until a core reset.
-     - Testbench run ``errors``; message model with a lost last record
+     - Testbench run ``errors`` (lost last record, stray record, tag mismatch on every slice and buffer slot, with the stop); message model with a lost last record
    * - R4
      - Configuration and counter flops behind clock gates whose enables are idle during reset never see a clock edge, so they keep unknown or old values after reset.
      - high
      - Every clock gate that covers flops with a reset value has the reset in its enable.
-     - Four-state reset simulation; testbench run ``core_reset`` reads back every reset value
+     - Four-state reset check on the RTL and the final netlists; testbench run ``core_reset`` sets every counter and error bit and reads them back as 0 after a core reset
    * - R5
      - The partition's registered reset lags the synchronizer by a cycle, so ports accept two transfers into logic that is entering reset.
      - medium
      - The handshakes are gated from the cycle the core reset is asserted inside the block until the cycle after every register behind them has left reset. The windows are stated in cycles.
-     - Testbench assertions on every port in runs ``core_reset`` and ``stalls``
+     - Testbench assertions on every port in every run that no handshake completes inside the stated window; run ``core_reset`` resets alone in mid-traffic
    * - R6
      - An invocation that ends in a one-vertex strip ends with a marker; if the marker takes a load slot, the next invocation's first triangle reaches setup a cycle late.
      - medium
      - A marker never takes a load slot. It is popped and the candidate of the same cycle comes from the slice that the next token names.
-     - Testbench run ``strips`` (no gap at a switch); merge pipeline model
+     - Testbench run ``strips`` (idle cycles at each switch held to the interface's count); merge pipeline model, whose seeded fault ``pipeline-marker-load-slot`` is caught
    * - R7
      - An empty invocation that declares 128 vertices waits under ``eco_b`` until the ring is empty, although it writes no vertex.
      - medium
      - The ``eco_b`` rule applies only to a first record whose empty bit is clear.
-     - ``eco_b`` testbench case with an empty invocation and a nearly full ring (with the ECO); message model under ``eco_b``
+     - Message model under ``eco_b`` (passes); the ``eco_b`` testbench case with an empty invocation and a nearly full ring comes with the ECO and has not run
    * - R8
      - With a queue of two and a credit count that includes the read in flight, the converter issues two reads in three cycles.
      - medium
      - The converter holds a read at the macro output until the queue takes it and only then issues the next read.
-     - Testbench run ``workload`` at queue depths 2 and 4
+     - Testbench run ``workload`` at queue depths 2 and 4, both 1.0 triangle a cycle (first synthesis run record)
    * - R9
      - After reset both valids are low; a stream-out unit whose ready waits for valid keeps ``so_ready`` low, and under the base rule nothing ever loads.
      - medium
@@ -61,12 +61,12 @@ The architecture was reviewed before design work from the requirements and the a
      - The core reset status reaches the fabric 5 to 7.5 ns late, so an access in that gap gets ERROR and still executes after the reset, and a short reset pulse is missed.
      - medium
      - The status is stretched in the core to 16 clock cycles, the fabric answers ERROR and withdraws a pending request while it sees the status, and the core acts only on a request seen low first. The windows are stated in cycles.
-     - Testbench run ``core_reset``
+     - Testbench runs ``core_reset`` (resets during accesses, a pulse shorter than one ``hclk`` period, the ERROR window) and ``registers``
    * - R11
      - The setup outputs have 889 - 578 - 27 = 284 ps, and the clock arrival at the output stage was unbudgeted.
      - medium
      - The budget counts from the mean clock arrival, the top's tree balances the partitions' insertion delays, and the clock enters on the north edge near the middle.
-     - Port budgets and port skew in the top's sign-off; flat timing (not run yet)
+     - Port budgets and port skew in the top's sign-off; flat timing across the hierarchy
    * - R12
      - Counting the slice gives far fewer cells than 20,000 at every accepted queue depth, so outlines sized on the estimate start far below 46%.
      - medium
@@ -76,19 +76,19 @@ The architecture was reviewed before design work from the requirements and the a
      - ``rst_n`` falls just before a clock edge. The synchronizer is cleared asynchronously, so a valid or ready gated by its output can change at any point of the cycle and be sampled half way by the neighbours.
      - high
      - Two plain registers without an asynchronous clear follow the synchronizer. Only the second drives the synchronous resets and the handshake gating.
-     - Reset structure in the crossing check; testbench run ``core_reset``
+     - Testbench run ``core_reset``: every change of a handshake output must fall on a ``clk`` edge, through resets that fall 10 ps before and after an edge and a pulse that spans no edge
    * - S2
      - A core reset shorter than one ``hclk`` period: the bridge raises a request before it sees the status, the core leaves reset and sees the request rise, the write executes, and the master then gets ERROR.
      - high
      - The core ignores requests while its stretched status is set and afterwards acts only on a request that it has seen low first. The status lasts 16 core cycles, more than 5 ``hclk`` periods.
-     - Testbench run ``core_reset`` (short pulse during a write)
+     - Testbench run ``core_reset``: ``rst_n`` low from 0.1 to 1.0 ns after a write's address phase, at seven phases of ``clk``; ERROR must leave the register at its reset value
    * - S3
      - The first AHB write after ``hresetn`` rises falls in the cycles in which the slave is still held by its release synchronizer; the master sees it complete and the slave never captures it.
      - medium
      - The address phase is captured by registers without reset, and ``ahb_hreadyout`` is held low in the data phase until the slave has left reset and executes the access.
-     - Testbench run ``fabric_reset``
+     - Testbench run ``fabric_reset``: a write and a read as the first access in the first ``hclk`` cycle after ``hresetn`` rises are executed
    * - S4
      - A slice's table holds 31 closed invocations and A is open; A's last record is lost and B's first record is admitted with one free entry; B's arrival closes A into the last entry, and B's close then overwrites an unconverted invocation.
      - medium
      - While an invocation is open, a first or empty record is admitted only when the table has two free entries. The rule is kept in ``eco_b``.
-     - Testbench run ``errors``; message model
+     - Testbench run ``errors``: 31 closed invocations and one open, its last record lost, the next first record waits; message model, whose seeded fault ``messages-table-one-free`` overflows the table

@@ -207,7 +207,7 @@ Binding and output rule
 
 A triangle is bound for setup when ``CONTROL.raster_enable`` is set and its stream ID equals ``CONTROL.raster_stream``. It is bound for stream-out when bit ``stream ID`` of ``CONTROL.so_enable`` is set. It can be bound for both, one or neither. A triangle bound for neither is dropped without a cycle of its own and counted in ``UNBOUND``. The binding is decided with the ``CONTROL`` value in force in the cycle in which the triangle is loaded into the output stage. A ``CONTROL`` write therefore applies to every triangle loaded after it takes effect in the core, and never to a triangle already offered. Which triangles of a running stream fall before and after the change is free, because the write crosses from the fabric clock.
 
-The output stage holds one triangle for setup and one for stream-out, each with its own ``valid``. In the base revision the next triangle is loaded only in a cycle in which both ``setup_ready`` and ``so_ready`` are high. At that load, each port's ``valid`` is set if the triangle is bound for it and cleared otherwise. A port's ``valid`` also clears when that port takes its triangle. With both readies held high, setup receives one triangle per core cycle on long strips.
+The output stage holds one triangle for setup and one for stream-out, each with its own ``valid``. In the base revision the next triangle is loaded only in a cycle in which both ``setup_ready`` and ``so_ready`` are high. At that load, each port's ``valid`` is set if the triangle is bound for it and cleared otherwise. A port's ``valid`` also clears when that port takes its triangle. With both readies held high, setup receives one triangle per core cycle on long strips. This includes a strip whose records have all waited in the block while the merge served another cluster: from the first cycle in which the merge takes that invocation, its triangles reach setup one a cycle.
 
 Revision ``eco_a`` changes only this rule: the next triangle is loaded when every port that it is bound for can take it (its ``valid`` is low or its ``ready`` is high), and only the ports that it is bound for load. A port that the triangle is not bound for keeps its own pending triangle. Stream-out can therefore fall behind setup, and triangles still reach each port in primitive order.
 

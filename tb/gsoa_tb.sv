@@ -581,15 +581,19 @@ module gsoa_tb;
   int      ahb_idle_before;
   bit      ahb_word;
   realtime ahb_address_time;
-  realtime hresetn_rise_time;
+  bit      ahb_exempt;
+  bit      ahb_first_after_reset;
+  int      wait_checks [3];
 
-  always @(posedge hresetn) hresetn_rise_time = $realtime;
+  always @(posedge hresetn) ahb_first_after_reset = 1;
 
   initial begin
     ahb_in_data = 0;
     ahb_error_first = 0;
     ahb_idle_cycles = 0;
-    hresetn_rise_time = 0;
+    ahb_exempt = 1;
+    ahb_first_after_reset = 1;
+    foreach (wait_checks[k]) wait_checks[k] = 0;
     forever begin
       @(posedge hclk);
       #(hclk_period_ns - hclk_guard_ns);
@@ -619,9 +623,7 @@ module gsoa_tb;
       end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b1) begin
         if (ahb_error_first) bench_error("AHB ERROR response ended as OKAY");
         ahb_in_data = 0;
-        if (ahb_word && ahb_idle_before >= 2 && far_from_resets(ahb_address_time) && ahb_wait_cycles != 6)
-          bench_error($sformatf("a word access addressed at %0.3f ns after %0d idle cycles took %0d wait states, expected 5",
-                                ahb_address_time, ahb_idle_before, ahb_wait_cycles - 1));
+        if (!ahb_exempt && far_from_core_reset(ahb_address_time)) check_wait_states(ahb_wait_cycles - 1);
       end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0) begin
         if (ahb_error_first) bench_error("AHB ERROR response dropped hresp");
       end else begin
@@ -639,17 +641,30 @@ module gsoa_tb;
       ahb_idle_cycles = 0;
       ahb_word = ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0;
       ahb_address_time = last_hclk_edge + hclk_period_ns;
+      ahb_exempt = ahb_first_after_reset;
+      ahb_first_after_reset = 0;
     end else if (!ahb_in_data) begin
       ahb_idle_cycles++;
     end
   endfunction
 
-  // Only word accesses after two or more idle cycles, far from either reset, are held to 5 wait states here. The
-  // bursts of the registers run hold closer spacings to the counts of the specification.
-  function automatic bit far_from_resets(realtime address_time);
-    realtime core_quiet = rise_time + 20 * clk_period_seen + 5 * hclk_period_ns;
-    return hresetn && address_time > hresetn_rise_time + 10 * hclk_period_ns && rise_time > fall_time &&
-           address_time > core_quiet;
+  // A word access takes 5 wait states after two or more idle cycles and 5 to 7 after fewer, and any other access
+  // takes 1. The first access after hresetn rises, and those in or near the ERROR window of a core reset, have no
+  // count of their own and are left out.
+  function automatic void check_wait_states(int waits);
+    int kind = !ahb_word ? 2 : ahb_idle_before >= 2 ? 0 : 1;
+    int low = ahb_word ? 5 : 1;
+    int high = kind == 0 ? 5 : kind == 1 ? 7 : 1;
+    string what = "word";
+    if (!ahb_word) what = "non-word";
+    wait_checks[kind]++;
+    if (waits < low || waits > high)
+      bench_error($sformatf("a %s access addressed at %0.3f ns after %0d idle cycles took %0d wait states, expected %0d to %0d",
+                            what, ahb_address_time, ahb_idle_before, waits, low, high));
+  endfunction
+
+  function automatic bit far_from_core_reset(realtime address_time);
+    return rise_time > fall_time && address_time >= rise_time + 20 * clk_period_seen + 4 * hclk_period_ns;
   endfunction
 
   // a write whose outcome a core reset may hide is only known to have been possible
@@ -739,11 +754,12 @@ module gsoa_tb;
     ahb_owned = 0;
   endtask
 
-  // Word accesses, each address phase driven in the data phase of the one before, or burst_gap idle cycles after
-  // it ends. A CONTROL write tells the model what it did, as in bus_transfer.
+  // Accesses, each address phase driven in the data phase of the one before, or burst_gap idle cycles after it
+  // ends. A CONTROL word write tells the model what it did, as in bus_transfer.
   int          burst_gap;
   bit          burst_write [$];
   logic [11:0] burst_address [$];
+  logic [2:0]  burst_size [$];
   logic [31:0] burst_data [$];
   logic [31:0] burst_read [$];
   response_t   burst_response [$];
@@ -754,7 +770,7 @@ module gsoa_tb;
     ahb_haddr = burst_address[index];
     ahb_htrans = 2'b10;
     ahb_hwrite = burst_write[index];
-    ahb_hsize = 3'd2;
+    ahb_hsize = burst_size[index];
   endtask
 
   task automatic bus_burst();
@@ -784,7 +800,8 @@ module gsoa_tb;
       sampled_ready = ahb_hready;
       sampled_resp = ahb_hresp;
       sampled_data = ahb_hrdata;
-      if (sampled_ready === 1'b1 && on_bus && burst_write[next_address] && burst_address[next_address] == ADDR_CONTROL)
+      if (sampled_ready === 1'b1 && on_bus && burst_write[next_address] && burst_address[next_address] == ADDR_CONTROL &&
+          burst_size[next_address] == 3'd2)
         epochs[next_address] = model.add_epoch(burst_data[next_address][7:0] & CONTROL_MASK[7:0], edge_count);
       if (in_data >= 0 && sampled_ready === 1'b1) begin
         burst_response[in_data] = sampled_resp === 1'b0 ? RESPONSE_OKAY : RESPONSE_ERROR;
@@ -906,11 +923,12 @@ module gsoa_tb;
     response = bus_response;
   endtask
 
-  // Word accesses back to back, or with idle cycles between them, checked for their answers and wait states: 5 for
-  // an access that follows an idle cycle and 6 for one that follows another access.
-  task automatic ahb_burst(bit writes[$], logic [11:0] addresses[$], logic [31:0] values[$], int gap = 0);
+  // accesses back to back, or with idle cycles between them, whose wait states the monitor checks
+  task automatic ahb_burst(bit writes[$], logic [11:0] addresses[$], logic [2:0] sizes[$], logic [31:0] values[$],
+                           int gap = 0);
     burst_write = writes;
     burst_address = addresses;
+    burst_size = sizes;
     burst_data = values;
     burst_gap = gap;
     bus_call(BUS_BURST, 0, 0, 0, 3'd2, 0, 0, 1);
@@ -920,16 +938,13 @@ module gsoa_tb;
       $display("burst with %0d idle cycles between accesses, wait states:%s", gap, counts);
     end
     foreach (addresses[i]) begin
-      int waits = i == 0 || gap > 0 ? 5 : 6;
       string direction = "read";
       string what;
       if (writes[i]) direction = "write";
-      what = $sformatf("access %0d of a burst, %s of %03h", i, direction, addresses[i]);
+      what = $sformatf("access %0d of a burst, %s of %03h, size %0d", i, direction, addresses[i], sizes[i]);
       if (burst_response[i] != RESPONSE_OKAY) bench_error($sformatf("%s answered %s", what, burst_response[i].name()));
       if (!writes[i] && burst_read[i] !== values[i])
         bench_error($sformatf("%s returned %08h, expected %08h", what, burst_read[i], values[i]));
-      if (burst_waits[i] != waits)
-        bench_error($sformatf("%s took %0d wait states, expected %0d", what, burst_waits[i], waits));
     end
   endtask
 
@@ -1135,7 +1150,7 @@ module gsoa_tb;
       longint record_edge = 0;
       longint token_edge = 0;
       int markers = k + (ending != 0 ? 1 : 0);
-      int allowed = markers > 1 ? markers - 1 : 0;
+      int allowed = switch_allowance(markers, 0);
       for (int b = first_a; b <= first_c; b++) begin
         if (model.token_log[b].record_edge > record_edge) record_edge = model.token_log[b].record_edge;
         if (model.token_log[b].token_edge > token_edge) token_edge = model.token_log[b].token_edge;
@@ -1146,6 +1161,107 @@ module gsoa_tb;
         bench_error($sformatf("edge %0d: setup took the first triangle of cluster %0d, %0d cycles after the last of cluster %0d (ending %0d) and %0d invocations with no triangle, %0d idle cycles allowed",
                               first_triangle_c, clusters[k + 1], first_triangle_c - last_a - 1, clusters[0], ending, k,
                               allowed));
+    end
+  endtask
+
+  // Idle cycles that setup may see between two triangles of different invocations with the given markers between
+  // them. The first marker is free unless two tokens retired in the cycle of the earlier triangle, because the token
+  // registers take in one token a cycle.
+  function automatic int switch_allowance(int markers, bit double_retire);
+    if (markers == 0) return 0;
+    return markers - 1 + int'(double_retire);
+  endfunction
+
+  // Tokens A0, B1, A2, B3 wait in the block before any record. A sends two empty invocations, and B a strip of
+  // first_triangles triangles and then a longer one. B's records go first, so that B1's triangles wait when A0's
+  // marker arrives. With one triangle, A0 and B1 retire in one cycle, and A2's marker then costs a cycle.
+  task automatic double_retire_case(int first_triangles);
+    int order[$] = '{0, 1, 2, 3};
+    int clusters[4];
+    logic [13:0] tags[4];
+    int lengths[$];
+    int streams[$] = '{0};
+    int first;
+    order.shuffle();
+    if (model.open_tokens() != 0) bench_error("double retire case started with tokens still waiting");
+    first = model.token_log.size();
+    for (int i = 0; i < 4; i++) begin
+      clusters[i] = order[i % 2];
+      tags[i] = traffic.take_tag(clusters[i]);
+      traffic.push_token(clusters[i], tags[i]);
+    end
+    while (traffic.token_queue.size() > 0 || token_valid) @(posedge clk);
+    wait_cycles(20);
+    lengths = '{first_triangles + 2};
+    void'(traffic.push_invocation(clusters[1], lengths, streams, 0, 0, 0, int'(tags[1])));
+    lengths = '{$urandom_range(3, 12)};
+    void'(traffic.push_invocation(clusters[3], lengths, streams, 0, 0, 0, int'(tags[3])));
+    wait_cycles(40);
+    void'(traffic.push_empty(clusters[0], int'(tags[0])));
+    void'(traffic.push_empty(clusters[2], int'(tags[2])));
+    wait_idle();
+    if (model.token_log.size() < first + 4) begin
+      bench_error("double retire case: not every token retired");
+      return;
+    end
+    begin
+      token_log_t log_b1 = model.token_log[first + 1];
+      token_log_t log_b3 = model.token_log[first + 3];
+      longint last_b1 = model.stream[log_b1.last_entry].accepted_setup;
+      longint first_b3 = model.stream[log_b3.first_entry].accepted_setup;
+      longint marker_record = model.token_log[first].record_edge;
+      int allowed = switch_allowance(1, first_triangles == 1);
+      if (log_b1.token_edge > marker_record - 20 || model.stream[log_b3.first_entry].formed > marker_record - 20)
+        bench_error($sformatf("double retire case %0d: tokens or B's triangles were not waiting in time", first_triangles));
+      $display("double retire case: cluster %0d sends %0d triangles, %0d idle cycles at setup before cluster %0d's next invocation, %0d allowed",
+               clusters[1], first_triangles, first_b3 - last_b1 - 1, clusters[3], allowed);
+      if (first_b3 - last_b1 - 1 != allowed)
+        bench_error($sformatf("edge %0d: setup took B3's first triangle %0d cycles after B1's last (%0d triangles in B1), the interface gives %0d",
+                              first_b3, first_b3 - last_b1 - 1, first_triangles, allowed));
+    end
+  endtask
+
+  // Cluster c sends an empty invocation, then a strip of 20 vertices that pauses after its first triangle, all while
+  // another cluster's invocation of 30 triangles holds the merge. The empty invocation moves c's read slot at the
+  // merge, so two cases in a row for one cluster start from either slot. Every triangle waits in the block when the
+  // merge switches to c, so setup must take them one a cycle from the cycle after the other cluster's last one.
+  task automatic waiting_strip_case(int c);
+    int other = (c + 1 + $urandom_range(2)) % 4;
+    int lengths[$];
+    int streams[$] = '{0};
+    logic [13:0] tag_a;
+    logic [13:0] tag_c;
+    int first;
+    traffic.push_token(c, traffic.push_empty(c));
+    wait_idle();
+    first = model.token_log.size();
+    lengths = '{32};
+    tag_a = traffic.push_invocation(other, lengths, streams);
+    tag_c = traffic.take_tag(c);
+    for (int v = 0; v < 3; v++)
+      traffic.emit_queue[c].push_back(make_record(traffic.new_vertex(c), 2'd0, 0, v == 0, 0, 0, 20, tag_c));
+    wait_cycles(30);
+    for (int v = 3; v < 20; v++)
+      traffic.emit_queue[c].push_back(make_record(traffic.new_vertex(c), 2'd0, 0, 0, v == 19, 0, 20, tag_c));
+    wait_cycles(60);
+    traffic.push_token(other, tag_a);
+    traffic.push_token(c, tag_c);
+    wait_idle();
+    if (model.token_log.size() < first + 2) begin
+      bench_error("waiting strip case: not every token retired");
+      return;
+    end
+    begin
+      token_log_t log_a = model.token_log[first];
+      token_log_t log_c = model.token_log[first + 1];
+      longint last_a = model.stream[log_a.last_entry].accepted_setup;
+      if (log_c.record_edge > log_a.token_edge - 10)
+        bench_error($sformatf("waiting strip case: cluster %0d's records were not in before the tokens", c));
+      for (int j = log_c.first_entry; j <= log_c.last_entry; j++)
+        if (model.stream[j].accepted_setup != last_a + 1 + (j - log_c.first_entry))
+          bench_error($sformatf("edge %0d: setup took triangle %0d of cluster %0d's waiting strip, %0d cycles after cluster %0d's last, expected %0d",
+                                model.stream[j].accepted_setup, j - log_c.first_entry, c,
+                                model.stream[j].accepted_setup - last_a, other, 1 + j - log_c.first_entry));
     end
   endtask
 
@@ -1161,6 +1277,8 @@ module gsoa_tb;
     for (int k = 0; k < 3; k++)
       for (int ending = 0; ending < 3; ending++)
         gap_case(k, ending, k + ending);
+    for (int i = 0; i < 4; i++) double_retire_case(1 + i % 2);
+    for (int i = 0; i < 8; i++) waiting_strip_case(i / 2);
     check_registers();
   endtask
 
@@ -1541,13 +1659,14 @@ module gsoa_tb;
     return last_hclk_edge + hclk_period_ns * ($floor(passed) + count);
   endfunction
 
-  // Reads of ID in a row, from before rst_n falls to after the ERROR window closes. Those whose address
+  // Reads of ID and STATUS in turn, from before rst_n falls to after the ERROR window closes. Those whose address
   // phase lies from the 4th hclk edge after the fall to 20 clk cycles after the rise must fail, and those from the
-  // 4th hclk edge after that point on must succeed.
+  // 4th hclk edge after that point on must succeed. A read answered OKAY anywhere returns its own register.
   task automatic error_window(int low_cycles);
     realtime fell;
     realtime rose;
     realtime addressed [$];
+    logic [11:0] read_addresses [$];
     response_t responses [$];
     logic [31:0] values [$];
     fork
@@ -1564,7 +1683,9 @@ module gsoa_tb;
       begin
         realtime stop = $realtime + period_ns * (low_cycles + 60) + hclk_period_ns * 12;
         while ($realtime < stop) begin
-          bus_call(BUS_TRANSFER, 0, 0, ADDR_ID, 3'd2, 0, 0, 1);
+          logic [11:0] address = read_addresses.size() % 2 == 0 ? ADDR_ID : ADDR_STATUS;
+          bus_call(BUS_TRANSFER, 0, 0, address, 3'd2, 0, 0, 1);
+          read_addresses.push_back(address);
           addressed.push_back(bus_address_edge);
           responses.push_back(bus_response);
           values.push_back(bus_read_data);
@@ -1574,12 +1695,14 @@ module gsoa_tb;
     foreach (addressed[i]) begin
       bit must_fail = addressed[i] >= hclk_edge_after(fell, 4) && addressed[i] <= rose + 20 * clk_period_seen;
       bit must_pass = addressed[i] < fell - hclk_period_ns || addressed[i] >= hclk_edge_after(rose + 20 * clk_period_seen, 4);
+      logic [31:0] expected = read_addresses[i] == ADDR_ID ? ID_VALUE : 32'h0;
       if (must_fail && responses[i] != RESPONSE_ERROR)
-        bench_error($sformatf("read of ID addressed at %0.3f ns, %0.3f ns after rst_n fell and %0.3f ns after it rose, answered %s",
-                              addressed[i], addressed[i] - fell, addressed[i] - rose, responses[i].name()));
-      if (must_pass && (responses[i] != RESPONSE_OKAY || values[i] != ID_VALUE))
-        bench_error($sformatf("read of ID addressed at %0.3f ns, %0.3f ns after rst_n rose, answered %s, %08h",
-                              addressed[i], addressed[i] - rose, responses[i].name(), values[i]));
+        bench_error($sformatf("read of %03h addressed at %0.3f ns, %0.3f ns after rst_n fell and %0.3f ns after it rose, answered %s",
+                              read_addresses[i], addressed[i], addressed[i] - fell, addressed[i] - rose,
+                              responses[i].name()));
+      if ((must_pass || responses[i] == RESPONSE_OKAY) && (responses[i] != RESPONSE_OKAY || values[i] != expected))
+        bench_error($sformatf("read of %03h addressed at %0.3f ns, %0.3f ns after rst_n rose, answered %s, %08h",
+                              read_addresses[i], addressed[i], addressed[i] - rose, responses[i].name(), values[i]));
     end
     wait_cycles(40);
     traffic.settle(model);
@@ -1824,6 +1947,16 @@ module gsoa_tb;
       end
     join
     expect_response(0, ADDR_ID, RESPONSE_OKAY, "read after a fabric reset");
+
+    // a byte read as the first access after a fabric reset, with word reads right behind it
+    for (int i = 0; i < 4; i++) begin
+      wait_cycles($urandom_range(1, 7));
+      #(hclk_period_ns * 0.3);
+      hresetn = 0;
+      #(hclk_period_ns * 1.7);
+      hresetn = 1;
+      ahb_burst('{0, 0, 0}, '{ADDR_ID, ADDR_ID, ADDR_CONTROL}, '{3'd0, 3'd2, 3'd2}, '{32'h0, ID_VALUE, 32'h91}, i % 2);
+    end
     wait_idle();
     check_registers();
   endtask
@@ -1934,14 +2067,20 @@ module gsoa_tb;
     test_mode = 0;
 
     // A read right behind a write of the same register returns the new value, at several phases of clk, with the
-    // accesses back to back and then one idle cycle apart.
-    for (int i = 0; i < 8; i++) begin
+    // accesses back to back, one idle cycle apart and two apart. Byte, halfword and unaligned accesses in between
+    // change nothing and read 0.
+    for (int i = 0; i < 9; i++) begin
       wait_cycles($urandom_range(1, 7));
-      ahb_burst('{1, 0, 1, 0, 0, 0, 1, 0, 0}, '{ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_ID, 12'h048,
-                ADDR_CONTROL, ADDR_STATUS, ADDR_CONTROL},
-                '{32'hFFFF_FFA3, 32'hA3, 32'h5C, 32'h54, ID_VALUE, 32'h0, 32'h35, 32'h0, 32'h35}, i % 2);
+      ahb_burst('{1, 0, 1, 1, 0, 0, 0, 0, 1, 0, 0, 0},
+                '{ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_CONTROL, ADDR_ID, ADDR_ID, 12'h048,
+                  ADDR_CONTROL, 12'h006, ADDR_STATUS, ADDR_CONTROL},
+                '{3'd2, 3'd2, 3'd2, 3'd0, 3'd2, 3'd1, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2},
+                '{32'hFFFF_FFA3, 32'hA3, 32'h5C, 32'hFFFF_FFFF, 32'h54, 32'h0, ID_VALUE, 32'h0, 32'h35, 32'h0, 32'h0,
+                  32'h35}, i % 3);
     end
     check_register(ADDR_CONTROL, 1);
+    foreach (wait_checks[k])
+      if (wait_checks[k] == 0) bench_error($sformatf("no access of wait-state class %0d was checked", k));
   endtask
 
   // stimulus and expected streams made by the Python model
@@ -2044,6 +2183,8 @@ module gsoa_tb;
       "cases": run_cases();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
+    $display("wait states checked: %0d word accesses after two or more idle cycles, %0d after fewer, %0d other accesses",
+             wait_checks[0], wait_checks[1], wait_checks[2]);
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
