@@ -42,6 +42,9 @@ if {$mode eq "shift"} {
     # the other ports are register to register paths across the top, of which the merge spends a quarter period
     port_budgets $core [list {slice* token_* raster_* so_enable stopped event_* rst scan_in scan_out} [expr {round(0.75 * $period)}]]
 }
+# The partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
+# 25 ps after the mean arrival in every mode; the top's hold repair holds the rest to the merge's view.
+set_input_delay {*}$core -min 25 [get_ports -filter "direction == input" slice*]
 if {$mode eq "flow"} {
     # the layout flow times scan_en so that it gets its buffer tree and the chains their hold repair
     port_budgets $core {scan_en 0}

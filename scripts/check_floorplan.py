@@ -13,6 +13,7 @@ DENSITY_WINDOW = 10.0
 CHAIN_LIMIT = 800
 SCAN_ENABLE_FANOUT = 64
 CHANNEL_LIMIT = 12.0
+MUX_SUFFIX = "_scan_mux"
 
 # targets of each level: utilization, highest routing layer, pin sides, scan chains by bit
 TARGETS = {
@@ -358,8 +359,8 @@ def check_macros(report, level, placed, macros, core, halo):
     elif level == "merge":
         tokens = named("fakeregfile_128x64")
         report.check("macros/count", len(tokens) == 1, f"{len(tokens)} token macros")
-        # lying along the north edge, so that the west edge holds both buses at the pin density
-        rules = [(name, ["west", "north"], "south") for name in tokens]
+        # upright against the north edge, clear of the west edge that holds both buses
+        rules = [(name, ["north"], "west") for name in tokens]
     for name, edges, faces in rules:
         component = placed["components"][name]
         box = component_box(placed, macros, name)
@@ -464,10 +465,15 @@ def check_scan(report, level, placed, macros, settings):
                 found.extend(follow(output) if output else [])
             elif pin == "SI":
                 found.append((instance, pin))
+            elif pin == "B1" and instance.endswith(MUX_SUFFIX):
+                # a flop without a scan twin shifts through the mux on its D pin
+                flop = instance[:-len(MUX_SUFFIX)]
+                if flop in masters and pins_of[flop].get("D") == pins_of[instance].get("Y"):
+                    found.append((flop, "D"))
         return found
 
     outputs = {instance: pins["QN"] for instance, pins in pins_of.items()
-               if "QN" in pins and masters.get(instance, "").startswith("SDFH")}
+               if "QN" in pins and (masters.get(instance, "").startswith("SDFH") or f"{instance}{MUX_SUFFIX}" in masters)}
 
     on_chain = set()
     bad = []

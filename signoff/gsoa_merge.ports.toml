@@ -1,4 +1,10 @@
 # port budgets of the merge: each path spends at most a quarter period between its register and its pin
+# the partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
+# 25 ps after the mean clock arrival in every mode
+[[timing.port]]
+name = ["slice*"]
+input_ns = [0.025, 0.667]
+
 # setup's ports and so_ready are held to setup's 578 ps at the top's east pin plus 22 ps for its port buffer and edge wire
 [[timing.port]]
 name = ["setup_ready", "setup_valid", "setup_data", "so_ready"]

@@ -13,25 +13,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# register files upright: M5 straps across their M4 supply bars
-set upright {}
-set turned {}
-foreach inst [insts_of_master fakeregfile_*] {
-  if {[$inst getOrient] in {R0 R180 MX MY}} {
-    lappend upright $inst
-  } else {
-    lappend turned $inst
-  }
-}
-if {[llength $upright]} {
-  define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -orient {R0 R180 MX MY} -voltage_domains CORE
-  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+# Register files: M5 straps across their M4 supply bars, close together
+# since each file draws 2 mW through its own bars. Every file stands upright.
+if {[llength [insts_of_master fakeregfile_*]]} {
+  define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -voltage_domains CORE
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.6
   add_pdn_connect -grid macros -layers {M4 M5}
   add_pdn_connect -grid macros -layers {M5 M6}
-}
-
-# register files lying down: their bars run upright, so the core's M6 straps reach them by stacked vias
-if {[llength $turned]} {
-  define_pdn_grid -name turned_macros -macro -cells {fakeregfile_.*} -orient {R90 R270 MXR90 MYR90} -voltage_domains CORE
-  add_pdn_connect -grid turned_macros -layers {M4 M6}
 }

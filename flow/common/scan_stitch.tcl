@@ -57,10 +57,20 @@ proc port_net {block name} {
   return $net
 }
 
+# scan input of a scan flop, or of the mux in front of a flop without a twin
+proc scan_input {block inst} {
+  set mux [$block findInst "[$inst getName]_scan_mux"]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm B1]
+  }
+  return [$inst findITerm SI]
+}
+
 # registers by clock domain
 set domains [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && !([string match DFF* $master] && [$block findInst "[$inst getName]_scan_mux"] ne "NULL")} {
     continue
   }
   set domain [clock_source [$inst findITerm CLK]]
@@ -149,7 +159,7 @@ dict for {domain bits} $scan_chains {
 
     set previous [port_net $block "scan_in\[$bit\]"]
     foreach inst $order {
-      [$inst findITerm SI] connect $previous
+      [scan_input $block $inst] connect $previous
       set previous [output_net $block $inst]
     }
 

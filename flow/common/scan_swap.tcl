@@ -45,7 +45,45 @@ foreach inst [$block getInsts] {
   [$scan_flop findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan: $swapped flops swapped, [llength $kept] registers kept"
+
+# Flops with an asynchronous set or clear have no scan twin in the kit, so
+# they shift through a 2:1 mux on D, made of an AO22 and an inverter since the
+# kit has no mux cell. The stitch step drives the mux's B1.
+set muxed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
+    continue
+  }
+  set flavor [lindex [split [[$inst getMaster] getName] _] end]
+  set data [$inst findITerm D]
+  set function [$data getNet]
+  set select [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_$flavor] "${name}_scan_invert"]
+  set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_$flavor] "${name}_scan_mux"]
+  set select_net [odb::dbNet_create $block "${name}_scan_select"]
+  set mux_net [odb::dbNet_create $block "${name}_scan_data"]
+  [$select findITerm A] connect $scan_enable
+  [$select findITerm Y] connect $select_net
+  [$mux findITerm A1] connect $function
+  [$mux findITerm A2] connect $select_net
+  [$mux findITerm B2] connect $scan_enable
+  [$mux findITerm Y] connect $mux_net
+  $data disconnect
+  $data connect $mux_net
+  set kept [lsearch -all -inline -not -glob $kept "$name *"]
+  incr muxed
+}
+
+puts "scan: $swapped flops swapped, $muxed behind a scan mux, [llength $kept] registers kept"
 foreach cell $kept {
   puts "scan: kept $cell"
 }

@@ -9,6 +9,8 @@ set tap_distance 25
 set power_grid common/pdn.tcl
 set supply_pin_layer M6
 set channel 10.0
+# north edge east of the token macro, for the stream-out pins
+set stream_out_span 40.0
 
 # pins
 set slice_bus {ready valid vertices stream first_invocation first_strip odd tag last marker}
@@ -16,7 +18,9 @@ set west_controls {
   clk rst scan_en test_mode scan_in scan_out token_valid token_ready token_data
   raster_enable raster_stream so_enable stopped event_setup event_so event_unbound event_invocation
 }
-set pins_per_layer_um 12.0
+# The limit is 12 pins per um on each layer. The M6 straps across the edge
+# crowd the pins between them by a tenth, so M6 takes fewer.
+set pin_density {M4 11.5 M6 10.5}
 set edge_layers {M3 M5}
 set side_layers {M4 M6}
 
@@ -31,3 +35,21 @@ set scan_exclude {}
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 25
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+
+# timing repair, which may take SLVT, and the delay cells for hold; the DC
+# clock gates take over 100 ps of enable setup, so repair never picks them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+set delay_cells {HB*_ASAP7*}
+set setup_margin 10
+# Hold inside a partition reads a few ps worse in flat timing than alone. Every
+# merge input ends in a register, whose delay cells setup can hardly spare, so
+# the merge keeps a smaller margin than the slice.
+set hold_margin 2
+# buffer for a port that repair left without one
+set port_buffer_cell BUFx4_ASAP7_75t_L

@@ -34,29 +34,38 @@ proc stack_size {stack halo} {
 # outline
 lassign [stack_size $west_stack $macro_halo] west_width west_height west_blocked
 lassign [stack_size $east_stack $macro_halo] east_width east_height east_blocked
-set core_height [snap_up [expr {max($least_core_height, $west_height + $macro_halo)}] [expr {2 * $row_height}]]
 set blocked [expr {$west_blocked + $east_blocked}]
 set cell_area [netlist_cell_area]
-set core_width [snap_up [expr {($cell_area / $utilization + $blocked) / $core_height}] $site_width]
+set area [expr {$cell_area / $utilization + $blocked}]
+set core_height [snap_up [expr {max($least_core_height, $west_height + $macro_halo, $area / $widest_core)}] [expr {2 * $row_height}]]
+set core_width [snap_up [expr {$area / $core_height}] $site_width]
 puts [format "outline: cells %.1f um2, macros with halo %.1f um2, core %.3f x %.3f um" $cell_area $blocked $core_width $core_height]
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_die $die_width $die_height $core_margin
 
-# macros, flush with the west and east core edges, pins facing the logic between them
+# macros, flush with the west and east core edges, pins facing the logic
+# between them. A pin lies 24 nm from the end of a supply bar on M4 and under
+# the macro's M3 obstruction, so the only clean way in is a via to M5 just
+# outside the pin's outer end. Each macro therefore moves by less than an M5
+# pitch until an M5 track lies 9 nm beyond the ends of its pins.
 set core_left $core_margin
 set core_right [expr {$die_width - $core_margin}]
 set bottom [snap_up $core_margin 0.048]
+set pin_reach 0.009
 set y $bottom
 foreach inst $west_stack {
-  place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation MY
+  set width [microns [[$inst getMaster] getWidth]]
+  set track [nearest_track_at M5 [expr {$core_left + $width + $pin_reach}] up]
+  place_macro -macro_name [$inst getName] -location [list [expr {$track - $pin_reach - $width}] $y] -orientation MY
   set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
 }
 set y $bottom
 foreach inst $east_stack {
   set width [microns [[$inst getMaster] getWidth]]
-  place_macro -macro_name [$inst getName] -location [list [expr {$core_right - $width}] $y] -orientation R0
+  set track [nearest_track_at M5 [expr {$core_right - $width - $pin_reach}] down]
+  place_macro -macro_name [$inst getName] -location [list [expr {$track + $pin_reach}] $y] -orientation R0
   set y [expr {$y + [microns [[$inst getMaster] getHeight]]}]
 }
 

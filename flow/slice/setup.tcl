@@ -4,6 +4,10 @@ set partitions {}
 # floorplan
 set utilization 0.46
 set least_core_height 72.0
+# The merge spans two slices and a channel at its own utilization, and its
+# west edge must hold the buses of slices 0 and 1, which needs about 57 um.
+# Slices wider than this leave the merge too short for them.
+set widest_core 43.5
 set core_margin 0.54
 set macro_halo 2.16
 set tap_distance 25
@@ -31,3 +35,22 @@ set scan_exclude {}
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 25
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# registers behind each copy of a gate that an input port enables
+set gate_group 16
+set gate_master ICGx4_ASAP7_75t_L
+
+# timing repair, which may take SLVT, and the delay cells for hold; the DC
+# clock gates take over 100 ps of enable setup, so repair never picks them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+set delay_cells {HB*_ASAP7*}
+set setup_margin 10
+# hold inside a partition reads a few ps worse in flat timing than alone
+set hold_margin 6
+# buffer for a port that repair left without one
+set port_buffer_cell BUFx4_ASAP7_75t_L

@@ -1,7 +1,9 @@
-# a mesh over everything on M7 to M9, whose M9 straps stand for the chip grid
+# A mesh over everything on M7 to M9, whose M9 straps stand for the chip
+# grid. M8 and M9 carry no signals, so their straps take the M7 pitch, which
+# spreads each bump's current over more of the partitions' pins.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # Vias at the default cut pitch break the spacing rules of V6 and V8, so both
 # connections take a wider one.
@@ -9,6 +11,7 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# partitions: M7 drops onto their M6 supply pins
-define_pdn_grid -name partitions -macro -cells {gsoa_slice gsoa_merge} -voltage_domains CORE
+# Partitions: M7 drops onto their M6 supply pins. The top's own straps below
+# M7 stop a halo short of them, so that no strap end meets a partition's pin.
+define_pdn_grid -name partitions -macro -cells {gsoa_slice gsoa_merge} -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

@@ -32,3 +32,21 @@ set scan_exclude {*_sync.capture*}
 
 # placement
 set place_density 0.60
+
+# clock tree
+set clock_root BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew 25
+set partition_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_cell BUFx4_ASAP7_75t_L
+set clock_delay_step 20
+
+# timing repair, which may take SLVT, and the delay cells for hold; the DC
+# clock gates take over 100 ps of enable setup, so repair never picks them
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
+set delay_cells {HB*_ASAP7*}
+set setup_margin 10
+# hold at the partitions' pins read a few ps worse at sign-off than here
+set hold_margin 5
+# buffer for a port that repair left without one
+set port_buffer_cell BUFx4_ASAP7_75t_L
