@@ -346,6 +346,13 @@ Partition buses
 
 A partition bus runs register to register across the top, over up to about 300 um. Each partition spends at most a quarter of the period (222 ps) between its register and its pin. The top keeps 889 - 2 x 222 - 27 = 418 ps for the buffered route between the partitions.
 
+For hold, the merge takes its slice bus inputs at least 25 ps after the mean clock arrival, since they come from the slices' queue-head registers through their clock-to-output delay and port buffers. The top's own hold repair covers the rest of each bus.
+
+Clock trees
+~~~~~~~~~~~
+
+Each partition builds its own tree. Each register file gets a clock buffer of its own, because its clock pins take 25 fF each, and clock gates are split so that none drives more than 16 registers. At the top, each partition's clock pin gets its own buffer, and the top's own registers are delayed to the mean register arrival of the partitions, so that every port register of every level lies within the port skew limit of one common mean.
+
 Partitions and floorplan
 ------------------------
 
@@ -434,8 +441,8 @@ Macros
      - Stacked on the slice's east edge, flush with the core edge
      - West
    * - Merge token FIFO
-     - North-west corner of the merge, clear of every bus edge
-     - East (mirrored)
+     - Upright against the merge's north edge, west of the stream-out pins, clear of every bus edge
+     - West
 
 The west stack of a slice is 2 x 33.6 = 67.2 um tall and the east stack 33.6 + 16.8 = 50.4 um, so a slice is at least 72 um tall with the macro halos.
 
@@ -469,21 +476,23 @@ Each partition's outline is derived from its synthesized cell area, taken as 46%
      - Cell area (um2)
      - Outline (um)
    * - ``gsoa_slice`` (each)
-     - see the first synthesis run record
-     - see the first synthesis run record
-     - see the first synthesis run record
+     - 8,879
+     - 2,235.4
+     - core 43.416 x 105.84, die 44.496 x 106.92
    * - ``gsoa_merge``
-     - see the first synthesis run record
-     - see the first synthesis run record
-     - see the first synthesis run record
+     - 10,178
+     - 2,315.2
+     - core 97.956 x 58.32, die 99.036 x 59.40
    * - ``gsoa`` (top logic)
-     - see the first synthesis run record
-     - see the first synthesis run record
-     - see the first synthesis run record
+     - 2,303
+     - 320.9
+     - 
    * - Die
      - 
      - 
-     - see the first synthesis run record
+     - 393.12 x 196.56
+
+The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,200, so the whole block holds about 69,500 placed cells against the estimate of about 113,000. The die is set by its height, which is the slice row, the merge and the channels, so the 2:1 outline leaves its west part to the corridor logic and the grid.
 
 The chosen ``TRI_QUEUE_DEPTH`` is also given in the first synthesis run record.
 
