@@ -1,0 +1,29 @@
+name,figure,value
+gsoa_merge,bench_latency_cycles,6
+gsoa_merge,bench_setup_triangles_per_cycle,1
+gsoa_merge,cell_area_um2,2805.96
+gsoa_merge,core_area_um2,5712.79
+gsoa_merge,die_area_um2,5882.74
+gsoa_merge,excepted_endpoints,0
+gsoa_merge,exceptions,3
+gsoa_merge,hold_slack_ns,0.005598
+gsoa_merge,period_ns,0.889
+gsoa_merge,power_mw,15.2963
+gsoa_merge,setup_slack_ns,0.014485
+gsoa_merge,synth_cells,10177
+gsoa_merge,timed_endpoints,27652
+gsoa_merge,wire_length_um,208153
+gsoa_slice,bench_latency_cycles,6
+gsoa_slice,bench_setup_triangles_per_cycle,1
+gsoa_slice,cell_area_um2,1758.17
+gsoa_slice,core_area_um2,4595.15
+gsoa_slice,die_area_um2,4757.51
+gsoa_slice,excepted_endpoints,0
+gsoa_slice,exceptions,3
+gsoa_slice,hold_slack_ns,0.008619
+gsoa_slice,period_ns,0.889
+gsoa_slice,power_mw,36.3556
+gsoa_slice,setup_slack_ns,0.005376
+gsoa_slice,synth_cells,8875
+gsoa_slice,timed_endpoints,16614
+gsoa_slice,wire_length_um,74484.7
