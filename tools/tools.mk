@@ -2,7 +2,8 @@ GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 LAYPNR ?= laypnr
 POPPY ?= poppy
-TOOL_THREADS ?= 4
+# layouts repeat exactly only at one thread count, and the recorded runs used this one
+TOOL_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR ?= build/synth
 EQCHECK_DIR ?= build/eqcheck
