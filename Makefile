@@ -22,10 +22,10 @@ ci-function:
 	  tail -n 1 $(CI_DIR)/$$level-function.log; \
 	done
 
-# mutants are drawn over the whole RTL, which the top's description holds
+# mutants and coverage are judged over the whole RTL, which the top's description holds
 ci-mutants:
 	@mkdir -p $(CI_DIR)
-	signoff run signoff/gsoa.toml --only mutants -j $(SIGNOFF_JOBS) --out $(CI_DIR)/gsoa-mutants \
+	signoff run signoff/gsoa.toml --only mutants,coverage -j $(SIGNOFF_JOBS) --out $(CI_DIR)/gsoa-mutants \
 	  > $(CI_DIR)/gsoa-mutants.log 2>&1 || { tail -n 60 $(CI_DIR)/gsoa-mutants.log; exit 1; }
 	tail -n 1 $(CI_DIR)/gsoa-mutants.log
 

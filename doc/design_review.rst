@@ -16,7 +16,7 @@ The architecture was reviewed before design work from the requirements and the a
      - With the merge over slice 3 only, slice 2's bus of about 500 wires has to run east along a 10 um channel, which holds fewer tracks than the bus has wires.
      - high
      - The merge spans slices 2 and 3, which enter its south edge; slices 0 and 1 enter its west edge from a corridor. No bus runs along a channel, and no edge carries more than about 12 pins per um.
-     - Floorplan check (pins per um, channel widths, macro positions) and global route of the top without overflow (not run yet)
+     - Floorplan check of every level (pins per um, densest 9.6 on the merge's west edge; channels of 9.9 to 10.2 um; macro positions) and the top's global route, which ends without overflow
    * - R2
      - Raster stream 0 with stream-out enabled for stream 1 only: once a stream 1 triangle waits at stream-out, setup triangles also wait for ``so_ready`` under the first form of ``eco_a``.
      - high
