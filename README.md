@@ -61,8 +61,8 @@ It runs the reference model's tests, the sign-off command's function checks (loc
 | `make place-slice`, `place-merge`, `place-top` | a level through placement, under `build/pnr/` |
 | `make route-slice`, `gds-slice`, and so on | later layout stages of a level |
 | `make queue-depth-2`, `queue-depth-4` | the slice at another triangle queue depth: cell count and the workload's figures |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks |
-| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (its steps have each been run; the whole target has not yet run in a fresh checkout) |
+| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), after `make signoff`; not yet run to its end |
 
 The build needs the installed `signoff` command, which is the project's sign-off and the only judge of SIGNOFF PASS, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, KLayout and the four tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each one runs. `build/` holds every output and is never committed.
 
