@@ -88,4 +88,6 @@ Both rows stand in ``signoff/pending``. The drop is worst where the merge and sl
 
 The project's own checks pass on these layouts: a shift through every chain of every level (34 chains at the top, longest 639 flops), no unknown control output after reset on the RTL and the final netlists, flat timing across the hierarchy (func at SS: setup +1.1 ps, hold +24.6 ps; func at FF: hold +6.0 ps; shift met), SLVT at 9.8% of all 69,509 cells, and the floorplan targets of every level.
 
+After these runs, every level was rebuilt from its floorplan stage with the flow at the same thread count (8). The final DEF and GDS of all three levels came out byte for byte equal to those that the sign-off runs judged, so the flow repeats exactly at a fixed thread count. A rebuild at another thread count gives another layout.
+
 Not checked: antennas (the kit has no antenna rules, so nothing was repaired), and the hand-off views of the top, which ``make handoff`` builds and no sign-off check reads.
