@@ -451,7 +451,7 @@ Routing and power
 
 Partitions route signals on M1 to M6. The top routes on M1 to M7 and uses only M7 over the partitions.
 
-A partition's grid has M1 and M2 rails, M5 and M6 straps, and a grid over each macro that connects to the macro's M4 power pins. Its power pins are on M6. The top adds rails and M5 and M6 straps in its own rows and a mesh on M7, M8 and M9. Its M7 drops onto the partitions' M6 pins, and feed points on M9 stand for the chip grid.
+A partition's grid has M1 and M2 rails, M5 and M6 straps, and a grid over each macro that connects to the macro's M4 power pins. Its power pins are on M6. The top adds rails and M5 and M6 straps in its own rows and a mesh on M7, M8 and M9. Its M7 straps (0.544 um) stand at the partitions' M6 pitch of 5.4 um and drop onto their M6 pins. M8 and M9 carry no signals and take straps of 1.7 um at the same pitch, the widest that M8's width limit allows with the 1 um spacing of wide metal, because the slices draw about 7.6 W/mm2. Feed points on M9 stand for the chip grid's bumps, 43.2 um apart for each rail, the other rail's bumps between them.
 
 The static IR drop limit of 3% on each rail is shared between the levels, since their drops add. Each partition may drop 1% and the top 2%. Every SRAM macro is taken to draw 2 mW in this analysis.
 

@@ -1,19 +1,19 @@
 name,figure,value
 gsoa,bench_latency_cycles,6
 gsoa,bench_setup_triangles_per_cycle,1
-gsoa,cell_area_um2,873.269
+gsoa,cell_area_um2,874.567
 gsoa,core_area_um2,76636
 gsoa,die_area_um2,77271.7
 gsoa,excepted_endpoints,264
 gsoa,exceptions,17
-gsoa,hold_slack_ns,0.007665
+gsoa,hold_slack_ns,0.008077
 gsoa,max_delays_ns,3.389
 gsoa,period_ns,0.889
-gsoa,power_mw,162.768
-gsoa,setup_slack_ns,0.023079
+gsoa,power_mw,162.778
+gsoa,setup_slack_ns,0.018356
 gsoa,synth_cells,2298
 gsoa,timed_endpoints,10574
-gsoa,wire_length_um,176466
+gsoa,wire_length_um,176463
 gsoa_merge,bench_latency_cycles,6
 gsoa_merge,bench_setup_triangles_per_cycle,1
 gsoa_merge,cell_area_um2,2805.96

@@ -21,46 +21,46 @@ modes = ["func"]
 input_ns = [0.0, 0.222]
 output_ns = [0.0, 0.222]
 
-# Feed points stand for the chip grid's bumps: each rail's bumps stand 43.2 um apart both ways on every other one of
-# its M9 straps, the other rail's bumps between them, and each bump lands on its strap over 12 um.
+# Feed points stand for the chip grid's bumps: each rail's bumps stand 43.2 um apart both ways, on every eighth one of
+# its M9 straps, the other rail's bumps between them, and each bump lands on one strap's centre line over 12 um.
 [power]
 sources.VDD = [
-  ["M9", 7.74, 15.6], ["M9", 7.74, 18.6], ["M9", 7.74, 21.6], ["M9", 7.74, 24.6], ["M9", 7.74, 27.6],
-  ["M9", 7.74, 58.8], ["M9", 7.74, 61.8], ["M9", 7.74, 64.8], ["M9", 7.74, 67.8], ["M9", 7.74, 70.8],
-  ["M9", 7.74, 102.0], ["M9", 7.74, 105.0], ["M9", 7.74, 108.0], ["M9", 7.74, 111.0], ["M9", 7.74, 114.0],
-  ["M9", 7.74, 145.2], ["M9", 7.74, 148.2], ["M9", 7.74, 151.2], ["M9", 7.74, 154.2], ["M9", 7.74, 157.2],
-  ["M9", 50.94, 15.6], ["M9", 50.94, 18.6], ["M9", 50.94, 21.6], ["M9", 50.94, 24.6], ["M9", 50.94, 27.6],
-  ["M9", 50.94, 58.8], ["M9", 50.94, 61.8], ["M9", 50.94, 64.8], ["M9", 50.94, 67.8], ["M9", 50.94, 70.8],
-  ["M9", 50.94, 102.0], ["M9", 50.94, 105.0], ["M9", 50.94, 108.0], ["M9", 50.94, 111.0], ["M9", 50.94, 114.0],
-  ["M9", 50.94, 145.2], ["M9", 50.94, 148.2], ["M9", 50.94, 151.2], ["M9", 50.94, 154.2], ["M9", 50.94, 157.2],
-  ["M9", 94.14, 15.6], ["M9", 94.14, 18.6], ["M9", 94.14, 21.6], ["M9", 94.14, 24.6], ["M9", 94.14, 27.6],
-  ["M9", 94.14, 58.8], ["M9", 94.14, 61.8], ["M9", 94.14, 64.8], ["M9", 94.14, 67.8], ["M9", 94.14, 70.8],
-  ["M9", 94.14, 102.0], ["M9", 94.14, 105.0], ["M9", 94.14, 108.0], ["M9", 94.14, 111.0], ["M9", 94.14, 114.0],
-  ["M9", 94.14, 145.2], ["M9", 94.14, 148.2], ["M9", 94.14, 151.2], ["M9", 94.14, 154.2], ["M9", 94.14, 157.2],
-  ["M9", 137.34, 15.6], ["M9", 137.34, 18.6], ["M9", 137.34, 21.6], ["M9", 137.34, 24.6], ["M9", 137.34, 27.6],
-  ["M9", 137.34, 58.8], ["M9", 137.34, 61.8], ["M9", 137.34, 64.8], ["M9", 137.34, 67.8], ["M9", 137.34, 70.8],
-  ["M9", 137.34, 102.0], ["M9", 137.34, 105.0], ["M9", 137.34, 108.0], ["M9", 137.34, 111.0], ["M9", 137.34, 114.0],
-  ["M9", 137.34, 145.2], ["M9", 137.34, 148.2], ["M9", 137.34, 151.2], ["M9", 137.34, 154.2], ["M9", 137.34, 157.2],
-  ["M9", 180.54, 15.6], ["M9", 180.54, 18.6], ["M9", 180.54, 21.6], ["M9", 180.54, 24.6], ["M9", 180.54, 27.6],
-  ["M9", 180.54, 58.8], ["M9", 180.54, 61.8], ["M9", 180.54, 64.8], ["M9", 180.54, 67.8], ["M9", 180.54, 70.8],
-  ["M9", 180.54, 102.0], ["M9", 180.54, 105.0], ["M9", 180.54, 108.0], ["M9", 180.54, 111.0], ["M9", 180.54, 114.0],
-  ["M9", 180.54, 145.2], ["M9", 180.54, 148.2], ["M9", 180.54, 151.2], ["M9", 180.54, 154.2], ["M9", 180.54, 157.2],
-  ["M9", 223.74, 15.6], ["M9", 223.74, 18.6], ["M9", 223.74, 21.6], ["M9", 223.74, 24.6], ["M9", 223.74, 27.6],
-  ["M9", 223.74, 58.8], ["M9", 223.74, 61.8], ["M9", 223.74, 64.8], ["M9", 223.74, 67.8], ["M9", 223.74, 70.8],
-  ["M9", 223.74, 102.0], ["M9", 223.74, 105.0], ["M9", 223.74, 108.0], ["M9", 223.74, 111.0], ["M9", 223.74, 114.0],
-  ["M9", 223.74, 145.2], ["M9", 223.74, 148.2], ["M9", 223.74, 151.2], ["M9", 223.74, 154.2], ["M9", 223.74, 157.2],
-  ["M9", 266.94, 15.6], ["M9", 266.94, 18.6], ["M9", 266.94, 21.6], ["M9", 266.94, 24.6], ["M9", 266.94, 27.6],
-  ["M9", 266.94, 58.8], ["M9", 266.94, 61.8], ["M9", 266.94, 64.8], ["M9", 266.94, 67.8], ["M9", 266.94, 70.8],
-  ["M9", 266.94, 102.0], ["M9", 266.94, 105.0], ["M9", 266.94, 108.0], ["M9", 266.94, 111.0], ["M9", 266.94, 114.0],
-  ["M9", 266.94, 145.2], ["M9", 266.94, 148.2], ["M9", 266.94, 151.2], ["M9", 266.94, 154.2], ["M9", 266.94, 157.2],
-  ["M9", 310.14, 15.6], ["M9", 310.14, 18.6], ["M9", 310.14, 21.6], ["M9", 310.14, 24.6], ["M9", 310.14, 27.6],
-  ["M9", 310.14, 58.8], ["M9", 310.14, 61.8], ["M9", 310.14, 64.8], ["M9", 310.14, 67.8], ["M9", 310.14, 70.8],
-  ["M9", 310.14, 102.0], ["M9", 310.14, 105.0], ["M9", 310.14, 108.0], ["M9", 310.14, 111.0], ["M9", 310.14, 114.0],
-  ["M9", 310.14, 145.2], ["M9", 310.14, 148.2], ["M9", 310.14, 151.2], ["M9", 310.14, 154.2], ["M9", 310.14, 157.2],
-  ["M9", 353.34, 15.6], ["M9", 353.34, 18.6], ["M9", 353.34, 21.6], ["M9", 353.34, 24.6], ["M9", 353.34, 27.6],
-  ["M9", 353.34, 58.8], ["M9", 353.34, 61.8], ["M9", 353.34, 64.8], ["M9", 353.34, 67.8], ["M9", 353.34, 70.8],
-  ["M9", 353.34, 102.0], ["M9", 353.34, 105.0], ["M9", 353.34, 108.0], ["M9", 353.34, 111.0], ["M9", 353.34, 114.0],
-  ["M9", 353.34, 145.2], ["M9", 353.34, 148.2], ["M9", 353.34, 151.2], ["M9", 353.34, 154.2], ["M9", 353.34, 157.2],
+  ["M9", 7.24, 15.6], ["M9", 7.24, 18.6], ["M9", 7.24, 21.6], ["M9", 7.24, 24.6], ["M9", 7.24, 27.6],
+  ["M9", 7.24, 58.8], ["M9", 7.24, 61.8], ["M9", 7.24, 64.8], ["M9", 7.24, 67.8], ["M9", 7.24, 70.8],
+  ["M9", 7.24, 102.0], ["M9", 7.24, 105.0], ["M9", 7.24, 108.0], ["M9", 7.24, 111.0], ["M9", 7.24, 114.0],
+  ["M9", 7.24, 145.2], ["M9", 7.24, 148.2], ["M9", 7.24, 151.2], ["M9", 7.24, 154.2], ["M9", 7.24, 157.2],
+  ["M9", 50.44, 15.6], ["M9", 50.44, 18.6], ["M9", 50.44, 21.6], ["M9", 50.44, 24.6], ["M9", 50.44, 27.6],
+  ["M9", 50.44, 58.8], ["M9", 50.44, 61.8], ["M9", 50.44, 64.8], ["M9", 50.44, 67.8], ["M9", 50.44, 70.8],
+  ["M9", 50.44, 102.0], ["M9", 50.44, 105.0], ["M9", 50.44, 108.0], ["M9", 50.44, 111.0], ["M9", 50.44, 114.0],
+  ["M9", 50.44, 145.2], ["M9", 50.44, 148.2], ["M9", 50.44, 151.2], ["M9", 50.44, 154.2], ["M9", 50.44, 157.2],
+  ["M9", 93.64, 15.6], ["M9", 93.64, 18.6], ["M9", 93.64, 21.6], ["M9", 93.64, 24.6], ["M9", 93.64, 27.6],
+  ["M9", 93.64, 58.8], ["M9", 93.64, 61.8], ["M9", 93.64, 64.8], ["M9", 93.64, 67.8], ["M9", 93.64, 70.8],
+  ["M9", 93.64, 102.0], ["M9", 93.64, 105.0], ["M9", 93.64, 108.0], ["M9", 93.64, 111.0], ["M9", 93.64, 114.0],
+  ["M9", 93.64, 145.2], ["M9", 93.64, 148.2], ["M9", 93.64, 151.2], ["M9", 93.64, 154.2], ["M9", 93.64, 157.2],
+  ["M9", 136.84, 15.6], ["M9", 136.84, 18.6], ["M9", 136.84, 21.6], ["M9", 136.84, 24.6], ["M9", 136.84, 27.6],
+  ["M9", 136.84, 58.8], ["M9", 136.84, 61.8], ["M9", 136.84, 64.8], ["M9", 136.84, 67.8], ["M9", 136.84, 70.8],
+  ["M9", 136.84, 102.0], ["M9", 136.84, 105.0], ["M9", 136.84, 108.0], ["M9", 136.84, 111.0], ["M9", 136.84, 114.0],
+  ["M9", 136.84, 145.2], ["M9", 136.84, 148.2], ["M9", 136.84, 151.2], ["M9", 136.84, 154.2], ["M9", 136.84, 157.2],
+  ["M9", 180.04, 15.6], ["M9", 180.04, 18.6], ["M9", 180.04, 21.6], ["M9", 180.04, 24.6], ["M9", 180.04, 27.6],
+  ["M9", 180.04, 58.8], ["M9", 180.04, 61.8], ["M9", 180.04, 64.8], ["M9", 180.04, 67.8], ["M9", 180.04, 70.8],
+  ["M9", 180.04, 102.0], ["M9", 180.04, 105.0], ["M9", 180.04, 108.0], ["M9", 180.04, 111.0], ["M9", 180.04, 114.0],
+  ["M9", 180.04, 145.2], ["M9", 180.04, 148.2], ["M9", 180.04, 151.2], ["M9", 180.04, 154.2], ["M9", 180.04, 157.2],
+  ["M9", 223.24, 15.6], ["M9", 223.24, 18.6], ["M9", 223.24, 21.6], ["M9", 223.24, 24.6], ["M9", 223.24, 27.6],
+  ["M9", 223.24, 58.8], ["M9", 223.24, 61.8], ["M9", 223.24, 64.8], ["M9", 223.24, 67.8], ["M9", 223.24, 70.8],
+  ["M9", 223.24, 102.0], ["M9", 223.24, 105.0], ["M9", 223.24, 108.0], ["M9", 223.24, 111.0], ["M9", 223.24, 114.0],
+  ["M9", 223.24, 145.2], ["M9", 223.24, 148.2], ["M9", 223.24, 151.2], ["M9", 223.24, 154.2], ["M9", 223.24, 157.2],
+  ["M9", 266.44, 15.6], ["M9", 266.44, 18.6], ["M9", 266.44, 21.6], ["M9", 266.44, 24.6], ["M9", 266.44, 27.6],
+  ["M9", 266.44, 58.8], ["M9", 266.44, 61.8], ["M9", 266.44, 64.8], ["M9", 266.44, 67.8], ["M9", 266.44, 70.8],
+  ["M9", 266.44, 102.0], ["M9", 266.44, 105.0], ["M9", 266.44, 108.0], ["M9", 266.44, 111.0], ["M9", 266.44, 114.0],
+  ["M9", 266.44, 145.2], ["M9", 266.44, 148.2], ["M9", 266.44, 151.2], ["M9", 266.44, 154.2], ["M9", 266.44, 157.2],
+  ["M9", 309.64, 15.6], ["M9", 309.64, 18.6], ["M9", 309.64, 21.6], ["M9", 309.64, 24.6], ["M9", 309.64, 27.6],
+  ["M9", 309.64, 58.8], ["M9", 309.64, 61.8], ["M9", 309.64, 64.8], ["M9", 309.64, 67.8], ["M9", 309.64, 70.8],
+  ["M9", 309.64, 102.0], ["M9", 309.64, 105.0], ["M9", 309.64, 108.0], ["M9", 309.64, 111.0], ["M9", 309.64, 114.0],
+  ["M9", 309.64, 145.2], ["M9", 309.64, 148.2], ["M9", 309.64, 151.2], ["M9", 309.64, 154.2], ["M9", 309.64, 157.2],
+  ["M9", 352.84, 15.6], ["M9", 352.84, 18.6], ["M9", 352.84, 21.6], ["M9", 352.84, 24.6], ["M9", 352.84, 27.6],
+  ["M9", 352.84, 58.8], ["M9", 352.84, 61.8], ["M9", 352.84, 64.8], ["M9", 352.84, 67.8], ["M9", 352.84, 70.8],
+  ["M9", 352.84, 102.0], ["M9", 352.84, 105.0], ["M9", 352.84, 108.0], ["M9", 352.84, 111.0], ["M9", 352.84, 114.0],
+  ["M9", 352.84, 145.2], ["M9", 352.84, 148.2], ["M9", 352.84, 151.2], ["M9", 352.84, 154.2], ["M9", 352.84, 157.2],
 ]
 sources.VSS = [
   ["M9", 26.14, 37.2], ["M9", 26.14, 40.2], ["M9", 26.14, 43.2], ["M9", 26.14, 46.2], ["M9", 26.14, 49.2],

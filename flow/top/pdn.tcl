@@ -1,9 +1,13 @@
 # A mesh over everything on M7 to M9, whose M9 straps stand for the chip
-# grid. M8 and M9 carry no signals, so their straps take the M7 pitch, which
-# spreads each bump's current over more of the partitions' pins.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+# grid. The slices draw about 7.6 W/mm2, and most of their drop lay in the
+# spread of current across M8 and M9 between the feed points, so M8 and M9,
+# which carry no signals, take straps of 1.7 um at 5.4 um, the widest that
+# keeps M8 under its width limit with the wide-metal spacing of 1 um. M7 takes
+# the partitions' M6 pitch, so that every supply pin of a partition is
+# reached every 5.4 um along its length.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 4.0
 
 # Vias at the default cut pitch break the spacing rules of V6 and V8, so both
 # connections take a wider one.
