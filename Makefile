@@ -70,18 +70,22 @@ ci-checks: check-bad check-reset-x-rtl
 ci: model-test ci-function ci-mutants ci-slice ci-early ci-checks
 
 # every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks;
-# every step runs, and the target fails if any of them failed
+# every step runs, and the target fails if any of them failed; the partitions are judged side by side
 SIGNOFF_DIR = build/signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; \
 	$(MAKE) final-slice final-merge || status=1; \
 	$(MAKE) final-top || status=1; \
-	for level in gsoa_slice gsoa_merge gsoa; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) > build/signoff-$$level.log 2>&1 || status=1; \
-	  tail -n 1 build/signoff-$$level.log; \
-	done; \
+	$(MAKE) -j 2 signoff-gsoa_slice signoff-gsoa_merge || status=1; \
+	$(MAKE) signoff-gsoa || status=1; \
 	$(MAKE) -k checks FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
+
+signoff-%:
+	@mkdir -p build
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-$*.log 2>&1; \
+	status=$$?; tail -n 1 build/signoff-$*.log; exit $$status
 
 # hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
 HANDOFF_DIR = build/handoff
