@@ -100,6 +100,6 @@ handoff: final-slice final-merge final-top
 	cp $(ABSTRACT_DIR)/gsoa_slice.lef $(ABSTRACT_DIR)/gsoa_slice_*.lib $(HANDOFF_DIR)/gsoa_slice/
 	cp $(ABSTRACT_DIR)/gsoa_merge.lef $(ABSTRACT_DIR)/gsoa_merge_*.lib $(HANDOFF_DIR)/gsoa_merge/
 	$(MAKE) views-top
-	cp $(ABSTRACT_DIR)/gsoa.lef $(ABSTRACT_DIR)/gsoa_*.lib $(HANDOFF_DIR)/gsoa/
+	cp $(ABSTRACT_DIR)/gsoa.lef $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/gsoa_$(corner).lib) $(HANDOFF_DIR)/gsoa/
 
 .PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff handoff
