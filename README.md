@@ -6,33 +6,33 @@ The assembler takes the vertices that four shader clusters emit for geometry sha
 
 ## Status
 
-The RTL, the testbench, the ordering models, the constraints and the layout flow are complete for the base revision, and every level has been taken to a routed GDS and through the whole sign-off command in both modes at every corner. The two ECO revisions (`eco_a`, `eco_b`) have not been started.
+The RTL, the testbench, the ordering models, the constraints and the layout flow are complete for the base revision. `make signoff` has run whole on a clean checkout of commit `6f189d9`: it rebuilt every level to GDS and ran the sign-off command on each, in both modes at every corner, and then the project's own checks. The two ECO revisions (`eco_a`, `eco_b`) are not part of this commit.
 
 | Level | Sign-off verdict | Open items |
 |---|---|---|
 | `gsoa_slice` | SIGNOFF PASS | none |
 | `gsoa_merge` | SIGNOFF PASS | none |
-| `gsoa` | SIGNOFF FAIL on `ir` alone, which stands in the pending list (28 checks pass) | static IR drop: VDD 2.25%, VSS 2.43% against 2% |
+| `gsoa` | SIGNOFF PASS | flat timing across the hierarchy (own script): setup -0.24 ps in `func` at SS |
 
-The block is therefore **not signed off**. Open items stand in [signoff/pending](signoff/pending) with their figures. The project's own checks (scan shift through every chain, unknowns after reset, flat timing across the hierarchy, threshold shares, floorplan targets) pass on these layouts.
+The block is **not signed off yet**, because one of the project's own scripts fails: flat timing across the hierarchy misses setup by 0.24 ps on one path, from `setup_ready` into the merge's `so_valid` register, which the sign-off command times through the merge's Liberty view with 18 ps to spare. The miss stands in [signoff/pending](signoff/pending). The other own checks (scan shift through every chain, unknowns after reset, hold and the shift mode across the hierarchy, threshold shares, floorplan targets) pass.
 
 **RTL freeze** is declared at commit `9a1b554`. Later RTL changes need a reason from a report, a review or a failing test, and CI holds coverage to 90% of lines and branches from here on.
 
-Figures below come from the layouts of commit `0e9b73d` (RTL of commit `9a1b554`) and the sign-off runs recorded in [runs/signoff.csv](runs/signoff.csv); the runs and their records are in [runs/](runs/index.rst).
+Figures below come from the run of `make signoff` on a clean checkout of commit `6f189d9` (RTL of commit `9a1b554`; its layouts are byte for byte those of commit `797ecbd`) and its sign-off runs, recorded in [runs/signoff.csv](runs/signoff.csv); the runs and their records are in [runs/](runs/index.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup slack | 889 ps, 27 ps uncertainty, 5% OCV | slice +5.4 ps, merge +14.5 ps, top +23.1 ps | sign-off, `slack` |
-| Hold at FF and SS | 8 ps uncertainty, 5% OCV | slice +8.6 ps, merge +5.6 ps, top +7.7 ps | sign-off, `slack` |
+| Core clock at SS, setup slack | 889 ps, 27 ps uncertainty, 5% OCV | slice +5.4 ps, merge +14.5 ps, top +18.4 ps | sign-off, `slack` |
+| Hold at FF and SS | 8 ps uncertainty, 5% OCV | slice +8.6 ps, merge +5.6 ps, top +8.1 ps | sign-off, `slack` |
 | Shift mode, 100 MHz | met | slice +6.31 ns setup, merge +6.30 ns, top +0.57 ns | sign-off, `slack` |
 | Triangles at setup on long strips | 1 per core cycle | 1.0000 | testbench `workload` |
 | Latency, last vertex to setup | at most 10 cycles | 6 cycles | testbench `latency` |
 | Port budgets and port skew | budgets of the specification | met at every level | sign-off, `clocks`, `sdc` |
-| Flat timing across the hierarchy | met at SS and FF, both modes | setup +1.1 ps and hold +24.6 ps at SS, hold +6.0 ps at FF (func); shift met | `make check-flat-timing` |
-| Static IR drop | 3% per rail: 1% in each partition, 2% at the top | slice 0.77%, merge 0.46%, top 2.25% VDD, 2.43% VSS (**missed**) | sign-off, `ir` |
-| SLVT share | at most 32% of cells | slice 8.0%, merge 15.1%, top 9.9%, all 9.8% | `make check-levels` |
+| Flat timing across the hierarchy | met at SS and FF, both modes | setup **-0.24 ps** (missed) and hold +24.6 ps at SS, hold +6.0 ps at FF (func); shift met | `make check-flat-timing` |
+| Static IR drop | 3% per rail: 1% in each partition, 2% at the top | slice 0.77%, merge 0.46%, top 1.20% VDD, 1.46% VSS | sign-off, `ir` |
+| SLVT share | at most 32% of cells | slice 8.0%, merge 15.1%, top 9.5%, all 9.7% | `make check-levels` |
 | Starting utilization | 46% in both partitions | slice 46.0%, merge 45.9% | `make check-floorplan-*` |
 | Channels between partitions | at most 12 um | 9.9 to 10.2 um | `make check-floorplan-top` |
 | Top outline | 2:1 rectangle | 393.12 x 196.56 um | `make check-floorplan-top` |
@@ -42,7 +42,7 @@ Figures below come from the layouts of commit `0e9b73d` (RTL of commit `9a1b554`
 | Scan | full scan, chains of at most 800 flops | 17,301 flops on 34 chains, longest 639 | `make check-scan` |
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off, `mutants` on the top |
 | Coverage | 90% of lines and branches | 100% of 417 lines and 228 branches | sign-off, `coverage` |
-| Size | about 113,000 placed cells (an estimate) | 69,509 placed cells, 17 SRAM macros | `make check-levels`; see the first synthesis record |
+| Size | about 113,000 placed cells (an estimate) | 69,532 placed cells, 17 SRAM macros | `make check-levels`; see the first synthesis record |
 
 The SRAM macros have only a typical timing view, so every figure on a path through a macro is an estimate, as is their power (2 mW each in the IR analysis).
 
@@ -61,8 +61,8 @@ It runs the reference model's tests, the sign-off command's function checks (loc
 | `make place-slice`, `place-merge`, `place-top` | a level through placement, under `build/pnr/` |
 | `make route-slice`, `gds-slice`, and so on | later layout stages of a level |
 | `make queue-depth-2`, `queue-depth-4` | the slice at another triangle queue depth: cell count and the workload's figures |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (its steps have each been run; the whole target has not yet run in a fresh checkout) |
-| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), after `make signoff`; not yet run to its end |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (run whole on a clean checkout of `6f189d9` in about 85 minutes on 15 cores) |
+| `make handoff` | the hand-off views of each level (GDS, LEF, Liberty, netlist, SPEF, SDC), after `make signoff` |
 
 The build needs the installed `signoff` command, which is the project's sign-off and the only judge of SIGNOFF PASS, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, KLayout and the four tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each one runs. `build/` holds every output and is never committed.
 
