@@ -84,10 +84,14 @@ check-bad-reset-x:
 	@grep -q 'u_merge.setup_valid is x' $(CHECKS_DIR)/bad/reset_x.log || { echo "the reset bench failed for another reason"; exit 1; }
 
 # flat timing across the hierarchy, on the netlists and parasitics that sign-off wrote for each level
+# (an ECO revision names its own sign-off runs of the levels that it changes)
 FLAT_SIGNOFF_DIR ?= build/signoff
+FLAT_RUN_gsoa ?= gsoa
+FLAT_RUN_gsoa_slice ?= gsoa_slice
+FLAT_RUN_gsoa_merge ?= gsoa_merge
 FLAT_TIMER = $(LAYPNR) -exit -no_init -no_splash -threads $(CHECK_THREADS)
-flat_netlist = $(FLAT_SIGNOFF_DIR)/$(1)/layout/final.v
-flat_spef = $(FLAT_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+flat_netlist = $(FLAT_SIGNOFF_DIR)/$(FLAT_RUN_$(1))/layout/final.v
+flat_spef = $(FLAT_SIGNOFF_DIR)/$(FLAT_RUN_$(1))/parasitics/$(2).spef
 flat_inputs_top = FLAT_TOP=gsoa FLAT_SDC=constraints/gsoa.sdc \
 	FLAT_NETLISTS="$(call flat_netlist,gsoa) $(call flat_netlist,gsoa_slice) $(call flat_netlist,gsoa_merge)" \
 	FLAT_SPEFS="$(foreach index,0 1 2 3,u_slice$(index) $(call flat_spef,gsoa_slice,$(1))) u_merge $(call flat_spef,gsoa_merge,$(1)) - $(call flat_spef,gsoa,$(1))"
@@ -136,3 +140,8 @@ check-bad-flat-timing:
 
 .PHONY: check-scan check-scan-slice check-scan-merge check-scan-top check-bad-scan check-scan-bad-run \
 	check-reset-x check-reset-x-rtl check-reset-x-netlist check-bad-reset-x check-reset-x-bad-run
+
+# flat timing of an ECO revision, on its own sign-off runs of the changed partition and the top
+eco-flat-timing-%:
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-flat-timing CHECKS_DIR=$(CHECKS_DIR)/$* FLAT_RUN_gsoa=gsoa_$* \
+		FLAT_RUN_gsoa_$(eco_level_$*)=gsoa_$(eco_level_$*)_$*

@@ -7,6 +7,7 @@ TOOL_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 SYNTH_DIR ?= build/synth
 EQCHECK_DIR ?= build/eqcheck
+EQCHECK_SYNTH_DIR ?= $(SYNTH_DIR)
 
 # slow corner of the kit; SLVT is priced at its full leakage, so it goes only where a path needs it
 ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
@@ -20,8 +21,12 @@ SYNTH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,$(SYNTH_VTS),
 # per level
 SYNTH_BLACKBOXES_gsoa = gsoa_slice gsoa_merge
 EQCHECK_CLOCKS_gsoa = clk hclk
+# a partition is compared from its reset, held for two clock ticks
+EQCHECK_RESET_gsoa_slice = rst: 1
+EQCHECK_RESET_gsoa_merge = rst: 1
 EQCHECK_BUDGET_S ?= 3600
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+DESIGN_DIR ?= designs
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_DIR)/$(1).json)
 comma = ,
 
 # a stamp is rewritten only when the hash of its inputs and command changes, so that dates alone redo nothing
@@ -38,7 +43,7 @@ synth_command = SIGNOFF_MODE=func SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBERTY='$
 	$(GATESYN) tools/synth.tcl $(1) $(SYNTH_DIR)/$(1) $(call design_files,$(1))
 
 $(SYNTH_DIR)/%/inputs.sha256: tools_always
-	$(call content_stamp,tools/synth.tcl constraints/ports.tcl constraints/$*.sdc designs/$*.json $(call design_files,$*),$(shell $(GATESYN) --version) $(call synth_command,$*))
+	$(call content_stamp,tools/synth.tcl constraints/ports.tcl constraints/$*.sdc $(DESIGN_DIR)/$*.json $(call design_files,$*),$(shell $(GATESYN) --version) $(call synth_command,$*))
 
 $(SYNTH_DIR)/%/synth.v: $(SYNTH_DIR)/%/inputs.sha256
 	rm -rf $(@D)/stages
@@ -58,13 +63,13 @@ reference_command = $(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBERTY
 
 .SECONDEXPANSION:
 $(EQCHECK_DIR)/%/inputs.sha256: $$(EQCHECK_NETLIST_$$*) tools_always
-	$(call content_stamp,$(EQCHECK_NETLIST_$*) tools/eqcheck_job.yaml tools/drop_output.py designs/$*.json $(call design_files,$*),$(shell $(EQCHECK) --version) $(EQCHECK_SCAN) $(call reference_command,$*))
+	$(call content_stamp,$(EQCHECK_NETLIST_$*) tools/eqcheck_job.yaml tools/drop_output.py $(DESIGN_DIR)/$*.json $(call design_files,$*),$(shell $(EQCHECK) --version) $(EQCHECK_SCAN) $(EQCHECK_RESET_$*) $(call reference_command,$*))
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with its inputs in in/
 $(EQCHECK_DIR)/%/report.json: $(EQCHECK_DIR)/%/inputs.sha256
 	rm -rf $(@D)/in $(@D)/report.json
 	mkdir -p $(@D)/in
-	cp -r $(SYNTH_DIR)/$*/stages $(@D)/in/stages
+	cp -r $(EQCHECK_SYNTH_DIR)/$*/stages $(@D)/in/stages
 	$(if $(EQCHECK_SCAN),python3 tools/drop_output.py scan_out,cp) $(EQCHECK_NETLIST_$*) $(@D)/in/synth.v
 	$(call reference_command,$*) > $(@D)/reference.log 2>&1 || { tail -n 20 $(@D)/reference.log; exit 1; }
 	sed -e 's/@TOP@/$*/g' -e "s|@LIBERTY@|$(subst $() ,$(comma) ,$(foreach lib,$(SYNTH_LIBERTY),'$(lib)'))|" \
@@ -72,6 +77,7 @@ $(EQCHECK_DIR)/%/report.json: $(EQCHECK_DIR)/%/inputs.sha256
 		-e 's/@CONTROL_RULE@/$(if $(EQCHECK_CLOCKS_$*),off,on)/' -e 's/@THREADS@/$(TOOL_THREADS)/' \
 		-e 's/@BUDGET@/$(EQCHECK_BUDGET_S)/' tools/eqcheck_job.yaml > $(@D)/job.yaml
 	$(if $(EQCHECK_SCAN),echo 'constants: {scan_en: 0}' >> $(@D)/job.yaml)
+	$(if $(EQCHECK_RESET_$*),printf 'reset: {%s}\nreset_cycles: 2\n' '$(EQCHECK_RESET_$*)' >> $(@D)/job.yaml)
 	cd $$(realpath $(@D)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -n 40 run.log; exit 1; }
 
 eqcheck-slice: $(EQCHECK_DIR)/gsoa_slice/report.json
@@ -98,3 +104,18 @@ equivalence-slice-placed:
 		EQCHECK_SCAN=1 EQCHECK_DIR=$(PLACED_EQUIVALENCE_DIR)
 
 .PHONY: equivalence-slice-placed
+
+# the logic of a functional change, alone, for the layout script that adds it to the routed database
+patch_liberty = $(filter-out %fakeregfile_128x64.lib %fakeregfile_32x46.lib,$(SYNTH_LIBERTY))
+patch_command = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBERTY='$(patch_liberty)' $(GATESYN) tools/patch_synth.tcl $(1) $(2) $(3) $(4)
+
+# a revision's final netlist, with its chains stitched, against the revision's RTL; the netlist is
+# copied so that the inner make call, which sees the revision's design files, has no rule back into the layout
+eco_equivalence_design = gsoa_$(eco_level_$(1))
+equivalence-eco-%: eco-layout-%
+	@mkdir -p $(ECO_DIR)/$*/eqcheck-input
+	cmp -s $(ECO_DIR)/$*/pnr/$(call eco_equivalence_design,$*)/final.v $(ECO_DIR)/$*/eqcheck-input/final.v \
+		|| cp $(ECO_DIR)/$*/pnr/$(call eco_equivalence_design,$*)/final.v $(ECO_DIR)/$*/eqcheck-input/final.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck-$(eco_level_$*) \
+		EQCHECK_NETLIST_$(call eco_equivalence_design,$*)=$(ECO_DIR)/$*/eqcheck-input/final.v \
+		EQCHECK_SCAN=1 EQCHECK_DIR=$(ECO_DIR)/$*/eqcheck EQCHECK_SYNTH_DIR=$(ECO_DIR)/$*/synth DESIGN_DIR=$(ECO_DIR)/$*/designs
