@@ -7,6 +7,7 @@ include tb/bench.mk
 include formal/model.mk
 include tools/checks.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 
 LEVELS = gsoa_slice gsoa_merge gsoa
@@ -69,8 +70,9 @@ ci-checks: check-bad check-reset-x-rtl
 
 ci: model-test ci-function ci-mutants ci-slice ci-early ci-checks
 
-# every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks;
-# every step runs, and the target fails if any of them failed; the partitions are judged side by side
+# every level from a clean checkout to GDS, both revisions included, the sign-off command on each, then the
+# project's own checks; every step runs, and the target fails if any of them failed; levels that do not depend
+# on each other are judged side by side
 SIGNOFF_DIR = build/signoff
 SIGNOFF_FLAGS ?=
 signoff:
@@ -79,7 +81,12 @@ signoff:
 	$(MAKE) final-top || status=1; \
 	$(MAKE) -j 2 signoff-gsoa_slice signoff-gsoa_merge || status=1; \
 	$(MAKE) signoff-gsoa || status=1; \
+	$(MAKE) eco || status=1; \
+	$(MAKE) -j 2 signoff-gsoa_merge_eco_a signoff-gsoa_slice_eco_b || status=1; \
+	$(MAKE) signoff-gsoa_eco_a || status=1; \
+	$(MAKE) signoff-gsoa_eco_b || status=1; \
 	$(MAKE) -k checks FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k eco-flat-timing-eco_a eco-flat-timing-eco_b FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
 signoff-%:
@@ -87,19 +94,30 @@ signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff-$*.log 2>&1; \
 	status=$$?; tail -n 1 build/signoff-$*.log; exit $$status
 
-# hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF_DIR = build/handoff
-handoff: final-slice final-merge final-top
-	@for level in gsoa_slice gsoa_merge gsoa; do \
-	  test -f $(SIGNOFF_DIR)/$$level/parasitics/SS.spef || { echo "no sign-off parasitics for $$level: run make signoff first"; exit 1; }; \
-	  mkdir -p $(HANDOFF_DIR)/$$level; \
-	  cp $(PNR_DIR)/$$level/final.gds $(PNR_DIR)/$$level/final.v $(HANDOFF_DIR)/$$level/; \
-	  cp $(SIGNOFF_DIR)/$$level/parasitics/*.spef $(HANDOFF_DIR)/$$level/; \
-	  cp constraints/$$level.sdc constraints/ports.tcl $(HANDOFF_DIR)/$$level/; \
-	done
-	cp $(ABSTRACT_DIR)/gsoa_slice.lef $(ABSTRACT_DIR)/gsoa_slice_*.lib $(HANDOFF_DIR)/gsoa_slice/
-	cp $(ABSTRACT_DIR)/gsoa_merge.lef $(ABSTRACT_DIR)/gsoa_merge_*.lib $(HANDOFF_DIR)/gsoa_merge/
-	$(MAKE) views-top
-	cp $(ABSTRACT_DIR)/gsoa.lef $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/gsoa_$(corner).lib) $(HANDOFF_DIR)/gsoa/
+# both ECO revisions on the base's routed databases: the testbench on their RTL, their layouts and views, and
+# the equivalence of each changed partition's final netlist with its revision's RTL
+eco: eco-bench-eco_a eco-bench-eco_b eco-views-eco_a eco-views-eco_b equivalence-eco-eco_a equivalence-eco-eco_b
 
-.PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff handoff
+# Hand-off views of each revision and level: GDS, LEF, Liberty, netlist, SPEF and SDC, under
+# build/handoff/REVISION/LEVEL. The SPEF is the sign-off run's, so make signoff comes first.
+HANDOFF_DIR = build/handoff
+handoff_rows = base:gsoa_slice:$(PNR_DIR)/gsoa_slice:gsoa_slice:$(ABSTRACT_DIR) \
+	base:gsoa_merge:$(PNR_DIR)/gsoa_merge:gsoa_merge:$(ABSTRACT_DIR) \
+	base:gsoa:$(PNR_DIR)/gsoa:gsoa:$(ABSTRACT_DIR) \
+	eco_a:gsoa_merge:$(ECO_DIR)/eco_a/pnr/gsoa_merge:gsoa_merge_eco_a:$(ECO_DIR)/eco_a/abstracts \
+	eco_a:gsoa:$(ECO_DIR)/eco_a/pnr/gsoa:gsoa_eco_a:$(ECO_DIR)/eco_a/abstracts \
+	eco_b:gsoa_slice:$(ECO_DIR)/eco_b/pnr/gsoa_slice:gsoa_slice_eco_b:$(ECO_DIR)/eco_b/abstracts \
+	eco_b:gsoa:$(ECO_DIR)/eco_b/pnr/gsoa:gsoa_eco_b:$(ECO_DIR)/eco_b/abstracts
+handoff: final-slice final-merge views-top eco-views-eco_a eco-views-eco_b
+	@for row in $(handoff_rows); do \
+	  IFS=: read revision level layout run views <<< "$$row"; \
+	  test -f $(SIGNOFF_DIR)/$$run/parasitics/SS.spef || { echo "no sign-off parasitics for $$run: run make signoff first"; exit 1; }; \
+	  out=$(HANDOFF_DIR)/$$revision/$$level; \
+	  rm -rf $$out; mkdir -p $$out; \
+	  cp $$layout/final.gds $$layout/final.v $(SIGNOFF_DIR)/$$run/parasitics/*.spef $$out/ || exit 1; \
+	  cp constraints/$$level.sdc constraints/ports.tcl $$out/ || exit 1; \
+	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$out/ || exit 1; \
+	  echo "$$out: $$(ls $$out | tr '\n' ' ')"; \
+	done
+
+.PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff eco handoff

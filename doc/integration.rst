@@ -6,7 +6,7 @@ The assembler is delivered as one hard block, ``gsoa``, for each geometry engine
 Hand-off views
 --------------
 
-The views are built for each revision by ``make handoff``, which writes them under ``build/handoff/<revision>/``. None of them is kept in the repository.
+The views are built for each revision by ``make handoff``, which writes them under ``build/handoff/<revision>/<level>/``, with ``base``, ``eco_a`` and ``eco_b`` as revisions. The top is delivered for every revision, and each partition for the revisions that change it. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ The views are built for each revision by ``make handoff``, which writes them und
    * - LEF abstract
      - Outline, pins and obstructions of the top
    * - Liberty timing model
-     - One model for each sign-off corner, SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - One model for each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own
    * - Netlist
      - Gate-level Verilog of the top with its partitions
    * - SPEF

@@ -2,7 +2,7 @@
 
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard rtl/models/*.v)
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES = tb/gsoa_tb_pkg.sv tb/gsoa_tb.sv
+BENCH_FILES ?= tb/gsoa_tb_pkg.sv tb/gsoa_tb.sv
 BENCH_DATA = tests/cases/model_counts.hex tests/cases/model_emit.hex tests/cases/model_tokens.hex \
              tests/cases/model_setup.hex tests/cases/model_so.hex
 BENCH_RUNS ?= test=workload test=latency test=strips test=empty_drops test=errors test=stalls,seed=1 \

@@ -1,0 +1,121 @@
+# ECO revisions: the frozen base's RTL and testbench copied with the revision's patches applied,
+# and the change made by a script on the base's routed database
+ECO_REVISIONS = eco_a eco_b
+ECO_DIR ?= build/eco
+eco_level_eco_a = merge
+eco_level_eco_b = slice
+eco_other_eco_a = gsoa_slice
+eco_other_eco_b = gsoa_merge
+
+$(ECO_DIR)/%/sources.sha256: eco_always
+	$(call content_stamp,$(wildcard eco/$*/*.patch eco/$*/bench.txt) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv) scripts/eco_design.py $(foreach level,gsoa gsoa_slice gsoa_merge,designs/$(level).json),$*)
+
+$(ECO_DIR)/%/applied: $(ECO_DIR)/%/sources.sha256
+	rm -rf $(@D)/rtl $(@D)/tb $(@D)/designs
+	cp -r rtl tb $(@D)/
+	for patch in $(sort $(wildcard eco/$*/*.patch)); do patch -s -p1 -d $(@D) < $$patch || exit 1; done
+	python3 scripts/eco_design.py --folder $(@D) --out $(@D)/designs $(if $(wildcard eco/$*/bench.txt),--runs eco/$*/bench.txt) \
+	  designs/gsoa.json designs/gsoa_slice.json designs/gsoa_merge.json
+	touch $@
+
+eco-sources-%: $(ECO_DIR)/%/applied
+	@true
+
+# the testbench on a revision's RTL, with the runs that the revision's description at its level lists
+eco-bench-%: $(ECO_DIR)/%/applied
+	runs=$$(python3 -c 'import json, sys; print(" ".join(run[1:].replace(" +", ",") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	  $(ECO_DIR)/$*/designs/gsoa_$(eco_level_$*).json) && [ -n "$$runs" ] || { echo "no testbench runs for $*"; exit 1; }; \
+	$(MAKE) bench BENCH_DIR=$(ECO_DIR)/$*/bench \
+	  RTL_FILES="$(addprefix $(ECO_DIR)/$*/,$(RTL_FILES))" \
+	  BENCH_FILES="$(addprefix $(ECO_DIR)/$*/,$(BENCH_FILES))" \
+	  BENCH_RUNS="$$runs"
+
+define eco_revision
+eco_$(1)_dir = $(ECO_DIR)/$(1)
+eco_$(1)_design = gsoa_$(eco_level_$(1))
+eco_$(1)_build = $(ECO_DIR)/$(1)/pnr/gsoa_$(eco_level_$(1))
+eco_$(1)_views = $(ECO_DIR)/$(1)/abstracts
+eco_$(1)_top = $(ECO_DIR)/$(1)/pnr/gsoa
+
+# the revision's RTL at its level, synthesized again, against which its final netlist is proved
+eco-synth-$(1): $(ECO_DIR)/$(1)/applied
+	$$(MAKE) synth-$(eco_level_$(1)) SYNTH_DIR=$(ECO_DIR)/$(1)/synth DESIGN_DIR=$(ECO_DIR)/$(1)/designs
+
+# the logic of the change alone, where the revision gives it as RTL; a revision may list its cells instead
+eco_$(1)_patch = $(if $(wildcard eco/$(1)/patch.sv),$(ECO_DIR)/$(1)/patch/patch.v)
+$(ECO_DIR)/$(1)/patch/patch.v: eco/$(1)/patch.sv eco/$(1)/patch.sdc eco/$(1)/connect.tcl tools/patch_synth.tcl
+	@mkdir -p $$(@D)
+	$$(call patch_command,$$(shell sed -n 's/^set patch_module //p' eco/$(1)/connect.tcl),eco/$(1)/patch.sv,eco/$(1)/patch.sdc,$$@) \
+	  > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
+
+# the change on the base's routed database
+$$(eco_$(1)_build)/final.stamp: $(PNR_DIR)/$$(eco_$(1)_design)/final.odb $$(eco_$(1)_patch) pnr_always
+	$$(call stage_stamp,$(PNR_DIR)/$$(eco_$(1)_design)/final.odb $(PNR_DIR)/$$(eco_$(1)_design)/final.spef $$(eco_$(1)_patch) eco/$(1)/connect.tcl \
+	  constraints/$$(eco_$(1)_design).sdc flow/common/functional_eco.tcl $$(call stage_scripts,$(eco_level_$(1))),$$(PNR))
+
+$$(eco_$(1)_build)/final.odb $$(eco_$(1)_build)/final.def $$(eco_$(1)_build)/final.v &: $$(eco_$(1)_build)/final.stamp
+	FLOW_HOME=$$(FLOW_HOME) FLOW_LEVEL=$(eco_level_$(1)) FLOW_BUILD=$$(eco_$(1)_build) FLOW_SDC=constraints/$$(eco_$(1)_design).sdc \
+	  FLOW_CORNERS="ss ff" FLOW_ABSTRACTS=$$(ABSTRACT_DIR) ECO_BASE=$(PNR_DIR)/$$(eco_$(1)_design)/final.odb ECO_BASE_SPEF=$(PNR_DIR)/$$(eco_$(1)_design)/final.spef \
+	  ECO_PATCH_NETLIST=$$(eco_$(1)_patch) ECO_CONNECT=eco/$(1)/connect.tcl ECO_NAME=$(1) \
+	  $$(PNR) flow/common/functional_eco.tcl > $$(eco_$(1)_build)/functional_eco.log 2>&1 \
+	  || { tail -n 30 $$(eco_$(1)_build)/functional_eco.log; exit 1; }
+
+$$(eco_$(1)_build)/final.gds: $$(eco_$(1)_build)/final.def flow/common/stream.py
+	$$(STREAM) -rd tech=$$(ASAP7_PLATFORM)/KLayout/asap7.lyt -rd def_file=$$< -rd top=$$(eco_$(1)_design) -rd out=$$@ \
+	  -rd lefs="$$(CELL_LEFS)" -rd gds_files="$$(CELL_GDS)" -rd allow_empty='fakeregfile_.*' \
+	  > $$(eco_$(1)_build)/stream.log 2>&1 || { tail -n 20 $$(eco_$(1)_build)/stream.log; exit 1; }
+
+# views of the changed level, one corner a session; the other partition's stay the base's
+$$(eco_$(1)_views)/$$(eco_$(1)_design).lef $$(eco_$(1)_views)/$$(eco_$(1)_design)_ss.lib &: $$(eco_$(1)_build)/final.odb flow/common/abstract.tcl
+	@mkdir -p $$(eco_$(1)_views)
+	FLOW_HOME=$$(FLOW_HOME) FLOW_LEVEL=$(eco_level_$(1)) FLOW_BUILD=$$(eco_$(1)_build) FLOW_SDC=constraints/$$(eco_$(1)_design).sdc \
+	  FLOW_CORNER=ss FLOW_VIEW_STAGE=final FLOW_ABSTRACTS=$$(eco_$(1)_views) $$(PNR) flow/common/abstract.tcl \
+	  > $$(eco_$(1)_build)/abstract_final_ss.log 2>&1 || { tail -n 30 $$(eco_$(1)_build)/abstract_final_ss.log; exit 1; }
+
+$$(eco_$(1)_views)/$$(eco_$(1)_design)_%.lib: $$(eco_$(1)_build)/final.odb flow/common/abstract.tcl
+	@mkdir -p $$(eco_$(1)_views)
+	FLOW_HOME=$$(FLOW_HOME) FLOW_LEVEL=$(eco_level_$(1)) FLOW_BUILD=$$(eco_$(1)_build) FLOW_SDC=constraints/$$(eco_$(1)_design).sdc \
+	  FLOW_CORNER=$$* FLOW_VIEW_STAGE=final FLOW_ABSTRACTS=$$(eco_$(1)_views) $$(PNR) flow/common/abstract.tcl \
+	  > $$(eco_$(1)_build)/abstract_final_$$*.log 2>&1 || { tail -n 30 $$(eco_$(1)_build)/abstract_final_$$*.log; exit 1; }
+
+$$(eco_$(1)_views)/$(eco_other_$(1)).lef $$(foreach corner,ss tt ff,$$(eco_$(1)_views)/$(eco_other_$(1))_$$(corner).lib) &: \
+	  $$(ABSTRACT_DIR)/$(eco_other_$(1)).lef $$(foreach corner,ss tt ff,$$(ABSTRACT_DIR)/$(eco_other_$(1))_$$(corner).lib)
+	@mkdir -p $$(eco_$(1)_views)
+	cp $$^ $$(eco_$(1)_views)/
+
+eco_$(1)_partition_views = $$(foreach design,gsoa_slice gsoa_merge,$$(eco_$(1)_views)/$$(design).lef \
+	  $$(foreach corner,ss tt ff,$$(eco_$(1)_views)/$$(design)_$$(corner).lib))
+
+# The top is the base's, unchanged; only its partition's GDS and views are the revision's.
+$$(eco_$(1)_top)/final.odb $$(eco_$(1)_top)/final.def $$(eco_$(1)_top)/final.v &: $(PNR_DIR)/gsoa/final.odb $(PNR_DIR)/gsoa/final.def $(PNR_DIR)/gsoa/final.v
+	@mkdir -p $$(eco_$(1)_top)
+	cp $$^ $$(eco_$(1)_top)/
+
+$$(eco_$(1)_top)/final.gds: $$(eco_$(1)_top)/final.def $$(eco_$(1)_build)/final.gds $(PNR_DIR)/$(eco_other_$(1))/final.gds $$(eco_$(1)_partition_views)
+	$$(STREAM) -rd tech=$$(ASAP7_PLATFORM)/KLayout/asap7.lyt -rd def_file=$$< -rd top=gsoa -rd out=$$@ \
+	  -rd lefs="$$(CELL_LEFS) $$(filter %.lef,$$(eco_$(1)_partition_views))" \
+	  -rd gds_files="$$(CELL_GDS) $$(eco_$(1)_build)/final.gds $(PNR_DIR)/$(eco_other_$(1))/final.gds" \
+	  -rd allow_empty='fakeregfile_.*' > $$(eco_$(1)_top)/stream.log 2>&1 || { tail -n 20 $$(eco_$(1)_top)/stream.log; exit 1; }
+
+$$(eco_$(1)_views)/gsoa.lef $$(eco_$(1)_views)/gsoa_ss.lib &: $$(eco_$(1)_top)/final.odb $$(eco_$(1)_partition_views) flow/common/abstract.tcl
+	FLOW_HOME=$$(FLOW_HOME) FLOW_LEVEL=top FLOW_BUILD=$$(eco_$(1)_top) FLOW_SDC=constraints/gsoa.sdc \
+	  FLOW_CORNER=ss FLOW_VIEW_STAGE=final FLOW_ABSTRACTS=$$(eco_$(1)_views) $$(PNR) flow/common/abstract.tcl \
+	  > $$(eco_$(1)_top)/abstract_final_ss.log 2>&1 || { tail -n 30 $$(eco_$(1)_top)/abstract_final_ss.log; exit 1; }
+
+$$(eco_$(1)_views)/gsoa_%.lib: $$(eco_$(1)_top)/final.odb $$(eco_$(1)_partition_views) flow/common/abstract.tcl
+	FLOW_HOME=$$(FLOW_HOME) FLOW_LEVEL=top FLOW_BUILD=$$(eco_$(1)_top) FLOW_SDC=constraints/gsoa.sdc \
+	  FLOW_CORNER=$$* FLOW_VIEW_STAGE=final FLOW_ABSTRACTS=$$(eco_$(1)_views) $$(PNR) flow/common/abstract.tcl \
+	  > $$(eco_$(1)_top)/abstract_final_$$*.log 2>&1 || { tail -n 30 $$(eco_$(1)_top)/abstract_final_$$*.log; exit 1; }
+
+# every layout result of the revision
+eco-layout-$(1): $$(eco_$(1)_build)/final.gds $$(eco_$(1)_partition_views) $$(eco_$(1)_top)/final.gds eco-synth-$(1)
+
+eco-views-$(1): eco-layout-$(1) $$(eco_$(1)_views)/gsoa.lef $$(foreach corner,ss tt ff,$$(eco_$(1)_views)/gsoa_$$(corner).lib)
+
+.PHONY: eco-synth-$(1) eco-layout-$(1) eco-views-$(1)
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
+
+.PRECIOUS: $(ECO_DIR)/%/sources.sha256 $(ECO_DIR)/%/applied
+.PHONY: eco_always

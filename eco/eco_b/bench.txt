@@ -1,0 +1,1 @@
++test=cases => +test=cases +then=admission

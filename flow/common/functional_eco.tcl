@@ -1,0 +1,431 @@
+source [file join [file dirname [info script]] init.tcl]
+source $flow_dir/common/procs.tcl
+
+read_db $::env(ECO_BASE)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# the revision's connections: patch_module or patch_cells, patch_inputs, patch_outputs and patch_keep
+source $::env(ECO_CONNECT)
+set prefix $::env(ECO_NAME)
+
+# patch netlist
+proc read_patch {path module} {
+  set text [read [open $path]]
+  if {![regexp "module $module\\s*\\((.*?)\\);(.*?)endmodule" $text -> ports body]} {
+    error "no module $module in $path"
+  }
+  set cells {}
+  foreach {whole master name pins} [regexp -all -inline {\n\s*(\w+)\s+(\S+)\s*\(((?:\s*\.\w+\([^()]*\),?)+)\s*\);} $body] {
+    set connections {}
+    foreach {whole pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
+      lappend connections $pin [string trim $net]
+    }
+    lappend cells [list $master $name $connections]
+  }
+  if {![llength $cells]} {
+    error "no cells in $module"
+  }
+  return $cells
+}
+
+# a register's only output, found by its name as the synthesis wrote it
+proc register_output {name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found [$inst getName]
+    }
+  }
+  if {[llength $found] != 1} {
+    error "register $name matches [llength $found] instances"
+  }
+  set inst [[ord::get_db_block] findInst [lindex $found 0]]
+  set output [$inst findITerm QN]
+  if {$output eq "NULL" || [$inst findITerm Q] ne "NULL"} {
+    error "register $name has no single inverted output"
+  }
+  return [list $inst [$output getNet]]
+}
+
+# the cell that drives a register's D pin, which holds its value when it is
+# not enabled; that feedback keeps the register's own output
+proc hold_cell {inst} {
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  error "no driver on the D pin of [$inst getName]"
+}
+
+# the base's own worst setup slack, from its routed parasitics
+define_process_corner -ext_model_index 0 X
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_BASE_SPEF)
+}
+set base_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getPlacementStatus]
+}
+
+# the net that a port drives inside, past its input buffer
+proc port_net {name} {
+  set net [[[ord::get_db_block] findBTerm $name] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
+    return [[$buffer findITerm Y] getNet]
+  }
+  return $net
+}
+
+# registers that a cell reaches through logic alone, by name
+set reach [dict create]
+proc registers_reached {inst} {
+  global reach
+  set name [$inst getName]
+  if {[dict exists $reach $name]} {
+    return [dict get $reach $name]
+  }
+  dict set reach $name {}
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
+        lappend found [lindex [split [string map {\\ {}} [$load getName]] \$] 0]
+      } else {
+        lappend found {*}[registers_reached $load]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set reach $name $found
+  return $found
+}
+
+# Pins behind a net, through its buffers and inverters, whose whole fan-out
+# reaches only kept registers: each with the number of inversions on its way.
+# Such a pin is taken as high in the tree as it stands alone, so that hold
+# buffers on its way stay in place.
+proc kept_pins {net kept {inverted 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    set reached [registers_reached $load]
+    set others [lmap register $reached {expr {$register in $kept ? [continue] : $register}}]
+    if {![llength $others]} {
+      lappend found [list $iterm $inverted]
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[kept_pins [[$load findITerm Y] getNet] $kept $inverted]
+    } elseif {[regexp {^INV} $master]} {
+      lappend found {*}[kept_pins [[$load findITerm Y] getNet] $kept [expr {!$inverted}]]
+    }
+  }
+  return $found
+}
+
+# patch inputs: a register's inverted output, a port past its buffer, or a net by name
+proc input_net {kind name} {
+  switch $kind {
+    register {return [lindex [register_output $name] 1]}
+    port {return [port_net $name]}
+    net {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name"
+      }
+      return $net
+    }
+  }
+  error "unknown input kind $kind"
+}
+set nets [dict create]
+dict for {port source} $patch_inputs {
+  dict set nets $port [input_net {*}$source]
+}
+
+# Patch outputs take over loads. A register's output is taken over at every
+# load but its own hold logic and the scan chain. A replaced cell is removed,
+# and the patch drives its output net from the same place.
+set moves {}
+set restores {}
+set replaced [dict create]
+set replaced_nets {}
+
+# Kept pins are found on the tree as it stands before any change: behind a
+# port's buffers and inverters, the pins that reach only the kept registers
+# get the port itself again, directly or through the patch's inverted copy.
+if {[info exists patch_keep]} {
+  foreach {name kept inverted_port} $patch_keep {
+    set old [port_net $name]
+    foreach pin [kept_pins $old $kept] {
+      lassign $pin iterm inverted
+      lappend restores $iterm [expr {$inverted ? $inverted_port : [list net [$old getName]]}]
+    }
+  }
+}
+dict for {port target} $patch_outputs {
+  set kind [lindex $target 0]
+  set net [odb::dbNet_create $block ${prefix}_$port]
+  dict set nets $port $net
+  if {$kind eq "register"} {
+    lassign [register_output [lindex $target 1]] inst old
+    set own [hold_cell $inst]
+    foreach iterm [$old getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isOutputSignal] && [$load getName] ne $own && [[$iterm getMTerm] getName] ne "SI"} {
+        lappend moves $iterm $net
+      }
+    }
+  } elseif {$kind eq "replace"} {
+    set inst [$block findInst [lindex $target 1]]
+    if {$inst eq "NULL"} {
+      error "no cell [lindex $target 1] to replace"
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set driven [$output getNet]
+    odb::dbNet_destroy $net
+    dict set nets $port $driven
+    dict set replaced $driven [$inst getLocation]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend replaced_nets [$iterm getNet]
+      }
+    }
+    puts "eco: [$inst getName] ([[$inst getMaster] getName]) is replaced by the patch's $port"
+    odb::dbInst_destroy $inst
+  } else {
+    error "unknown output kind $kind"
+  }
+}
+set touched [dict create]
+foreach {iterm net} $moves {
+  set load [$iterm getInst]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched [$load getName] $load
+  puts "eco: [$load getName]/[[$iterm getMTerm] getName] moves from [$old getName] to [$net getName]"
+}
+
+# the patch's cells, from its synthesized netlist or as the revision lists them
+if {[info exists patch_cells]} {
+  set cells {}
+  foreach {master name pins} $patch_cells {
+    lappend cells [list $master $name $pins]
+  }
+} else {
+  set cells [read_patch $::env(ECO_PATCH_NETLIST) $patch_module]
+}
+set added {}
+foreach cell $cells {
+  lassign $cell master_name name connections
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no cell $master_name"
+  }
+  set inst [odb::dbInst_create $block $master ${prefix}_[string trim $name \\]]
+  foreach {pin net_name} $connections {
+    if {![dict exists $nets $net_name]} {
+      dict set nets $net_name [odb::dbNet_create $block ${prefix}_[string map {\\ {} [ _ ] {} . _} $net_name]]
+    }
+    [$inst findITerm $pin] connect [dict get $nets $net_name]
+  }
+  lappend added $inst
+}
+puts "eco: [llength $added] cells added"
+foreach {iterm source} $restores {
+  set net [expr {[lindex $source 0] eq "net" ? [$block findNet [lindex $source 1]] : [dict get $nets $source]}]
+  set moved [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched [[$iterm getInst] getName] [$iterm getInst]
+  puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] keeps the port, from [$net getName]"
+}
+
+# each new cell starts at the middle of the cells outside the patch that it
+# connects to, or of all of those, and only the new cells are legalized
+proc outside_locations {inst added} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {[lsearch -exact $added $neighbour] < 0} {
+        lappend points [$neighbour getLocation]
+      }
+    }
+  }
+  return $points
+}
+proc middle {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+set all_points {}
+foreach inst $added {
+  lappend all_points {*}[outside_locations $inst $added]
+}
+foreach inst $added {
+  set points [outside_locations $inst $added]
+  if {![llength $points]} {
+    set points $all_points
+  }
+  $inst setLocation {*}[middle $points]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $replaced [$iterm getNet]]} {
+      $inst setLocation {*}[dict get $replaced [$iterm getNet]]
+    }
+  }
+  $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    $inst setPlacementStatus [dict get $before $name]
+  }
+}
+check_placement
+
+# wires of every net on a changed cell are drawn again
+proc reroute {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $nets] nets routed again"
+  global_route
+  detailed_route -output_drc $::build_dir/5_route_drc.rpt -verbose 1
+}
+
+# routed parasitics, read back from SPEF for each corner
+proc annotate {path} {
+  global corners platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $path
+  foreach corner $corners {
+    read_spef -corner $corner $path
+  }
+}
+
+set rerouted_insts [concat $added [dict values $touched]]
+foreach net $replaced_nets {
+  if {![catch {$net getName}]} {
+    foreach iterm [$net getITerms] {
+      lappend rerouted_insts [$iterm getInst]
+    }
+  }
+}
+reroute [lsort -unique $rerouted_insts]
+annotate $build_dir/patched.spef
+
+# A miss that the change leaves is repaired once on the routed database. The
+# margin is the level's own, but below the base's worst slack, so that only
+# the paths through the change are touched. Every resized or added cell is
+# legalized alone and its nets routed again.
+set_dont_use $dont_use
+unset_dont_use $delay_cells
+set repair_margin [expr {min($setup_margin, floor($base_slack))}]
+puts [format "eco: base worst slack %.1f ps, repair margin %.1f ps" $base_slack $repair_margin]
+set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $repair_margin}]
+set hold_miss [expr {[sta::worst_slack_cmd min] < 0}]
+if {$setup_miss || $hold_miss} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  }
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin $repair_margin
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin 0
+  }
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  puts "eco: repair changed [llength $changed] cells"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      $inst setPlacementStatus [lindex [dict get $before $name] 1]
+    }
+  }
+  check_placement
+  reroute $changed
+  lappend added {*}[lmap inst $changed {expr {[lsearch -exact $added $inst] < 0 && ![dict exists $before [$inst getName]] ? $inst : [continue]}}]
+}
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# the database and DEF are written before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+
+annotate $build_dir/final.spef
+stage_report $build_dir/final.rpt "functional change routed, extracted parasitics"
+set patch_pins [lmap inst $added {$inst getName}]
+report_checks -through [get_pins [lmap name $patch_pins {string cat $name /*}]] -path_delay max -group_path_count 3 > $build_dir/patch_paths.rpt
+report_checks -through [get_pins [lmap name $patch_pins {string cat $name /*}]] -path_delay min -group_path_count 3 >> $build_dir/patch_paths.rpt
+
+# the change must leave every path met
+foreach kind {max min} {
+  set slack [sta::worst_slack_cmd $kind]
+  puts [format "eco: worst %s slack %.1f ps" $kind [sta::time_sta_ui $slack]]
+  if {$slack < 0} {
+    error [format "the functional change leaves %s slack at %.1f ps" $kind [sta::time_sta_ui $slack]]
+  }
+}
