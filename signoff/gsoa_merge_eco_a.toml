@@ -12,8 +12,8 @@ gds = "build/eco/eco_a/pnr/gsoa_merge/final.gds"
 start = "build/pnr/gsoa_merge/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 except = ["_10244_", "rebuffer1", "rebuffer2", "remap4459", "remap4498", "remap4696",
-  "_14174_", "u_tokens.read_address*4*$_DFFE_PP_", "u_tokens.stored*7*$_DFF_P_"]
-reason = "eco_a changes only the roots of the output stage's load enables, after netlist freeze; the first six cells named are the first gates behind the two readies, each replaced in place by a patch gate that takes the early term as well, and the last three were resized by the repair after the change and moved by less than a cell width to stay legal (3 of 16,132 cells)"
+  "_10900_", "_14174_", "remap4504", "u_tokens.read_address*4*$_DFFE_PP_", "u_tokens.stored*7*$_DFF_P_"]
+reason = "eco_a changes only the roots of the output stage's load enables, after netlist freeze; the first six cells named are the first gates behind the two readies, each replaced in place by a patch gate that takes the early term as well, and the last five were resized by the repair after the change and moved by less than a cell width to stay legal (5 of 16,132 cells)"
 
 [[mode]]
 name = "func"

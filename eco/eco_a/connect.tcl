@@ -7,7 +7,8 @@
 # event logic is qualified by a loadable candidate, so the loadable binding
 # stands in for the binding. Each cell: master, name, pins and their nets;
 # the early terms first, then the first gates behind the readies, then the
-# inverters that keep each port's own ready.
+# copies of each port's own ready, each behind a delay cell in place of the
+# buffer that the gate it comes after had.
 set patch_cells {
   INVx1_ASAP7_75t_R setup_loadable_inverter {A setup_loadable Y setup_loadable_n}
   OR2x2_ASAP7_75t_R setup_early_or {A setup_valid_n B setup_loadable_n Y setup_early}
@@ -19,8 +20,11 @@ set patch_cells {
   OA21x2_ASAP7_75t_SL so_load_gate {A1 so_ready A2 so_early B so_loadable Y so_load}
   OA221x2_ASAP7_75t_SL retire_gate {A1 setup_ready A2 setup_early B1 so_ready B2 so_early C retire_condition Y retire_load}
   OA22x2_ASAP7_75t_SL input_gate {A1 so_ready A2 so_early B1 setup_ready B2 setup_early Y input_load}
-  INVx1_ASAP7_75t_R setup_ready_inverter {A setup_ready Y setup_ready_n}
-  INVx1_ASAP7_75t_R so_ready_inverter {A so_ready Y so_ready_n}
+  INVx1_ASAP7_75t_R setup_ready_inverter {A setup_ready Y setup_ready_inverted}
+  HB1xp67_ASAP7_75t_R setup_ready_inverted_delay {A setup_ready_inverted Y setup_ready_n}
+  HB1xp67_ASAP7_75t_R setup_ready_delay {A setup_ready Y setup_ready_kept}
+  INVx1_ASAP7_75t_R so_ready_inverter {A so_ready Y so_ready_inverted}
+  HB1xp67_ASAP7_75t_R so_ready_inverted_delay {A so_ready_inverted Y so_ready_n}
 }
 
 # Patch inputs: the readies past their port buffers, the output registers'
@@ -50,8 +54,8 @@ set patch_outputs {
 }
 
 # gates behind the replaced ones that reach only a port's own valid and event
-# registers get that port's ready again
+# registers get that port's ready again: inverted, or as it is
 set patch_keep {
-  setup_ready {u_output.setup_valid u_output.event_setup} setup_ready_n
-  so_ready {u_output.so_valid u_output.event_so} so_ready_n
+  setup_ready {u_output.setup_valid u_output.event_setup} setup_ready_n setup_ready_kept
+  so_ready {u_output.so_valid u_output.event_so} so_ready_n so_ready
 }

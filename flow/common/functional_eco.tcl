@@ -179,12 +179,19 @@ set replaced_nets {}
 # Kept pins are found on the tree as it stands before any change: behind a
 # port's buffers and inverters, the pins that reach only the kept registers
 # get the port itself again, directly or through the patch's inverted copy.
+# A kept pin that lay behind a replaced buffer gets the patch's own copy of
+# the port, which stands in for that buffer's delay, so that hold into the
+# port does not shrink.
 if {[info exists patch_keep]} {
-  foreach {name kept inverted_port} $patch_keep {
+  foreach {name kept inverted_port true_port} $patch_keep {
     set old [port_net $name]
     foreach pin [kept_pins $old $kept] {
       lassign $pin iterm inverted
-      lappend restores $iterm [expr {$inverted ? $inverted_port : [list net [$old getName]]}]
+      if {$inverted} {
+        lappend restores $iterm $inverted_port
+      } elseif {[$iterm getNet] ne $old} {
+        lappend restores $iterm $true_port
+      }
     }
   }
 }
@@ -259,7 +266,7 @@ foreach cell $cells {
 }
 puts "eco: [llength $added] cells added"
 foreach {iterm source} $restores {
-  set net [expr {[lindex $source 0] eq "net" ? [$block findNet [lindex $source 1]] : [dict get $nets $source]}]
+  set net [dict get $nets $source]
   set moved [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
