@@ -1,7 +1,7 @@
 # assembler top: four ring slices, the merge, registers and counters
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 4600
 
 [limits]
 ir_drop_pct = 2.0
@@ -76,3 +76,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# outline at RTL freeze: partitions at 46% in a 2:1 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 54000

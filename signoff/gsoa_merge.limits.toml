@@ -1,7 +1,7 @@
 # merge partition: order tokens and the ordered selector
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 20400
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: counted area at 46%
+[[goal]]
+figure = "die_area_um2"
+max = 6200

@@ -1,7 +1,7 @@
 # ring slice partition, placed once per shader cluster
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 18000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,8 @@ period_ns = 10.0
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: counted area at 46%
+[[goal]]
+figure = "die_area_um2"
+max = 5000
