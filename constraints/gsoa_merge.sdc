@@ -34,13 +34,21 @@ set core [at_mean_arrival clk]
 if {$mode eq "shift"} {
     port_budgets $core {{slice* token_* setup_* so_* raster_* stopped event_* rst scan_in scan_out scan_en} 3000}
 } else {
-    # setup's ready and data use the die's east edge: 578 ps at the top's pin and 22 ps for its port buffer and edge wire
-    # so_ready reaches the same load enables in the cycle it arrives, so it is held to setup's budget and not its own 444 ps
-    port_budgets $core {{setup_ready setup_valid setup_data so_ready} 600}
-    # stream-out data leaves by the north edge above the stream-out stage: 444 + 22 ps
-    port_budgets $core {{so_valid so_data} 466}
-    # the other ports are register to register paths across the top, of which the merge spends a quarter period
+    # Each budget is the specification's at the top's pin, the top's share of the worst path between that pin and
+    # the merge's on the layouts of commit 797ecbd, and a margin of 10% of that share but at least 10 ps.
+    # setup_ready takes 578 + 23 + 10 ps. so_ready reaches the same load enables in the cycle it arrives, so it is
+    # held to setup's budget and not its own 444 + 36 + 10 ps.
+    port_budgets $core {{setup_ready so_ready} 611}
+    # setup outputs at 578 ps, and 66 ps for valid and 50 ps for data through the top's gates, buffers and route
+    port_budgets $core {setup_valid 654 setup_data 638}
+    # stream-out outputs at 444 ps, and 93 ps for valid and 48 ps for data
+    port_budgets $core {so_valid 548 so_data 502}
+    # The other ports are register to register paths across the top, of which each partition spends a quarter
+    # period. On the slice buses the top's corridor took up to 215 ps to the merge and 153 ps back for the ready,
+    # which leaves 180 ps of the 418 ps between the two quarters after a 10% margin.
     port_budgets $core [list {slice* token_* raster_* so_enable stopped event_* rst scan_in scan_out} [expr {round(0.75 * $period)}]]
+    # each slice's ready leaves a register at the pin, and the slice takes more of the cycle for it
+    port_budgets $core {slice*_ready 720}
 }
 # The partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
 # 25 ps after the mean arrival in every mode; the top's hold repair holds the rest to the merge's view.

@@ -34,10 +34,15 @@ set core [at_mean_arrival clk]
 if {$mode eq "shift"} {
     port_budgets $core {{emit_* tri_* event_* rst scan_in scan_out scan_en} 3000}
 } else {
-    # emit ports face the die's south edge: 400 ps at the top's pin and 22 ps for its port buffer and edge wire
-    port_budgets $core {emit_* 422}
+    # Emit ports face the die's south edge. Their budgets are 400 ps at the top's pin, the top's share of the worst
+    # path between that pin and the slice's on the layouts of commit 797ecbd (up to 111 ps in, with the top's hold
+    # buffers, and 81 ps out), and a margin of 10% of that share but at least 10 ps.
+    port_budgets $core {{emit_valid emit_data} 522 emit_ready 491}
     # the other ports are register to register paths across the top, of which the slice spends a quarter period
     port_budgets $core [list {tri_* event_* rst scan_in scan_out} [expr {round(0.75 * $period)}]]
+    # The ready leaves a register at the merge's pin and enables the queue's clock gates, which stand a gate's
+    # delay ahead of the mean arrival, so the slice takes 289 ps of it and the merge 169 ps.
+    port_budgets $core {tri_ready 600}
 }
 if {$mode eq "flow"} {
     # the layout flow times scan_en so that it gets its buffer tree and the chains their hold repair

@@ -1,4 +1,4 @@
-# the project's own checks that need only Python
+# the project's own checks outside the tool layer, and the comparison of the partitions' views with flat timing
 
 CHECKS_DIR ?= build/checks
 LEVELS_DEF_STAGE ?= final
@@ -21,3 +21,48 @@ check-bad-levels:
 	@grep '^FAIL' $(CHECKS_DIR)/bad/levels.log
 
 .PHONY: check-levels check-bad-levels
+
+# the partitions' views against flat timing at the top, path by path through each group of partition pins,
+# on the sign-off runs' netlists and parasitics (as the flat timing check) and the views in VIEWS_DIR
+VIEWS_DIR ?= $(PNR_DIR)/abstracts
+COMPARE_DIR ?= $(CHECKS_DIR)/views
+COMPARE_CORNERS = SS FF
+compare_inputs = FLOW_HOME=$(FLOW_HOME) COMPARE_CORNER=$(1) COMPARE_TOP=gsoa COMPARE_SDC=constraints/gsoa.sdc COMPARE_RESULTS=$(COMPARE_DIR)
+compare_view_inputs = COMPARE_NETLISTS="$(call flat_netlist,gsoa)" COMPARE_SPEFS="- $(call flat_spef,gsoa,$(1))" \
+	COMPARE_VIEWS="$(foreach design,gsoa_slice gsoa_merge,$(VIEWS_DIR)/$(design)_$(shell echo $(1) | tr A-Z a-z).lib)"
+compare_flat_inputs = COMPARE_NETLISTS="$(call flat_netlist,gsoa) $(call flat_netlist,gsoa_slice) $(call flat_netlist,gsoa_merge)" \
+	COMPARE_SPEFS="$(foreach index,0 1 2 3,u_slice$(index) $(call flat_spef,gsoa_slice,$(1))) u_merge $(call flat_spef,gsoa_merge,$(1)) - $(call flat_spef,gsoa,$(1))"
+
+# side, corner
+define compare_side
+	$(call compare_inputs,$(2)) $(call compare_$(1)_inputs,$(2)) COMPARE_SIDE=$(1) \
+		$(FLAT_TIMER) scripts/compare_views.tcl > $(COMPARE_DIR)/$(1)_$(2).log 2>&1 \
+		|| { tail -n 20 $(COMPARE_DIR)/$(1)_$(2).log; exit 1; }
+	@grep -q '^wrote' $(COMPARE_DIR)/$(1)_$(2).log || { tail -n 20 $(COMPARE_DIR)/$(1)_$(2).log; exit 1; }
+
+endef
+
+compare-views:
+	@mkdir -p $(COMPARE_DIR)
+	rm -f $(COMPARE_DIR)/*.txt
+	$(foreach corner,$(COMPARE_CORNERS),$(call compare_side,view,$(corner))$(call compare_side,flat,$(corner)))
+	COMPARE_SIDE=table COMPARE_CORNERS="$(COMPARE_CORNERS)" COMPARE_RESULTS=$(COMPARE_DIR) COMPARE_OUTPUT=$(COMPARE_DIR)/compare_views.txt \
+		$(FLAT_TIMER) scripts/compare_views.tcl > $(COMPARE_DIR)/table.log 2>&1 || { cat $(COMPARE_DIR)/table.log; exit 1; }
+	cat $(COMPARE_DIR)/compare_views.txt
+
+.PHONY: compare-views
+
+# the merge's first global route, as the flow's global route stage starts it, and maps of its congestion
+CONGESTION_DIR ?= $(CHECKS_DIR)/congestion
+congestion-map-merge:
+	@test -f $(PNR_DIR)/gsoa_merge/3_cts.odb || { echo "no $(PNR_DIR)/gsoa_merge/3_cts.odb, run cts-merge first"; exit 1; }
+	@mkdir -p $(CONGESTION_DIR)
+	$(call pnr_env,merge) FLOW_CORNERS="ss ff" FLOW_ABSTRACTS=$(ABSTRACT_DIR) PROBE_DIR=$(CONGESTION_DIR)/merge \
+		$(PNR) scripts/global_route_probe.tcl > $(CONGESTION_DIR)/merge_probe.log 2>&1; routed=$$?; \
+	python3 scripts/congestion_map.py --guide $(CONGESTION_DIR)/merge/route.guide --def $(CONGESTION_DIR)/merge/route.def \
+		--lef $(ASAP7_PLATFORM)/lef/fakeregfile_128x64.lef --title gsoa_merge --png $(CONGESTION_DIR)/merge_congestion.png \
+		> $(CONGESTION_DIR)/merge_summary.txt || { tail -n 20 $(CONGESTION_DIR)/merge_probe.log; exit 1; }; \
+	cat $(CONGESTION_DIR)/merge_summary.txt; \
+	if [ $$routed -ne 0 ]; then tail -n 20 $(CONGESTION_DIR)/merge_probe.log; echo "the global route failed, the map shows its guides"; exit 1; fi
+
+.PHONY: congestion-map-merge

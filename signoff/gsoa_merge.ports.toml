@@ -1,22 +1,42 @@
-# port budgets of the merge: each path spends at most a quarter period between its register and its pin
+# port budgets of the merge: each path spends at most a quarter period between its register and its pin, and
+# the ports that face the die's edges keep the top's pin budget, the top's measured share and a margin
+# each slice's ready leaves a register at the pin, and the slice takes more of the cycle for it
+[[timing.port]]
+name = ["slice*_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.720]
+
 # the partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
 # 25 ps after the mean clock arrival in every mode
 [[timing.port]]
 name = ["slice*"]
 input_ns = [0.025, 0.667]
 
-# setup's ports and so_ready are held to setup's 578 ps at the top's east pin plus 22 ps for its port buffer and edge wire
+# setup's ready at 578 + 23 + 10 ps, and so_ready held to the same budget, since it reaches the same load enables
 [[timing.port]]
-name = ["setup_ready", "setup_valid", "setup_data", "so_ready"]
+name = ["setup_ready", "so_ready"]
 modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+input_ns = [0.0, 0.611]
 
-# stream-out data leaves by the north edge: 444 + 22 ps
 [[timing.port]]
-name = ["so_valid", "so_data"]
+name = ["setup_valid"]
 modes = ["func"]
-output_ns = [0.0, 0.466]
+output_ns = [0.0, 0.654]
+
+[[timing.port]]
+name = ["setup_data"]
+modes = ["func"]
+output_ns = [0.0, 0.638]
+
+[[timing.port]]
+name = ["so_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.548]
+
+[[timing.port]]
+name = ["so_data"]
+modes = ["func"]
+output_ns = [0.0, 0.502]
 
 [[timing.port]]
 name = ["*"]

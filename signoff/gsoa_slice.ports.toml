@@ -1,10 +1,20 @@
 # port budgets of the ring slice: each path spends at most a quarter period between its register and its pin
-# emit ports face the die's south edge, at the top's 400 ps plus 22 ps for its port buffer and edge wire
+# emit ports face the die's south edge, at the top's 400 ps plus the top's measured share and a margin
 [[timing.port]]
-name = ["emit_*"]
+name = ["emit_valid", "emit_data"]
 modes = ["func"]
-input_ns = [0.0, 0.422]
-output_ns = [0.0, 0.422]
+input_ns = [0.0, 0.522]
+
+[[timing.port]]
+name = ["emit_ready"]
+modes = ["func"]
+output_ns = [0.0, 0.491]
+
+# the ready leaves a register at the merge's pin, and the slice takes 289 ps of it for its queue's clock gates
+[[timing.port]]
+name = ["tri_ready"]
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["*"]
