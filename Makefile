@@ -62,9 +62,9 @@ runs-pictures: pictures-slice pictures-merge pictures-top
 	convert $(PNR_DIR)/gsoa_slice/final.png -resize 240x -colors 64 runs/gsoa_slice_final.png
 
 # the project's own checks, each also seen to refuse a bad input
-check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels
+check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points
 
-checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-scan check-reset-x check-flat-timing check-levels
+checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels
 
 ci-checks: check-bad check-reset-x-rtl
 
@@ -79,6 +79,7 @@ signoff:
 	@status=0; \
 	$(MAKE) final-slice final-merge || status=1; \
 	$(MAKE) final-top || status=1; \
+	$(MAKE) check-feed-points || status=1; \
 	$(MAKE) -j 2 signoff-gsoa_slice signoff-gsoa_merge || status=1; \
 	$(MAKE) signoff-gsoa || status=1; \
 	$(MAKE) eco || status=1; \

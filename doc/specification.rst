@@ -348,6 +348,52 @@ A partition bus runs register to register across the top, over up to about 300 u
 
 For hold, the merge takes its slice bus inputs at least 25 ps after the mean clock arrival, since they come from the slices' queue-head registers through their clock-to-output delay and port buffers. The top's own hold repair covers the rest of each bus.
 
+On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that leaves about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+A partition port that faces a port of the top is budgeted with the external delay at the top's pin, the top's share of the path between the two pins, and a margin of 10% of that share but at least 10 ps. The share is that of the worst setup path through the group of pins at SS, timed at the top with the partitions' views on the layouts of commit ``797ecbd`` (``make compare-views``). It includes the top's port buffers, its gates on the valids and the hold buffers that its hold repair placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Partition pins
+     - At the top's pin
+     - Top's share
+     - Partition budget
+   * - merge ``setup_ready``, ``so_ready``
+     - 578 ps
+     - 23 ps
+     - 611 ps
+   * - merge ``setup_valid``
+     - 578 ps
+     - 66 ps
+     - 654 ps
+   * - merge ``setup_data``
+     - 578 ps
+     - 50 ps
+     - 638 ps
+   * - merge ``so_valid``
+     - 444 ps
+     - 93 ps
+     - 548 ps
+   * - merge ``so_data``
+     - 444 ps
+     - 48 ps
+     - 502 ps
+   * - slice ``emit_valid``, ``emit_data``
+     - 400 ps
+     - 111 ps
+     - 522 ps
+   * - slice ``emit_ready``
+     - 400 ps
+     - 81 ps
+     - 491 ps
+
+``so_ready`` reaches the same load enables as ``setup_ready`` in the cycle it arrives, so it takes setup's budget rather than its own 444 + 36 + 10 = 490 ps. The partitions' outputs keep the 5 fF load of a chip pin, although the top's buffers load them with at most 2.1 fF, which leaves some pessimism in the partitions' own timing.
+
 Clock trees
 ~~~~~~~~~~~
 
@@ -365,25 +411,57 @@ Partitions and floorplan
      - Outline
    * - ``gsoa_slice``
      - ``u_slice0`` to ``u_slice3``
-     - From its counted cell area at 46%, at least 72 um tall for the macro stacks
+     - Half the merge's width less a channel, and the height that its counted cell area at 46% then needs
    * - ``gsoa_merge``
      - ``u_merge``
-     - From its counted cell area at 46% and its pin spans
+     - Two slices and a channel wide, and the height that its counted cell area at 46% then needs, which the buses on its west edge set
    * - ``gsoa``
      - top
-     - The smallest 2:1 rectangle (width twice the height) that holds the slice row and the merge
+     - The smallest 2:1 rectangle (width twice the height) that holds the slice row under the merge, with 10 um channels and edge clearance
 
 ::
 
-                  clk     stream-out (north edge, over the merge)
-     +---------------------------------------------------------+
-     | token intake, bridge,  |             merge              |
-     | registers, counters,   |  slices 0, 1 enter west edge   | setup
-     | bus corridor           |  slices 2, 3 enter south edge  | (east)
-     |  slice 0     |  slice 1     |  slice 2     |  slice 3     |
-     +---------------------------------------------------------+
-          emit0          emit1          emit2          emit3     (south edge)
+                      clk          controls, stream-out, token
+     +-------------------------------------------------------------+
+     | token intake,                  +-------------------------+  |
+     | bridge,                        | merge                   |  | setup
+     | registers,                     | slices 0, 1 enter west  |  | (east)
+     | counters,                      | slices 2, 3 enter south |  |
+     | corridor                       +-------------------------+  |
+     |      +----------+ +----------+ +----------+ +----------+    |
+     |      | slice 0  | | slice 1  | | slice 2  | | slice 3  |    |
+     |      +----------+ +----------+ +----------+ +----------+    |
+     +-------------------------------------------------------------+
+                emit0        emit1        emit2        emit3   (south edge)
      tokens, AHB-Lite, hclk, resets and scan on the west edge
+
+Outline
+~~~~~~~
+
+The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,006 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 45.7 um, so the merge's core is at least 45.9 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic.
+
+A wider merge does not work. At 135 um its core would be about 42 um tall, too short for the 1,006 pins of its west edge. With the control pins also on the west edge, the merge has to be taller still, so the slices and the die grow past their goals. The control pins therefore stand on the merge's north edge, west of the stream-out pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Die (um)
+     - Area (um2)
+     - Goal (um2)
+   * - ``gsoa_slice``
+     - 57.564 x 82.620
+     - 4,756
+     - at most 5,000
+   * - ``gsoa_merge``
+     - 125.172 x 47.520
+     - 5,948
+     - at most 6,200
+   * - ``gsoa``
+     - 320.760 x 160.380
+     - 51,443
+     - at most 54,000
 
 Placement
 ~~~~~~~~~
@@ -392,12 +470,14 @@ The slices stand in cluster order along the south edge, each under its own emit 
 
 No bus runs along a channel. A 12 um channel holds 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch), 437 in all, which is fewer than the 503 wires of one bus.
 
-In a slice the intake sits at the south edge under the emit pins, the converter in the middle, and the queue along the north edge under the bus pins. In the merge the input buffers lie along the south and west edges next to their slices, and the output stage lies along the east edge (setup) and in the north-east corner (stream-out).
+In a slice the intake sits at the south edge under the emit pins, the converter in the middle, and the queue along the north edge under the bus pins. The triangle ready and valid stand in the middle of the north edge, because the ready enables the queue's clock gates along its whole length in the cycle it arrives. In the merge the input buffers lie along the south and west edges next to their slices, and the output stage lies west of the token macro, under the stream-out pins and near the east edge (setup).
+
+The token macro takes 35.8 of the merge's 46.4 um of core height, so every wire that crosses its column passes over the macro on M6, the only horizontal layer that the macro leaves free, or through the 11 um of rows below it. The column holds about 1,100 horizontal tracks. The merge selects the four slices' data in one level of gates, which the placer puts next to the input buffers in the west half, so a macro west of the output stage is crossed both by the selected triangle and by slice 3's bus, about 1,030 wires. The macro therefore stands 5 um from the east edge, east of the output stage and of the stream-out pins, where only the setup outputs and the east end of slice 3's bus cross it, about 570 wires. The rows below it carry a soft placement blockage, so that they stay free for the crossing wires. ``setup_ready`` and ``setup_valid`` stand at the south end of the east edge, below the macro, so that the ready reaches the output stage's enables without crossing over it. The run record of the outline gives the global routes of both positions.
 
 Pins
 ~~~~
 
-No partition edge carries more than about 12 pins per um on M2, M4 and M6. The bounds below follow from that density and do not depend on synthesis.
+No partition edge carries more than about 12 pins per um on one layer. Each edge takes its pins on two layers, M3 and M5 on the north and south edges and M4 and M6 on the east and west edges. The bounds below follow from that density and do not depend on synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -405,22 +485,25 @@ No partition edge carries more than about 12 pins per um on M2, M4 and M6. The b
 
    * - Edge
      - Pins
-     - Shortest edge at 12 pins per um
-   * - Slice north (partition bus)
-     - 503
-     - 42 um
+     - Shortest edge at 12 pins per um on each of two layers
+   * - Slice north (partition bus, controls and scan)
+     - 523
+     - 22 um
    * - Slice south (emit port)
      - 194
-     - 16 um
+     - 8 um
    * - Merge west (buses of slices 0 and 1)
      - 1,006
-     - 84 um, plus the token macro if it stands on that edge
+     - 42 um, and 45.7 um at the 11.5 and 10.5 pins per um that M4 and M6 take between the straps
    * - Merge south (buses of slices 2 and 3)
      - 1,006
-     - 84 um, which the span over two slices exceeds
-   * - Merge east and north (setup, stream-out)
-     - 498 each
-     - 42 um each
+     - 42 um, which the span over two slices exceeds
+   * - Merge east (setup)
+     - 498
+     - 21 um
+   * - Merge north (controls, then stream-out, west of the token macro)
+     - 50 and 498
+     - 2 um and 21 um
 
 ``clk`` enters on the north edge near the middle of the die, so the trunk to the five partitions and the top's registers is short and even.
 
@@ -441,7 +524,7 @@ Macros
      - Stacked on the slice's east edge, flush with the core edge
      - West
    * - Merge token FIFO
-     - Upright against the merge's north edge, west of the stream-out pins, clear of every bus edge
+     - Upright against the merge's north edge, 5 um from its east edge, east of the stream-out pins and clear of every bus edge
      - West
 
 The west stack of a slice is 2 x 33.6 = 67.2 um tall and the east stack 33.6 + 16.8 = 50.4 um, so a slice is at least 72 um tall with the macro halos.
@@ -465,24 +548,24 @@ Sizes
 
 The planned sizes are about 20,000 cells for each slice, 21,000 for the merge and 12,000 for the top, about 113,000 placed cells in all, and all of them are estimates. An estimate built up from the slice's units gives about 4,500 cells at a queue depth of 2 and about 6,500 at 4, so the first synthesis decides the sizes. No logic is added to reach a size. The queue depth is set to the accepted value that brings the slice nearest its estimate, and the sizes below replace the estimates from then on.
 
-Each partition's outline is derived from its synthesized cell area, taken as 46% of the area outside the macros and their halos. A scan flop takes about 0.36 um2 and a gate 0.06 to 0.13 um2. The shape then follows from the pin bounds and macro stacks above. The die is the smallest 2:1 rectangle that holds the slice row, the channels and the merge. Top-level area beyond the partitions holds the registers, counters, corridor buffers and the top's share of the grid.
+Each partition's outline is derived from its synthesized cell area, taken as 46% of the area outside the macros and their halos, with every flop counted as the scan flop that replaces it. A scan flop takes about 0.36 um2 and a gate 0.06 to 0.13 um2. The shapes then follow from the merge's west edge, as the section Outline derives. Top-level area beyond the partitions holds the registers, counters, corridor buffers and the top's share of the grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 25 15 20 40
 
    * - Level
      - Cells
-     - Cell area (um2)
+     - Area with macros (um2)
      - Outline (um)
    * - ``gsoa_slice`` (each)
      - 8,879
      - 2,235.4
-     - core 43.416 x 105.84, die 44.496 x 106.92
+     - core 56.484 x 81.54, die 57.564 x 82.62
    * - ``gsoa_merge``
      - 10,178
      - 2,315.2
-     - core 97.956 x 58.32, die 99.036 x 59.40
+     - core 124.092 x 46.44, die 125.172 x 47.52
    * - ``gsoa`` (top logic)
      - 2,303
      - 320.9
@@ -490,9 +573,9 @@ Each partition's outline is derived from its synthesized cell area, taken as 46%
    * - Die
      - 
      - 
-     - 393.12 x 196.56
+     - 320.76 x 160.38
 
-The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,200, so the whole block holds about 69,500 placed cells against the estimate of about 113,000. The die is set by its height, which is the slice row, the merge and the channels, so the 2:1 outline leaves its west part to the corridor logic and the grid.
+The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Without the macros and with scan flops in place of flops, the slice's cells take 1,539.7 um2 and the merge's 2,412.4 um2, the figures from which the outlines are derived. Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,300, so the whole block holds about 69,500 placed cells against the estimate of about 113,000.
 
 The chosen ``TRI_QUEUE_DEPTH`` is also given in the first synthesis run record.
 

@@ -20,6 +20,8 @@ pnr_design_top = gsoa
 # The top's clock tree and later stages take the routed partitions' views.
 partition_views = $(foreach design,$(2),$(1)/$(design).lef $(foreach corner,ss ff,$(1)/$(design)_$(corner).lib))
 pnr_pins_merge = $(PNR_DIR)/gsoa_slice/2_place.lef
+# the slice's width follows from the merge's counted area and west edge
+pnr_outline_slice = $(SYNTH_DIR)/gsoa_merge/synth.v
 pnr_placed_views_top = $(call partition_views,$(PLACED_ABSTRACT_DIR),gsoa_slice gsoa_merge)
 pnr_final_views_top = $(call partition_views,$(ABSTRACT_DIR),gsoa_slice gsoa_merge)
 pnr_gds_top = $(foreach design,gsoa_slice gsoa_merge,$(PNR_DIR)/$(design)/final.gds)
@@ -30,7 +32,7 @@ stage_scripts = flow/common/init.tcl flow/common/procs.tcl flow/$(1)/setup.tcl
 
 pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=$(PNR_DIR)/$(pnr_design_$(1)) \
 	FLOW_NETLIST=$(SYNTH_DIR)/$(pnr_design_$(1))/synth.v FLOW_SDC=constraints/$(pnr_design_$(1)).sdc \
-	FLOW_PINS="$(pnr_pins_$(1))"
+	FLOW_PINS="$(pnr_pins_$(1))" FLOW_OUTLINE_NETLIST="$(pnr_outline_$(1))"
 
 # runs one stage, keeping its log beside the database
 pnr_stage = $(call pnr_env,$(1)) $(3) $(PNR) flow/common/$(2).tcl > $(PNR_DIR)/$(pnr_design_$(1))/$(2)$(4).log 2>&1 \
@@ -45,8 +47,8 @@ define stage_stamp
 endef
 
 define pnr_level
-$(PNR_DIR)/$(2)/1_floorplan.stamp: $(SYNTH_DIR)/$(2)/synth.v $(pnr_pins_$(1)) $(pnr_placed_views_$(1)) pnr_always
-	$$(call stage_stamp,$(SYNTH_DIR)/$(2)/synth.v $(floorplan_scripts) $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(pnr_pins_$(1)) $(pnr_placed_views_$(1)),$(PNR))
+$(PNR_DIR)/$(2)/1_floorplan.stamp: $(SYNTH_DIR)/$(2)/synth.v $(pnr_pins_$(1)) $(pnr_outline_$(1)) $(pnr_placed_views_$(1)) pnr_always
+	$$(call stage_stamp,$(SYNTH_DIR)/$(2)/synth.v $(floorplan_scripts) $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(if $(filter slice,$(1)),flow/merge/setup.tcl) $(pnr_pins_$(1)) $(pnr_outline_$(1)) $(pnr_placed_views_$(1)),$(PNR))
 
 $(PNR_DIR)/$(2)/1_floorplan.odb $(PNR_DIR)/$(2)/1_floorplan.def &: $(PNR_DIR)/$(2)/1_floorplan.stamp
 	@mkdir -p $$(@D)
@@ -140,7 +142,7 @@ $(eval $(call pnr_level,top,gsoa))
 
 pictures: pictures-slice pictures-merge pictures-top
 
-# the check must refuse a layout that breaks the floorplan targets
+# the check must refuse a partition and a top that break the floorplan targets
 check-floorplan-bad:
 	@mkdir -p $(PNR_DIR)
 	@if python3 scripts/check_floorplan.py --level slice --floorplan tests/cases/floorplan_bad/slice.def \
@@ -150,7 +152,34 @@ check-floorplan-bad:
 	@for expected in $$(cat tests/cases/floorplan_bad/expected.txt); do \
 		grep -q "FAIL $$expected" $(PNR_DIR)/check_floorplan_bad.log \
 		|| { echo "check_floorplan missed $$expected"; cat $(PNR_DIR)/check_floorplan_bad.log; exit 1; }; done
-	@echo "check_floorplan refused the bad floorplan: $$(grep -c '^FAIL ' $(PNR_DIR)/check_floorplan_bad.log) failures"
+	@if python3 scripts/check_floorplan.py --level top --floorplan tests/cases/floorplan_bad/top.def \
+		--placed tests/cases/floorplan_bad/top.def --settings flow/top/setup.tcl --lef-dir tests/cases/floorplan_bad/lef \
+		> $(PNR_DIR)/check_floorplan_bad_top.log 2>&1; then \
+		echo "check_floorplan passed a bad top"; exit 1; fi
+	@for expected in $$(cat tests/cases/floorplan_bad/top_expected.txt); do \
+		grep -q "FAIL $$expected:" $(PNR_DIR)/check_floorplan_bad_top.log \
+		|| { echo "check_floorplan missed $$expected at the top"; cat $(PNR_DIR)/check_floorplan_bad_top.log; exit 1; }; done
+	@echo "check_floorplan refused the bad floorplans: $$(grep -c '^FAIL ' $(PNR_DIR)/check_floorplan_bad.log) and $$(grep -c '^FAIL ' $(PNR_DIR)/check_floorplan_bad_top.log) failures"
 
 .PRECIOUS: $(PNR_DIR)/%.odb $(PNR_DIR)/%.def $(PNR_DIR)/%.rpt $(PNR_DIR)/%.stamp
 .PHONY: pictures check-floorplan-bad pnr_always
+
+# The top's feed points in its sign-off configurations follow the M9 straps of its floorplan.
+TOP_CONFIGS = signoff/gsoa.toml signoff/gsoa_eco_a.toml signoff/gsoa_eco_b.toml
+feed-points: $(PNR_DIR)/gsoa/1_floorplan.def
+	python3 scripts/feed_points.py --def $< $(TOP_CONFIGS)
+
+check-feed-points: $(PNR_DIR)/gsoa/1_floorplan.def
+	python3 scripts/feed_points.py --check --def $< $(TOP_CONFIGS)
+
+# the check must refuse feed points of another grid, and a layout without straps
+check-bad-feed-points:
+	@mkdir -p $(PNR_DIR)
+	@if python3 scripts/feed_points.py --check --def tests/cases/feed_points_bad/grid.def tests/cases/feed_points_bad/stale.toml \
+		> $(PNR_DIR)/feed_points_bad.log 2>&1; then cat $(PNR_DIR)/feed_points_bad.log; echo "feed_points passed stale feed points"; exit 1; fi
+	@grep -q '^FAIL feed_points: other feed points' $(PNR_DIR)/feed_points_bad.log || { cat $(PNR_DIR)/feed_points_bad.log; exit 1; }
+	@if python3 scripts/feed_points.py --check --def tests/cases/floorplan_bad/slice.def tests/cases/feed_points_bad/stale.toml \
+		>> $(PNR_DIR)/feed_points_bad.log 2>&1; then cat $(PNR_DIR)/feed_points_bad.log; echo "feed_points passed a layout without straps"; exit 1; fi
+	@grep '^FAIL' $(PNR_DIR)/feed_points_bad.log
+
+.PHONY: feed-points check-feed-points check-bad-feed-points

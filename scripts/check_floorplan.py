@@ -5,6 +5,7 @@ import glob
 import os
 import re
 import sys
+import tomllib
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
 TAP_CELLS = ("TAPCELL", "FILLER", "DECAP")
@@ -12,7 +13,6 @@ PINS_PER_UM = 12.0
 DENSITY_WINDOW = 10.0
 CHAIN_LIMIT = 800
 SCAN_ENABLE_FANOUT = 64
-CHANNEL_LIMIT = 12.0
 MUX_SUFFIX = "_scan_mux"
 
 # targets of each level: utilization, highest routing layer, pin sides, scan chains by bit
@@ -29,7 +29,7 @@ TARGETS = {
         "top_layer": "M6",
         "supply_layer": "M6",
         "sides": [("slice0_*", "west"), ("slice1_*", "west"), ("slice2_*", "south"), ("slice3_*", "south"),
-                  ("setup_*", "east"), ("so_enable*", "west"), ("so_*", "north"), ("*", "west")],
+                  ("setup_*", "east"), ("*", "north")],
         "chains": {bit: "clk" for bit in range(8)},
     },
     "top": {
@@ -40,6 +40,10 @@ TARGETS = {
         "chains": {32: "clk", 33: "hclk"},
     },
 }
+
+DESIGNS = {"slice": "gsoa_slice", "merge": "gsoa_merge", "top": "gsoa"}
+CHANNEL = 10.0
+CHANNEL_TOLERANCE = 0.5
 
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -249,6 +253,26 @@ def facing(macros, component):
     return turns[component["orient"]][side]
 
 
+def die_area_goal(limits_dir, level):
+    """The specification's die area goal of a level, from its limits file."""
+    path = os.path.join(limits_dir, f"{DESIGNS[level]}.limits.toml")
+    with open(path, "rb") as file:
+        limits = tomllib.load(file)
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise KeyError(f"{path} gives no single die_area_um2 goal")
+    return float(goals[0]["max"])
+
+
+def check_outline(report, level, placed, goal):
+    die = [microns(placed, value) for value in placed["die"]]
+    width, height = die[2] - die[0], die[3] - die[1]
+    report.check("outline/die_area", width * height <= goal,
+                 f"die {width:.3f} x {height:.3f} um = {width * height:.0f} um2, goal at most {goal:.0f}")
+    if level == "top":
+        report.check("outline/aspect", abs(width / height - 2.0) < 0.01, f"die {width:.3f} x {height:.3f} um, target 2:1")
+
+
 def check_utilization(report, level, floorplan, macros, settings, core, halo):
     target = TARGETS[level]["utilization"]
     report.check("settings/utilization", target is None or abs(float(settings["utilization"]) - target) < 1e-6,
@@ -311,7 +335,6 @@ def check_pins(report, level, placed):
         centre = (box[0] + box[2]) / 2 if side in ("south", "north") else (box[1] + box[3]) / 2
         by_edge.setdefault((side, layer), []).append(centre)
     report.check("pin_sides", not wrong, f"{len(wrong)} pins off their edge" + (f", such as {wrong[0]}" if wrong else ""))
-    worst = (0, None)
     for (side, layer), centres in sorted(by_edge.items()):
         centres.sort()
         start = 0
@@ -321,11 +344,8 @@ def check_pins(report, level, placed):
                 start += 1
             densest = max(densest, end - start + 1)
         density = densest / DENSITY_WINDOW
-        print(f"INFO pins: {side} edge {layer}: {len(centres)} pins, at most {density:.1f} per um over {DENSITY_WINDOW:.0f} um")
-        if density > worst[0]:
-            worst = (density, f"{side} {layer}")
-    report.check("pin_density", worst[0] <= PINS_PER_UM,
-                 f"densest {worst[0]:.1f} pins per um on one layer ({worst[1]}), limit {PINS_PER_UM:.0f}")
+        report.check(f"pin_density/{side}/{layer}", density <= PINS_PER_UM,
+                     f"{len(centres)} pins, at most {density:.1f} per um over {DENSITY_WINDOW:.0f} um, limit {PINS_PER_UM:.0f}")
 
 
 def check_layers(report, level, placed, settings):
@@ -364,15 +384,18 @@ def check_macros(report, level, placed, macros, core, halo):
     for name, edges, faces in rules:
         component = placed["components"][name]
         box = component_box(placed, macros, name)
-        report.check(f"macros/{name}", flush(box, edges) and facing(macros, component) == faces,
+        upright = component["orient"] in ("N", "FN", "S", "FS")
+        report.check(f"macros/{name}", flush(box, edges) and facing(macros, component) == faces and upright,
                      f"{component['orient']} at ({box[0]:.3f}, {box[1]:.3f}), flush with {'/'.join(edges)}: {flush(box, edges)}, "
-                     f"pins facing {facing(macros, component)}, expected {faces}")
+                     f"pins facing {facing(macros, component)}, expected {faces}, upright: {upright}")
+    if level == "merge":
+        # the west edge holds the buses of slices 0 and 1 over its whole height
+        clear = all(component_box(placed, macros, name)[0] - core[0] > 2 * halo for name in tokens)
+        report.check("macros/west_edge", clear, "token macro clear of the west edge: " + str(clear))
 
 
 def check_partitions(report, placed, macros):
     die = [microns(placed, value) for value in placed["die"]]
-    width, height = die[2] - die[0], die[3] - die[1]
-    report.check("outline/aspect", abs(width / height - 2.0) < 0.01, f"die {width:.3f} x {height:.3f} um")
     slices = sorted(name for name, component in placed["components"].items() if component["master"] == "gsoa_slice")
     merges = [name for name, component in placed["components"].items() if component["master"] == "gsoa_merge"]
     report.check("partitions/count", len(slices) == 4 and len(merges) == 1, f"{len(slices)} slices, {len(merges)} merges")
@@ -383,11 +406,18 @@ def check_partitions(report, placed, macros):
     ordered = all(boxes[index][2] <= boxes[index + 1][0] for index in range(3))
     report.check("partitions/order", ordered, "slices in cluster order from west to east")
     channels = [boxes[index + 1][0] - boxes[index][2] for index in range(3)] + [merge[1] - max(box[3] for box in boxes[2:])]
-    report.check("partitions/channels", all(0 < channel <= CHANNEL_LIMIT for channel in channels),
-                 "channels " + ", ".join(f"{channel:.3f}" for channel in channels) + f" um, limit {CHANNEL_LIMIT}")
+    report.check("partitions/channels", all(abs(channel - CHANNEL) <= CHANNEL_TOLERANCE for channel in channels),
+                 "channels " + ", ".join(f"{channel:.3f}" for channel in channels) + f" um, target {CHANNEL} +-{CHANNEL_TOLERANCE}")
+    clearances = {"west": boxes[0][0] - die[0], "south": min(box[1] for box in boxes) - die[1],
+                  "east": die[2] - max(boxes[3][2], merge[2]), "north": die[3] - merge[3]}
+    report.check("partitions/clearance", all(value >= CHANNEL - CHANNEL_TOLERANCE for value in clearances.values())
+                 and abs(clearances["north"] - CHANNEL) <= CHANNEL_TOLERANCE and abs(clearances["south"] - CHANNEL) <= CHANNEL_TOLERANCE,
+                 ", ".join(f"{side} {value:.3f}" for side, value in clearances.items()) + f" um to the die edge, at least {CHANNEL}")
     spans = merge[0] <= boxes[2][0] + 0.2 and merge[2] >= boxes[3][2] - 0.2
-    report.check("partitions/merge", spans and abs(die[2] - merge[2] - 10.0) <= 2.0,
+    report.check("partitions/merge", spans and abs(die[2] - merge[2] - CHANNEL) <= CHANNEL_TOLERANCE,
                  f"merge from x {merge[0]:.3f} to {merge[2]:.3f}, over slices 2 and 3: {spans}, {die[2] - merge[2]:.3f} um from the east edge")
+    upright = all(placed["components"][name]["orient"] == "N" for name in slices + merges)
+    report.check("partitions/orientation", upright, "every partition placed N: " + str(upright))
     under = []
     for index, box in enumerate(boxes):
         for name in signal_pins(placed):
@@ -546,6 +576,7 @@ def main():
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--settings", required=True, help="the level's setup.tcl")
     parser.add_argument("--lef-dir", help="folder of the partitions' abstracts")
+    parser.add_argument("--limits", default="signoff", help="folder of the specification's limits files")
     arguments = parser.parse_args()
 
     report = Report()
@@ -574,6 +605,7 @@ def main():
         die = [microns(placed, value) for value in placed["die"]]
         core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
 
+        check_outline(report, arguments.level, placed, die_area_goal(arguments.limits, arguments.level))
         check_utilization(report, arguments.level, floorplan, macros, settings, core, halo)
         check_keepout(report, placed, macros, halo)
         check_pins(report, arguments.level, placed)
@@ -583,7 +615,7 @@ def main():
         else:
             check_macros(report, arguments.level, placed, macros, core, halo)
         check_scan(report, arguments.level, placed, macros, settings)
-    except (OSError, ValueError, KeyError, IndexError, StopIteration) as error:
+    except (OSError, ValueError, KeyError, IndexError, StopIteration, tomllib.TOMLDecodeError) as error:
         report.check("run", False, f"the check could not run: {error}")
     print(f"{'FAILED' if report.failures else 'PASSED'}: {report.failures} failures")
     return 1 if report.failures else 0

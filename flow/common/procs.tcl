@@ -39,6 +39,42 @@ proc netlist_cell_area {} {
   return $area
 }
 
+# the same for a netlist that is not loaded, read from its file
+proc netlist_file_cell_area {path} {
+  set db [ord::get_db]
+  set area 0.0
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*(\w+_ASAP7_75t_\w+)\s} $line -> name]} {
+      continue
+    }
+    regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} name
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      close $file
+      error "$path: no cell $name"
+    }
+    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  close $file
+  if {$area == 0.0} {
+    error "$path: no cells"
+  }
+  return $area
+}
+
+# settings of another level, read in an interpreter of their own
+proc level_settings {level names} {
+  set reader [interp create]
+  $reader eval [list source $::flow_dir/$level/setup.tcl]
+  set values [dict create]
+  foreach name $names {
+    dict set values $name [$reader eval [list set $name]]
+  }
+  interp delete $reader
+  return $values
+}
+
 proc find_site {name} {
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $name]

@@ -9,12 +9,15 @@ set tap_distance 25
 set power_grid common/pdn.tcl
 set supply_pin_layer M6
 set channel 10.0
-# north edge east of the token macro, for the stream-out pins
+# north edge west of the token macro, for the stream-out pins, and the strip
+# between the macro and the east edge
 set stream_out_span 40.0
+set setup_strip 5.0
 
 # pins
 set slice_bus {ready valid vertices stream first_invocation first_strip odd tag last marker}
-set west_controls {
+# the control pins take the north edge west of the stream-out pins
+set north_controls {
   clk rst scan_en test_mode scan_in scan_out token_valid token_ready token_data
   raster_enable raster_stream so_enable stopped event_setup event_so event_unbound event_invocation
 }

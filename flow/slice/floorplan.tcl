@@ -31,17 +31,37 @@ proc stack_size {stack halo} {
   return [list $width $height [expr {$blocked + ($below + $halo) * $halo}]]
 }
 
-# outline
+# outline: the merge spans slices 2 and 3 with a channel between them, and its
+# west edge holds the buses of slices 0 and 1 on its two side layers. That
+# edge sets the merge's height, its area at its utilization then sets its
+# width, and the slice takes half of that width less the channel. The slice's
+# own area then gives its height.
+set merge [level_settings merge {utilization core_margin macro_halo channel pin_density}]
+set merge_cells [netlist_file_cell_area $::env(FLOW_OUTLINE_NETLIST)]
+set token [[ord::get_db] findMaster fakeregfile_128x64]
+set token_blocked [expr {([microns [$token getWidth]] + 2 * [dict get $merge macro_halo]) \
+  * ([microns [$token getHeight]] + [dict get $merge macro_halo])}]
+set merge_area [expr {$merge_cells / [dict get $merge utilization] + $token_blocked}]
+set bus_pins [expr {2 * [llength [expand_ports [lsearch -all -inline -glob $north_pins tri_*]]]}]
+set edge_density [tcl::mathop::+ {*}[dict values [dict get $merge pin_density]]]
+set merge_core_height [snap_up [expr {$bus_pins / $edge_density}] [expr {2 * $row_height}]]
+set merge_width [expr {$merge_area / $merge_core_height + 2 * [dict get $merge core_margin]}]
+set die_width [snap_down [expr {($merge_width - [dict get $merge channel]) / 2}] $site_width]
+puts [format "outline: merge cells %.1f um2, west edge %.3f um for %d pins, merge %.3f um wide" \
+  $merge_cells $merge_core_height $bus_pins $merge_width]
+
 lassign [stack_size $west_stack $macro_halo] west_width west_height west_blocked
 lassign [stack_size $east_stack $macro_halo] east_width east_height east_blocked
 set blocked [expr {$west_blocked + $east_blocked}]
 set cell_area [netlist_cell_area]
-set area [expr {$cell_area / $utilization + $blocked}]
-set core_height [snap_up [expr {max($least_core_height, $west_height + $macro_halo, $area / $widest_core)}] [expr {2 * $row_height}]]
-set core_width [snap_up [expr {$area / $core_height}] $site_width]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [snap_up [expr {($cell_area / $utilization + $blocked) / $core_width}] [expr {2 * $row_height}]]
+set stack_height [expr {max($west_height, $east_height) + $macro_halo}]
+if {$core_height < $stack_height} {
+  error [format "a core of %.3f um leaves no room for the macro stacks of %.3f um" $core_height $stack_height]
+}
 puts [format "outline: cells %.1f um2, macros with halo %.1f um2, core %.3f x %.3f um" $cell_area $blocked $core_width $core_height]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_die $die_width $die_height $core_margin
 
@@ -81,6 +101,11 @@ foreach bit $chain_bits {
   lappend pin_plan north [list "scan_in\[$bit\]" "scan_out\[$bit\]"] [expr {$middle - 0.5}] [expr {$middle + 0.5}] $edge_layers
   incr index
 }
+# The triangle ready enables the queue's clock gates along the whole north
+# edge in the cycle it arrives, so it and the valid stand in the middle.
+set handshake {tri_ready tri_valid}
+set north_ports [expand_ports [lsearch -all -inline -not -regexp $north_pins {^tri_(ready|valid)$}]]
+set north_ports [linsert $north_ports [expr {[llength $north_ports] / 2}] {*}$handshake]
 lappend pin_plan \
   south $south_pins [expr {$core_left + $west_width + $macro_halo}] [expr {$core_right - $east_width - $macro_halo}] $edge_layers \
-  north $north_pins $core_left $core_right $edge_layers
+  north $north_ports $core_left $core_right $edge_layers

@@ -3,11 +3,6 @@ set partitions {}
 
 # floorplan
 set utilization 0.46
-set least_core_height 72.0
-# The merge spans two slices and a channel at its own utilization, and its
-# west edge must hold the buses of slices 0 and 1, which needs about 57 um.
-# Slices wider than this leave the merge too short for them.
-set widest_core 43.5
 set core_margin 0.54
 set macro_halo 2.16
 set tap_distance 25
@@ -44,6 +39,7 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # registers behind each copy of a gate that an input port enables
 set gate_group 16
 set gate_master ICGx4_ASAP7_75t_L
+set gate_clock_buffer BUFx4_ASAP7_75t_L
 
 # timing repair, which may take SLVT, and the delay cells for hold; the DC
 # clock gates take over 100 ps of enable setup, so repair never picks them

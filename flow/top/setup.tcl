@@ -40,6 +40,21 @@ set clock_skew 25
 set partition_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_delay_cell BUFx4_ASAP7_75t_L
 set clock_delay_step 20
+set clock_trim_cells {}
+foreach size {2 3 4 6f 8 12f} {
+  foreach flavor {SL L R} {
+    lappend clock_trim_cells BUFx${size}_ASAP7_75t_$flavor
+  }
+}
+set clock_head_cells {}
+foreach size {12f 10 8 6f 5 4f} {
+  foreach flavor {SL L R} {
+    lappend clock_head_cells BUFx${size}_ASAP7_75t_$flavor
+  }
+}
+# the partitions' registers and the top's own meet within this many ps
+set clock_tolerance 2.0
+set clock_passes 4
 
 # timing repair, which may take SLVT, and the delay cells for hold; the DC
 # clock gates take over 100 ps of enable setup, so repair never picks them
