@@ -11,4 +11,5 @@ The assembler collects the vertices that four shader clusters emit for geometry 
    interface
    integration
    design_review
+   test_plan
    *

@@ -585,7 +585,43 @@ module gsoa_tb;
   bit      ahb_first_after_reset;
   int      wait_checks [3];
 
+  // end of the last word access, which the next one's wait states count from
+  localparam real SYNC_WINDOW_NS = 0.025;
+
+  bit      handshake_known;
+  realtime handshake_edge;
+  real     handshake_phase;
+  int      handshake_checks [4];
+  realtime clk_rises [$];
+
   always @(posedge hresetn) ahb_first_after_reset = 1;
+
+  // the first hclk edge at which hresetn is high, and whether hresetn rose close enough ahead of it to be missed
+  realtime fabric_release_time;
+  realtime fabric_release_edge;
+  bit      release_uncertain;
+  bit      release_pending;
+  bit      handshake_abandoned;
+
+  always @(posedge hresetn) begin
+    fabric_release_time = $realtime;
+    release_pending = 1;
+  end
+
+  always @(negedge hresetn) handshake_abandoned = ahb_in_data && ahb_word;
+
+  always @(posedge hclk) begin
+    if (release_pending && hresetn) begin
+      fabric_release_edge = $realtime;
+      release_uncertain = $realtime - fabric_release_time < SYNC_WINDOW_NS;
+      release_pending = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    clk_rises.push_back($realtime);
+    if (clk_rises.size() > 8) void'(clk_rises.pop_front());
+  end
 
   initial begin
     ahb_in_data = 0;
@@ -594,6 +630,12 @@ module gsoa_tb;
     ahb_exempt = 1;
     ahb_first_after_reset = 1;
     foreach (wait_checks[k]) wait_checks[k] = 0;
+    handshake_known = 0;
+    handshake_abandoned = 0;
+    fabric_release_edge = -100.0;
+    release_uncertain = 0;
+    release_pending = 0;
+    foreach (handshake_checks[k]) handshake_checks[k] = 0;
     forever begin
       @(posedge hclk);
       #(hclk_period_ns - hclk_guard_ns);
@@ -606,6 +648,7 @@ module gsoa_tb;
     if (!hresetn) begin
       ahb_in_data = 0;
       ahb_error_first = 0;
+      handshake_known = 0;
     end
     if (checks && ahb_in_data) begin
       ahb_wait_cycles++;
@@ -620,10 +663,15 @@ module gsoa_tb;
         if (!ahb_error_first) bench_error("AHB ERROR response without its first cycle");
         ahb_in_data = 0;
         ahb_error_first = 0;
+        handshake_known = 0;
       end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b1) begin
         if (ahb_error_first) bench_error("AHB ERROR response ended as OKAY");
         ahb_in_data = 0;
         if (!ahb_exempt && far_from_core_reset(ahb_address_time)) check_wait_states(ahb_wait_cycles - 1);
+        if (ahb_word) begin
+          note_handshake();
+          handshake_abandoned = 0;
+        end
       end else if (ahb_hresp === 1'b0 && ahb_hreadyout === 1'b0) begin
         if (ahb_error_first) bench_error("AHB ERROR response dropped hresp");
       end else begin
@@ -648,19 +696,69 @@ module gsoa_tb;
     end
   endfunction
 
-  // A word access takes 5 wait states after two or more idle cycles and 5 to 7 after fewer, and any other access
-  // takes 1. The first access after hresetn rises, and those in or near the ERROR window of a core reset, have no
-  // count of their own and are left out.
+  // A word access raises its request at the first edge of its data phase, but not before the fabric half has seen
+  // the last acknowledge fall, nor before the 7th hclk edge at which hresetn is high, and its ahb_hreadyout rises
+  // 4 hclk edges after the request. Where a synchronizer can take either value, both counts are allowed. The first
+  // access after hresetn rises, one behind a request that a fabric reset cut off, and those in or near the ERROR
+  // window of a core reset are left out.
   function automatic void check_wait_states(int waits);
     int kind = !ahb_word ? 2 : ahb_idle_before >= 2 ? 0 : 1;
-    int low = ahb_word ? 5 : 1;
-    int high = kind == 0 ? 5 : kind == 1 ? 7 : 1;
-    string what = "word";
-    if (!ahb_word) what = "non-word";
+    int low = 1;
+    int high = 1;
+    string what = "non-word";
+    string after = "";
     wait_checks[kind]++;
+    if (ahb_word) begin
+      realtime request_low = ahb_address_time + hclk_period_ns;
+      realtime request_high = request_low;
+      realtime release_request = fabric_release_edge + 6 * hclk_period_ns;
+      bit handshake_decides = 0;
+      int edges = 0;
+      bit late = 0;
+      what = "word";
+      if (handshake_abandoned) return;
+      if (handshake_known) begin
+        real threshold = hclk_period_ns - 2.0 * clk_period_seen;
+        bit either = handshake_phase < SYNC_WINDOW_NS || handshake_phase > clk_period_seen - SYNC_WINDOW_NS ||
+                     (handshake_phase > threshold - SYNC_WINDOW_NS && handshake_phase < threshold + SYNC_WINDOW_NS);
+        realtime early_request = handshake_edge + 3 * hclk_period_ns;
+        late = handshake_phase >= threshold;
+        edges = int'($floor((ahb_address_time - handshake_edge) / hclk_period_ns + 0.5));
+        handshake_decides = !either && edges <= 2;
+        after = $sformatf(" %0d hclk edges after the last word access raised hreadyout, clk %0.0f ps after that edge,",
+                          edges, handshake_phase * 1000.0);
+        if (either || !late) request_low = later(request_low, early_request);
+        else request_low = later(request_low, early_request + hclk_period_ns);
+        if (either || late) request_high = later(request_high, early_request + hclk_period_ns);
+        else request_high = later(request_high, early_request);
+      end
+      if (release_request > request_low) begin
+        request_low = release_request;
+        handshake_decides = 0;
+        after = $sformatf("%s %0.3f ns after hresetn rose,", after, ahb_address_time - fabric_release_time);
+      end
+      if (release_uncertain) request_high = later(request_high, release_request + hclk_period_ns);
+      else request_high = later(request_high, release_request);
+      low = int'($floor((request_low - ahb_address_time) / hclk_period_ns + 0.5)) + 4;
+      high = int'($floor((request_high - ahb_address_time) / hclk_period_ns + 0.5)) + 4;
+      if (handshake_decides && low == high) handshake_checks[2 * (edges - 1) + int'(late)]++;
+    end
     if (waits < low || waits > high)
-      bench_error($sformatf("a %s access addressed at %0.3f ns after %0d idle cycles took %0d wait states, expected %0d to %0d",
-                            what, ahb_address_time, ahb_idle_before, waits, low, high));
+      bench_error($sformatf("a %s access addressed at %0.3f ns%s took %0d wait states, expected %0d to %0d", what,
+                            ahb_address_time, after, waits, low, high));
+  endfunction
+
+  function automatic realtime later(realtime first, realtime second);
+    return first > second ? first : second;
+  endfunction
+
+  function automatic void note_handshake();
+    handshake_known = 1;
+    handshake_edge = last_hclk_edge;
+    handshake_phase = -1.0;
+    foreach (clk_rises[i])
+      if (handshake_phase < 0.0 && clk_rises[i] > handshake_edge) handshake_phase = clk_rises[i] - handshake_edge;
+    if (handshake_phase < 0.0) bench_error("no clk edge seen after the end of a word access");
   endfunction
 
   function automatic bit far_from_core_reset(realtime address_time);
@@ -1340,6 +1438,31 @@ module gsoa_tb;
     traffic.push_token(3, traffic.push_invocation(3, lengths, streams, 1024));
     wait_idle();
     check_registers();
+
+    // empty invocations drained one a cycle while more close
+    set_traffic(0, 0, 100, 100);
+    for (int c = 0; c < 4; c++)
+      for (int waiting = 6; waiting < 10; waiting++)
+        for (int delay = 0; delay < 8; delay++) empty_drain(c, waiting, delay);
+    check_registers();
+  endtask
+
+  // Cluster c's empty invocations wait in its table behind a full queue until their tokens arrive, and then leave
+  // one a cycle. Another empty invocation closes the given number of cycles after the tokens are sent, so that over
+  // the sweep one closes in each cycle of the drain, also in the one in which the table refills its head from the
+  // memory. A strip behind them shows whether the invocations kept their order.
+  task automatic empty_drain(int c, int waiting, int delay);
+    logic [13:0] tags[$];
+    int lengths[$] = '{4};
+    int streams[$] = '{0};
+    for (int i = 0; i < waiting; i++) tags.push_back(traffic.push_empty(c));
+    wait_cycles(30);
+    foreach (tags[i]) traffic.push_token(c, tags[i]);
+    wait_cycles(delay);
+    traffic.push_token(c, traffic.push_empty(c));
+    traffic.push_token(c, traffic.push_empty(c));
+    traffic.push_token(c, traffic.push_invocation(c, lengths, streams));
+    wait_idle();
   endtask
 
   // Cluster 3 holds the merge while cluster 1 closes 31 invocations and opens A, which loses its last record. B's
@@ -2078,9 +2201,22 @@ module gsoa_tb;
                 '{32'hFFFF_FFA3, 32'hA3, 32'h5C, 32'hFFFF_FFFF, 32'h54, 32'h0, ID_VALUE, 32'h0, 32'h35, 32'h0, 32'h0,
                   32'h35}, i % 3);
     end
+
+    // word reads back to back and one idle cycle apart, so that the end of the access before meets clk at many phases
+    for (int i = 0; i < 8; i++) begin
+      wait_cycles($urandom_range(1, 7));
+      ahb_burst('{0, 0, 0, 0, 0, 0, 0, 0},
+                '{ADDR_ID, ADDR_CONTROL, ADDR_STATUS, ADDR_ID, ADDR_CONTROL, ADDR_ID, ADDR_ID, ADDR_CONTROL},
+                '{3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2, 3'd2},
+                '{ID_VALUE, 32'h35, 32'h0, ID_VALUE, 32'h35, ID_VALUE, ID_VALUE, 32'h35}, i % 2);
+    end
     check_register(ADDR_CONTROL, 1);
     foreach (wait_checks[k])
       if (wait_checks[k] == 0) bench_error($sformatf("no access of wait-state class %0d was checked", k));
+    $display("exact wait states checked, clk edge before and after the threshold: %0d and %0d back to back, %0d and %0d after one idle cycle",
+             handshake_checks[0], handshake_checks[1], handshake_checks[2], handshake_checks[3]);
+    foreach (handshake_checks[k])
+      if (handshake_checks[k] == 0) bench_error($sformatf("no word access of exact wait-state class %0d", k));
   endtask
 
   // stimulus and expected streams made by the Python model

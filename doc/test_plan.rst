@@ -1,0 +1,180 @@
+Test plan
+=========
+
+The assembler is verified at its ports by one self-checking testbench (``gsoa_tb``), written from the interface specification. It drives the four emit ports, the token port, the setup and stream-out sinks and the AHB-Lite slave, and holds every output to a reference model in its own package. The model takes the records and tokens that the ports accepted and gives the triangles in primitive order, their binding, the counters and the error bits. One further run replays vectors made by the Python reference model.
+
+The sign-off command builds the testbench in Verilator and runs it once for each entry of the run list in a level's design description, with the core clock at 0.889 ns and ``hclk`` at 2.5 ns. The command allows twelve runs, and all twelve are used. Every level runs the same testbench on the whole block, and the mutants of a partition are drawn from its own RTL. The twelve runs take 2.5 s of simulation together at the top (``rtl_simulation_s`` of the sign-off run under Mutants), against the 40 s that the design description allows them. The full sign-off command repeats the runs on the synthesized and final netlists, but the figures in this document come from the RTL alone.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Check
+     - Rule held in every cycle of every run
+   * - Order and content
+     - A triangle offered at setup or stream-out is the next one in primitive order that is bound for that port, with the vertices, flags, cluster and tag that the model formed. Nothing is left undelivered when the block drains.
+   * - Binding
+     - Each triangle's ports follow one ``CONTROL`` value that was in force when it was loaded, in the order of the writes (Interface specification, Binding and output rule).
+   * - Handshakes
+     - Valid and data hold until the transfer. A handshake output changes only at a rising edge of ``clk``. A triangle is loaded only after a cycle in which both readies were high. The testbench's own sinks never hold ready low for more than 8 idle cycles.
+   * - Core reset windows
+     - No transfer completes from edge 3 after ``rst_n`` falls to edge 5 after it rises, and every port with an item waiting takes it by edge 8.
+   * - AHB-Lite responses
+     - ERROR lasts exactly two cycles, the slave answers OKAY with ``ahb_hreadyout`` high whenever no data phase is open and while ``hresetn`` is low, and its outputs change only at ``hclk`` edges or as ``hresetn`` falls.
+   * - Wait states
+     - Every access takes the count that the Interface specification, AHB-Lite slave, gives for it (see Wait states below).
+   * - Registers
+     - A read returns the model's value. A counter read in traffic may fall anywhere in the span of its access.
+   * - Watchdog
+     - Every run ends within 300,000 core cycles.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Stimulus
+     - Checks of its own
+   * - ``workload``
+     - 150 single strips of 40 to 72 vertices, never twice in a row on one cluster, with both readies held high
+     - Setup takes a triangle in every cycle from its first to its last (``FIGURE setup_triangles_per_cycle``)
+   * - ``latency``
+     - 24 strips of 3 to 6 vertices without contention, each token waiting before its records
+     - Largest count from the last vertex's transfer to acceptance at setup lies from 1 to 10 (``FIGURE latency_cycles``)
+   * - ``strips``
+     - 120 random invocations with cuts, stream changes and short strips, then switches across markers, two tokens retiring in one cycle, and strips that wait while another cluster holds the merge
+     - Idle cycles at setup at every switch equal the count that the specification gives, and a waiting strip reaches setup one triangle a cycle
+   * - ``empty_drops``
+     - Empty invocations alone and between others, vertices past the declared maximum, a ring filled while the merge waits, declared maxima of 1 and 1024, and on every cluster 6 to 9 empty invocations that leave the table one a cycle while one more closes in each of the first 8 cycles of the drain
+     - ``DROPPED``, at least 128 records taken while the merge waits, order of the drained invocations
+   * - ``errors``
+     - Lost last records, stray records, a full table with an invocation left open, and tag mismatches on every slice, in both slots of its input buffer, directly and behind markers, each followed by a core reset
+     - ``ERROR`` bits and their clearing, ``STATUS.stopped``, the stop of the merge, ``INVOCATIONS``
+   * - ``stalls`` (seeds 1 and 2)
+     - 150 tokens ahead of their invocations, then 8 phases of random traffic with random idle sources and random ready duty
+     - At least 130 tokens taken ahead of their records, counters read in traffic
+   * - ``binding``
+     - 18 ``CONTROL`` writes in mid-traffic, 6 of them random values
+     - Binding of every triangle
+   * - ``core_reset``
+     - Core resets alone in mid-traffic at many offsets from the ``clk`` edges, long, short and under one ``hclk`` period, with accesses inside the ERROR window and in the first ``hclk`` cycle after it
+     - Every register at its reset value after the reset, the ERROR window, and no access answered ERROR is executed
+   * - ``fabric_reset``
+     - Fabric resets while an access waits for the core, with ``hresetn`` near the ``hclk`` edges, and an access in the first ``hclk`` cycle after each
+     - The access in flight is abandoned, no access is lost or executed twice, and setup keeps its pace
+   * - ``registers``
+     - Every register, unmapped addresses, sizes other than a word, each counter's clear, clears that meet events, ``test_mode`` with ``scan_en`` low, reads right behind writes, and word reads back to back and one idle cycle apart
+     - Read after write, every class of the wait-state table, both columns of its first two rows
+   * - ``cases``
+     - Records and tokens made by the Python reference model
+     - Setup and stream-out streams, counters, ``ERROR`` and ``STATUS``, each exactly as the vectors give them
+
+Wait states
+-----------
+
+The testbench counts the wait states of every access and holds each to the Interface specification, AHB-Lite slave. For a word access it finds the ``hclk`` edge at which the request can be raised: the first edge of the data phase, no earlier than the third or fourth edge after the previous word access ended (by the time from that edge to the next ``clk`` edge, against the 0.722 ns threshold), and no earlier than the seventh edge at which ``hresetn`` is high. The count must then be 4 plus the edges from the address phase to the request. Where the time lies within 25 ps of 0, 0.722 or 0.889 ns, or ``hresetn`` rose within 25 ps before an ``hclk`` edge, either of the two counts passes. A non-word access must take exactly 1.
+
+In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word accesses after two or more idle cycles, 112 after fewer and 70 other accesses. The run ``registers`` held 31 and 5 word accesses back to back to the exact counts 6 and 7, and 32 and 6 accesses after one idle cycle to the exact counts 5 and 6, with the ``clk`` edge before and after the threshold.
+
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from ``signoff run signoff/<level>.toml --only bench,mutants,coverage -j 4``, run for the three levels on 2026-12-21 between 06:22 and 06:38 UTC. Every level also reached 100% of its lines and branches (159 and 97 in the slice, 101 and 70 in the merge, 417 and 228 at the top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Level
+     - Caught of all (at least 85%)
+     - Caught in control logic (at least 70%)
+     - Replaced as proved equivalent
+   * - ``gsoa_slice``
+     - 29 of 30
+     - 19 of 20
+     - 1
+   * - ``gsoa_merge``
+     - 30 of 30
+     - 20 of 20
+     - 1
+   * - ``gsoa``
+     - 29 of 30
+     - 18 of 20
+     - 0
+
+Mutant 21 of the slice (the table's head taken as valid whenever the table has entries) is caught by the drain of empty invocations in the run ``empty_drops``. When the table pops its head in three cycles in a row and one invocation closes in the second of them, its head is empty for one cycle while an entry waits in its memory. The mutant then sends a marker from the empty head, with a tag that belongs to no invocation, and pops the table, so the merge stops on a tag mismatch and the strip behind the drained invocations is never delivered.
+
+The mutants that no run catches are the following. A mutant is called equivalent where no input sequence lets it change an output of the block in simulation, as read from the RTL, and not reachable where an output would change only after more cycles than any run can spend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 6 30 12 42
+
+   * - Level
+     - No.
+     - Change
+     - Verdict
+     - Reason
+   * - ``gsoa_slice``
+     - 6
+     - Write enable of the invocation table's macro stuck at 1
+     - Equivalent
+     - Every cycle writes the row at the table's write pointer. That row never holds an entry that is still to be read. The slice admits at most 32 closed invocations, and whenever entries wait in the macro at least one more is in the head registers or being read into them, so at most 31 wait. They lie from the read pointer up to the row before the write pointer. The real write of that row comes later and overwrites it, and a read never meets the row being written, so the macro model never returns unknown data.
+   * - ``gsoa_slice``
+     - 100
+     - ``start`` stuck at 1 as the load condition of the open invocation's ring base
+     - Equivalent
+     - The base is written into the invocation table and nothing reads it back. The strip converter reads the ring in order from its own pointer and takes only the count and the tag from the table.
+   * - ``gsoa``
+     - 18
+     - Enable of the clock gate of counter 7 (``DROPPED``) stuck at 1
+     - Equivalent
+     - With the gate always open the counter's registers load their own value plus a step of 0, so only the power changes.
+   * - ``gsoa``
+     - 96
+     - Bit 30 of ``SETUP_TRIANGLES`` stuck at 0 at its adder input
+     - Not reachable
+     - The mutant changes the count only once bit 30 is set, after 2\ :sup:`30` triangles. The counter is read-only and can only be cleared, so no test can preload it, and it counts at most one triangle a cycle: 2\ :sup:`30` core cycles are about 0.95 s of the block's time, against 300,000 cycles for the longest run.
+   * - ``gsoa``
+     - 101
+     - Ring read enable inverted as the load condition of the converter's held address
+     - Equivalent
+     - The held address reaches the ring's read address only in cycles in which no read is issued. The macro's model does not read while its read enable is low and keeps its output, so the wrong address is never read.
+
+Weaknesses
+----------
+
+The following cases pass the testbench although a stricter reading of the specification, or a different design, would tell them apart.
+
+* Synchronizer windows. Near the phases where a synchronizer can take either value, both wait-state counts of a row pass, so a fault in the release of the handshake that shows only within 25 ps of those phases goes unseen. The windows cover 100 ps of the 889 ps ``clk`` period.
+* The core edge at which an access executes. A core half that starts the access one core cycle later still raises its acknowledge before the second ``hclk`` edge after the request, so every wait-state count stays the same. The specification leaves the core cycle of a read free within the access and says only that a write takes effect before its data phase ends, so nothing at the ports tells such a bridge apart, and the testbench passes it. A copy of the RTL whose core half registers its start once more passed the runs ``registers``, ``fabric_reset``, ``core_reset`` and ``binding`` (``make bench`` with ``RTL_FILES`` naming the copy, 2026-12-21).
+* Accesses without an exact count. The first access after ``hresetn`` rises, a word access behind a request that a fabric reset cut off before the next word access completes, and the accesses in or near the ERROR window of a core reset take counts that the testbench does not check.
+* High counter bits. The largest count in any run is that of ``SETUP_TRIANGLES`` in the run ``workload`` (8,084 in the sign-off runs under Mutants), so a fault in the upper bits of a counter, such as mutant 96 above, passes.
+
+Checks seen to fail
+-------------------
+
+Each check below was run once against a copy of the RTL with the fault it is meant to find, with ``make bench`` and ``RTL_FILES`` naming the copy, on 2026-12-21. The RTL itself is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Fault in the copy
+     - Run
+     - Outcome
+   * - Mutant 21 of the slice, in every slice
+     - ``empty_drops``
+     - Fails: the strip behind the drained invocations of cluster 0 is never delivered. The testbench without the drain passes this copy in all twelve runs.
+   * - The core half sees the request one core cycle late (a third register behind its synchronizer)
+     - ``registers``, ``fabric_reset``
+     - Both fail: a word access back to back with the ``clk`` edge 645 ps after E takes 7 wait states where 6 are due, and one after an idle cycle with the edge 75 ps after E takes 6 where 5 are due. A testbench that allows 5 to 7 wait states after fewer than two idle cycles passes the same copy in these runs and in ``core_reset`` and ``binding``.
+   * - The core half starts the access one core cycle late (a register between its start and the access)
+     - ``registers``, ``fabric_reset``, ``core_reset``, ``binding``
+     - All pass, as listed under Weaknesses.
