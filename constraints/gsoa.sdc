@@ -58,10 +58,13 @@ if {$mode eq "flow"} {
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold check, for the same reason
 set_false_path -hold -from [get_ports rst_n]
-# hresetn is asserted asynchronously and released through its own synchronizer, so its paths are bounded to one hclk period
-set_max_delay 2500 -ignore_clock_latency -from [get_ports hresetn]
-# hresetn has no hold check, for the same reason
-set_false_path -hold -from [get_ports hresetn]
+# The bus releases hresetn just after an hclk edge, and it clears the AHB response registers without a synchronizer, so
+# it is timed as an AHB-Lite input, with recovery and removal at every register that it clears.
+if {$mode eq "shift"} {
+    port_budgets $fabric {hresetn 3000}
+} else {
+    port_budgets $fabric {hresetn 1250}
+}
 
 # bridge crossings
 set request_from [get_pins u_ahb_slave.request*/CLK]

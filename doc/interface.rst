@@ -320,7 +320,30 @@ A write takes effect in the core before its AHB data phase ends, so a read that 
 AHB-Lite slave
 --------------
 
-The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back. At the specified clocks a word access takes 5 wait states when at least two idle cycles precede its address phase. An access that follows another access, or a single idle cycle, first waits for the four-phase handshake of the previous access to close, and takes 5 to 7 wait states, depending on the phase between the two asynchronous clocks. Any other access (not a word, or not aligned) is answered after 1 wait state without reaching the core. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
+The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back. An access that is not a word access (``hsize`` other than 2, or an address that is not word aligned) is answered after exactly 1 wait state without reaching the core. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
+
+A word access raises a request to the core at the first ``hclk`` edge of its data phase at which the fabric half has seen the acknowledge of the previous word access fall, and not before the seventh ``hclk`` edge at which ``hresetn`` is high. The core half takes the request through a two-register synchronizer and executes the access at the fourth rising ``clk`` edge after the ``hclk`` edge that raised the request, where it also raises its acknowledge. At the specified clocks that ``clk`` edge lies at least 0.167 ns after the first ``hclk`` edge that follows the request and at least 1.444 ns before the second. The fabric half therefore takes the acknowledge into its own two-register synchronizer at the second, and ``ahb_hreadyout`` rises at the fourth ``hclk`` edge after the request at every phase of the clocks. A word access whose request is raised at the first edge of its data phase takes exactly 5 wait states.
+
+Let E be the ``hclk`` edge at which ``ahb_hreadyout`` rose at the end of the previous word access, and φ the time from E to the next rising edge of ``clk``. The request falls at E, and the core half drops its acknowledge at the third rising ``clk`` edge after E. That edge comes before the first ``hclk`` edge after E when φ is less than one ``hclk`` period less two ``clk`` periods (0.722 ns). The fabric half takes the fall at the first ``hclk`` edge after it, passes it through its second register at the next, and can raise the next request one edge later. That is the third ``hclk`` edge after E when φ < 0.722 ns, and the fourth otherwise. A word access then takes the following wait states, by the edge of its address phase. Accesses that are not word accesses do not move E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Address phase of the word access
+     - φ < 0.722 ns
+     - φ ≥ 0.722 ns
+   * - First ``hclk`` edge after E (back to back)
+     - 6
+     - 7
+   * - Second ``hclk`` edge after E (one idle cycle)
+     - 5
+     - 6
+   * - Third ``hclk`` edge after E or later
+     - 5
+     - 5
+
+Each count is exact except where a synchronizer register samples its input as it changes. A ``clk`` edge that meets E within a register's setup and hold window (φ near 0 or near 0.889 ns) can take the fall of the request at that edge or one later, and φ near 0.722 ns puts the fall of the acknowledge at the first ``hclk`` edge after E. In both cases either count of the row can occur. The first access after ``hresetn`` rises, and the accesses around a core reset, are described under Resets.
 
 Resets
 ------
@@ -362,6 +385,8 @@ A core reset loses every item held in the block, clears every register and count
 A core reset pulse of any length, however short, is seen by both halves, since the synchronizer is cleared asynchronously and the status is stretched.
 
 Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset, and an access whose data phase was open is abandoned. An access that the core half had started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
+
+``hresetn`` may fall at any time, but it must rise as AHB-Lite releases HRESETn: after a rising edge of ``hclk`` and at most 1.25 ns after it, the AHB-Lite input delay. The bus response registers (``ahb_hreadyout``, ``ahb_hresp`` and the flag of an open data phase) are cleared by ``hresetn`` itself rather than through the synchronizer, so that they leave reset at the next rising edge and take an address phase there. Their recovery and removal are timed against ``hclk`` with that input delay. A later release may keep them in reset for one more edge, and an address phase at that edge is then lost.
 
 Test
 ----
