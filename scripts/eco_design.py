@@ -16,16 +16,29 @@ def moved(path, folder):
 def read_changes(name):
     changes = []
     for number, line in enumerate(pathlib.Path(name).read_text().splitlines(), 1):
-        if not line.strip():
+        if not line.strip() or line.lstrip().startswith("#"):
             continue
-        sides = line.split("=>")
-        if len(sides) != 2:
+        sides = [" ".join(side.split()) for side in line.split("=>")]
+        if len(sides) != 2 or not all(sides):
             raise SystemExit(f"{name}:{number}: expected 'BASE RUN => REVISION RUN'")
-        base, revision = (" ".join(side.split()) for side in sides)
-        if not base or not set(base.split()) <= set(revision.split()):
-            raise SystemExit(f"{name}:{number}: the revision's run must keep every plusarg of the base run")
-        changes.append((base, revision))
+        changes.append(tuple(sides))
     return changes
+
+
+def kept(base, run):
+    """A base run is kept by a revision run that holds every plusarg of it, or
+    that chains its test (+then=NAME) with the same other plusargs."""
+    base_args = base.split()
+    run_args = run.split()
+    if set(base_args) <= set(run_args):
+        return True
+    tests = [arg for arg in base_args if arg.startswith("+test=")]
+    if len(tests) != 1:
+        return False
+    chained = tests[0].replace("+test=", "+then=", 1)
+    others = {arg for arg in base_args if arg != tests[0]}
+    run_others = {arg for arg in run_args if not arg.startswith(("+test=", "+then="))}
+    return chained in run_args and others == run_others
 
 
 def changed_runs(plusargs, changes, name):
@@ -34,13 +47,17 @@ def changed_runs(plusargs, changes, name):
         if base not in runs:
             raise SystemExit(f"{name}: the base has no testbench run '{base}'")
         runs[runs.index(base)] = revision
+    for base in plusargs:
+        if not any(kept(base, run) for run in runs):
+            raise SystemExit(f"{name}: the base's testbench run '{base}' is neither kept nor chained in a revision run")
     return runs
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True, help="the revision's folder under the build tree")
-    parser.add_argument("--runs", help="a file of changed testbench runs, one 'BASE RUN => REVISION RUN' a line")
+    parser.add_argument("--runs", help="a file of changed testbench runs, one 'BASE RUN => REVISION RUN' a line; "
+                        "every base run stays, as it is or chained to another run")
     parser.add_argument("--out", required=True)
     parser.add_argument("designs", nargs="+")
     arguments = parser.parse_args()

@@ -28,29 +28,30 @@ set patch_cells {
 }
 
 # Patch inputs: the readies past their port buffers, the output registers'
-# inverted valids, the two load conditions before the readies meet them
-# (setup_loadable and so_loadable of the selector, the nets beside the ready
-# at the roots of the setup and stream-out load enables), and the token
-# retire condition that the first gate behind both readies takes.
+# inverted valids, and the three conditions that meet the readies at the roots
+# of a load enable (setup_loadable and so_loadable of the selector at the
+# setup and stream-out data registers, and the token retire condition at the
+# current token). The layout names those nets anew, so they are found from
+# the registers that they enable.
 set patch_inputs {
   setup_ready {port setup_ready}
   so_ready {port so_ready}
   setup_valid_n {register u_output.setup_valid}
   so_valid_n {register u_output.so_valid}
-  setup_loadable {net net4280}
-  so_loadable {net net848}
-  retire_condition {net net4430}
+  setup_loadable {condition u_output.setup_data {setup_ready so_ready}}
+  so_loadable {condition u_output.so_data {setup_ready so_ready}}
+  retire_condition {condition u_tokens.current_token {setup_ready so_ready}}
 }
 
 # the first gates behind the port buffers, each replaced by the patch gate of
 # the same role
 set patch_outputs {
-  setup_ready_load {replace rebuffer1}
-  setup_ready_load_n {replace _10244_}
-  so_ready_load_n {replace rebuffer2}
-  so_load {replace remap4498}
-  retire_load {replace remap4696}
-  input_load {replace remap4459}
+  setup_ready_load {replace {gate setup_ready BUF*}}
+  setup_ready_load_n {replace {gate setup_ready INV*}}
+  so_ready_load_n {replace {gate so_ready INV*}}
+  so_load {replace {root u_output.so_data {setup_ready so_ready}}}
+  retire_load {replace {root u_tokens.current_token {setup_ready so_ready}}}
+  input_load {replace {gate {setup_ready so_ready} *}}
 }
 
 # gates behind the replaced ones that reach only a port's own valid and event

@@ -148,24 +148,201 @@ proc kept_pins {net kept {inverted 0}} {
   return $found
 }
 
-# patch inputs: a register's inverted output, a port past its buffer, or a net by name
-proc input_net {kind name} {
-  switch $kind {
-    register {return [lindex [register_output $name] 1]}
-    port {return [port_net $name]}
-    net {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        error "no net $name"
-      }
-      return $net
+proc signal_inputs {inst} {
+  lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
+  }
+  return NULL
+}
+
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isSequential] && ![$master isBlock]}]
+}
+
+# The cone of some ports: every net that they reach through logic from past
+# their input buffers, marked "alone" where it follows from the ports alone.
+proc port_cone {ports} {
+  set cone [dict create]
+  set queue [lmap port $ports {port_net $port}]
+  foreach net $queue {
+    dict set cone $net alone
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_logic $inst]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $cone $next]} {
+          dict set cone $next mixed
+          lappend queue $next
+        }
+      }
+    }
+  }
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {net kind} $cone {
+      if {$kind eq "alone"} {
+        continue
+      }
+      set kinds [lmap input [signal_inputs [net_driver $net]] {expr {[dict exists $cone $input] ? [dict get $cone $input] : "outside"}}]
+      if {[lsearch -exact -not $kinds alone] < 0} {
+        dict set cone $net alone
+        set changed 1
+      }
+    }
+  }
+  return $cone
+}
+
+proc has_register {group} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string first "$group\[" $name] == 0 || [string first "$group\$" $name] == 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The roots of the load enable of a group of registers: the gates on its way
+# where the readies, or logic of the readies alone, meet a condition settled
+# from registers. Each root is given with those settled inputs.
+proc enable_roots {group ports} {
+  if {![has_register $group]} {
+    error "no register $group in the database"
+  }
+  set cone [port_cone $ports]
+  set roots [dict create]
+  dict for {net kind} $cone {
+    if {$kind ne "alone"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![is_logic $inst] || [dict exists $roots $inst]} {
+        continue
+      }
+      set settled [lmap input [signal_inputs $inst] {expr {[dict exists $cone $input] ? [continue] : $input}}]
+      if {![llength $settled]} {
+        continue
+      }
+      foreach register [registers_reached $inst] {
+        if {$register eq $group || [string first "$group\[" $register] == 0} {
+          dict set roots $inst [lsort -unique $settled]
+          break
+        }
+      }
+    }
+  }
+  if {![dict size $roots]} {
+    error "no gate on the way to $group meets the readies [join $ports { and }]"
+  }
+  return $roots
+}
+
+# a net and those that it follows back through buffers and inverters
+proc net_chain {net} {
+  set chain [list $net]
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+    set net [lindex [signal_inputs $driver] 0]
+    lappend chain $net
+    set driver [net_driver $net]
+  }
+  return $chain
+}
+
+proc names {objects} {
+  return [join [lsort [lmap object $objects {$object getName}]] ", "]
+}
+
+# The condition that meets the readies at the roots of a group's load enable:
+# the one settled input of the roots from which every other one follows
+# through buffers and inverters. Its sense is not checked here; the proof
+# against the revision's RTL covers it.
+proc enable_condition {group ports} {
+  set roots [enable_roots $group $ports]
+  set settled [lsort -unique [concat {*}[dict values $roots]]]
+  set common $settled
+  foreach net $settled {
+    set chain [net_chain $net]
+    set common [lmap candidate $common {expr {$candidate in $chain ? $candidate : [continue]}}]
+  }
+  if {[llength $common] != 1} {
+    error "the enable of $group meets the readies with [llength $settled] conditions ([names $settled]) at [names [dict keys $roots]], and no one of them drives the others"
+  }
+  puts "eco: the enable of $group meets the readies with [names $common] at [names [dict keys $roots]]"
+  return [lindex $common 0]
+}
+
+# patch inputs: a register's inverted output, a port past its buffer, or the
+# condition of a load enable
+proc input_net {kind args} {
+  switch $kind {
+    register {return [lindex [register_output {*}$args] 1]}
+    port {return [port_net {*}$args]}
+    condition {return [enable_condition {*}$args]}
   }
   error "unknown input kind $kind"
 }
 set nets [dict create]
 dict for {port source} $patch_inputs {
   dict set nets $port [input_net {*}$source]
+}
+
+# A replaced cell is the single root of a load enable, or the single gate
+# that takes exactly the given ports, past their input buffers, and nothing
+# else (a master name pattern tells a buffer from an inverter).
+proc replaced_cell {kind args} {
+  switch $kind {
+    root {
+      lassign $args group ports
+      set roots [dict keys [enable_roots $group $ports]]
+      if {[llength $roots] != 1} {
+        error "the enable of $group has [llength $roots] roots ([names $roots]), and the patch replaces one"
+      }
+      return [lindex $roots 0]
+    }
+    gate {
+      lassign $args ports pattern
+      set inputs [lsort [lmap port $ports {port_net $port}]]
+      set found {}
+      foreach net $inputs {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          if {[$iterm isInputSignal] && [string match $pattern [[$inst getMaster] getName]] &&
+              [lsort -unique [signal_inputs $inst]] eq $inputs} {
+            lappend found $inst
+          }
+        }
+      }
+      set found [lsort -unique $found]
+      if {[llength $found] != 1} {
+        error "[llength $found] cells of $pattern take exactly [join $ports { and }] ([names $found]), and the patch replaces one"
+      }
+      return [lindex $found 0]
+    }
+  }
+  error "unknown kind of replaced cell $kind"
+}
+set targets [dict create]
+dict for {port target} $patch_outputs {
+  if {[lindex $target 0] eq "replace"} {
+    dict set targets $port [replaced_cell {*}[lindex $target 1]]
+  }
 }
 
 # Patch outputs take over loads. A register's output is taken over at every
@@ -209,10 +386,7 @@ dict for {port target} $patch_outputs {
       }
     }
   } elseif {$kind eq "replace"} {
-    set inst [$block findInst [lindex $target 1]]
-    if {$inst eq "NULL"} {
-      error "no cell [lindex $target 1] to replace"
-    }
+    set inst [dict get $targets $port]
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set driven [$output getNet]
     odb::dbNet_destroy $net
