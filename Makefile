@@ -70,23 +70,29 @@ ci-checks: check-bad check-reset-x-rtl
 
 ci: model-test ci-function ci-mutants ci-slice ci-early ci-checks
 
-# every level from a clean checkout to GDS, both revisions included, the sign-off command on each, then the
-# project's own checks; every step runs, and the target fails if any of them failed; levels that do not depend
-# on each other are judged side by side
+# every level of the base from a clean checkout to GDS, the sign-off command on each, then the project's own
+# checks; every step runs, and the target fails if any of them failed; levels that do not depend on each other
+# are judged side by side
 SIGNOFF_DIR = build/signoff
 SIGNOFF_FLAGS ?=
-signoff:
+signoff-base:
 	@status=0; \
 	$(MAKE) final-slice final-merge || status=1; \
 	$(MAKE) final-top || status=1; \
 	$(MAKE) check-feed-points || status=1; \
 	$(MAKE) -j 2 signoff-gsoa_slice signoff-gsoa_merge || status=1; \
 	$(MAKE) signoff-gsoa || status=1; \
+	$(MAKE) -k checks FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
+	exit $$status
+
+# the base, then both revisions on its routed databases with their own sign-off runs and checks
+signoff:
+	@status=0; \
+	$(MAKE) signoff-base || status=1; \
 	$(MAKE) eco || status=1; \
 	$(MAKE) -j 2 signoff-gsoa_merge_eco_a signoff-gsoa_slice_eco_b || status=1; \
 	$(MAKE) signoff-gsoa_eco_a || status=1; \
 	$(MAKE) signoff-gsoa_eco_b || status=1; \
-	$(MAKE) -k checks FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k eco-flat-timing-eco_a eco-flat-timing-eco_b FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
 	exit $$status
 
@@ -121,4 +127,4 @@ handoff: final-slice final-merge views-top eco-views-eco_a eco-views-eco_b
 	  echo "$$out: $$(ls $$out | tr '\n' ' ')"; \
 	done
 
-.PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff eco handoff
+.PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff signoff-base eco handoff
