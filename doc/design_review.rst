@@ -95,17 +95,17 @@ The architecture was reviewed before design work from the requirements and the a
    * - O1
      - At 46% the merge's core is about 134 x 42.7 um. Its west edge would carry the 1,006 bus pins of slices 0 and 1 and the 50 control pins, which need about 49 um at 11.5 pins per um on M4 and 10.5 on M6.
      - high
-     - The control pins stand on the merge's north edge, west of the stream-out pins, so the west edge carries only the buses, which need 45.7 um. The slice's width is derived from that edge, which makes the merge's core 46.44 um tall.
+     - The control pins stand on the merge's north edge, west of the stream-out pins, so the west edge carries only the buses, which need 45.7 um. The slice's width is derived from that edge, which makes the merge's core 45.9 um tall.
      - Floorplan check of the merge (pins per um on each edge and layer, densest 11.8 on the west edge's M6; pin sides), and the merge's floorplan script, which stops when the west edge is shorter than its pins need
    * - O2
      - A merge 135 um wide cannot hold its west edge at 46%, and with its controls on the west edge the die grows past its area goal.
      - high
-     - The outline is derived from the merge's west edge: slices 57.564 x 82.62 um, merge 125.172 x 47.52 um, die 320.76 x 160.38 um (51,443 um2).
+     - The outline is derived from the merge's west edge: slices 57.402 x 82.62 um, merge 124.848 x 46.98 um, die 319.68 x 159.84 um (51,098 um2).
      - The die area goal of every level's sign-off (``die_area_um2``), and the floorplan check of every level (die area against the goal, the top's 2:1 aspect, channels and clearances of 10 um)
    * - O3
-     - The upright token macro takes 35.8 of the merge's 46.4 um of core height, and up to about 1,480 bus wires may have to cross its column.
+     - The upright token macro takes 35.8 of the merge's 45.9 um of core height, and up to about 1,480 bus wires may have to cross its column.
      - medium
-     - The merge selects the four slices' data in one level of gates next to the input buffers, so west of the output stage about 1,030 wires crossed the column (the selected triangle and slice 3's bus) and detailed routing did not converge. The macro stands 5 um from the east edge, east of the output stage and the stream-out pins, where about 570 wires cross it, and the rows below it carry a soft placement blockage.
+     - The merge selects the four slices' data in one level of gates next to the input buffers, so west of the output stage about 1,070 nets crossed the column (the selected triangle and slice 3's bus) and detailed routing did not converge. The macro stands 5 um from the east edge, east of the output stage and the stream-out pins, where 577 nets cross it, and the rows below it carry a soft placement blockage.
      - The merge's global route and congestion map at first placement for both macro positions (run record of the outline), and its detailed route, which ends with no violation
    * - O4
      - Every slice has fewer M6 power pins per rail, and the top's feed points were written for the old die.

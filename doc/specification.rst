@@ -397,7 +397,7 @@ A partition port that faces a port of the top is budgeted with the external dela
 Clock trees
 ~~~~~~~~~~~
 
-Each partition builds its own tree. Each register file gets a clock buffer of its own, because its clock pins take 25 fF each, and clock gates are split so that none drives more than 16 registers. At the top, each partition's clock pin gets its own buffer, and the top's own registers are delayed to the mean register arrival of the partitions, so that every port register of every level lies within the port skew limit of one common mean.
+Each partition builds its own tree. Each register file gets a clock buffer of its own, because its clock pins take 25 fF each, and clock gates are split so that none drives more than 16 registers. At the top, one buffer at the ``clk`` port drives the top's tree and a buffer of its own beside each partition's clock pin. The top's registers and each partition's registers (the pin's arrival and the insertion delay that the partition's view states) are brought to one mean arrival by delay cells and by the sizes of the buffers that drive each side, first at the clock tree stage and again on the routed database with the parasitics as sign-off extracts them, because the top's tree comes out about 30 ps faster after routing than its estimate and the partitions' feeds 5 to 15 ps faster. Port budgets count from the mean arrival of the registers that a timing run sees, so with one common mean the top's run with the partitions' views and flat timing count them from the same time, and every port register of every level lies within the port skew limit of that mean.
 
 Partitions and floorplan
 ------------------------
@@ -451,16 +451,16 @@ A wider merge does not work. At 135 um its core would be about 42 um tall, too s
      - Area (um2)
      - Goal (um2)
    * - ``gsoa_slice``
-     - 57.564 x 82.620
-     - 4,756
+     - 57.402 x 82.620
+     - 4,743
      - at most 5,000
    * - ``gsoa_merge``
-     - 125.172 x 47.520
-     - 5,948
+     - 124.848 x 46.980
+     - 5,865
      - at most 6,200
    * - ``gsoa``
-     - 320.760 x 160.380
-     - 51,443
+     - 319.680 x 159.840
+     - 51,098
      - at most 54,000
 
 Placement
@@ -472,7 +472,7 @@ No bus runs along a channel. A 12 um channel holds 250 horizontal tracks on M4 (
 
 In a slice the intake sits at the south edge under the emit pins, the converter in the middle, and the queue along the north edge under the bus pins. The triangle ready and valid stand in the middle of the north edge, because the ready enables the queue's clock gates along its whole length in the cycle it arrives. In the merge the input buffers lie along the south and west edges next to their slices, and the output stage lies west of the token macro, under the stream-out pins and near the east edge (setup).
 
-The token macro takes 35.8 of the merge's 46.4 um of core height, so every wire that crosses its column passes over the macro on M6, the only horizontal layer that the macro leaves free, or through the 11 um of rows below it. The column holds about 1,100 horizontal tracks. The merge selects the four slices' data in one level of gates, which the placer puts next to the input buffers in the west half, so a macro west of the output stage is crossed both by the selected triangle and by slice 3's bus, about 1,030 wires. The macro therefore stands 5 um from the east edge, east of the output stage and of the stream-out pins, where only the setup outputs and the east end of slice 3's bus cross it, about 570 wires. The rows below it carry a soft placement blockage, so that they stay free for the crossing wires. ``setup_ready`` and ``setup_valid`` stand at the south end of the east edge, below the macro, so that the ready reaches the output stage's enables without crossing over it. The run record of the outline gives the global routes of both positions.
+The token macro takes 35.8 of the merge's 45.9 um of core height, so every wire that crosses its column passes over the macro on M6, the only horizontal layer that the macro leaves free, or through the 11 um of rows below it. The column holds about 1,100 horizontal tracks. The merge selects the four slices' data in one level of gates, which the placer puts next to the input buffers in the west half, so a macro west of the output stage is crossed both by the selected triangle and by slice 3's bus, about 1,070 nets. The macro therefore stands 5 um from the east edge, east of the output stage and of the stream-out pins, where only the setup outputs and the east end of slice 3's bus cross it, 577 nets. The rows below it carry a soft placement blockage, so that they stay free for the crossing wires. ``setup_ready`` and ``setup_valid`` stand at the south end of the east edge, below the macro, so that the ready reaches the output stage's enables without crossing over it. The run record of the outline gives the global routes of both positions.
 
 Pins
 ~~~~
@@ -559,13 +559,13 @@ Each partition's outline is derived from its synthesized cell area, taken as 46%
      - Area with macros (um2)
      - Outline (um)
    * - ``gsoa_slice`` (each)
-     - 8,879
-     - 2,235.4
-     - core 56.484 x 81.54, die 57.564 x 82.62
+     - 8,872
+     - 2,235.0
+     - core 56.322 x 81.54, die 57.402 x 82.62
    * - ``gsoa_merge``
-     - 10,178
-     - 2,315.2
-     - core 124.092 x 46.44, die 125.172 x 47.52
+     - 10,148
+     - 2,307.3
+     - core 123.768 x 45.90, die 124.848 x 46.98
    * - ``gsoa`` (top logic)
      - 2,303
      - 320.9
@@ -573,9 +573,9 @@ Each partition's outline is derived from its synthesized cell area, taken as 46%
    * - Die
      - 
      - 
-     - 320.76 x 160.38
+     - 319.68 x 159.84
 
-The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Without the macros and with scan flops in place of flops, the slice's cells take 1,539.7 um2 and the merge's 2,412.4 um2, the figures from which the outlines are derived. Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,300, so the whole block holds about 69,500 placed cells against the estimate of about 113,000.
+The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Without the macros and with scan flops in place of flops, the slice's cells take 1,539.4 um2 and the merge's 2,404.5 um2, the figures from which the outlines are derived. Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,300, so the whole block holds about 69,500 placed cells against the estimate of about 113,000.
 
 The chosen ``TRI_QUEUE_DEPTH`` is also given in the first synthesis run record.
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] init.tcl]
+source $flow_dir/common/procs.tcl
 
 set stage $::env(FLOW_VIEW_STAGE)
 read_db $build_dir/$stage.odb
@@ -20,30 +21,7 @@ source $platform/setRC.tcl
 # the final DEF, with the cut resistances of this database.
 if {$stage eq "final"} {
   set spef $build_dir/final_$corner.spef
-  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
-  foreach flavor {R L SL} {
-    lappend lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-  }
-  foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
-    lappend lefs $platform/lef/$macro.lef
-  }
-  foreach partition $partitions {
-    lappend lefs $::env(FLOW_ABSTRACTS)/$partition.lef
-  }
-  set commands [lmap lef $lefs { list read_lef $lef }]
-  lappend commands [list read_def $build_dir/final.def]
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT"} {
-      lappend commands "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
-    }
-  }
-  lappend commands {define_process_corner -ext_model_index 0 X} \
-    [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] [list write_spef $spef]
-  file delete -force $spef
-  set script "if {\[catch {\n[join $commands \n]\n} error\]} {\n  puts \"extraction failed: \$error\"\n  exit 1\n}\nexit 0\n"
-  if {[catch {exec openroad -no_init -no_splash << $script > $build_dir/extract_$corner.log 2>@1} error] || ![file exists $spef]} {
-    error "the extraction for the view failed, see $build_dir/extract_$corner.log: $error"
-  }
+  signoff_extraction $build_dir/final.def $spef $build_dir/extract_$corner.log
   read_spef $spef
 } else {
   estimate_parasitics -placement

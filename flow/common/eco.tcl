@@ -23,6 +23,11 @@ proc annotate_parasitics {path} {
 annotate_parasitics $build_dir/5_route.spef
 stage_report $build_dir/5_route.rpt "routed, before the repair on the routed database, extracted parasitics"
 
+# the level's own step on the routed database, ahead of the repair
+if {[file exists $flow_dir/$::env(FLOW_LEVEL)/eco.tcl]} {
+  source $flow_dir/$::env(FLOW_LEVEL)/eco.tcl
+}
+
 # The repair below works only where the routed design misses a limit or
 # comes within the block's margins of a slack limit: each changed or added
 # cell loses the wires of its nets, which the router then draws again around

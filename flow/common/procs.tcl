@@ -599,3 +599,34 @@ proc fix_port_buffers {fixed} {
     }
   }
 }
+
+# OpenROAD's extraction of a DEF, as sign-off and the flat timing check take
+# it, with the cut resistances of the database in this session; the router's
+# own extraction gives about 15% more capacitance a net
+proc signoff_extraction {def spef log} {
+  set platform $::platform
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavor {R L SL} {
+    lappend lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  }
+  foreach macro {fakeregfile_128x64 fakeregfile_32x46} {
+    lappend lefs $platform/lef/$macro.lef
+  }
+  foreach partition $::partitions {
+    lappend lefs $::env(FLOW_ABSTRACTS)/$partition.lef
+  }
+  set commands [lmap lef $lefs { list read_lef $lef }]
+  lappend commands [list read_def $def]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT"} {
+      lappend commands "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
+    }
+  }
+  lappend commands {define_process_corner -ext_model_index 0 X} \
+    [list extract_parasitics -ext_model_file $platform/rcx_patterns.rules] [list write_spef $spef]
+  file delete -force $spef
+  set script "if {\[catch {\n[join $commands \n]\n} error\]} {\n  puts \"extraction failed: \$error\"\n  exit 1\n}\nexit 0\n"
+  if {[catch {exec openroad -no_init -no_splash << $script > $log 2>@1} error] || ![file exists $spef]} {
+    error "the extraction failed, see $log: $error"
+  }
+}
