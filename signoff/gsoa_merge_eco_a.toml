@@ -11,9 +11,9 @@ gds = "build/eco/eco_a/pnr/gsoa_merge/final.gds"
 [frozen]
 start = "build/pnr/gsoa_merge/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["_10244_", "rebuffer1", "rebuffer2", "remap4459", "remap4498", "remap4696",
-  "_10900_", "_14174_", "remap4504", "u_tokens.read_address*4*$_DFFE_PP_", "u_tokens.stored*7*$_DFF_P_"]
-reason = "eco_a changes only the roots of the output stage's load enables, after netlist freeze; the first six cells named are the first gates behind the two readies, each replaced in place by a patch gate that takes the early term as well, and the last five were resized by the repair after the change and moved by less than a cell width to stay legal (5 of 16,132 cells)"
+except = ["rebuffer883", "rebuffer1004", "rebuffer4427", "remap4507", "remap4513", "remap4517", "remap4520", "remap4652",
+  "_14003_", "_14030_", "_14064_", "remap4525"]
+reason = "eco_a changes only how the readies reach the output stage, after netlist freeze; the first eight cells named are the gates that the input buffers of setup_ready and so_ready drive, each replaced in place by a gate of the same function that takes the port's early term as well, and the last four were resized by the repair after the change and moved to stay legal (4 of 15,913 cells)"
 
 [[mode]]
 name = "func"

@@ -9,7 +9,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the revision's connections: patch_module or patch_cells, patch_inputs, patch_outputs and patch_keep
+# the revision's connections: patch_module or patch_cells, patch_inputs and
+# patch_outputs, and where it needs them patch_keep, patch_absorb and absorb_forms
 source $::env(ECO_CONNECT)
 set prefix $::env(ECO_NAME)
 
@@ -52,17 +53,6 @@ proc register_output {name} {
   return [list $inst [$output getNet]]
 }
 
-# the cell that drives a register's D pin, which holds its value when it is
-# not enabled; that feedback keeps the register's own output
-proc hold_cell {inst} {
-  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [[$iterm getInst] getName]
-    }
-  }
-  error "no driver on the D pin of [$inst getName]"
-}
-
 # the base's own worst setup slack, from its routed parasitics
 define_process_corner -ext_model_index 0 X
 foreach corner $corners {
@@ -72,8 +62,10 @@ set base_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
 remove_fillers
 set before [dict create]
+set base_cells [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getPlacementStatus]
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # the net that a port drives inside, past its input buffer
@@ -303,72 +295,39 @@ dict for {port source} $patch_inputs {
   dict set nets $port [input_net {*}$source]
 }
 
-# A replaced cell is the single root of a load enable, or the single gate
-# that takes exactly the given ports, past their input buffers, and nothing
-# else (a master name pattern tells a buffer from an inverter).
-proc replaced_cell {kind args} {
-  switch $kind {
-    root {
-      lassign $args group ports
-      set roots [dict keys [enable_roots $group $ports]]
-      if {[llength $roots] != 1} {
-        error "the enable of $group has [llength $roots] roots ([names $roots]), and the patch replaces one"
-      }
-      return [lindex $roots 0]
-    }
-    gate {
-      lassign $args ports pattern
-      set inputs [lsort [lmap port $ports {port_net $port}]]
-      set found {}
-      foreach net $inputs {
-        foreach iterm [$net getITerms] {
-          set inst [$iterm getInst]
-          if {[$iterm isInputSignal] && [string match $pattern [[$inst getMaster] getName]] &&
-              [lsort -unique [signal_inputs $inst]] eq $inputs} {
-            lappend found $inst
-          }
-        }
-      }
-      set found [lsort -unique $found]
-      if {[llength $found] != 1} {
-        error "[llength $found] cells of $pattern take exactly [join $ports { and }] ([names $found]), and the patch replaces one"
-      }
-      return [lindex $found 0]
-    }
+# the input buffer of a port: its only load, a buffer
+proc input_buffer {port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
   }
-  error "unknown kind of replaced cell $kind"
-}
-set targets [dict create]
-dict for {port target} $patch_outputs {
-  if {[lindex $target 0] eq "replace"} {
-    dict set targets $port [replaced_cell {*}[lindex $target 1]]
+  set loads [lmap iterm [[$bterm getNet] getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+  set buffers [lmap inst $loads {expr {[regexp {^BUF} [[$inst getMaster] getName]] ? $inst : [continue]}}]
+  if {[llength $loads] != 1 || [llength $buffers] != 1} {
+    error "port $port drives [llength $loads] cells ([names $loads]), of which [llength $buffers] are buffers, where the patch needs a single input buffer"
   }
+  return [lindex $buffers 0]
 }
 
-# Patch outputs take over loads. A register's output is taken over at every
-# load but its own hold logic and the scan chain. A replaced cell is removed,
-# and the patch drives its output net from the same place.
+# Patch outputs take over loads: a register's output is taken over at every
+# load but its own hold logic, which reaches no other register, and the scan
+# chain.
 set moves {}
 set restores {}
 set replaced [dict create]
 set replaced_nets {}
 
 # Kept pins are found on the tree as it stands before any change: behind a
-# port's buffers and inverters, the pins that reach only the kept registers
-# get the port itself again, directly or through the patch's inverted copy.
-# A kept pin that lay behind a replaced buffer gets the patch's own copy of
-# the port, which stands in for that buffer's delay, so that hold into the
-# port does not shrink.
+# port's input buffer, the pins whose whole fan-out reaches only the kept
+# registers get the patch's copy of the port, or its inverted copy.
 if {[info exists patch_keep]} {
-  foreach {name kept inverted_port true_port} $patch_keep {
-    set old [port_net $name]
-    foreach pin [kept_pins $old $kept] {
+  foreach {name kept true_port inverted_port} $patch_keep {
+    foreach pin [kept_pins [port_net $name] $kept] {
       lassign $pin iterm inverted
-      if {$inverted} {
-        lappend restores $iterm $inverted_port
-      } elseif {[$iterm getNet] ne $old} {
-        lappend restores $iterm $true_port
+      if {$inverted && $inverted_port eq ""} {
+        error "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] keeps $name inverted, and the patch has no inverted copy of it"
       }
+      lappend restores $iterm [expr {$inverted ? $inverted_port : $true_port}]
     }
   }
 }
@@ -378,27 +337,13 @@ dict for {port target} $patch_outputs {
   dict set nets $port $net
   if {$kind eq "register"} {
     lassign [register_output [lindex $target 1]] inst old
-    set own [hold_cell $inst]
+    set own [lindex [split [string map {\\ {}} [$inst getName]] \$] 0]
     foreach iterm [$old getITerms] {
       set load [$iterm getInst]
-      if {![$iterm isOutputSignal] && [$load getName] ne $own && [[$iterm getMTerm] getName] ne "SI"} {
+      if {![$iterm isOutputSignal] && [registers_reached $load] ne [list $own] && [[$iterm getMTerm] getName] ne "SI"} {
         lappend moves $iterm $net
       }
     }
-  } elseif {$kind eq "replace"} {
-    set inst [dict get $targets $port]
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set driven [$output getNet]
-    odb::dbNet_destroy $net
-    dict set nets $port $driven
-    dict set replaced $driven [$inst getLocation]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        lappend replaced_nets [$iterm getNet]
-      }
-    }
-    puts "eco: [$inst getName] ([[$inst getMaster] getName]) is replaced by the patch's $port"
-    odb::dbInst_destroy $inst
   } else {
     error "unknown output kind $kind"
   }
@@ -439,6 +384,99 @@ foreach cell $cells {
   lappend added $inst
 }
 puts "eco: [llength $added] cells added"
+
+# Absorbed ports: every gate behind a port's input buffer is replaced in
+# place by a gate of the same function that takes the patch's early term as
+# well (the form of its family in absorb_forms), so the ready passes no more
+# gates than in the base. An inverter becomes a NOR for each of its loads,
+# because no NOR drives as much as the inverter did. Kept pins are left to
+# the port's copy.
+proc gate_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "no output on [$inst getName]"
+}
+proc new_gate {form name connections} {
+  global block db prefix
+  set master [$db findMaster $form]
+  if {$master eq "NULL"} {
+    error "no cell $form"
+  }
+  set inst [odb::dbInst_create $block $master ${prefix}_[string map {\\ {} [ _ ] {} . _} $name]]
+  foreach {pin net} $connections {
+    [$inst findITerm $pin] connect $net
+  }
+  return $inst
+}
+set kept_iterms [dict keys [dict create {*}$restores]]
+set emptied {}
+if {[info exists patch_absorb]} {
+  foreach {name early} $patch_absorb {
+    input_buffer $name
+    set ready [port_net $name]
+    set early_net [dict get $nets $early]
+    foreach iterm [$ready getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || [lsearch -exact $kept_iterms $iterm] >= 0 || [lsearch -exact $added $gate] >= 0} {
+        continue
+      }
+      set master [[$gate getMaster] getName]
+      if {![regexp {^([A-Z]+[0-9]*)x} $master -> family] || ![dict exists $absorb_forms $family]} {
+        error "[$gate getName] ($master) takes $name, and absorb_forms has no form for its family"
+      }
+      set form [dict get $absorb_forms $family]
+      set others [lmap input [$gate getITerms] {expr {[$input isInputSignal] && $input ne $iterm && [$input getNet] ne "NULL" ? [$input getNet] : [continue]}}]
+      if {[lsearch -exact $others $ready] >= 0} {
+        error "[$gate getName] ($master) takes $name twice"
+      }
+      set output [[gate_output $gate] getNet]
+      set location [$gate getLocation]
+      lappend replaced_nets $ready $output {*}$others
+      switch $family {
+        INV {
+          set index 0
+          foreach load [$output getITerms] {
+            if {![$load isInputSignal] || [lsearch -exact $kept_iterms $load] >= 0} {
+              continue
+            }
+            set net [odb::dbNet_create $block ${prefix}_[string map {\\ {} [ _ ] {} . _} [$gate getName]]_output_$index]
+            set inst [new_gate $form [$gate getName]_$index [list A $ready B $early_net Y $net]]
+            $load disconnect
+            $load connect $net
+            dict set touched [[$load getInst] getName] [$load getInst]
+            dict set replaced $net $location
+            lappend added $inst
+            incr index
+          }
+        }
+        BUF {
+          lappend added [new_gate $form [$gate getName] [list A $ready B $early_net Y $output]]
+        }
+        AND2 - NAND2 {
+          lappend added [new_gate $form [$gate getName] [list A1 $ready A2 $early_net B {*}$others Y $output]]
+        }
+        AND3 {
+          lappend added [new_gate $form [$gate getName] [list A1 $ready A2 $early_net B [lindex $others 0] C [lindex $others 1] Y $output]]
+        }
+        OR2 - NOR2 {
+          lappend added [new_gate $form [$gate getName] [list A $ready B $early_net C {*}$others Y $output]]
+        }
+        default {
+          error "no pin order for the family $family of [$gate getName]"
+        }
+      }
+      dict set replaced $output $location
+      puts "eco: [$gate getName] ($master) is replaced by $form, which takes $early"
+      odb::dbInst_destroy $gate
+      if {$family eq "INV"} {
+        lappend emptied $output
+      }
+    }
+  }
+}
 foreach {iterm source} $restores {
   set net [dict get $nets $source]
   set moved [$iterm getNet]
@@ -447,9 +485,16 @@ foreach {iterm source} $restores {
   dict set touched [[$iterm getInst] getName] [$iterm getInst]
   puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] keeps the port, from [$net getName]"
 }
+foreach net $emptied {
+  if {![llength [$net getITerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
 
-# each new cell starts at the middle of the cells outside the patch that it
-# connects to, or of all of those, and only the new cells are legalized
+# Each new cell starts in the place of the cell that it replaces, or at the
+# middle of the cells outside the patch that it connects to. A cell that
+# connects only to new cells then starts at the middle of those. Only the new
+# cells are legalized.
 proc outside_locations {inst added} {
   set points {}
   foreach iterm [$inst getITerms] {
@@ -471,20 +516,35 @@ proc middle {points} {
   set ys [lmap point $points {lindex $point 1}]
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-set all_points {}
-foreach inst $added {
-  lappend all_points {*}[outside_locations $inst $added]
-}
+set placed {}
 foreach inst $added {
   set points [outside_locations $inst $added]
-  if {![llength $points]} {
-    set points $all_points
-  }
-  $inst setLocation {*}[middle $points]
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [dict exists $replaced [$iterm getNet]]} {
-      $inst setLocation {*}[dict get $replaced [$iterm getNet]]
+      set points [list [dict get $replaced [$iterm getNet]]]
     }
+  }
+  if {[llength $points]} {
+    $inst setLocation {*}[middle $points]
+    lappend placed $inst
+  }
+}
+foreach inst $added {
+  if {[lsearch -exact $placed $inst] < 0} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[lsearch -exact $placed [$other getInst]] >= 0} {
+            lappend points [[$other getInst] getLocation]
+          }
+        }
+      }
+    }
+    if {![llength $points]} {
+      error "new cell [$inst getName] connects to no placed cell"
+    }
+    $inst setLocation {*}[middle $points]
   }
   $inst setPlacementStatus PLACED
 }
@@ -545,12 +605,41 @@ foreach net $replaced_nets {
 reroute [lsort -unique $rerouted_insts]
 annotate $build_dir/patched.spef
 
+# Two cells of the same size whose pins have the same shapes (another
+# threshold voltage of one cell) share a place and wires.
+proc same_footprint {first second} {
+  if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if {$other eq "NULL" || [pin_shapes $mterm] ne [pin_shapes $other]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$first getMTerms]] == [llength [$second getMTerms]]}]
+}
+proc pin_shapes {mterm} {
+  set shapes {}
+  foreach pin [$mterm getMPins] {
+    foreach box [$pin getGeometry] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return [lsort $shapes]
+}
+
 # A miss that the change leaves is repaired once on the routed database. The
 # margin is the level's own, but below the base's worst slack, so that only
-# the paths through the change are touched. Every resized or added cell is
+# the paths through the change are touched, and no cell is made smaller.
+# Every added cell, and every resized one that changes its footprint, is
 # legalized alone and its nets routed again.
 set_dont_use $dont_use
 unset_dont_use $delay_cells
+
+# Flops keep their cells, so that the clock tree's loads stay those it was
+# built for.
+set_dont_touch [get_cells [lmap inst [$block getInsts] {expr {[[$inst getMaster] isSequential] ? [$inst getName] : [continue]}}]]
 set repair_margin [expr {min($setup_margin, floor($base_slack))}]
 puts [format "eco: base worst slack %.1f ps, repair margin %.1f ps" $base_slack $repair_margin]
 set setup_miss [expr {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $repair_margin}]
@@ -561,21 +650,33 @@ if {$setup_miss || $hold_miss} {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
   if {$setup_miss} {
-    repair_timing -setup -setup_margin $repair_margin
+    repair_timing -setup -setup_margin $repair_margin -skip_size_down
   }
   if {$hold_miss} {
     repair_timing -hold -hold_margin 0
   }
   set changed {}
+  set swapped 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $before $name]} {
       lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      continue
+    }
+    set master [lindex [dict get $before $name] 0]
+    if {$master ne [[$inst getMaster] getName]} {
+      if {[same_footprint [$db findMaster $master] [$inst getMaster]]} {
+        incr swapped
+      } else {
+        lappend changed $inst
+        continue
+      }
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
-  puts "eco: repair changed [llength $changed] cells"
+  puts "eco: repair changed [expr {[llength $changed] + $swapped}] cells, of which $swapped keep their footprint and wires"
   detailed_placement
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -584,7 +685,9 @@ if {$setup_miss || $hold_miss} {
     }
   }
   check_placement
-  reroute $changed
+  if {[llength $changed]} {
+    reroute $changed
+  }
   lappend added {*}[lmap inst $changed {expr {[lsearch -exact $added $inst] < 0 && ![dict exists $before [$inst getName]] ? $inst : [continue]}}]
 }
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -601,6 +704,37 @@ stage_report $build_dir/final.rpt "functional change routed, extracted parasitic
 set patch_pins [lmap inst $added {$inst getName}]
 report_checks -through [get_pins [lmap name $patch_pins {string cat $name /*}]] -path_delay max -group_path_count 3 > $build_dir/patch_paths.rpt
 report_checks -through [get_pins [lmap name $patch_pins {string cat $name /*}]] -path_delay min -group_path_count 3 >> $build_dir/patch_paths.rpt
+
+# the frozen figures against the base; fillers are placed anew and not counted
+set added_count 0
+set resized {}
+set moved {}
+set kept_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $base_cells $name]} {
+    if {![string match FILLER* $master]} {
+      incr added_count
+    }
+    continue
+  }
+  dict set kept_cells $name 1
+  lassign [dict get $base_cells $name] base_master base_location
+  if {$master ne $base_master} {
+    lappend resized $name
+  }
+  if {[$inst getLocation] ne $base_location} {
+    lappend moved $name
+  }
+}
+set removed [lmap name [dict keys $base_cells] {expr {[dict exists $kept_cells $name] ? [continue] : $name}}]
+puts "eco: frozen figures: $added_count cells added, [llength $removed] replaced, [llength $resized] resized, [llength $moved] moved of [dict size $base_cells]"
+foreach {kind names} [list replaced $removed resized $resized moved $moved] {
+  if {[llength $names]} {
+    puts "eco: $kind: [join [lsort $names] {, }]"
+  }
+}
 
 # the change must leave every path met
 foreach kind {max min} {
