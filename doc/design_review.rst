@@ -96,7 +96,7 @@ The architecture was reviewed before design work from the requirements and the a
      - At 46% the merge's core is about 134 x 42.7 um. Its west edge would carry the 1,006 bus pins of slices 0 and 1 and the 50 control pins, which need about 49 um at 11.5 pins per um on M4 and 10.5 on M6.
      - high
      - The control pins stand on the merge's north edge, west of the stream-out pins, so the west edge carries only the buses, which need 45.7 um. The slice's width is derived from that edge, which makes the merge's core 45.9 um tall.
-     - Floorplan check of the merge (pins per um on each edge and layer, densest 11.8 on the west edge's M6; pin sides), and the merge's floorplan script, which stops when the west edge is shorter than its pins need
+     - Floorplan check of the merge (pins per um on each edge and layer, densest 11.5 on the west edge's M4; pin sides), and the merge's floorplan script, which stops when the west edge is shorter than its pins need
    * - O2
      - A merge 135 um wide cannot hold its west edge at 46%, and with its controls on the west edge the die grows past its area goal.
      - high

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The assembler is delivered as one hard block, ``gsoa``, for each geometry engine of the chip. Its outline is a rectangle twice as wide as it is tall, with the emit ports along the south edge and the clock entering from the north. Inside it are four ring slices and the merge as hardened partitions, and 17 SRAM macros. The ports, registers and reset behaviour are specified in the interface specification, and the timing budgets at the pins in the specification (section Timing budgets).
+The assembler is delivered as one hard block, ``gsoa``, for each geometry engine of the chip. Its outline is a rectangle of 319.68 x 159.84 um, twice as wide as it is tall, with the emit ports along the south edge and the clock entering from the north. Inside it are four ring slices and the merge as hardened partitions, and 17 SRAM macros. The ports, registers and reset behaviour are specified in the interface specification, and the timing budgets at the pins in the specification (section Timing budgets).
 
 Hand-off views
 --------------
@@ -54,7 +54,7 @@ The two clocks are asynchronous, and no phase or frequency relation between them
 Resets
 ------
 
-``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time and for any length. No order between them is needed at power-up or later. The release is synchronized inside the block, so its clock must run for the release to take effect. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time and for any length. No order between them is needed at power-up or later. The release is synchronized inside the block, so its clock must run for the release to take effect. ``hresetn`` must rise as AHB-Lite releases HRESETn, after a rising edge of ``hclk`` and at most 1.25 ns after it, because it clears the bus response registers directly and is timed against ``hclk`` there. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
 
 Handshakes
 ----------
@@ -84,7 +84,7 @@ The block routes signals on M1 to M7 and carries its power mesh on M7 to M9. Rou
 Power
 -----
 
-The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M7, M8 and M9 has feed points on M9, which stand for the chip grid in the block's own analysis. The chip grid must connect to them.
+The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M7, M8 and M9 has feed points on M9, which stand for the chip grid in the block's own analysis. The chip grid must connect to them. They are the bumps of a grid with 43.2 um between bumps of one rail in both directions: VDD bumps on every eighth VDD strap from the one at x = 7.24 um, at y = 21.6 um and every 43.2 um above, and VSS bumps between them, on the VSS strap nearest x = 28.84 um and every 43.2 um to the east, at y = 43.2 um and every 43.2 um above. Each bump lands on its strap's centre line over 12 um. This outline holds 32 VDD and 21 VSS bumps. ``scripts/feed_points.py`` derives them from the floorplan's straps and writes them into the sign-off configurations.
 
 The static IR drop limit of 3% on each rail is spent inside the block, 2% in the top's grid and 1% in each partition's. The block's analysis takes the M9 feed points as ideal sources, so any drop in the chip grid before them is outside this budget. Every SRAM macro is taken to draw 2 mW.
 

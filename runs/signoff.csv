@@ -1,19 +1,19 @@
 name,figure,value
 gsoa,bench_latency_cycles,6
 gsoa,bench_setup_triangles_per_cycle,1
-gsoa,cell_area_um2,874.567
-gsoa,core_area_um2,76636
-gsoa,die_area_um2,77271.7
-gsoa,excepted_endpoints,264
-gsoa,exceptions,17
-gsoa,hold_slack_ns,0.008077
-gsoa,max_delays_ns,3.389
+gsoa,cell_area_um2,785.235
+gsoa,core_area_um2,50580.9
+gsoa,die_area_um2,51097.7
+gsoa,excepted_endpoints,238
+gsoa,exceptions,15
+gsoa,hold_slack_ns,0.011327
+gsoa,max_delays_ns,0.889
 gsoa,period_ns,0.889
-gsoa,power_mw,162.778
-gsoa,setup_slack_ns,0.018356
+gsoa,power_mw,164.045
+gsoa,setup_slack_ns,0.02242
 gsoa,synth_cells,2298
-gsoa,timed_endpoints,10574
-gsoa,wire_length_um,176463
+gsoa,timed_endpoints,10572
+gsoa,wire_length_um,174160
 gsoa_eco_a,bench_latency_cycles,6
 gsoa_eco_a,bench_setup_triangles_per_cycle,1
 gsoa_eco_a,cell_area_um2,874.567
@@ -46,18 +46,18 @@ gsoa_eco_b,timed_endpoints,10574
 gsoa_eco_b,wire_length_um,176463
 gsoa_merge,bench_latency_cycles,6
 gsoa_merge,bench_setup_triangles_per_cycle,1
-gsoa_merge,cell_area_um2,2805.96
-gsoa_merge,core_area_um2,5712.79
-gsoa_merge,die_area_um2,5882.74
+gsoa_merge,cell_area_um2,2786.53
+gsoa_merge,core_area_um2,5680.95
+gsoa_merge,die_area_um2,5865.36
 gsoa_merge,excepted_endpoints,0
 gsoa_merge,exceptions,3
-gsoa_merge,hold_slack_ns,0.005598
+gsoa_merge,hold_slack_ns,0.007009
 gsoa_merge,period_ns,0.889
-gsoa_merge,power_mw,15.2963
-gsoa_merge,setup_slack_ns,0.014485
-gsoa_merge,synth_cells,10177
+gsoa_merge,power_mw,15.639
+gsoa_merge,setup_slack_ns,0.012107
+gsoa_merge,synth_cells,10147
 gsoa_merge,timed_endpoints,27652
-gsoa_merge,wire_length_um,208153
+gsoa_merge,wire_length_um,220092
 gsoa_merge_eco_a,bench_latency_cycles,6
 gsoa_merge_eco_a,bench_setup_triangles_per_cycle,1
 gsoa_merge_eco_a,cell_area_um2,2806.5
@@ -74,18 +74,18 @@ gsoa_merge_eco_a,timed_endpoints,27652
 gsoa_merge_eco_a,wire_length_um,208269
 gsoa_slice,bench_latency_cycles,6
 gsoa_slice,bench_setup_triangles_per_cycle,1
-gsoa_slice,cell_area_um2,1758.17
-gsoa_slice,core_area_um2,4595.15
-gsoa_slice,die_area_um2,4757.51
+gsoa_slice,cell_area_um2,1772.96
+gsoa_slice,core_area_um2,4592.5
+gsoa_slice,die_area_um2,4742.55
 gsoa_slice,excepted_endpoints,0
 gsoa_slice,exceptions,3
-gsoa_slice,hold_slack_ns,0.008619
+gsoa_slice,hold_slack_ns,0.008935
 gsoa_slice,period_ns,0.889
-gsoa_slice,power_mw,36.3556
-gsoa_slice,setup_slack_ns,0.005376
-gsoa_slice,synth_cells,8875
+gsoa_slice,power_mw,36.6089
+gsoa_slice,setup_slack_ns,0.026298
+gsoa_slice,synth_cells,8868
 gsoa_slice,timed_endpoints,16614
-gsoa_slice,wire_length_um,74484.7
+gsoa_slice,wire_length_um,69336.8
 gsoa_slice_eco_b,bench_latency_cycles,6
 gsoa_slice_eco_b,bench_setup_triangles_per_cycle,1
 gsoa_slice_eco_b,cell_area_um2,1759.95

@@ -2,54 +2,52 @@
 
 The assembler takes the vertices that four shader clusters emit for geometry shader invocations, splits them into strips at cut markers, converts each strip into a triangle list that keeps its winding, and delivers the triangles to setup and stream-out in primitive order, tagged with their stream ID. It is built in ASAP7 for a core clock of 1.125 GHz (889 ps) as a top level, `gsoa`, with four ring slice partitions (`gsoa_slice`), one merge partition (`gsoa_merge`) and 17 SRAM macros.
 
-![Top level after routing, with the four slices along the south edge and the merge over slices 2 and 3](runs/gsoa_final.png)
+![Top level after routing: slices 0 to 3 along the south edge, the merge over slices 2 and 3, the corridor logic in the west](runs/gsoa_final.png)
 
 ## Status
 
-The RTL, the testbench, the ordering models, the constraints and the layout flow are complete for the base revision. `make signoff` has run whole on a clean checkout of commit `6f189d9`: it rebuilt every level of the base to GDS and ran the sign-off command on each, in both modes at every corner, and then the project's own checks. Both ECO revisions (`eco_a` on the merge, `eco_b` on the slice) are made by scripts on the base's routed databases, and each changed partition and each revision's top has been through the whole sign-off command.
+The base revision is closed on the outline derived at RTL freeze: slices of 57.402 x 82.62 um, a merge of 124.848 x 46.98 um and a die of 319.68 x 159.84 um (51,098 um2, against 77,272 um2 before). `make signoff-base` ran whole on a clean checkout of commit `aa99681` in 58 minutes on 15 cores: it built every level from synthesis to GDS, ran the sign-off command on each in both modes at every corner with `--record`, and then every one of the project's own scripts. Every level gave **SIGNOFF PASS**, and every own script passed, flat timing across the hierarchy included. The base is signed off at that commit.
 
-| Revision | Level | Sign-off verdict | Open items |
+| Revision | Level | Sign-off verdict | Run |
 |---|---|---|---|
-| base | `gsoa_slice` | SIGNOFF PASS | none |
-| base | `gsoa_merge` | SIGNOFF PASS | none |
-| base | `gsoa` | SIGNOFF PASS | flat timing (own script): setup -0.24 ps in `func` at SS |
-| `eco_a` | `gsoa_merge` | SIGNOFF PASS | none |
-| `eco_a` | `gsoa` | SIGNOFF PASS | flat timing (own script): setup -9.33 ps in `func` at SS |
-| `eco_b` | `gsoa_slice` | SIGNOFF PASS | none |
-| `eco_b` | `gsoa` | SIGNOFF PASS | flat timing (own script): setup -1.15 ps in `func` at SS |
+| base | `gsoa_slice` | SIGNOFF PASS | `make signoff-base`, clean checkout of `aa99681` |
+| base | `gsoa_merge` | SIGNOFF PASS | same run |
+| base | `gsoa` | SIGNOFF PASS | same run |
+| `eco_a` | `gsoa_merge`, `gsoa` | not yet judged on this outline | see below |
+| `eco_b` | `gsoa_slice`, `gsoa` | not yet judged on this outline | see below |
 
-The block is **not signed off yet**, because one of the project's own scripts fails: flat timing across the hierarchy misses setup in `func` at SS by 0.24 ps in the base and 1.15 ps in `eco_b`, on one path from `setup_ready` into the merge's `so_valid` register, and by 9.33 ps in `eco_a`, from `setup_ready` through the patch's retire gate into the merge's token registers. The sign-off command times these paths through the merge's Liberty view with 6 to 18 ps to spare. The misses stand in [signoff/pending](signoff/pending). The other own checks (scan shift through every chain, unknowns after reset, hold and the shift mode across the hierarchy, threshold shares, floorplan targets) pass on the base; on the revisions only flat timing was run. Each changed partition's final netlist is proved equivalent to its revision's RTL.
+Both ECO revisions were rebuilt as scripts on the new base's routed databases (the connection points are found by query, and eco_a's change enters every gate behind the readies' input buffers). On copies of the base they lay out with positive setup and hold and their changed partitions are proved equivalent to their RTL, but neither has been through the whole sign-off command or the own scripts on this outline, so neither revision is signed off; both stand in [signoff/pending](signoff/pending). Release 1.0 has not been cut.
 
-**RTL freeze** is declared at commit `9a1b554`. Later RTL changes need a reason from a report, a review or a failing test, and CI holds coverage to 90% of lines and branches from here on.
+**RTL freeze** is declared at commit `9a1b554`; the RTL has not changed since.
 
-Figures below come from the run of `make signoff` on a clean checkout of commit `6f189d9` (RTL of commit `9a1b554`; its layouts are byte for byte those of commit `797ecbd`) and its sign-off runs, recorded in [runs/signoff.csv](runs/signoff.csv). The revisions' figures come from their sign-off runs on the layouts of commit `78f7609`, recorded in the same file and in the ECO record. The runs and their records are in [runs/](runs/index.rst).
+Figures below come from the run of `make signoff-base` on a clean checkout of commit `aa99681` (run `outline-4`), recorded in [runs/signoff.csv](runs/signoff.csv), unless the row names another run. The runs and their records are in [runs/](runs/index.rst); the outline and the work that closed it are in the [record of the outline](runs/outline.rst).
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, setup slack | 889 ps, 27 ps uncertainty, 5% OCV | slice +5.4 ps, merge +14.5 ps, top +18.4 ps | sign-off, `slack` |
-| Hold at FF and SS | 8 ps uncertainty, 5% OCV | slice +8.6 ps, merge +5.6 ps, top +8.1 ps | sign-off, `slack` |
-| Shift mode, 100 MHz | met | slice +6.31 ns setup, merge +6.30 ns, top +0.57 ns | sign-off, `slack` |
+| Core clock at SS, setup slack | 889 ps, 27 ps uncertainty, 5% OCV | slice +26.3 ps, merge +12.1 ps, top +22.4 ps | sign-off, `slack` |
+| Hold at FF and SS | 8 ps uncertainty, 5% OCV | slice +8.9 ps, merge +7.0 ps, top +11.3 ps | sign-off, `slack` |
+| Shift mode, 100 MHz | met | slice +6.26 ns setup, merge +6.30 ns, top +0.63 ns | sign-off, `slack` |
+| Flat timing across the hierarchy | met at SS and FF, both modes | func: setup +20.2 ps, hold +19.7 ps at SS, +7.0 ps at FF; shift met | `make check-flat-timing` |
+| Die area | at most 5,000 um2 (slice), 6,200 (merge), 54,000 (top) | 4,743, 5,865 and 51,098 um2 | sign-off, `goals`; `make check-floorplan-*` |
+| Top outline | 2:1 rectangle | 319.68 x 159.84 um | `make check-floorplan-top` |
+| Starting utilization | 46% in both partitions | slice 46.0%, merge 46.0% | `make check-floorplan-*` |
+| Channels and edge clearance | 10 um | channels 9.99 to 10.13 um, clearance 9.95 to 10.18 um (49.8 um west, the corridor) | `make check-floorplan-top` |
+| Pins per um of partition edge | about 12 on each layer | 11.5 at most (merge west, M4) | `make check-floorplan-*` |
 | Triangles at setup on long strips | 1 per core cycle | 1.0000 | testbench `workload` |
 | Latency, last vertex to setup | at most 10 cycles | 6 cycles | testbench `latency` |
-| Port budgets and port skew | budgets of the specification | met at every level | sign-off, `clocks`, `sdc` |
-| Flat timing across the hierarchy | met at SS and FF, both modes | setup **-0.24 ps** (missed) and hold +24.6 ps at SS, hold +6.0 ps at FF (func); shift met | `make check-flat-timing` |
-| Static IR drop | 3% per rail: 1% in each partition, 2% at the top | slice 0.77%, merge 0.46%, top 1.20% VDD, 1.46% VSS | sign-off, `ir` |
-| SLVT share | at most 32% of cells | slice 8.0%, merge 15.1%, top 9.5%, all 9.7% | `make check-levels` |
-| Starting utilization | 46% in both partitions | slice 46.0%, merge 45.9% | `make check-floorplan-*` |
-| Channels between partitions | at most 12 um | 9.9 to 10.2 um | `make check-floorplan-top` |
-| Top outline | 2:1 rectangle | 393.12 x 196.56 um | `make check-floorplan-top` |
-| Pins per um of partition edge | about 12 at most | 9.6 (merge west, M4) | `make check-floorplan-*` |
+| Port budgets and port skew | budgets of the specification | met at every level; flat: farthest port register 22.7 ps from the mean (limit 44.5 ps) | sign-off, `clocks`, `sdc`; `make check-flat-timing` |
+| Static IR drop | 3% per rail: 1% in each partition, 2% at the top | slice 0.77%, merge 0.61%, top 1.76% VDD, 1.84% VSS | sign-off, `ir` |
+| SLVT share | at most 32% of cells | slice 1.3%, merge 20.8%, top 1.5%, all 5.6% | `make check-levels` |
 | Routing layers | partitions to M6, top to M7 | met | sign-off, `routing` |
-| DRC and LVS | no class of error beyond a stock block's | slice and merge clean, top clean | sign-off, `drc`, `lvs` |
+| DRC and LVS | no class of error beyond a stock block's | every level clean | sign-off, `drc`, `lvs` |
 | Scan | full scan, chains of at most 800 flops | 17,301 flops on 34 chains, longest 639 | `make check-scan` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 18 of 20 | sign-off, `mutants` on the top |
-| Coverage | 90% of lines and branches | 100% of 417 lines and 228 branches | sign-off, `coverage` |
-| Size | about 113,000 placed cells (an estimate) | 69,532 placed cells, 17 SRAM macros | `make check-levels`; see the first synthesis record |
-| ECO size | under 150 gates each; SRAMs, pins and clock tree frozen; at most 1% of a partition's cells moved | `eco_a`: 15 cells added, 6 replaced in place, 29 resized, 5 moved (0.03%); `eco_b`: 20 added, none moved | sign-off, `frozen` |
-| ECO equivalence | each revision proved equal to its changed RTL | both proved (changed partitions' final netlists) | `make equivalence-eco-eco_a`, `-eco_b`; sign-off, `equiv` |
-| Triangles at setup in the revisions | 1 per core cycle | 1.0000 in both | testbench `workload` on each revision's RTL |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 18 of 20; slice 29 of 30 and 19 of 20; merge 30 of 30 and 20 of 20 | sign-off, `mutants` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | sign-off, `coverage` |
+| Power (TT) | reported | slice 36.6 mW, merge 15.6 mW, top 164.0 mW | sign-off, `power` |
+| Size | about 113,000 placed cells (an estimate) | 68,896 placed cells, 17 SRAM macros | `make check-levels`; see the first synthesis record |
+| ECO size, equivalence, throughput | under 150 gates each, frozen SRAMs, pins and clock tree, at most 1% moved; equal to the changed RTL; 1 triangle per cycle | on copies of the base: `eco_a` 25 cells added, 8 replaced, 104 resized, 4 moved; `eco_b` 20 added, 5 resized, none moved; both proved equivalent; 1.0000 in both | the revisions' own flow reports and equivalence runs (not yet sign-off) |
 
 The SRAM macros have only a typical timing view, so every figure on a path through a macro is an estimate, as is their power (2 mW each in the IR analysis).
 
@@ -68,7 +66,8 @@ It runs the reference model's tests, the sign-off command's function checks (loc
 | `make place-slice`, `place-merge`, `place-top` | a level through placement, under `build/pnr/` |
 | `make route-slice`, `gds-slice`, and so on | later layout stages of a level |
 | `make queue-depth-2`, `queue-depth-4` | the slice at another triangle queue depth: cell count and the workload's figures |
-| `make signoff` | every level of the base and of both ECO revisions from a clean checkout to GDS, then the sign-off command and the project's own checks (the base alone ran whole on a clean checkout of `6f189d9` in about 85 minutes on 15 cores; with the revisions it has not yet run whole) |
+| `make signoff-base` | every level of the base from a clean checkout to GDS, then the sign-off command and the project's own checks (58 minutes on 15 cores for `aa99681`) |
+| `make signoff` | the base as above, then both ECO revisions on its routed databases with their own sign-off runs and checks (not yet run whole on this outline) |
 | `make eco` | both ECO revisions on the base's routed databases: the testbench on their RTL, their layouts and views, and the equivalence of each changed partition with its revision's RTL |
 | `make handoff` | the hand-off views of each revision and level (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/<revision>/<level>/`, after `make signoff` |
 
@@ -84,7 +83,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `formal/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC for every level, arranged by clock and interface, for the modes `func` and `shift` |
 | `flow/` | the layout flow: a small Tcl library with setup, floorplan and clock files per level |
-| `scripts/` | the project's own checks (floorplan, scan, reset, flat timing) |
+| `scripts/` | the project's own checks (floorplan, feed points, scan, reset, flat timing), the view comparison and the congestion map |
 | `signoff/` | sign-off configurations of the base and of both ECO revisions, the locked limits and the pending list |
 | `eco/` | the two ECO revisions: RTL and testbench patches, the patch logic and its connections to the routed database |
 | `designs/` | design descriptions for the sign-off command |
