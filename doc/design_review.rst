@@ -21,7 +21,7 @@ The architecture was reviewed before design work from the requirements and the a
      - Raster stream 0 with stream-out enabled for stream 1 only: once a stream 1 triangle waits at stream-out, setup triangles also wait for ``so_ready`` under the first form of ``eco_a``.
      - high
      - The setup and stream-out registers have separate load enables from the start. Under ``eco_a`` a triangle loads when every port it is bound for can take it, and a port keeps its own pending triangle.
-     - Merge pipeline model under both load rules (passes: ``pipeline-base``, ``pipeline-eco_a``); the ``eco_a`` revision's testbench case ``so_behind`` (stream-out held low for long stretches while setup takes a long strip one triangle a cycle), run after ``cases`` in one run, passes on the ``eco_a`` RTL and fails on the base
+     - Merge pipeline model under both load rules (passes: ``pipeline-base``, ``pipeline-eco_a``); the ``eco_a`` revision's testbench case ``so_behind`` (stream-out held low for long stretches while setup takes a long strip one triangle a cycle), a run of its own, passes on the ``eco_a`` RTL and fails on the base
    * - R3
      - A lost last record merges two invocations, a token then meets the wrong tag, and every later invocation of that cluster goes out one token early.
      - high
@@ -46,7 +46,7 @@ The architecture was reviewed before design work from the requirements and the a
      - An empty invocation that declares 128 vertices waits under ``eco_b`` until the ring is empty, although it writes no vertex.
      - medium
      - The ``eco_b`` rule applies only to a first record whose empty bit is clear.
-     - Message model under ``eco_b`` (passes); the ``eco_b`` revision's testbench case ``admission`` (an empty invocation declaring 128 admitted into a nearly full ring, declared maxima at and above the cap, and first records on either side of the free count), run after ``cases`` in one run, passes on the ``eco_b`` RTL and fails on the base
+     - Message model under ``eco_b`` (passes); the ``eco_b`` revision's testbench case ``admission`` (an empty invocation declaring 128 admitted into a nearly full ring, declared maxima at and above the cap, and first records on either side of the free count), a run of its own, passes on the ``eco_b`` RTL and fails on the base
    * - R8
      - With a queue of two and a credit count that includes the read in flight, the converter issues two reads in three cycles.
      - medium

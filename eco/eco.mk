@@ -119,3 +119,29 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
 .PRECIOUS: $(ECO_DIR)/%/sources.sha256 $(ECO_DIR)/%/applied
 .PHONY: eco_always
+
+# The project's own checks on a revision: a folder holds the revision's changed partition and top and the base's
+# other partition in the places where the base's checks look for them, and the checks run on it. A revision adds
+# no flop, so the base's scan chains stand; its floorplan is the base's, held against its final placement.
+eco_folder = $(ECO_DIR)/$(1)/levels
+eco-checks-%: eco-views-%
+	rm -rf $(call eco_folder,$*)
+	mkdir -p $(call eco_folder,$*)/abstracts
+	for level in gsoa_slice gsoa_merge gsoa; do \
+	  source=$(PNR_DIR)/$$level; views=$(ABSTRACT_DIR); \
+	  if [ -d $(ECO_DIR)/$*/pnr/$$level ]; then source=$(ECO_DIR)/$*/pnr/$$level; views=$(ECO_DIR)/$*/abstracts; fi; \
+	  mkdir -p $(call eco_folder,$*)/$$level; \
+	  ln -s $$(realpath $$source/final.v) $$(realpath $$source/final.def) $(call eco_folder,$*)/$$level/ || exit 1; \
+	  ln -s $$(realpath $(PNR_DIR)/$$level/scan_chains.txt) $(call eco_folder,$*)/$$level/ || exit 1; \
+	  if [ $$level != gsoa ]; then ln -s $$(realpath $$views/$$level.lef) $(call eco_folder,$*)/abstracts/ || exit 1; fi; \
+	done
+	@status=0; \
+	mkdir -p $(CHECKS_DIR)/$*; \
+	python3 scripts/check_floorplan.py --level $(eco_level_$*) --floorplan $(PNR_DIR)/gsoa_$(eco_level_$*)/1_floorplan.def \
+	  --placed $(ECO_DIR)/$*/pnr/gsoa_$(eco_level_$*)/final.def --settings flow/$(eco_level_$*)/setup.tcl \
+	  > $(CHECKS_DIR)/$*/floorplan.log 2>&1 || status=1; \
+	grep -v '^PASS scan/chain\|^PASS pin_density' $(CHECKS_DIR)/$*/floorplan.log; \
+	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-scan check-reset-x-netlist check-levels \
+	  PNR_DIR=$(call eco_folder,$*) CHECKS_DIR=$(CHECKS_DIR)/$* || status=1; \
+	exit $$status
+
