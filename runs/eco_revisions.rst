@@ -142,3 +142,48 @@ The merge's Liberty view, by which the sign-off command and the top's flow time 
 
 Not run on the revisions: the scan shift, reset and floorplan checks (no flop is added, and no chain, port or outline changes), and ``make signoff`` whole from a clean checkout with the revisions in it.
 
+
+On the outline at RTL freeze
+----------------------------
+
+The base was laid out again on its new outline (record of the outline at RTL freeze), and both revisions were made again by the same scripts on its routed databases (commit ``9f666c2``). The sections above describe the first layouts.
+
+The first form of ``eco_a`` named its gates, and the queries that replaced the names (commit ``ab61f87``) still found ``setup_loadable`` and ``so_loadable`` on the new merge, but the rest did not fit: the flow's repair had built the ready logic differently, with one inverter behind ``setup_ready``, seven gates behind ``so_ready`` and the retire condition folded into next-state gates (AO21, AO32, OA331) of the token and input-buffer registers, so there was no single enable net per register group to drive. The patch now adds the early term to every gate that a ready's input buffer drives, by a table of gate families (an inverter by a NOR2 for each load, a buffer by an OR2, an AND2 by an OA21, a NAND2 by an OAI21, an AND3 by an OA211, an OR2 or a NOR2 by its three-input form), and stops on a family that the table lacks. The readies pass as many gates as in the base. Two other forms were tried and dropped: an OR in place of each input buffer passed the flow at +7.8 ps but left the ports without a buffer, which the sign-off command's ``electrical`` check refuses, and an OR after the buffer was about 20 ps slower and ended at -5.6 to -9.7 ps after repair. ``eco_b`` needed one change: on the new slice an inverter drives the ring-room register's D pin, which the script had taken for the register's own hold logic, so a gate counts as hold logic only when it reaches no other register.
+
+.. list-table:: The revisions on the new outline (``make eco`` and ``make eco-checks-*`` at commit ``c7f2fb1``, sign-off runs recorded in ``runs/signoff.csv``)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``eco_b`` (slice)
+     - ``eco_a`` (merge)
+   * - Cells added, replaced, resized, moved
+     - 20, 0, 5, 0 of 12,362
+     - 25, 8, 104, 4 of 15,913
+   * - Flow's own report after the change, setup and hold
+     - +19.2 and +10.7 ps (base +19.2 and +10.7)
+     - +5.9 and +7.6 ps (base +10.8 and +7.6)
+   * - Equivalence of the final netlist with the revision's RTL
+     - EQUIVALENT
+     - EQUIVALENT
+   * - Testbench on the revision's RTL
+     - 12 runs pass, ``admission`` alone; 1.0000 triangle a cycle
+     - 12 runs pass, ``so_behind`` alone; 1.0000 triangle a cycle
+   * - The revision's own case on the base's RTL
+     - ``admission`` fails (emit0 took 138 records with the merge held, the admission rules give 11)
+     - ``so_behind`` fails (a triangle reached stream-out at edge 818, expected before edge 812 while its ready was low)
+   * - Sign-off, changed partition
+     - SIGNOFF PASS; setup +26.3 ps, hold +8.8 ps
+     - SIGNOFF PASS; setup +11.9 ps, hold +7.0 ps
+   * - Sign-off, top
+     - SIGNOFF PASS; setup +22.4 ps, hold +11.3 ps, IR 1.84%
+     - SIGNOFF PASS; setup +16.3 ps, hold +11.3 ps, IR 1.84%
+   * - Flat timing, func at SS (``make eco-flat-timing-*``)
+     - setup +19.7 ps, hold +19.7 ps (FF: +7.0 ps)
+     - setup +14.2 ps, hold +19.6 ps (FF: +7.0 ps)
+   * - Own checks (``make eco-checks-*``): scan shift, unknowns after reset, threshold shares, floorplan of the changed partition
+     - pass
+     - pass
+
+The worst path of ``eco_a`` in the merge's flow report runs from ``setup_ready`` through its input buffer and the NOR2 that replaced ``rebuffer883`` into ``u_tokens.current_token[5]``, with 5.9 ps. Sign-off reads the merge at +11.9 ps and flat timing the whole revision at +14.2 ps. The sign-off runs of the revisions were made in the project's checkout on the base layouts of ``make signoff-base`` at ``aa99681``, which they equal byte for byte; ``make signoff`` with the revisions has not run whole on a clean checkout on this outline.
+

@@ -16,34 +16,34 @@ gsoa,timed_endpoints,10572
 gsoa,wire_length_um,174160
 gsoa_eco_a,bench_latency_cycles,6
 gsoa_eco_a,bench_setup_triangles_per_cycle,1
-gsoa_eco_a,cell_area_um2,874.567
-gsoa_eco_a,core_area_um2,76636
-gsoa_eco_a,die_area_um2,77271.7
-gsoa_eco_a,excepted_endpoints,264
-gsoa_eco_a,exceptions,17
-gsoa_eco_a,hold_slack_ns,0.008077
-gsoa_eco_a,max_delays_ns,3.389
+gsoa_eco_a,cell_area_um2,785.235
+gsoa_eco_a,core_area_um2,50580.9
+gsoa_eco_a,die_area_um2,51097.7
+gsoa_eco_a,excepted_endpoints,238
+gsoa_eco_a,exceptions,15
+gsoa_eco_a,hold_slack_ns,0.011327
+gsoa_eco_a,max_delays_ns,0.889
 gsoa_eco_a,period_ns,0.889
-gsoa_eco_a,power_mw,162.78
-gsoa_eco_a,setup_slack_ns,0.009222
+gsoa_eco_a,power_mw,164.052
+gsoa_eco_a,setup_slack_ns,0.016319
 gsoa_eco_a,synth_cells,2298
-gsoa_eco_a,timed_endpoints,10574
-gsoa_eco_a,wire_length_um,176463
+gsoa_eco_a,timed_endpoints,10572
+gsoa_eco_a,wire_length_um,174160
 gsoa_eco_b,bench_latency_cycles,6
 gsoa_eco_b,bench_setup_triangles_per_cycle,1
-gsoa_eco_b,cell_area_um2,874.567
-gsoa_eco_b,core_area_um2,76636
-gsoa_eco_b,die_area_um2,77271.7
-gsoa_eco_b,excepted_endpoints,264
-gsoa_eco_b,exceptions,17
-gsoa_eco_b,hold_slack_ns,0.008077
-gsoa_eco_b,max_delays_ns,3.389
+gsoa_eco_b,cell_area_um2,785.235
+gsoa_eco_b,core_area_um2,50580.9
+gsoa_eco_b,die_area_um2,51097.7
+gsoa_eco_b,excepted_endpoints,238
+gsoa_eco_b,exceptions,15
+gsoa_eco_b,hold_slack_ns,0.011327
+gsoa_eco_b,max_delays_ns,0.889
 gsoa_eco_b,period_ns,0.889
-gsoa_eco_b,power_mw,162.766
-gsoa_eco_b,setup_slack_ns,0.018356
+gsoa_eco_b,power_mw,164.035
+gsoa_eco_b,setup_slack_ns,0.02242
 gsoa_eco_b,synth_cells,2298
-gsoa_eco_b,timed_endpoints,10574
-gsoa_eco_b,wire_length_um,176463
+gsoa_eco_b,timed_endpoints,10572
+gsoa_eco_b,wire_length_um,174160
 gsoa_merge,bench_latency_cycles,6
 gsoa_merge,bench_setup_triangles_per_cycle,1
 gsoa_merge,cell_area_um2,2786.53
@@ -60,18 +60,18 @@ gsoa_merge,timed_endpoints,27652
 gsoa_merge,wire_length_um,220092
 gsoa_merge_eco_a,bench_latency_cycles,6
 gsoa_merge_eco_a,bench_setup_triangles_per_cycle,1
-gsoa_merge_eco_a,cell_area_um2,2806.5
-gsoa_merge_eco_a,core_area_um2,5712.79
-gsoa_merge_eco_a,die_area_um2,5882.74
+gsoa_merge_eco_a,cell_area_um2,2788.76
+gsoa_merge_eco_a,core_area_um2,5680.95
+gsoa_merge_eco_a,die_area_um2,5865.36
 gsoa_merge_eco_a,excepted_endpoints,0
 gsoa_merge_eco_a,exceptions,3
-gsoa_merge_eco_a,hold_slack_ns,0.004982
+gsoa_merge_eco_a,hold_slack_ns,0.007006
 gsoa_merge_eco_a,period_ns,0.889
-gsoa_merge_eco_a,power_mw,15.2985
-gsoa_merge_eco_a,setup_slack_ns,0.005676
-gsoa_merge_eco_a,synth_cells,10145
+gsoa_merge_eco_a,power_mw,15.6453
+gsoa_merge_eco_a,setup_slack_ns,0.011898
+gsoa_merge_eco_a,synth_cells,10643
 gsoa_merge_eco_a,timed_endpoints,27652
-gsoa_merge_eco_a,wire_length_um,208269
+gsoa_merge_eco_a,wire_length_um,220220
 gsoa_slice,bench_latency_cycles,6
 gsoa_slice,bench_setup_triangles_per_cycle,1
 gsoa_slice,cell_area_um2,1772.96
@@ -88,15 +88,15 @@ gsoa_slice,timed_endpoints,16614
 gsoa_slice,wire_length_um,69336.8
 gsoa_slice_eco_b,bench_latency_cycles,6
 gsoa_slice_eco_b,bench_setup_triangles_per_cycle,1
-gsoa_slice_eco_b,cell_area_um2,1759.95
-gsoa_slice_eco_b,core_area_um2,4595.15
-gsoa_slice_eco_b,die_area_um2,4757.51
+gsoa_slice_eco_b,cell_area_um2,1774.74
+gsoa_slice_eco_b,core_area_um2,4592.5
+gsoa_slice_eco_b,die_area_um2,4742.55
 gsoa_slice_eco_b,excepted_endpoints,0
 gsoa_slice_eco_b,exceptions,3
-gsoa_slice_eco_b,hold_slack_ns,0.008619
+gsoa_slice_eco_b,hold_slack_ns,0.008825
 gsoa_slice_eco_b,period_ns,0.889
-gsoa_slice_eco_b,power_mw,36.3534
-gsoa_slice_eco_b,setup_slack_ns,0.004951
-gsoa_slice_eco_b,synth_cells,8920
+gsoa_slice_eco_b,power_mw,36.6068
+gsoa_slice_eco_b,setup_slack_ns,0.026296
+gsoa_slice_eco_b,synth_cells,8894
 gsoa_slice_eco_b,timed_endpoints,16614
-gsoa_slice_eco_b,wire_length_um,74846.8
+gsoa_slice_eco_b,wire_length_um,69597

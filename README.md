@@ -13,10 +13,12 @@ The base revision is closed on the outline derived at RTL freeze: slices of 57.4
 | base | `gsoa_slice` | SIGNOFF PASS | `make signoff-base`, clean checkout of `aa99681` |
 | base | `gsoa_merge` | SIGNOFF PASS | same run |
 | base | `gsoa` | SIGNOFF PASS | same run |
-| `eco_a` | `gsoa_merge`, `gsoa` | not yet judged on this outline | see below |
-| `eco_b` | `gsoa_slice`, `gsoa` | not yet judged on this outline | see below |
+| `eco_a` | `gsoa_merge` | SIGNOFF PASS | `make eco` and the revision's sign-off runs at `c7f2fb1`, in the project's checkout |
+| `eco_a` | `gsoa` | SIGNOFF PASS | same runs |
+| `eco_b` | `gsoa_slice` | SIGNOFF PASS | same runs |
+| `eco_b` | `gsoa` | SIGNOFF PASS | same runs |
 
-Both ECO revisions were rebuilt as scripts on the new base's routed databases (the connection points are found by query, and eco_a's change enters every gate behind the readies' input buffers). On copies of the base they lay out with positive setup and hold and their changed partitions are proved equivalent to their RTL, but neither has been through the whole sign-off command or the own scripts on this outline, so neither revision is signed off; both stand in [signoff/pending](signoff/pending). Release 1.0 has not been cut.
+Both ECO revisions were made again by their scripts on the new base's routed databases. Their connection points are found by query, and eco_a's change now enters every gate behind the readies' input buffers. Each changed partition is proved equivalent to its revision's RTL, each revision's testbench passes (its own case as a run of its own, and failing on the base), and every own script passes on both: flat timing (func at SS: eco_a +14.2 ps, eco_b +19.7 ps), scan shift through every chain, unknowns after reset, threshold shares and the changed partition's floorplan targets. Those runs were made in the project's checkout on the base layouts of the clean run above, which they equal byte for byte. `make signoff` with the revisions in it has not yet run whole on a clean checkout, `signoff run --release` has not been run, and release 1.0 has not been cut.
 
 **RTL freeze** is declared at commit `9a1b554`; the RTL has not changed since.
 
@@ -47,7 +49,9 @@ Figures below come from the run of `make signoff-base` on a clean checkout of co
 | Coverage | 90% of lines and branches | 100% of lines and branches | sign-off, `coverage` |
 | Power (TT) | reported | slice 36.6 mW, merge 15.6 mW, top 164.0 mW | sign-off, `power` |
 | Size | about 113,000 placed cells (an estimate) | 68,896 placed cells, 17 SRAM macros | `make check-levels`; see the first synthesis record |
-| ECO size, equivalence, throughput | under 150 gates each, frozen SRAMs, pins and clock tree, at most 1% moved; equal to the changed RTL; 1 triangle per cycle | on copies of the base: `eco_a` 25 cells added, 8 replaced, 104 resized, 4 moved; `eco_b` 20 added, 5 resized, none moved; both proved equivalent; 1.0000 in both | the revisions' own flow reports and equivalence runs (not yet sign-off) |
+| ECO size | under 150 gates each; SRAMs, pins and clock tree frozen; at most 1% of a partition's cells moved | `eco_a`: 25 cells added, 8 replaced, 104 resized, 4 moved (0.03%); `eco_b`: 20 added, 5 resized, none moved | the revisions' layout step; sign-off, `frozen` |
+| ECO timing | as the base | `eco_a`: merge +11.9 ps setup, +7.0 ps hold, top +16.3 ps, +11.3 ps; `eco_b`: slice +26.3 ps, +8.8 ps, top +22.4 ps, +11.3 ps | the revisions' sign-off runs, `slack` |
+| ECO equivalence and throughput | each revision equal to its changed RTL; 1 triangle per core cycle | both proved; 1.0000 in both | `make equivalence-eco-eco_a`, `-eco_b`; sign-off, `equiv`; testbench `workload` on each revision's RTL |
 
 The SRAM macros have only a typical timing view, so every figure on a path through a macro is an estimate, as is their power (2 mW each in the IR analysis).
 
@@ -84,7 +88,7 @@ The build needs the installed `signoff` command, which is the project's sign-off
 | `constraints/` | SDC for every level, arranged by clock and interface, for the modes `func` and `shift` |
 | `flow/` | the layout flow: a small Tcl library with setup, floorplan and clock files per level |
 | `scripts/` | the project's own checks (floorplan, feed points, scan, reset, flat timing), the view comparison and the congestion map |
-| `signoff/` | sign-off configurations of the base and of both ECO revisions, the locked limits and the pending list |
+| `signoff/` | sign-off configurations of the base and of both ECO revisions and the locked limits (the pending list is empty and removed) |
 | `eco/` | the two ECO revisions: RTL and testbench patches, the patch logic and its connections to the routed database |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | table of runs and a record of each run that decided something |
