@@ -348,7 +348,7 @@ A partition bus runs register to register across the top, over up to about 300 u
 
 For hold, the merge takes its slice bus inputs at least 25 ps after the mean clock arrival, since they come from the slices' queue-head registers through their clock-to-output delay and port buffers. The top's own hold repair covers the rest of each bus.
 
-On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that leaves about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets.
+On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that leaves about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets, with one exception. The triangle ready leaves a register at the merge's pin, and in the slice it enables the queue's clock gates, whose clock pins stand about a gate's delay ahead of the mean arrival. The merge therefore keeps 169 ps of it (output delay 720 ps) and the slice 289 ps (input delay 600 ps), which leaves the top 889 - 169 - 289 - 27 = 404 ps for the ready's route.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

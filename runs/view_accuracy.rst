@@ -113,3 +113,8 @@ Not checked
 - ``make compare-views`` writes a table and passes no verdict, so it has no failing case.
 - The flat check still misses on these layouts, because of the budget reference above.
 - The partitions' outputs keep the 5 fF load of a chip pin, although the top's buffers load them with at most 2.1 fF.
+
+On the outline at RTL freeze
+----------------------------
+
+The same target on the layouts of ``make signoff-base`` at ``aa99681`` (views written by the changed script, the sign-off runs' netlists and parasitics) gives, over all 280 pin groups at SS and FF, setup differences from -1.96 ps (``u_merge/so_data`` at SS) to +1.14 ps and hold differences from -1.43 ps to +1.59 ps (``u_slice3/tri_last`` at FF). The top's registers and the partitions' now meet within 3.1 ps in flat timing at SS (top 276.8 ps, merge 276.5 ps, slices 277.9 to 279.6 ps), so both sides count the port budgets from nearly the same time. ``setup_ready`` into the merge reads +22.4 ps through the view and +21.3 ps flat.
