@@ -71,7 +71,7 @@ ci-checks: check-bad check-reset-x-rtl
 ci: model-test ci-function ci-mutants ci-slice ci-early ci-checks
 
 # every level of the base from a clean checkout to GDS, the sign-off command on each, then the project's own
-# checks; every step runs, and the target fails if any of them failed; levels that do not depend on each other
+# checks (make signoff adds both revisions, their own checks and the hand-off views of every revision); every step runs, and the target fails if any of them failed; levels that do not depend on each other
 # are judged side by side
 SIGNOFF_DIR = build/signoff
 SIGNOFF_FLAGS ?=
@@ -93,8 +93,19 @@ signoff:
 	$(MAKE) -j 2 signoff-gsoa_merge_eco_a signoff-gsoa_slice_eco_b || status=1; \
 	$(MAKE) signoff-gsoa_eco_a || status=1; \
 	$(MAKE) signoff-gsoa_eco_b || status=1; \
-	$(MAKE) -k eco-flat-timing-eco_a eco-flat-timing-eco_b FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k eco-checks-eco_a eco-checks-eco_b eco-flat-timing-eco_a eco-flat-timing-eco_b FLAT_SIGNOFF_DIR=$(SIGNOFF_DIR) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
+
+# the release bars on every configuration, after make signoff on the same checkout; each run has a folder of its
+# own, so that the sign-off runs' parasitics, which the hand-off and the flat timing check read, stay
+RELEASE_DIR = build/release
+CONFIGURATIONS = gsoa_slice gsoa_merge gsoa gsoa_merge_eco_a gsoa_slice_eco_b gsoa_eco_a gsoa_eco_b
+release: $(addprefix release-,$(CONFIGURATIONS))
+release-%:
+	@mkdir -p $(RELEASE_DIR)
+	signoff run signoff/$*.toml --release -j $(SIGNOFF_JOBS) --out $(RELEASE_DIR)/$* > $(RELEASE_DIR)/$*.log 2>&1; \
+	status=$$?; tail -n 1 $(RELEASE_DIR)/$*.log; exit $$status
 
 signoff-%:
 	@mkdir -p build
@@ -127,4 +138,4 @@ handoff: final-slice final-merge views-top eco-views-eco_a eco-views-eco_b
 	  echo "$$out: $$(ls $$out | tr '\n' ' ')"; \
 	done
 
-.PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff signoff-base eco handoff
+.PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff signoff-base eco handoff release
