@@ -412,7 +412,7 @@ def check_partitions(report, placed, macros):
                   "east": die[2] - max(boxes[3][2], merge[2]), "north": die[3] - merge[3]}
     report.check("partitions/clearance", all(value >= CHANNEL - CHANNEL_TOLERANCE for value in clearances.values())
                  and abs(clearances["north"] - CHANNEL) <= CHANNEL_TOLERANCE and abs(clearances["south"] - CHANNEL) <= CHANNEL_TOLERANCE,
-                 ", ".join(f"{side} {value:.3f}" for side, value in clearances.items()) + f" um to the die edge, at least {CHANNEL}")
+                 ", ".join(f"{side} {value:.3f}" for side, value in clearances.items()) + f" um to the die edge, target {CHANNEL} +-{CHANNEL_TOLERANCE} north and south, at least {CHANNEL - CHANNEL_TOLERANCE} west and east")
     spans = merge[0] <= boxes[2][0] + 0.2 and merge[2] >= boxes[3][2] - 0.2
     report.check("partitions/merge", spans and abs(die[2] - merge[2] - CHANNEL) <= CHANNEL_TOLERANCE,
                  f"merge from x {merge[0]:.3f} to {merge[2]:.3f}, over slices 2 and 3: {spans}, {die[2] - merge[2]:.3f} um from the east edge")
