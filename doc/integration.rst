@@ -19,7 +19,7 @@ The views are built for each revision by ``make handoff``, which writes them und
    * - LEF abstract
      - Outline, pins and obstructions of the top
    * - Liberty timing model
-     - One model for each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written in a session of its own
+     - One model for each corner, SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), each written in a session with only its own corner loaded and without a driving cell on the clock, so that each carries its own corner's delays (the merge's clock to ``setup_valid`` at the smallest load: 237 ps at SS, 175 ps at TT, 140 ps at FF, in the views of release 1.0)
    * - Netlist
      - Gate-level Verilog of the top with its partitions
    * - SPEF
@@ -134,3 +134,60 @@ Revisions
      - A slice admits a non-empty invocation's first vertex only when its ring can hold the declared maximum. ``emitN_ready`` can therefore stay low longer than in the base. This revision is for the next stepping.
 
 Both changes are applied to the routed base with its SRAMs, pins and clock tree unchanged. The pins, the outline and the timing budgets are the same in every revision, so a revision can replace another without change to the chip's floorplan or constraints. The behaviour that differs is stated in the interface specification (sections Binding and output rule, and Flow control and admission). Each revision has its own timing model, because a change adds and resizes cells.
+
+Figures of each revision
+------------------------
+
+The figures below come from the sign-off and own-check runs of release 1.0 (``make signoff`` on a clean checkout of commit ``8667144``). Setup is at SS and hold at the worst corner, in both cases with the partitions' timing views at the top; flat timing reads every level's netlist and parasitics together. The pin map, the port budgets, the clocks and resets, the feed points and the IR-drop shares above hold for every revision unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - ``base``
+     - ``eco_a``
+     - ``eco_b``
+   * - Changed partition
+     - none
+     - ``gsoa_merge``: 25 cells added, 8 replaced, 104 resized, 4 moved
+     - ``gsoa_slice``: 20 cells added, 5 resized, none moved
+   * - Changed partition, setup and hold
+     -
+     - +11.9 ps, +7.0 ps
+     - +26.3 ps, +8.8 ps
+   * - Top, setup and hold
+     - +22.4 ps, +11.3 ps
+     - +16.3 ps, +11.3 ps
+     - +22.4 ps, +11.3 ps
+   * - Flat timing, func: setup at SS, hold at FF
+     - +20.2 ps, +7.0 ps
+     - +14.2 ps, +7.0 ps
+     - +19.7 ps, +7.0 ps
+   * - Farthest port register from the mean clock arrival (flat, SS)
+     - 22.7 ps
+     - 22.8 ps
+     - 22.8 ps
+   * - Clock latency at the top (sign-off figure, SS)
+     - 276.8 ps
+     - 276.8 ps
+     - 276.8 ps
+   * - Static IR drop, top (VDD, VSS)
+     - 1.76%, 1.84%
+     - 1.76%, 1.84%
+     - 1.76%, 1.84%
+   * - Static IR drop, changed partition
+     -
+     - 0.61%
+     - 0.77%
+   * - Power at TT (estimate: SRAMs at their Liberty figure)
+     - 164.0 mW
+     - 164.1 mW
+     - 164.0 mW
+   * - Views under ``build/handoff/``
+     - ``base/gsoa``, ``base/gsoa_slice``, ``base/gsoa_merge``
+     - ``eco_a/gsoa``, ``eco_a/gsoa_merge``
+     - ``eco_b/gsoa``, ``eco_b/gsoa_slice``
+
+Every figure on a path through an SRAM macro, the power and the IR drop rest on the macros' typical-only views and are estimates.
+

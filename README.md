@@ -4,25 +4,34 @@ The assembler takes the vertices that four shader clusters emit for geometry sha
 
 ![Top level after routing: slices 0 to 3 along the south edge, the merge over slices 2 and 3, the corridor logic in the west](runs/gsoa_final.png)
 
-## Status
+## Release 1.0
 
-The base revision is closed on the outline derived at RTL freeze: slices of 57.402 x 82.62 um, a merge of 124.848 x 46.98 um and a die of 319.68 x 159.84 um (51,098 um2, against 77,272 um2 before). `make signoff-base` ran whole on a clean checkout of commit `aa99681` in 58 minutes on 15 cores: it built every level from synthesis to GDS, ran the sign-off command on each in both modes at every corner with `--record`, and then every one of the project's own scripts. Every level gave **SIGNOFF PASS**, and every own script passed, flat timing across the hierarchy included. The base is signed off at that commit.
+**Release 1.0 is commit `8667144`.** `make signoff` ran whole on a clean checkout of that commit with an empty HOME (run `release-1.0`, 2026-12-21, 2 h 44 min on 15 cores). It built every level of the base from synthesis to GDS, made both ECO revisions by their scripts on the base's routed databases, ran the sign-off command on all seven configurations in both modes at every corner with `--record`, ran every one of the project's own scripts on the base and on each revision, and wrote the hand-off views of every revision. Every configuration gave **SIGNOFF PASS**, and every own script passed. Then `make release` ran the sign-off command with `--release` (the release bars, under which an open item fails) on each configuration in the same checkout, and each gave **SIGNOFF PASS** again. [runs/signoff.csv](runs/signoff.csv) is that run's record. The record of the release is [runs/release_1_0.rst](runs/release_1_0.rst).
 
-| Revision | Level | Sign-off verdict | Run |
-|---|---|---|---|
-| base | `gsoa_slice` | SIGNOFF PASS | `make signoff-base`, clean checkout of `aa99681` |
-| base | `gsoa_merge` | SIGNOFF PASS | same run |
-| base | `gsoa` | SIGNOFF PASS | same run |
-| `eco_a` | `gsoa_merge` | SIGNOFF PASS | `make eco` and the revision's sign-off runs at `c7f2fb1`, in the project's checkout |
-| `eco_a` | `gsoa` | SIGNOFF PASS | same runs |
-| `eco_b` | `gsoa_slice` | SIGNOFF PASS | same runs |
-| `eco_b` | `gsoa` | SIGNOFF PASS | same runs |
+| Revision | Level | Configuration | `make signoff` | `--release` | Setup (SS) | Hold |
+|---|---|---|---|---|---|---|
+| base | slice | `gsoa_slice` | SIGNOFF PASS | SIGNOFF PASS | +26.3 ps | +8.9 ps |
+| base | merge | `gsoa_merge` | SIGNOFF PASS | SIGNOFF PASS | +12.1 ps | +7.0 ps |
+| base | top | `gsoa` | SIGNOFF PASS | SIGNOFF PASS | +22.4 ps | +11.3 ps |
+| `eco_a` | merge | `gsoa_merge_eco_a` | SIGNOFF PASS | SIGNOFF PASS | +11.9 ps | +7.0 ps |
+| `eco_a` | top | `gsoa_eco_a` | SIGNOFF PASS | SIGNOFF PASS | +16.3 ps | +11.3 ps |
+| `eco_b` | slice | `gsoa_slice_eco_b` | SIGNOFF PASS | SIGNOFF PASS | +26.3 ps | +8.8 ps |
+| `eco_b` | top | `gsoa_eco_b` | SIGNOFF PASS | SIGNOFF PASS | +22.4 ps | +11.3 ps |
 
-Both ECO revisions were made again by their scripts on the new base's routed databases. Their connection points are found by query, and eco_a's change now enters every gate behind the readies' input buffers. Each changed partition is proved equivalent to its revision's RTL, each revision's testbench passes (its own case as a run of its own, and failing on the base), and every own script passes on both: flat timing (func at SS: eco_a +14.2 ps, eco_b +19.7 ps), scan shift through every chain, unknowns after reset, threshold shares and the changed partition's floorplan targets. Those runs were made in the project's checkout on the base layouts of the clean run above, which they equal byte for byte. `make signoff` with the revisions in it has not yet run whole on a clean checkout, `signoff run --release` has not been run, and release 1.0 has not been cut.
+Closed in release 1.0: every target of the specification in the table below, for the base and for both revisions; both revisions proved equivalent to their RTL; the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) of every revision and level. Nothing is on a pending list.
+
+What stays open or rests on estimates, with its reason:
+
+- The SRAM macros have only a typical timing view, and their power is taken as 2 mW each, so every timing figure on a path through a macro, the power and the IR drop are estimates (the sign-off command says so in its notes).
+- Sign-off's DRC runs the deck on a sample of each die's windows (the top: 103 of 512; the slice 36 of 54; the merge 36 of 65). A second sample (`--seed 2`, `--only drc`) was drawn on the base's three levels and on `gsoa_merge_eco_a`, and passed; it shares part of its windows with the first, so the windows that neither sample ran are unchecked. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
+- The lock check reads "not applicable" in a clean checkout, which has no locked copy beside it; in the project's own checkout `signoff lock` passes (3 of 3 locked files equal).
+- `eco_a` is held until the owners of stream-out approve its behaviour, and `eco_b` is meant for the next stepping (integration notes, section Revisions).
+- The testbench's known weaknesses (synchronizer windows, the core edge of a bridge access, accesses without an exact wait-state count, high counter bits) and the mutants that no run catches, with their reasons, are listed in the test plan.
+- The block has 68,896 placed cells against the plan's estimate of about 113,000.
 
 **RTL freeze** is declared at commit `9a1b554`; the RTL has not changed since.
 
-Figures below come from the run of `make signoff-base` on a clean checkout of commit `aa99681` (run `outline-4`), recorded in [runs/signoff.csv](runs/signoff.csv), unless the row names another run. The runs and their records are in [runs/](runs/index.rst); the outline and the work that closed it are in the [record of the outline](runs/outline.rst).
+Figures below come from the run `release-1.0` (`make signoff` on a clean checkout of commit `8667144`), recorded in [runs/signoff.csv](runs/signoff.csv), unless the row names another run. The runs and their records are in [runs/](runs/index.rst); the outline and the work that closed it are in the [record of the outline](runs/outline.rst).
 
 ## Targets and results
 
@@ -51,6 +60,7 @@ Figures below come from the run of `make signoff-base` on a clean checkout of co
 | Size | about 113,000 placed cells (an estimate) | 68,896 placed cells, 17 SRAM macros | `make check-levels`; see the first synthesis record |
 | ECO size | under 150 gates each; SRAMs, pins and clock tree frozen; at most 1% of a partition's cells moved | `eco_a`: 25 cells added, 8 replaced, 104 resized, 4 moved (0.03%); `eco_b`: 20 added, 5 resized, none moved | the revisions' layout step; sign-off, `frozen` |
 | ECO timing | as the base | `eco_a`: merge +11.9 ps setup, +7.0 ps hold, top +16.3 ps, +11.3 ps; `eco_b`: slice +26.3 ps, +8.8 ps, top +22.4 ps, +11.3 ps | the revisions' sign-off runs, `slack` |
+| ECO own scripts | every own script on each revision | all pass; flat timing func at SS: `eco_a` +14.2 ps, `eco_b` +19.7 ps; hold at FF +7.0 ps in both | `make eco-checks-eco_a`, `-eco_b`; `make eco-flat-timing-*` |
 | ECO equivalence and throughput | each revision equal to its changed RTL; 1 triangle per core cycle | both proved; 1.0000 in both | `make equivalence-eco-eco_a`, `-eco_b`; sign-off, `equiv`; testbench `workload` on each revision's RTL |
 
 The SRAM macros have only a typical timing view, so every figure on a path through a macro is an estimate, as is their power (2 mW each in the IR analysis).
@@ -70,8 +80,9 @@ It runs the reference model's tests, the sign-off command's function checks (loc
 | `make place-slice`, `place-merge`, `place-top` | a level through placement, under `build/pnr/` |
 | `make route-slice`, `gds-slice`, and so on | later layout stages of a level |
 | `make queue-depth-2`, `queue-depth-4` | the slice at another triangle queue depth: cell count and the workload's figures |
-| `make signoff-base` | every level of the base from a clean checkout to GDS, then the sign-off command and the project's own checks (58 minutes on 15 cores for `aa99681`) |
-| `make signoff` | the base as above, then both ECO revisions on its routed databases with their own sign-off runs and checks (not yet run whole on this outline) |
+| `make signoff-base` | every level of the base from a clean checkout to GDS, then the sign-off command and the project's own checks (58 minutes on 15 cores for `aa99681`; the base part of `make signoff`) |
+| `make signoff` | the base as above, then both ECO revisions on its routed databases with their own sign-off runs, every own script on each revision, and the hand-off views (2 h 44 min on 15 cores for release 1.0) |
+| `make release` | after `make signoff` in the same checkout: the sign-off command with `--release` on each of the seven configurations, each in `build/release/<configuration>/` |
 | `make eco` | both ECO revisions on the base's routed databases: the testbench on their RTL, their layouts and views, and the equivalence of each changed partition with its revision's RTL |
 | `make handoff` | the hand-off views of each revision and level (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/<revision>/<level>/`, after `make signoff` |
 
