@@ -64,7 +64,7 @@ Handshakes
 Pins
 ----
 
-Pins stand on M3 and M5 on the north and south edges and on M4 and M6 on the east and west edges, and their centres lie in the spans below (from the final layout of commit ``aa99681``; x from the west edge, y from the south edge, in um).
+Pins stand on M3 and M5 on the north and south edges and on M4 and M6 on the east and west edges, and their centres lie in the spans below (from the final layout of release 1.0, commit ``8667144``; x from the west edge, y from the south edge, in um).
 
 .. list-table::
    :header-rows: 1
@@ -110,7 +110,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M7, M8 and M9 has feed points on M9, which stand for the chip grid in the block's own analysis. The chip grid must connect to them. They are the bumps of a grid with 43.2 um between bumps of one rail in both directions: VDD bumps on every eighth VDD strap from the one at x = 7.24 um, at y = 21.6 um and every 43.2 um above, and VSS bumps between them, on the VSS strap nearest x = 28.84 um and every 43.2 um to the east, at y = 43.2 um and every 43.2 um above. Each bump lands on its strap's centre line over 12 um. This outline holds 32 VDD and 21 VSS bumps. ``scripts/feed_points.py`` derives them from the floorplan's straps and writes them into the sign-off configurations.
 
-The static IR drop limit of 3% on each rail is spent inside the block, 2% in the top's grid and 1% in each partition's. The block's analysis takes the M9 feed points as ideal sources, so any drop in the chip grid before them is outside this budget. Every SRAM macro is taken to draw 2 mW, so the drop is an estimate. In the base (sign-off runs of commit ``aa99681``) the top's grid drops 1.76% on VDD and 1.84% on VSS, each slice 0.77% and the merge 0.61%, and the block draws 164 mW at TT.
+The static IR drop limit of 3% on each rail is spent inside the block, 2% in the top's grid and 1% in each partition's. The block's analysis takes the M9 feed points as ideal sources, so any drop in the chip grid before them is outside this budget. Every SRAM macro is taken to draw 2 mW, so the drop is an estimate. In the base (sign-off runs of release 1.0, commit ``8667144``) the top's grid drops 1.76% on VDD and 1.84% on VSS, each slice 0.77% and the merge 0.61%, and the block draws 164 mW at TT.
 
 Scan
 ----
