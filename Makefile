@@ -60,11 +60,14 @@ runs-pictures: pictures-slice pictures-merge pictures-top
 	convert $(PNR_DIR)/gsoa/final.png -resize 800x -colors 64 runs/gsoa_final.png
 	convert $(PNR_DIR)/gsoa_merge/final.png -resize 480x -colors 64 runs/gsoa_merge_final.png
 	convert $(PNR_DIR)/gsoa_slice/final.png -resize 240x -colors 64 runs/gsoa_slice_final.png
+	convert $(PNR_DIR)/gsoa/spares.png -resize 800x -colors 16 runs/gsoa_spares.png
+	convert $(PNR_DIR)/gsoa_merge/spares.png -resize 640x -colors 16 runs/gsoa_merge_spares.png
+	convert $(PNR_DIR)/gsoa_slice/spares.png -resize 320x -colors 16 runs/gsoa_slice_spares.png
 
 # the project's own checks, each also seen to refuse a bad input
-check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points
+check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares
 
-checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels
+checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels check-spares
 
 ci-checks: check-bad check-reset-x-rtl
 

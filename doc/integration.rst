@@ -117,6 +117,110 @@ Scan
 
 The block has full scan in 34 chains on ``scan_in[33:0]`` and ``scan_out[33:0]``, shifted at 100 MHz on ``clk`` and ``hclk`` with ``test_mode`` and ``scan_en`` high. ``test_mode`` bypasses the reset synchronizers and lets ``scan_en`` open the clock gates. ``rst_n`` and ``hresetn`` must be held high while shifting, because the synchronizers' second stages are on the chains and are cleared asynchronously. In functional operation ``test_mode`` and ``scan_en`` must be held low. The assignment of chains to pins is in the interface specification, and the length and order of each chain in the layout's scan report.
 
+Spare cells
+-----------
+
+Every level carries groups of spare cells for changes in metal and via layers alone. Each group holds four ``INVx1``, two each of ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``OAI22x1`` and ``HB2xp67``, one each of ``NAND3x1``, ``NOR3x1``, ``AOI22x1`` and ``AO22x1``, three ``BUFx2`` and one ``SDFHx1`` scan flop, all LVT, with a ``TIEHIx1`` and a ``TIELOx1`` that tie their inputs. Every spare output rests low and drives nothing but, for the flop, the next scan input. The specification (section Spare cells) derives the mix and the count. The groups stand at the places below, given as the register that each group is placed on, in um from the level's lower left corner. The slice's groups stand at the same places in each of the four slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 34 20
+
+   * - Level
+     - Group
+     - Unit
+     - Place (x, y)
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_intake0``
+     - intake and admission
+     - 32.7, 28.0
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_intake1``
+     - intake and admission
+     - 35.4, 25.1
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_intake2``
+     - intake and admission
+     - 43.4, 26.8
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_intake3``
+     - intake and admission
+     - 44.6, 31.5
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_intake4``
+     - intake and admission
+     - 45.0, 38.5
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_converter0``
+     - strip converter
+     - 38.0, 27.8
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_converter1``
+     - strip converter
+     - 43.3, 45.0
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_queue0``
+     - queue control
+     - 27.4, 81.3
+   * - ``gsoa_slice`` (each slice)
+     - ``spare_queue1``
+     - queue control
+     - 28.8, 80.0
+   * - ``gsoa_merge``
+     - ``spare_output0``
+     - output stage
+     - 74.0, 38.0
+   * - ``gsoa_merge``
+     - ``spare_output1``
+     - output stage
+     - 75.4, 36.9
+   * - ``gsoa_merge``
+     - ``spare_output2``
+     - output stage
+     - 81.1, 38.5
+   * - ``gsoa_merge``
+     - ``spare_output3``
+     - output stage
+     - 89.1, 26.1
+   * - ``gsoa_merge``
+     - ``spare_output4``
+     - output stage
+     - 92.2, 19.9
+   * - ``gsoa_merge``
+     - ``spare_selector0``
+     - ordered selector
+     - 87.5, 14.6
+   * - ``gsoa_merge``
+     - ``spare_selector1``
+     - ordered selector
+     - 57.9, 39.7
+   * - ``gsoa_merge``
+     - ``spare_input_west0``
+     - input buffers of slices 0 and 1
+     - 81.4, 24.5
+   * - ``gsoa_merge``
+     - ``spare_input_south0``
+     - input buffers of slices 2 and 3
+     - 85.2, 19.4
+   * - ``gsoa``
+     - ``spare_registers0``
+     - register block
+     - 10.0, 67.9
+   * - ``gsoa``
+     - ``spare_registers1``
+     - register block
+     - 20.9, 71.2
+   * - ``gsoa``
+     - ``spare_registers2``
+     - register block
+     - 14.8, 79.9
+   * - ``gsoa``
+     - ``spare_ports0``
+     - port gating (core reset logic)
+     - 6.4, 61.8
+
+A metal-only change takes the spares of the group nearest its logic. For each gate that it needs, it cuts the spare's inputs from the tie net and wires them and the output into the logic; an input that the function does not use goes to the tie that keeps the function, the high tie for an input of an AND term and the low tie for an input of an OR term. A buffer or delay cell of the group repairs a slow or fast path that the change creates, because a metal-only change cannot resize a cell or add one. A new register takes the group's flop. Its clock and scan connections stay as they are, and only its data input and output are rewired, so the clock tree and the scan chains keep their order. Every cell, filler included, stays where it is, so the base's cell layers are reused.
+
 Revisions
 ---------
 

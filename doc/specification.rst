@@ -579,6 +579,112 @@ The cell counts and areas are those of synthesis at the slow corner, before scan
 
 The chosen ``TRI_QUEUE_DEPTH`` is also given in the first synthesis run record.
 
+Spare cells
+-----------
+
+Every level carries spare cells, so that a change after the base's masks are made can be built in metal and via layers alone. They stand in small groups among the logic that late changes touch, and each group holds the cells from which such changes are made. A spare's inputs are tied through the group's own tie cells and its output drives nothing. An inverting gate (inverter, NAND, NOR, AOI, OAI) has its inputs on the group's high tie and any other cell on its low tie, so that every spare output rests low and both ties have loads. A metal-only change cuts a spare's inputs from the tie net and wires them, and its output, into the logic. A gate that needs fewer inputs than a spare has keeps the others on the tie that leaves its function intact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell (LVT)
+     - In a group
+     - Use
+   * - ``INVx1``
+     - 4
+     - inversion, and the select of a 2:1 mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic
+   * - ``NAND3x1``, ``NOR3x1``
+     - 1 each
+     - three-input logic
+   * - ``AOI21x1``, ``OAI21x1``, ``OAI22x1``
+     - 2 each
+     - and-or and or-and terms
+   * - ``AOI22x1``
+     - 1
+     - and-or terms
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one of the inverters on its select, because the kit has no mux cell
+   * - ``BUFx2``
+     - 3
+     - repeaters and load isolation
+   * - ``HB2xp67``
+     - 2
+     - delay for hold, which a metal-only change cannot add otherwise
+   * - ``SDFHx1``
+     - 1
+     - a new register
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - the group's ties
+
+A group therefore holds 24 spare cells and two ties. The spare flop is a scan flop. Its clock pin is on the level's clock root when the tree is built, so it hangs on a leaf of the ungated tree, and the chain stitching puts it on a scan chain like every other flop. Its data input is on the low tie and its output drives only the next scan input. A metal-only change that needs a register rewires only its data input and output. Gates and ties are marked dont_touch, so that no repair resizes, moves or removes them. The flop is not, because the tree builder does not take a dont_touch sink.
+
+The groups are placed by the placement stage after global placement. For each unit below, its control registers are found by name, their places are split into the unit's number of groups (k-means), and each group stands on the register nearest its centre among those that lie clear of every macro and partition (3 um in a partition, 12 um at the top), so that it lies among that unit's logic and never in a channel, a macro halo or the bus corridor. The legalizer then puts the group's cells into the free sites around that point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 45 15
+
+   * - Level
+     - Unit
+     - Registers that place it
+     - Groups
+   * - ``gsoa_slice``
+     - intake and admission
+     - ``u_intake`` ring free count, ring room, open invocation, write pointer, skid buffer valids
+     - 5
+   * - ``gsoa_slice``
+     - strip converter
+     - ``u_converter`` read pointer, issued counts, held address, slot tag
+     - 2
+   * - ``gsoa_slice``
+     - queue control
+     - ``u_queue`` valids
+     - 2
+   * - ``gsoa_merge``
+     - output stage
+     - ``u_output`` valids and events
+     - 5
+   * - ``gsoa_merge``
+     - ordered selector
+     - ``u_selector`` and the current and next tokens
+     - 2
+   * - ``gsoa_merge``
+     - input buffers
+     - occupancy, read pointer and ready of slices 0 and 1 (west), and of slices 2 and 3 (south)
+     - 1 each
+   * - ``gsoa``
+     - register block
+     - ``u_registers``
+     - 3
+   * - ``gsoa``
+     - port gating
+     - ``u_core_reset``: the reset synchronizer, the status stretch and the port block, whose own registers stand at the ports in the edge strips and channels, so that the group stands at the core reset logic in the west
+     - 1
+
+The pool is sized so that each late change of release 1.0 could have been built twice over from the spares of its partition within 30 um of its logic. ``eco_b`` synthesized onto the spare cells alone takes 24 cells. ``eco_a``'s logic takes 20 (its six patch cells, and each replaced gate as a spare gate of the same function, an OA21 as an OAI21 and an inverter, an OR2 as a NOR2 and an inverter), and its repair added nine buffers, counted as spare buffers and delay cells. Twice those counts give the pool that must stand within 30 um of the registers and ports that each change connects to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - Change
+     - Spare cells needed (twice the change)
+     - Groups that this sets near the change
+   * - ``eco_b``
+     - 18 INV, 6 AOI21, 4 AOI22, 2 NAND2, 4 NAND3, 2 NOR2, 6 OAI21, 6 OAI22
+     - 5 (the inverters, four to a group), so the intake has five
+   * - ``eco_a``
+     - 16 INV, 4 NAND2, 10 NOR2, 10 OAI21, 18 BUF, 4 HB
+     - 6 (the buffers, three to a group); the output stage has five, and the selector's and input buffers' groups stand within 30 um as well
+
+The top has no change of its own in release 1.0. It gets groups at its register block and port gating in the same mix. ``scripts/check_spares.py`` holds each routed level to these rules and counts, and gives the spare share of each level's cells.
+
 Late changes
 ------------
 

@@ -27,7 +27,7 @@ pnr_final_views_top = $(call partition_views,$(ABSTRACT_DIR),gsoa_slice gsoa_mer
 pnr_gds_top = $(foreach design,gsoa_slice gsoa_merge,$(PNR_DIR)/$(design)/final.gds)
 
 floorplan_scripts = flow/common/init.tcl flow/common/procs.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn.tcl
-place_scripts = flow/common/init.tcl flow/common/procs.tcl flow/common/place.tcl flow/common/scan_stitch.tcl
+place_scripts = flow/common/init.tcl flow/common/procs.tcl flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl
 stage_scripts = flow/common/init.tcl flow/common/procs.tcl flow/$(1)/setup.tcl
 
 pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=$(PNR_DIR)/$(pnr_design_$(1)) \
@@ -116,6 +116,11 @@ $(PNR_DIR)/$(2)/%.png: $(PNR_DIR)/$(2)/%.def flow/common/picture.tcl
 	PICTURE_LEFS="$(filter %.lef,$(pnr_final_views_$(1)) $(pnr_pins_$(1)))" PICTURE_DEF=$$< PICTURE_PNG=$$@ FLOW_HOME=$(FLOW_HOME) \
 		$(PICTURE) flow/common/picture.tcl > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
 
+# placement with the spare groups marked
+$(PNR_DIR)/$(2)/spares.png: $(PNR_DIR)/$(2)/final.def flow/common/spare_picture.py
+	klayout -zz -r flow/common/spare_picture.py -rd def_file=$$< -rd lefs="$(CELL_LEFS) $(filter %.lef,$(pnr_final_views_$(1)))" \
+		-rd png=$$@ -rd width=1600 > $$@.log 2>&1 || { tail -n 20 $$@.log; exit 1; }
+
 floorplan-$(1): $(PNR_DIR)/$(2)/1_floorplan.odb
 place-$(1): $(PNR_DIR)/$(2)/2_place.rpt
 cts-$(1): $(PNR_DIR)/$(2)/3_cts.odb
@@ -124,7 +129,7 @@ route-$(1): $(PNR_DIR)/$(2)/final.odb
 gds-$(1): $(PNR_DIR)/$(2)/final.gds
 views-$(1): $(ABSTRACT_DIR)/$(2).lef $(foreach corner,ss tt ff,$(ABSTRACT_DIR)/$(2)_$(corner).lib)
 final-$(1): gds-$(1) $(PNR_DIR)/$(2)/final.png $(if $(filter top,$(1)),,views-$(1))
-pictures-$(1): $(PNR_DIR)/$(2)/1_floorplan.png $(PNR_DIR)/$(2)/2_place.png $(PNR_DIR)/$(2)/final.png
+pictures-$(1): $(PNR_DIR)/$(2)/1_floorplan.png $(PNR_DIR)/$(2)/2_place.png $(PNR_DIR)/$(2)/final.png $(PNR_DIR)/$(2)/spares.png
 
 # views from placement, for the top's placement and the early checks
 abstract-$(1): $(PLACED_ABSTRACT_DIR)/$(2).lef $(foreach corner,ss tt ff,$(PLACED_ABSTRACT_DIR)/$(2)_$(corner).lib)

@@ -22,6 +22,39 @@ check-bad-levels:
 
 .PHONY: check-levels check-bad-levels
 
+# Spare cells of every level: inputs on spare ties, outputs free, and near each late change of release 1.0 twice
+# the cells that it would take from the spares, as the specification derives them
+SPARE_RADIUS = 30
+spares_near_slice = --near eco_b:u_intake.ring_room,u_intake.ring_free,$(subst $() ,$(comma),$(foreach bit,163 165 166 167 168 169 170 171 172 173 174 175,u_intake.buffer_head[$(bit)]))
+spares_need_slice = --need eco_b:INVx1=18,AOI21x1=6,AOI22x1=4,NAND2x1=2,NAND3x1=4,NOR2x1=2,OAI21x1=6,OAI22x1=6
+spares_near_merge = --near eco_a:u_output.setup_valid,u_output.so_valid,setup_ready,so_ready
+spares_need_merge = --need eco_a:INVx1=16,NAND2x1=4,NOR2x1=10,OAI21x1=10,BUFx2=18,HB2xp67=4
+check-spares:
+	@mkdir -p $(CHECKS_DIR)/spares
+	@status=0; for level in slice:gsoa_slice merge:gsoa_merge top:gsoa; do \
+	  IFS=: read name design <<< "$$level"; \
+	  case $$name in \
+	    slice) options='$(spares_near_slice) $(spares_need_slice)';; \
+	    merge) options='$(spares_near_merge) $(spares_need_merge)';; \
+	    *) options=;; \
+	  esac; \
+	  python3 scripts/check_spares.py --def $(PNR_DIR)/$$design/$(LEVELS_DEF_STAGE).def --level $$name --radius $(SPARE_RADIUS) $$options \
+	    > $(CHECKS_DIR)/spares/$$name.log 2>&1 || status=1; \
+	  grep -v '^PASS pool' $(CHECKS_DIR)/spares/$$name.log; \
+	done; exit $$status
+
+# the check must refuse spares wired into the logic, loaded spare outputs and a pool too small
+check-bad-spares:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if python3 scripts/check_spares.py --def tests/cases/checks_bad/spares_bad.def --level spares_bad \
+		--lef tests/cases/checks_bad/spares_bad.lef --near eco:u_logic.state --need eco:INVx1=2,NAND2x1=1 \
+		> $(CHECKS_DIR)/bad/spares.log 2>&1; then cat $(CHECKS_DIR)/bad/spares.log; echo "check_spares passed bad spares"; exit 1; fi
+	@for expected in inputs outputs ties pool; do grep -q "^FAIL $$expected/spares_bad:" $(CHECKS_DIR)/bad/spares.log \
+		|| { cat $(CHECKS_DIR)/bad/spares.log; echo "check_spares missed $$expected"; exit 1; }; done
+	@grep '^FAIL' $(CHECKS_DIR)/bad/spares.log
+
+.PHONY: check-spares check-bad-spares
+
 # the partitions' views against flat timing at the top, path by path through each group of partition pins,
 # on the sign-off runs' netlists and parasitics (as the flat timing check) and the views in VIEWS_DIR
 VIEWS_DIR ?= $(PNR_DIR)/abstracts

@@ -10,6 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7* *_ASAP7_75t_SL}
 
 global_placement -timing_driven -density $place_density
+source $flow_dir/common/spares.tcl
 source $flow_dir/common/scan_stitch.tcl
 
 # design repair, then setup repair on the long wires, still without SLVT

@@ -36,6 +36,29 @@ set scan_chains {clk {0 1 2 3 4 5 6 7}}
 set scan_chain_limit 800
 set scan_exclude {}
 
+# spare cells, by unit: register name prefixes and number of groups
+set spare_units {
+  output {u_output.setup_valid u_output.so_valid u_output.event_} 5
+  selector {u_selector. u_tokens.current_ u_tokens.next_} 2
+  input_west {
+    g_input[0].u_input.in_ready g_input[0].u_input.occupied g_input[0].u_input.read_pointer
+    g_input[1].u_input.in_ready g_input[1].u_input.occupied g_input[1].u_input.read_pointer
+  } 1
+  input_south {
+    g_input[2].u_input.in_ready g_input[2].u_input.occupied g_input[2].u_input.read_pointer
+    g_input[3].u_input.in_ready g_input[3].u_input.occupied g_input[3].u_input.read_pointer
+  } 1
+}
+set spare_clearance 3.0
+set spare_flavor L
+set spare_clock clk
+# The kit has no 2:1 mux cell, so an AO22 with one of the group's inverters on
+# its select stands in for one. The count is derived in the specification.
+set spare_mix {
+  INVx1 4 NAND2x1 2 NAND3x1 1 NOR2x1 2 NOR3x1 1 AOI21x1 2 AOI22x1 1
+  OAI21x1 2 OAI22x1 2 AO22x1 1 BUFx2 3 HB2xp67 2 SDFHx1 1
+}
+
 # placement
 set place_density 0.60
 

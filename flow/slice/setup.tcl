@@ -28,6 +28,22 @@ set scan_chains {clk {0 1 2 3 4 5}}
 set scan_chain_limit 800
 set scan_exclude {}
 
+# spare cells, by unit: register name prefixes and number of groups
+set spare_units {
+  intake {u_intake.ring_free u_intake.ring_room u_intake.open_ u_intake.write_pointer u_intake.buffer_valid} 5
+  converter {u_converter.read_pointer u_converter.issued u_converter.held_address u_converter.slot_tag} 2
+  queue {u_queue.valid} 2
+}
+set spare_clearance 3.0
+set spare_flavor L
+set spare_clock clk
+# The kit has no 2:1 mux cell, so an AO22 with one of the group's inverters on
+# its select stands in for one. The count is derived in the specification.
+set spare_mix {
+  INVx1 4 NAND2x1 2 NAND3x1 1 NOR2x1 2 NOR3x1 1 AOI21x1 2 AOI22x1 1
+  OAI21x1 2 OAI22x1 2 AO22x1 1 BUFx2 3 HB2xp67 2 SDFHx1 1
+}
+
 # placement
 set place_density 0.60
 

@@ -9,7 +9,40 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare flops have no path to time, so they stay off the tree while it is
+# built and then hang on the leaf of the nearest register.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    lappend spare_clocks [$inst findITerm CLK]
+    [$inst findITerm CLK] disconnect
+  }
+}
+
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $clock_skew
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$clock getNet] ne "NULL" && [ungated [$clock getNet]]} {
+    lappend leaves $clock
+  }
+}
+foreach spare $spare_clocks {
+  lassign [$spare getAvgXY] found x y
+  set nearest ""
+  foreach clock $leaves {
+    lassign [$clock getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $closest} {
+      set nearest $clock
+      set closest $distance
+    }
+  }
+  $spare connect [$nearest getNet]
+  puts [format "clock: %s on %s, %.1f um from %s" [[$spare getInst] getName] [[$nearest getNet] getName] \
+    [microns $closest] [[$nearest getInst] getName]]
+}
 
 # Each partition's clock pin is fed from the root by a buffer of its own
 # beside the pin, since its registers lie a whole tree below it.
