@@ -141,7 +141,29 @@ eco-checks-%: eco-views-%
 	  --placed $(ECO_DIR)/$*/pnr/gsoa_$(eco_level_$*)/final.def --settings flow/$(eco_level_$*)/setup.tcl \
 	  > $(CHECKS_DIR)/$*/floorplan.log 2>&1 || status=1; \
 	grep -v '^PASS scan/chain\|^PASS pin_density' $(CHECKS_DIR)/$*/floorplan.log; \
+	if grep -q '^# except list: written' $(call eco_config,$*); then \
+	  python3 scripts/frozen_except.py --check --log $(call eco_log,$*) --config $(call eco_config,$*) || status=1; fi; \
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-scan check-reset-x-netlist check-levels \
 	  PNR_DIR=$(call eco_folder,$*) CHECKS_DIR=$(CHECKS_DIR)/$* || status=1; \
 	exit $$status
 
+
+# The [frozen] except list of a revision names the cells that its layout change replaced and moved, which follow the
+# base's layout, so it is written from the change's log and checked against it with the revision's own checks.
+eco_log = $(ECO_DIR)/$(1)/pnr/gsoa_$(eco_level_$(1))/functional_eco.log
+eco_config = signoff/gsoa_$(eco_level_$(1))_$(1).toml
+frozen-except-%: eco-layout-%
+	python3 scripts/frozen_except.py --log $(call eco_log,$*) --config $(call eco_config,$*)
+
+check-frozen-except-%: eco-layout-%
+	python3 scripts/frozen_except.py --check --log $(call eco_log,$*) --config $(call eco_config,$*)
+
+# the check must refuse a list that its log no longer gives
+check-bad-frozen-except:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if python3 scripts/frozen_except.py --check --log tests/cases/checks_bad/frozen_except.log \
+		--config tests/cases/checks_bad/frozen_stale.toml > $(CHECKS_DIR)/bad/frozen_except.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/frozen_except.log; echo "frozen_except passed a stale list"; exit 1; fi
+	@grep '^FAIL' $(CHECKS_DIR)/bad/frozen_except.log
+
+.PHONY: check-bad-frozen-except
