@@ -8,6 +8,7 @@ include formal/model.mk
 include tools/checks.mk
 include scripts/checks.mk
 include eco/eco.mk
+include scripts/handoff.mk
 
 
 LEVELS = gsoa_slice gsoa_merge gsoa
@@ -65,7 +66,7 @@ runs-pictures: pictures-slice pictures-merge pictures-top
 	convert $(PNR_DIR)/gsoa_slice/spares.png -resize 320x -colors 16 runs/gsoa_slice_spares.png
 
 # the project's own checks, each also seen to refuse a bad input
-check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except
+check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc
 
 checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels check-spares
 
@@ -120,7 +121,8 @@ signoff-%:
 eco: eco-bench-eco_a eco-bench-eco_b eco-views-eco_a eco-views-eco_b equivalence-eco-eco_a equivalence-eco-eco_b
 
 # Hand-off views of each revision and level: GDS, LEF, Liberty, netlist, SPEF and SDC, under
-# build/handoff/REVISION/LEVEL. The SPEF is the sign-off run's, so make signoff comes first.
+# build/handoff/REVISION/LEVEL. The SPEF is the sign-off run's, so make signoff comes first. The SDC of each mode
+# is written from the final database so that it stands alone, and is read back with these views.
 HANDOFF_DIR = build/handoff
 handoff_rows = base:gsoa_slice:$(PNR_DIR)/gsoa_slice:gsoa_slice:$(ABSTRACT_DIR) \
 	base:gsoa_merge:$(PNR_DIR)/gsoa_merge:gsoa_merge:$(ABSTRACT_DIR) \
@@ -136,9 +138,11 @@ handoff: final-slice final-merge views-top eco-views-eco_a eco-views-eco_b
 	  out=$(HANDOFF_DIR)/$$revision/$$level; \
 	  rm -rf $$out; mkdir -p $$out; \
 	  cp $$layout/final.gds $$layout/final.v $(SIGNOFF_DIR)/$$run/parasitics/*.spef $$out/ || exit 1; \
-	  cp constraints/$$level.sdc constraints/ports.tcl $$out/ || exit 1; \
 	  cp $$views/$$level.lef $$views/$${level}_ss.lib $$views/$${level}_tt.lib $$views/$${level}_ff.lib $$out/ || exit 1; \
-	  echo "$$out: $$(ls $$out | tr '\n' ' ')"; \
+	done
+	$(MAKE) --no-print-directory handoff-sdc
+	@for row in $(handoff_rows); do \
+	  IFS=: read revision level rest <<< "$$row"; echo "$(HANDOFF_DIR)/$$revision/$$level: $$(ls $(HANDOFF_DIR)/$$revision/$$level | tr '\n' ' ')"; \
 	done
 
 .PHONY: runs-pictures ci ci-function ci-mutants ci-slice ci-early ci-checks check-bad checks signoff signoff-base eco handoff release
