@@ -6,24 +6,7 @@ set parasitics $::env(FLAT_SPEFS)
 set sdc $::env(FLAT_SDC)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-proc fail_run {text} {
-  puts "FAIL run: the check could not run: $text"
-  puts "FAILED: 1 failures"
-  exit 1
-}
-
-proc report_text {command} {
-  uplevel #0 [list with_output_to_variable ::report_text $command]
-  return $::report_text
-}
-
-set failures 0
-proc check {name passed detail} {
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-  if {!$passed} {
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] timer_common.tcl]
 
 foreach path [concat $netlists [dict values $parasitics] [list $sdc]] {
   if {![file readable $path]} {
@@ -134,18 +117,7 @@ if {[llength $split]} {
 }
 
 # setup and hold
-proc figure {command pattern} {
-  set text [report_text $command]
-  if {![regexp $pattern $text -> value]} {
-    fail_run "no figure in the output of $command: $text"
-  }
-  return $value
-}
-set number {(-?[0-9.]+(?:e[-+]?[0-9]+)?)}
-set setup_wns [figure {report_worst_slack -max -digits 2} "worst slack max $number"]
-set setup_tns [figure {report_tns -max -digits 2} "tns max $number"]
-set hold_wns [figure {report_worst_slack -min -digits 2} "worst slack min $number"]
-set hold_tns [figure {report_tns -min -digits 2} "tns min $number"]
+lassign [slack_figures] setup_wns setup_tns hold_wns hold_tns
 check setup [expr {$setup_wns >= 0}] "worst slack $setup_wns ps, total $setup_tns ps"
 check hold [expr {$hold_wns >= 0}] "worst slack $hold_wns ps, total $hold_tns ps"
 if {$setup_wns < 0} {

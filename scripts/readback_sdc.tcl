@@ -6,29 +6,7 @@ set sdc $::env(READBACK_SDC)
 set partition_views $::env(READBACK_VIEWS)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-proc fail_run {text} {
-  puts "FAIL run: the readback could not run: $text"
-  puts "FAILED: 1 failures"
-  exit 1
-}
-
-set failures 0
-proc check {name passed detail} {
-  puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
-  if {!$passed} {
-    incr ::failures
-  }
-}
-
-proc captured {command} {
-  sta::redirect_string_begin
-  set code [catch {uplevel #0 $command} message]
-  set text [sta::redirect_string_end]
-  if {$code} {
-    append text "\nError: $message"
-  }
-  return $text
-}
+source [file join [file dirname [info script]] timer_common.tcl]
 
 foreach path [concat [list $netlist $parasitics $sdc] $partition_views] {
   if {![file readable $path]} {
@@ -98,7 +76,7 @@ if {[catch {read_spef $parasitics} message]} {
 
 # the file alone, in a session that has no mode and no helper
 unset -nocomplain ::env(SIGNOFF_MODE)
-set text [captured [list read_sdc $sdc]]
+set text [report_text [list read_sdc $sdc]]
 set faults [lsearch -all -inline -regexp [split $text "\n"] {^(Warning|Error)}]
 check sdc [expr {[llength $faults] == 0}] \
   "[llength $faults] warnings or errors while reading[expr {[llength $faults] ? ", such as [lindex $faults 0]" : ""}]"
@@ -110,7 +88,7 @@ if {![llength [all_clocks]]} {
 }
 
 # every endpoint timed and every register clocked
-set text [captured {check_setup -verbose -unconstrained_endpoints -no_clock}]
+set text [report_text {check_setup -verbose -unconstrained_endpoints -no_clock}]
 set unconstrained 0
 if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
   set unconstrained $count
@@ -123,7 +101,7 @@ if {[llength $gaps]} {
 }
 
 # the other findings, such as an input that a max delay alone bounds, are noted
-set text [captured {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}]
+set text [report_text {check_setup -verbose -no_input_delay -no_output_delay -multiple_clock -loops -generated_clocks}]
 foreach line [split $text "\n"] {
   if {[string trim $line] ne ""} {
     puts "NOTE check_setup: [string trim $line]"
@@ -131,18 +109,7 @@ foreach line [split $text "\n"] {
 }
 
 # setup and hold
-proc figure {command pattern} {
-  set text [captured $command]
-  if {![regexp $pattern $text -> value]} {
-    fail_run "no figure in the output of $command: $text"
-  }
-  return $value
-}
-set number {(-?[0-9.]+(?:e[-+]?[0-9]+)?)}
-set setup_wns [figure {report_worst_slack -max -digits 2} "worst slack max $number"]
-set setup_tns [figure {report_tns -max -digits 2} "tns max $number"]
-set hold_wns [figure {report_worst_slack -min -digits 2} "worst slack min $number"]
-set hold_tns [figure {report_tns -min -digits 2} "tns min $number"]
+lassign [slack_figures] setup_wns setup_tns hold_wns hold_tns
 puts "INFO setup: worst slack $setup_wns ps, total $setup_tns ps"
 puts "INFO hold: worst slack $hold_wns ps, total $hold_tns ps"
 

@@ -354,6 +354,21 @@ proc detach_macro_clocks {pins} {
 # the net above the leaf of the nearest register, so that it is clocked with
 # the registers. Its clock pins load 25 fF each, which a leaf net shared with
 # registers cannot drive at the clock slew limit.
+# the clock pin nearest a point, and its distance
+proc nearest_clock_pin {x y clocks} {
+  set nearest ""
+  set closest 0
+  foreach clock $clocks {
+    lassign [$clock getAvgXY] found clock_x clock_y
+    set distance [expr {abs($clock_x - $x) + abs($clock_y - $y)}]
+    if {$nearest eq "" || $distance < $closest} {
+      set nearest $clock
+      set closest $distance
+    }
+  }
+  return [list $nearest $closest]
+}
+
 proc attach_macro_clocks {iterms master} {
   set block [ord::get_db_block]
   set registers {}
@@ -377,15 +392,7 @@ proc attach_macro_clocks {iterms master} {
     }
     set x [expr {$sum_x / [llength $pins]}]
     set y [expr {$sum_y / [llength $pins]}]
-    set nearest ""
-    foreach clock $registers {
-      lassign [$clock getAvgXY] found register_x register_y
-      set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-      if {$nearest eq "" || $distance < $closest} {
-        set nearest $clock
-        set closest $distance
-      }
-    }
+    lassign [nearest_clock_pin $x $y $registers] nearest closest
     if {$nearest eq ""} {
       error "no register clock pin to hang $name on"
     }

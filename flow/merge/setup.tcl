@@ -50,14 +50,6 @@ set spare_units {
   } 1
 }
 set spare_clearance 3.0
-set spare_flavor L
-set spare_clock clk
-# The kit has no 2:1 mux cell, so an AO22 with one of the group's inverters on
-# its select stands in for one. The count is derived in the specification.
-set spare_mix {
-  INVx1 4 NAND2x1 2 NAND3x1 1 NOR2x1 2 NOR3x1 1 AOI21x1 2 AOI22x1 1
-  OAI21x1 2 OAI22x1 2 AO22x1 1 BUFx2 3 HB2xp67 2 SDFHx1 1
-}
 
 # placement
 set place_density 0.60

@@ -30,15 +30,7 @@ foreach inst [$block getInsts] {
 }
 foreach spare $spare_clocks {
   lassign [$spare getAvgXY] found x y
-  set nearest ""
-  foreach clock $leaves {
-    lassign [$clock getAvgXY] found leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest eq "" || $distance < $closest} {
-      set nearest $clock
-      set closest $distance
-    }
-  }
+  lassign [nearest_clock_pin $x $y $leaves] nearest closest
   $spare connect [$nearest getNet]
   puts [format "clock: %s on %s, %.1f um from %s" [[$spare getInst] getName] [[$nearest getNet] getName] \
     [microns $closest] [[$nearest getInst] getName]]
