@@ -48,6 +48,14 @@ set absorb_forms {
   NOR2 NOR3x2_ASAP7_75t_SL
 }
 
+# a gate that takes both readies takes both early terms
+set absorb_pair_forms {
+  AND2 OA22x2_ASAP7_75t_SL
+  NAND2 OAI22x1_ASAP7_75t_SL
+  AND3 OA221x2_ASAP7_75t_SL
+  NAND3 OAI221xp5_ASAP7_75t_SL
+}
+
 # gates behind the input buffers that reach only a port's own valid and
 # event registers get that port's ready again
 set patch_keep {

@@ -435,6 +435,40 @@ if {[info exists patch_absorb]} {
       set output [[gate_output $gate] getNet]
       set location [$gate getLocation]
       lappend replaced_nets $ready $output {*}$others
+
+      # A gate that takes both readies takes both early terms, in the form
+      # of its family in absorb_pair_forms; it is then done for both ports.
+      set pair {}
+      foreach {other other_early} $patch_absorb {
+        set other_net [port_net $other]
+        if {$other ne $name && [lsearch -exact $others $other_net] >= 0} {
+          set pair [list $other_net [dict get $nets $other_early]]
+          set others [lsearch -all -inline -not -exact $others $other_net]
+        }
+      }
+      if {[llength $pair]} {
+        if {![info exists absorb_pair_forms] || ![dict exists $absorb_pair_forms $family]} {
+          error "[$gate getName] ($master) takes both readies, and absorb_pair_forms has no form for its family"
+        }
+        set form [dict get $absorb_pair_forms $family]
+        lassign $pair other_net other_early_net
+        switch $family {
+          AND2 - NAND2 {
+            lappend added [new_gate $form [$gate getName] [list A1 $ready A2 $early_net B1 $other_net B2 $other_early_net Y $output]]
+          }
+          AND3 - NAND3 {
+            lappend added [new_gate $form [$gate getName] [list A1 $ready A2 $early_net B1 $other_net B2 $other_early_net C [lindex $others 0] Y $output]]
+          }
+          default {
+            error "no pin order for both readies on the family $family of [$gate getName]"
+          }
+        }
+        dict set replaced $output $location
+        puts "eco: [$gate getName] ($master) is replaced by $form, which takes both early terms"
+        odb::dbInst_destroy $gate
+        continue
+      }
+
       switch $family {
         INV {
           set index 0
