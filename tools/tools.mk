@@ -105,9 +105,11 @@ equivalence-slice-placed:
 
 .PHONY: equivalence-slice-placed
 
-# the logic of a functional change, alone, for the layout script that adds it to the routed database
+# the logic of a functional change, alone, for the layout script that adds it to the routed database;
+# a fifth argument lists the only cells that it may take, the spare cells of a metal-only change
 patch_liberty = $(filter-out %fakeregfile_128x64.lib %fakeregfile_32x46.lib,$(SYNTH_LIBERTY))
-patch_command = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBERTY='$(patch_liberty)' $(GATESYN) tools/patch_synth.tcl $(1) $(2) $(3) $(4)
+patch_command = SYNTH_THREADS=$(TOOL_THREADS) SYNTH_LIBERTY='$(patch_liberty)' $(if $(5),SYNTH_CELLS='$(5)') \
+	$(GATESYN) tools/patch_synth.tcl $(1) $(2) $(3) $(4)
 
 # a revision's final netlist, with its chains stitched, against the revision's RTL; the netlist is
 # copied so that the inner make call, which sees the revision's design files, has no rule back into the layout
