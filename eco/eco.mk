@@ -6,6 +6,12 @@ eco_level_eco_a = merge
 eco_level_eco_b = slice
 eco_other_eco_a = gsoa_slice
 eco_other_eco_b = gsoa_merge
+# eco_a adds and resizes cells; eco_b is made in wires and vias alone, from the spare cells of the base
+eco_layout_eco_a = functional_eco
+eco_layout_eco_b = metal_eco
+
+# the spare cells that a routed netlist carries, but its ties and flops, onto which a metal-only patch is mapped
+spare_cells = $(sort $(filter-out TIE% SDF%,$(shell sed -n 's/^ *\([A-Za-z0-9]*_ASAP7_75t_[A-Z]*\) spare_.*/\1/p' $(1))))
 
 $(ECO_DIR)/%/sources.sha256: eco_always
 	$(call content_stamp,$(wildcard eco/$*/*.patch eco/$*/bench.txt) $(wildcard rtl/*.sv rtl/models/*.v tb/*.sv) scripts/eco_design.py $(foreach level,gsoa gsoa_slice gsoa_merge,designs/$(level).json),$*)
@@ -43,22 +49,24 @@ eco-synth-$(1): $(ECO_DIR)/$(1)/applied
 
 # the logic of the change alone, where the revision gives it as RTL; a revision may list its cells instead
 eco_$(1)_patch = $(if $(wildcard eco/$(1)/patch.sv),$(ECO_DIR)/$(1)/patch/patch.v)
-$(ECO_DIR)/$(1)/patch/patch.v: eco/$(1)/patch.sv eco/$(1)/patch.sdc eco/$(1)/connect.tcl tools/patch_synth.tcl
+eco_$(1)_spares = $(if $(filter metal_eco,$(eco_layout_$(1))),$(PNR_DIR)/gsoa_$(eco_level_$(1))/final.v)
+$(ECO_DIR)/$(1)/patch/patch.v: eco/$(1)/patch.sv eco/$(1)/patch.sdc eco/$(1)/connect.tcl tools/patch_synth.tcl $$(eco_$(1)_spares)
 	@mkdir -p $$(@D)
-	$$(call patch_command,$$(shell sed -n 's/^set patch_module //p' eco/$(1)/connect.tcl),eco/$(1)/patch.sv,eco/$(1)/patch.sdc,$$@) \
+	$$(call patch_command,$$(shell sed -n 's/^set patch_module //p' eco/$(1)/connect.tcl),eco/$(1)/patch.sv,eco/$(1)/patch.sdc,$$@,$$(if $$(eco_$(1)_spares),$$(call spare_cells,$$(eco_$(1)_spares)))) \
 	  > $$(@D)/synth.log 2>&1 || { tail -n 20 $$(@D)/synth.log; exit 1; }
 
 # the change on the base's routed database
 $$(eco_$(1)_build)/final.stamp: $(PNR_DIR)/$$(eco_$(1)_design)/final.odb $$(eco_$(1)_patch) pnr_always
-	$$(call stage_stamp,$(PNR_DIR)/$$(eco_$(1)_design)/final.odb $(PNR_DIR)/$$(eco_$(1)_design)/final.spef $$(eco_$(1)_patch) eco/$(1)/connect.tcl \
-	  constraints/$$(eco_$(1)_design).sdc flow/common/functional_eco.tcl $$(call stage_scripts,$(eco_level_$(1))),$$(PNR))
+	$$(call stage_stamp,$(PNR_DIR)/$$(eco_$(1)_design)/final.odb $(PNR_DIR)/$$(eco_$(1)_design)/final.spef \
+	  $$(if $$(eco_$(1)_spares),$(PNR_DIR)/$$(eco_$(1)_design)/final.def) $$(eco_$(1)_patch) eco/$(1)/connect.tcl \
+	  constraints/$$(eco_$(1)_design).sdc flow/common/$(eco_layout_$(1)).tcl flow/common/eco_procs.tcl $$(call stage_scripts,$(eco_level_$(1))),$$(PNR))
 
 $$(eco_$(1)_build)/final.odb $$(eco_$(1)_build)/final.def $$(eco_$(1)_build)/final.v &: $$(eco_$(1)_build)/final.stamp
 	FLOW_HOME=$$(FLOW_HOME) FLOW_LEVEL=$(eco_level_$(1)) FLOW_BUILD=$$(eco_$(1)_build) FLOW_SDC=constraints/$$(eco_$(1)_design).sdc \
 	  FLOW_CORNERS="ss ff" FLOW_ABSTRACTS=$$(ABSTRACT_DIR) ECO_BASE=$(PNR_DIR)/$$(eco_$(1)_design)/final.odb ECO_BASE_SPEF=$(PNR_DIR)/$$(eco_$(1)_design)/final.spef \
-	  ECO_PATCH_NETLIST=$$(eco_$(1)_patch) ECO_CONNECT=eco/$(1)/connect.tcl ECO_NAME=$(1) \
-	  $$(PNR) flow/common/functional_eco.tcl > $$(eco_$(1)_build)/functional_eco.log 2>&1 \
-	  || { tail -n 30 $$(eco_$(1)_build)/functional_eco.log; exit 1; }
+	  ECO_BASE_DEF=$(PNR_DIR)/$$(eco_$(1)_design)/final.def ECO_PATCH_NETLIST=$$(eco_$(1)_patch) ECO_CONNECT=eco/$(1)/connect.tcl ECO_NAME=$(1) \
+	  $$(PNR) flow/common/$(eco_layout_$(1)).tcl > $$(eco_$(1)_build)/$(eco_layout_$(1)).log 2>&1 \
+	  || { tail -n 30 $$(eco_$(1)_build)/$(eco_layout_$(1)).log; exit 1; }
 
 $$(eco_$(1)_build)/final.gds: $$(eco_$(1)_build)/final.def flow/common/stream.py
 	$$(STREAM) -rd tech=$$(ASAP7_PLATFORM)/KLayout/asap7.lyt -rd def_file=$$< -rd top=$$(eco_$(1)_design) -rd out=$$@ \
@@ -150,7 +158,7 @@ eco-checks-%: eco-views-%
 
 # The [frozen] except list of a revision names the cells that its layout change replaced and moved, which follow the
 # base's layout, so it is written from the change's log and checked against it with the revision's own checks.
-eco_log = $(ECO_DIR)/$(1)/pnr/gsoa_$(eco_level_$(1))/functional_eco.log
+eco_log = $(ECO_DIR)/$(1)/pnr/gsoa_$(eco_level_$(1))/$(eco_layout_$(1)).log
 eco_config = signoff/gsoa_$(eco_level_$(1))_$(1).toml
 frozen-except-%: eco-layout-%
 	python3 scripts/frozen_except.py --log $(call eco_log,$*) --config $(call eco_config,$*)

@@ -7,11 +7,12 @@ synth = "build/eco/eco_b/synth/gsoa_slice/synth.v"
 def = "build/eco/eco_b/pnr/gsoa_slice/final.def"
 gds = "build/eco/eco_b/pnr/gsoa_slice/final.gds"
 
-# the change is made on the base's routed database, whose cells, clock tree and pins stay where they are
+# The change is made in wires and vias on the base's routed database, from its spare cells, so every cell,
+# fillers included, stays as it is.
 [frozen]
 start = "build/pnr/gsoa_slice/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-reason = "eco_b changes only the admission logic of the intake, after netlist freeze"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "eco_b changes only the admission logic of the intake, after netlist freeze, as a metal-only revision"
 
 [[mode]]
 name = "func"

@@ -1,6 +1,7 @@
 set patch_module gsoa_eco_b_admit
 
-# patch inputs: the registers whose inverted outputs they take
+# patch inputs: the registers whose inverted outputs they take, and the other
+# pins of the base's gate that the patch stands in for
 set patch_inputs {
   head_max_n[0] {register u_intake.buffer_head[166]}
   head_max_n[1] {register u_intake.buffer_head[167]}
@@ -23,10 +24,42 @@ set patch_inputs {
   head_first_n {register u_intake.buffer_head[163]}
   head_empty_n {register u_intake.buffer_head[165]}
   ring_room_n {register u_intake.ring_room}
+  gate_a1 {gate_input u_intake.ring_room OA211x2_ASAP7_75t_R A1}
+  gate_b {gate_input u_intake.ring_room OA211x2_ASAP7_75t_R B}
+  gate_c {gate_input u_intake.ring_room OA211x2_ASAP7_75t_R C}
 }
 
-# the patch output takes over every load of the register's output but its
-# own hold logic and the scan chain
+# The patch stands in for the gate where the register's inverter meets the
+# other terms of the start, so that the compare reaches the start through two
+# gates less (that inverter and that gate). The true ring room takes over the
+# inverter's other loads, and the inverted one the register's other loads but
+# its own hold logic and the scan chain.
 set patch_outputs {
+  start_terms {gate u_intake.ring_room OA211x2_ASAP7_75t_R}
+  ring_room_start {inverter u_intake.ring_room}
   ring_room_start_n {register u_intake.ring_room}
+}
+
+# The compare's registers keep the patch and their scan successor on their
+# outputs, and their other loads, which have slack to spare, move behind a
+# spare buffer.
+set spare_buffers {
+  BUFx2_ASAP7_75t_L u_intake.ring_free[0]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[1]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[2]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[3]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[4]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[5]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[6]
+  BUFx2_ASAP7_75t_L u_intake.ring_free[7]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[166]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[167]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[168]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[169]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[170]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[171]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[172]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[173]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[174]
+  BUFx2_ASAP7_75t_L u_intake.buffer_head[175]
 }

@@ -14,44 +14,8 @@ set db [ord::get_db]
 source $::env(ECO_CONNECT)
 set prefix $::env(ECO_NAME)
 
-# patch netlist
-proc read_patch {path module} {
-  set text [read [open $path]]
-  if {![regexp "module $module\\s*\\((.*?)\\);(.*?)endmodule" $text -> ports body]} {
-    error "no module $module in $path"
-  }
-  set cells {}
-  foreach {whole master name pins} [regexp -all -inline {\n\s*(\w+)\s+(\S+)\s*\(((?:\s*\.\w+\([^()]*\),?)+)\s*\);} $body] {
-    set connections {}
-    foreach {whole pin net} [regexp -all -inline {\.(\w+)\(([^()]*)\)} $pins] {
-      lappend connections $pin [string trim $net]
-    }
-    lappend cells [list $master $name $connections]
-  }
-  if {![llength $cells]} {
-    error "no cells in $module"
-  }
-  return $cells
-}
-
-# a register's only output, found by its name as the synthesis wrote it
-proc register_output {name} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first "$name\$" [string map {\\ {}} [$inst getName]]] == 0} {
-      lappend found [$inst getName]
-    }
-  }
-  if {[llength $found] != 1} {
-    error "register $name matches [llength $found] instances"
-  }
-  set inst [[ord::get_db_block] findInst [lindex $found 0]]
-  set output [$inst findITerm QN]
-  if {$output eq "NULL" || [$inst findITerm Q] ne "NULL"} {
-    error "register $name has no single inverted output"
-  }
-  return [list $inst [$output getNet]]
-}
+# patch netlists, registers and their reach
+source $flow_dir/common/eco_procs.tcl
 
 # the base's own worst setup slack, from its routed parasitics
 define_process_corner -ext_model_index 0 X
@@ -82,37 +46,6 @@ proc port_net {name} {
     return [[$buffer findITerm Y] getNet]
   }
   return $net
-}
-
-# registers that a cell reaches through logic alone, by name
-set reach [dict create]
-proc registers_reached {inst} {
-  global reach
-  set name [$inst getName]
-  if {[dict exists $reach $name]} {
-    return [dict get $reach $name]
-  }
-  dict set reach $name {}
-  set found {}
-  foreach output [$inst getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach iterm [[$output getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      if {[[$load getMaster] isSequential] || [[$load getMaster] isBlock]} {
-        lappend found [lindex [split [string map {\\ {}} [$load getName]] \$] 0]
-      } else {
-        lappend found {*}[registers_reached $load]
-      }
-    }
-  }
-  set found [lsort -unique $found]
-  dict set reach $name $found
-  return $found
 }
 
 # Pins behind a net, through its buffers and inverters, whose whole fan-out
@@ -284,7 +217,7 @@ proc enable_condition {group ports} {
 # condition of a load enable
 proc input_net {kind args} {
   switch $kind {
-    register {return [lindex [register_output {*}$args] 1]}
+    register {return [[lindex [register_output {*}$args] 1] getNet]}
     port {return [port_net {*}$args]}
     condition {return [enable_condition {*}$args]}
   }
@@ -337,6 +270,7 @@ dict for {port target} $patch_outputs {
   dict set nets $port $net
   if {$kind eq "register"} {
     lassign [register_output [lindex $target 1]] inst old
+    set old [$old getNet]
     set own [lindex [split [string map {\\ {}} [$inst getName]] \$] 0]
     foreach iterm [$old getITerms] {
       set load [$iterm getInst]
