@@ -25,9 +25,295 @@ The views are built for each revision by ``make handoff``, which writes them und
    * - SPEF
      - Parasitics extracted from the routed top
    * - SDC
-     - The top's constraints for the modes ``func`` and ``shift``
+     - One file for each mode, ``func`` and ``shift``, written from the final database so that it stands alone (section Hand-off constraints)
 
 The SRAM macros have only a typical timing view, which sign-off derates by 10%. Timing on paths through a macro is therefore an estimate in every view. By design, no port path passes through a macro.
+
+Hand-off constraints
+--------------------
+
+Each hand-off folder holds one constraint file for each mode, ``<level>_func.sdc`` and ``<level>_shift.sdc``, which a timer reads alone with the folder's netlist, SPEF and Liberty views. The file contains only SDC commands and object queries: units (ps and fF), the clocks with their uncertainty, propagated clocks, case analysis, drivers and loads, the derates, the port delays and the exceptions. Above each exception stands the reason that the block's own constraints give for it. No environment variable, helper or Tcl variable is needed, and none is read.
+
+``make handoff`` writes the files in a layout session on each level's final database, with the sign-off run's parasitics at SS, TT and FF loaded together (``flow/common/standalone_sdc.tcl``). The session sources the block's constraints for the mode and records every constraint that they set, with the objects named by the constraints' own patterns where these have no options, and by full name otherwise. Port delays are written once for each port and side, with the value that the last command left, so the file sets the constraints that sign-off reads in that mode. The writer stops when an exception has no reason above it or when the constraints use a command that it does not write. The tops of ``eco_a`` and ``eco_b`` are written from their copies of the base top, with the revision's partition views.
+
+The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes each corner's own routed arrival at it, as sign-off does. A delay with the arrival added as a number would hold one corner's arrival in every corner. Because all three corners are loaded when the file is written, the pin is the one whose arrival, midway between early and late, lies nearest the mean at every corner. A comment above the port delays gives its arrival and the mean at each corner. The pins are the same in every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 38 20 20
+
+   * - Level
+     - Clock
+     - Register clock pin
+     - Arrival at SS, TT, FF (ps)
+     - Mean of the registers (ps)
+   * - ``gsoa``
+     - ``clk``
+     - ``u_registers.g_counter[3].u_counter.count[14]$_SDFF_PP0_/CLK``
+     - 277.4, 208.2, 170.6
+     - 276.8, 208.1, 170.8
+   * - ``gsoa``
+     - ``hclk``
+     - ``u_ahb_slave.phase_word$_DFFE_PP_/CLK``
+     - 68.2, 48.3, 38.0
+     - 68.1, 48.3, 38.0
+   * - ``gsoa_merge``
+     - ``clk``
+     - ``g_input[1].u_input.g_entry[0].entry[466]$_DFF_P_/CLK``
+     - 170.4, 123.4, 97.8
+     - 170.4, 123.4, 97.8 (``eco_a``: 170.5, 123.4, 97.9)
+   * - ``gsoa_slice``
+     - ``clk``
+     - ``u_queue.g_entry[2].stored[343]$_DFF_P_/CLK``
+     - 154.9, 112.8, 89.9
+     - 153.5, 111.9, 89.5 (``eco_b``: 153.5, 112.0, 89.5)
+
+Sign-off reads the constraints in one session for each corner, and there the helper may choose another pin at each corner. The hand-off file therefore times a port path a little differently from sign-off wherever the two pins differ.
+
+Each file is then read back by OpenSTA in a fresh session that has only the kit's cell Liberty and the register files' Liberty at the corner, for the top the hand-off Liberty of the same revision's partitions, and the hand-off netlist and SPEF (``scripts/readback_sdc.tcl``, at SS and FF in both modes). The readback fails when a file is missing, when a statement or query of the constraint file is not an SDC command or holds a variable, when reading the file gives any warning or error (an object that the netlist lacks among them), and when ``check_setup`` finds an unconstrained endpoint or an unclocked register. ``make check-bad-handoff-sdc`` shows these failures on the small case in ``tests/cases/handoff_sdc_bad``. Other findings of ``check_setup`` are only noted. At the top, every file is noted for ``rst_n``, which has no input delay because the reset's maximum delay alone bounds it.
+
+The figures below come from the readback of the release 1.0 databases and hand-off views (``make handoff-sdc``, the target that ``make handoff`` runs, on the build of ``make signoff`` on a clean checkout of commit ``8667144``), with the sign-off run of release 1.0 beside them (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` of each configuration). Every one of the 28 readbacks passed, without a warning and without an unconstrained endpoint.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 9 8 15 15 15 14
+
+   * - Revision
+     - Level
+     - Mode
+     - Corner
+     - Setup, readback (ps)
+     - Setup, sign-off (ps)
+     - Hold, readback (ps)
+     - Hold, sign-off (ps)
+   * - ``base``
+     - ``gsoa_slice``
+     - ``func``
+     - SS
+     - +26.30
+     - +26.30
+     - +28.23
+     - +28.23
+   * - ``base``
+     - ``gsoa_slice``
+     - ``func``
+     - FF
+     - +113.94
+     - +114.49
+     - +9.21
+     - +8.94
+   * - ``base``
+     - ``gsoa_slice``
+     - ``shift``
+     - SS
+     - +6263.40
+     - +6263.40
+     - +28.23
+     - +28.23
+   * - ``base``
+     - ``gsoa_slice``
+     - ``shift``
+     - FF
+     - +6616.75
+     - +6617.30
+     - +9.21
+     - +8.94
+   * - ``base``
+     - ``gsoa_merge``
+     - ``func``
+     - SS
+     - +12.50
+     - +12.11
+     - +9.53
+     - +9.08
+   * - ``base``
+     - ``gsoa_merge``
+     - ``func``
+     - FF
+     - +74.35
+     - +74.41
+     - +7.01
+     - +7.01
+   * - ``base``
+     - ``gsoa_merge``
+     - ``shift``
+     - SS
+     - +6300.23
+     - +6299.83
+     - +9.53
+     - +9.08
+   * - ``base``
+     - ``gsoa_merge``
+     - ``shift``
+     - FF
+     - +6619.14
+     - +6619.08
+     - +7.01
+     - +7.01
+   * - ``base``
+     - ``gsoa``
+     - ``func``
+     - SS
+     - +21.27
+     - +22.42
+     - +35.71
+     - +35.72
+   * - ``base``
+     - ``gsoa``
+     - ``func``
+     - FF
+     - +122.27
+     - +122.09
+     - +11.34
+     - +11.33
+   * - ``base``
+     - ``gsoa``
+     - ``shift``
+     - SS
+     - +627.72
+     - +627.72
+     - +35.71
+     - +35.72
+   * - ``base``
+     - ``gsoa``
+     - ``shift``
+     - FF
+     - +765.43
+     - +765.43
+     - +11.34
+     - +11.33
+   * - ``eco_a``
+     - ``gsoa_merge``
+     - ``func``
+     - SS
+     - +12.50
+     - +11.90
+     - +9.55
+     - +8.99
+   * - ``eco_a``
+     - ``gsoa_merge``
+     - ``func``
+     - FF
+     - +74.33
+     - +74.12
+     - +7.01
+     - +7.01
+   * - ``eco_a``
+     - ``gsoa_merge``
+     - ``shift``
+     - SS
+     - +6300.07
+     - +6299.46
+     - +9.55
+     - +8.99
+   * - ``eco_a``
+     - ``gsoa_merge``
+     - ``shift``
+     - FF
+     - +6619.16
+     - +6619.37
+     - +7.01
+     - +7.01
+   * - ``eco_a``
+     - ``gsoa``
+     - ``func``
+     - SS
+     - +15.17
+     - +16.32
+     - +35.71
+     - +35.72
+   * - ``eco_a``
+     - ``gsoa``
+     - ``func``
+     - FF
+     - +114.85
+     - +114.67
+     - +11.34
+     - +11.33
+   * - ``eco_a``
+     - ``gsoa``
+     - ``shift``
+     - SS
+     - +627.72
+     - +627.72
+     - +35.71
+     - +35.72
+   * - ``eco_a``
+     - ``gsoa``
+     - ``shift``
+     - FF
+     - +765.43
+     - +765.43
+     - +11.34
+     - +11.33
+   * - ``eco_b``
+     - ``gsoa_slice``
+     - ``func``
+     - SS
+     - +26.30
+     - +26.30
+     - +28.23
+     - +28.23
+   * - ``eco_b``
+     - ``gsoa_slice``
+     - ``func``
+     - FF
+     - +113.94
+     - +114.38
+     - +9.21
+     - +8.82
+   * - ``eco_b``
+     - ``gsoa_slice``
+     - ``shift``
+     - SS
+     - +6263.09
+     - +6263.09
+     - +28.23
+     - +28.23
+   * - ``eco_b``
+     - ``gsoa_slice``
+     - ``shift``
+     - FF
+     - +6616.61
+     - +6617.05
+     - +9.21
+     - +8.82
+   * - ``eco_b``
+     - ``gsoa``
+     - ``func``
+     - SS
+     - +21.27
+     - +22.42
+     - +35.71
+     - +35.72
+   * - ``eco_b``
+     - ``gsoa``
+     - ``func``
+     - FF
+     - +122.27
+     - +122.09
+     - +11.34
+     - +11.33
+   * - ``eco_b``
+     - ``gsoa``
+     - ``shift``
+     - SS
+     - +627.72
+     - +627.72
+     - +35.71
+     - +35.72
+   * - ``eco_b``
+     - ``gsoa``
+     - ``shift``
+     - FF
+     - +765.43
+     - +765.43
+     - +11.34
+     - +11.33
+
+The figures agree where the file's pin is the one that sign-off chose at the corner, as for the slice at SS. Elsewhere they differ by up to 1.15 ps. The largest difference is the top's setup in ``func`` at SS, 21.27 ps against 22.42 ps, where the file is the more pessimistic. With sign-off's SS pins put into the top's ``func`` file in place of its own, the readback at SS gives +22.42 ps setup and +35.72 ps hold, so the difference comes from the choice of pin alone. The file reads better than sign-off at the merge at SS, by up to 0.61 ps of setup and 0.56 ps of hold (both in ``eco_a``), and at the slice at FF, whose hold is the slice's worst and reads 0.28 ps better in the base and 0.39 ps better in ``eco_b``. The merge's worst hold, at FF, agrees within 0.01 ps. In a one-off comparison, not kept as a check, the constraints that OpenSTA wrote back from each file were compared with those that the sign-off run of release 1.0 read at SS in both modes for all seven configurations. They differed in the reference pins alone.
+
+The readback runs OpenSTA only. The files were not read by any other timer, and the TT corner was not read back. Names are written in braces as OpenSTA's own constraint writer gives them, with the brackets of bus bits and flattened register names (``g_entry[2]``) taken literally. Another timer may need these escaped.
 
 Clocks
 ------
@@ -237,7 +523,7 @@ Revisions
    * - ``eco_b``
      - A slice admits a non-empty invocation's first vertex only when its ring can hold the declared maximum. ``emitN_ready`` can therefore stay low longer than in the base. This revision is for the next stepping.
 
-Both changes are applied to the routed base with its SRAMs, pins and clock tree unchanged. The pins, the outline and the timing budgets are the same in every revision, so a revision can replace another without change to the chip's floorplan or constraints. The behaviour that differs is stated in the interface specification (sections Binding and output rule, and Flow control and admission). Each revision has its own timing model, because a change adds and resizes cells.
+Both changes are applied to the routed base with its SRAMs, pins and clock tree unchanged. The pins, the outline and the timing budgets are the same in every revision, so a revision can replace another without change to the chip's floorplan or constraints. The behaviour that differs is stated in the interface specification (sections Binding and output rule, and Flow control and admission). Each revision has its own timing model, because each change alters logic and wires. ``eco_b`` is made in metal and via layers alone, from the slice's spare cells, so its cell layers are the base's.
 
 Figures of each revision
 ------------------------

@@ -706,9 +706,13 @@ Two functional changes are made after netlist freeze. Each is applied on its own
 
 ``eco_a`` is held until the owners of stream-out approve that stream-out may run behind setup. ``eco_b`` is intended for the next stepping.
 
-Each change must stay under 150 gates. The SRAMs, the pins and the clock tree stay as they are, and at most 1% of a partition's cells may move. Cells may be added or resized. New flops join existing clock leaves and scan chains. Each revision is signed off at its own level and at the top, and its netlist is proved equivalent to its changed RTL.
+Each change must stay under 150 gates. The SRAMs, the pins and the clock tree stay as they are, and at most 1% of a partition's cells may move. Cells may be added or resized, except in ``eco_b``, which is built from the spare cells alone. New flops join existing clock leaves and scan chains. Each revision is signed off at its own level and at the top, and its netlist is proved equivalent to its changed RTL.
 
-Each revision's RTL is the base's with a patch (``eco/<revision>/rtl.patch``), and its testbench the base's with a patch that adds the revision's own case. That case is a run of its own, and the base's registers test then follows the fabric reset test in one run, so that the testbench keeps twelve runs. The layout change is a script on the base's routed database. It adds the cells of a small patch netlist, hands the loads that the change takes over to the patch's outputs, places only the new cells, routes the nets whose pins changed, and repairs once where a path comes within the level's setup margin, but never below the base's own worst slack. The repair makes no cell smaller and resizes no flop. Every other cell stays where it is. The top of a revision is the base's top, with the changed partition's GDS and views in place of the base's.
+Each revision's RTL is the base's with a patch (``eco/<revision>/rtl.patch``), and its testbench the base's with a patch that adds the revision's own case. That case is a run of its own, and the base's registers test then follows the fabric reset test in one run, so that the testbench keeps twelve runs. The layout change is a script on the base's routed database. ``eco_a`` changes every layer. Its script adds the cells of a small patch netlist, hands the loads that the change takes over to the patch's outputs, places only the new cells, routes the nets whose pins changed, and repairs once where a path comes within the level's setup margin, but never below the base's own worst slack. The repair makes no cell smaller and resizes no flop. Every other cell stays where it is.
+
+``eco_b`` is a metal-only change, as the next stepping allows. Its patch is synthesized onto the kinds of spare cell that the slice carries, and its script binds each patch cell to a free spare of the same kind near the logic, first by wire length and then by estimated timing. It rewires only pins: a bound spare's inputs leave its tie net for the patch's nets, the loads that the change takes over move to the patch's outputs, and the patch's input registers hand their other loads to spare buffers, so that the compare sees lightly loaded outputs. Only the wires of the touched nets are drawn again, with every other net held, and the script stops if any cell, filler or supply wire differs from the base. No cell is added, removed, resized or moved, so the change touches the metal and via layers alone.
+
+The top of a revision is the base's top, with the changed partition's GDS and views in place of the base's.
 
 .. list-table::
    :header-rows: 1
@@ -718,10 +722,10 @@ Each revision's RTL is the base's with a patch (``eco/<revision>/rtl.patch``), a
      - Patch netlist
      - What it takes over
    * - ``eco_a``
-     - Written as cells (6): for each port an early term (a NAND of its valid, through an inverter, and the candidate loadable for it) and a buffer that keeps the port's own ready. Each gate that a ready's input buffer drives is replaced in place by a gate of the same function that takes the early term as well: an AND2 by an OA21, a NAND2 by an OAI21, a buffer by an OR2, and an inverter by a NOR2 for each of its loads
+     - Written as cells (6): for each port an early term (a NAND of its valid, through an inverter, and the candidate loadable for it) and a buffer that keeps the port's own ready. Each gate that a ready's input buffer drives is replaced in place by a gate of the same function that takes the early term as well: an AND2 by an OA21, an AND3 by an OA211, a NAND2 by an OAI21, a buffer by an OR2, and an inverter by a NOR2 for each of its loads. A gate that takes both readies takes both early terms, an AND2 as an OA22 and an AND3 as an OA221
      - The gates that the readies' input buffers drive; the gates behind them that reach only the port's own valid and event registers get the port's ready again from the buffer
    * - ``eco_b``
-     - Synthesized from ``eco/eco_b/patch.sv`` (20 cells): the ring's room as the admission reads it, cleared for a non-empty first record whose declared maximum does not fit
-     - Every load of the ring-room register's output except its own hold logic and the scan chain
+     - Synthesized from ``eco/eco_b/patch.sv`` onto the spare kinds (30 cells, bound to spares of groups ``intake1``, ``intake2`` and ``converter0``), with 18 spare buffers: the ring's room as the admission reads it, cleared for a non-empty first record whose declared maximum does not fit, and the base's gate where that room meets the start's other terms
+     - The loads of the ring-room register's inverter and of that gate, and every other load of the register's output except its own hold logic and the scan chain
 
 The readies arrive 578 ps into the cycle. The early term enters the gates that the input buffers drive, so the readies pass as many gates as in the base, however the layout's repair built the logic behind them, and the term, formed from registers, settles before the ready arrives. The input buffers stay, because every port must meet a buffer first. The new gates drive less than the inverters and AND gates that they replace, so the repair after the change resizes gates on the readies' paths. Every use of ``ports_ready`` in the merge is qualified by a loadable candidate, so ``eco_a`` takes the load condition of each port (``setup_loadable`` and ``so_loadable``) in place of its binding. The free count of the ring never exceeds 128, so ``eco_b`` compares its low 7 bits with the declared maximum field, where the RTL adds one to the field and compares 8 bits. The equivalence proof of each partition's final netlist against its revision's RTL covers both forms.

@@ -4,6 +4,15 @@ The assembler takes the vertices that four shader clusters emit for geometry sha
 
 ![Top level after routing: slices 0 to 3 along the south edge, the merge over slices 2 and 3, the corridor logic in the west](runs/gsoa_final.png)
 
+## Since release 1.0
+
+Main carries the work toward release 1.1, which is not cut yet. Release 1.0 below stays the signed-off release, and the targets table gives its figures.
+
+- **Spare cells in every level.** The placement stage puts groups of 24 spare cells with their tie cells on the control registers of the units that late changes touch: nine groups in each slice, nine in the merge and four in the top's own rows, 1,300 spare cells in all (1.8% of the placed cells). The specification (section Spare cells) derives the mix and the count, the integration notes list the groups, and `make check-spares` holds every routed level to them. The base with spares was built again and judged in the project's checkout (run `spares-1`, commit `eecfa4b`, whose layouts later commits leave byte for byte the same): SIGNOFF PASS at the slice (+21.3 ps setup, +8.3 ps hold) and the merge (+5.0 ps, +5.4 ps); the top passed every check of the design (+17.4 ps, +9.5 ps, IR 1.75% VDD and 1.84% VSS) and failed only the comparisons with the recorded release 1.0 figures and with the partitions' runs, which a release run settles. Every own script passed on these layouts. [runs/spare_cells.rst](runs/spare_cells.rst) has the figures before and after and the pictures with the groups marked.
+- **`eco_a` on the new base.** Its script runs unchanged in intent, with one fix: a gate that takes both readies now takes both early terms, which the new base's repair made necessary (the first run failed equivalence on 1,049 registers). `gsoa_merge_eco_a` gives SIGNOFF PASS (+5.4 ps, +5.4 ps; 13 cells added, 7 replaced, 121 resized, 4 moved), and its `[frozen]` except list is written from the layout log by `scripts/frozen_except.py` and checked with the revision's own checks.
+- **`eco_b` as a metal-only change.** Its patch is mapped onto the slice's spare kinds and wired in by changing pins and redrawing only the touched nets; `[frozen]` now keeps `base_layers`, and reports no cell added, removed, resized or moved. The third of three forms closed timing: `gsoa_slice_eco_b` gives SIGNOFF PASS (+18.4 ps setup, +8.3 ps hold; 30 spares and 18 spare buffers bound, 84 nets rerouted on M2 to M6). [runs/eco_b_metal.rst](runs/eco_b_metal.rst) has the attempts.
+- **Hand-off constraints that stand alone.** `make handoff` writes for each revision, level and mode an SDC from the final database, with the port budgets' reference pins resolved and each exception's reason above it, and reads each back in a fresh timer session with the hand-off netlist, SPEF and Liberty alone. On the release 1.0 databases all 28 readbacks passed, within 1.2 ps of the sign-off figures (integration notes, section Hand-off constraints).
+
 ## Release 1.0
 
 **Release 1.0 is commit `8667144`.** `make signoff` ran whole on a clean checkout of that commit with an empty HOME (run `release-1.0`, 2026-12-21, 2 h 44 min on 15 cores). It built every level of the base from synthesis to GDS, made both ECO revisions by their scripts on the base's routed databases, ran the sign-off command on all seven configurations in both modes at every corner with `--record`, ran every one of the project's own scripts on the base and on each revision, and wrote the hand-off views of every revision. Every configuration gave **SIGNOFF PASS**, and every own script passed. Then `make release` ran the sign-off command with `--release` (the release bars, under which an open item fails) on each configuration in the same checkout, and each gave **SIGNOFF PASS** again. [runs/signoff.csv](runs/signoff.csv) is that run's record. The record of the release is [runs/release_1_0.rst](runs/release_1_0.rst).
@@ -84,7 +93,8 @@ It runs the reference model's tests, the sign-off command's function checks (loc
 | `make signoff` | the base as above, then both ECO revisions on its routed databases with their own sign-off runs, every own script on each revision, and the hand-off views (2 h 44 min on 15 cores for release 1.0) |
 | `make release` | after `make signoff` in the same checkout: the sign-off command with `--release` on each of the seven configurations, each in `build/release/<configuration>/` |
 | `make eco` | both ECO revisions on the base's routed databases: the testbench on their RTL, their layouts and views, and the equivalence of each changed partition with its revision's RTL |
-| `make handoff` | the hand-off views of each revision and level (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff/<revision>/<level>/`, after `make signoff` |
+| `make handoff` | the hand-off views of each revision and level (GDS, LEF, Liberty, netlist, SPEF, and an SDC for each mode that stands alone and is read back by a fresh timer) under `build/handoff/<revision>/<level>/`, after `make signoff` |
+| `make checks` | the project's own checks on the routed base (floorplan, feed points, scan, reset, flat timing, SLVT shares, spare cells) |
 
 The build needs the installed `signoff` command, which is the project's sign-off and the only judge of SIGNOFF PASS, the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, KLayout and the four tools named in [tools/README.rst](tools/README.rst), which also gives their versions and which step each one runs. `build/` holds every output and is never committed.
 
