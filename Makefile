@@ -123,7 +123,7 @@ eco: eco-bench-eco_a eco-bench-eco_b eco-views-eco_a eco-views-eco_b equivalence
 # Hand-off views of each revision and level: GDS, LEF, Liberty, netlist, SPEF and SDC, under
 # build/handoff/REVISION/LEVEL. The SPEF is the sign-off run's, so make signoff comes first. The SDC of each mode
 # is written from the final database so that it stands alone, and is read back with these views.
-HANDOFF_DIR = build/handoff
+HANDOFF_DIR ?= build/handoff
 handoff_rows = base:gsoa_slice:$(PNR_DIR)/gsoa_slice:gsoa_slice:$(ABSTRACT_DIR) \
 	base:gsoa_merge:$(PNR_DIR)/gsoa_merge:gsoa_merge:$(ABSTRACT_DIR) \
 	base:gsoa:$(PNR_DIR)/gsoa:gsoa:$(ABSTRACT_DIR) \

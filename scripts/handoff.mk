@@ -1,5 +1,8 @@
 # hand-off constraints that stand alone, for every row of handoff_rows (revision:level:layout:run:views) and mode
 
+# the folder is set here, because the rules below name it when make reads them
+HANDOFF_DIR ?= build/handoff
+
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = SS FF
 HANDOFF_JOBS ?= 4
