@@ -36,7 +36,7 @@ Each hand-off folder holds one constraint file for each mode, ``<level>_func.sdc
 
 ``make handoff`` writes the files in a layout session on each level's final database, with the sign-off run's parasitics at SS, TT and FF loaded together (``flow/common/standalone_sdc.tcl``). The session sources the block's constraints for the mode and records every constraint that they set, with the objects named by the constraints' own patterns where these have no options, and by full name otherwise. Port delays are written once for each port and side, with the value that the last command left, so the file sets the constraints that sign-off reads in that mode. The writer stops when an exception has no reason above it or when the constraints use a command that it does not write. The tops of ``eco_a`` and ``eco_b`` are written from their copies of the base top, with the revision's partition views.
 
-The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes each corner's own routed arrival at it, as sign-off does. A delay with the arrival added as a number would hold one corner's arrival in every corner. Because all three corners are loaded when the file is written, the pin is the one whose arrival, midway between early and late, lies nearest the mean at every corner. A comment above the port delays gives its arrival and the mean at each corner. The pins are the same in every revision.
+The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes each corner's own routed arrival at it, as sign-off does. A delay with the arrival added as a number would hold one corner's arrival in every corner. Because all three corners are loaded when the file is written, the pin is the one whose arrival, midway between early and late, lies nearest the mean at every corner. A comment above the port delays gives its arrival and the mean at each corner. The pins are the same in every revision. The slice's pin is the read clock of a ring bank, which the sign-off command's helper took as the pin nearest the mean with all three corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -49,30 +49,30 @@ The port budgets count from the mean clock arrival at the registers. The block's
      - Mean of the registers (ps)
    * - ``gsoa``
      - ``clk``
-     - ``u_registers.g_counter[3].u_counter.count[14]$_SDFF_PP0_/CLK``
-     - 277.4, 208.2, 170.6
-     - 276.8, 208.1, 170.8
+     - ``u_registers.g_counter[6].u_counter.count[27]$_SDFF_PP0_/CLK``
+     - 310.7, 227.0, 181.3
+     - 311.0, 227.0, 181.1
    * - ``gsoa``
      - ``hclk``
-     - ``u_ahb_slave.phase_word$_DFFE_PP_/CLK``
-     - 68.2, 48.3, 38.0
-     - 68.1, 48.3, 38.0
+     - ``u_ahb_slave.phase_write$_DFFE_PP_/CLK``
+     - 69.1, 49.6, 39.5
+     - 69.1, 49.6, 39.5
    * - ``gsoa_merge``
      - ``clk``
-     - ``g_input[1].u_input.g_entry[0].entry[466]$_DFF_P_/CLK``
-     - 170.4, 123.4, 97.8
-     - 170.4, 123.4, 97.8 (``eco_a``: 170.5, 123.4, 97.9)
+     - ``g_input[1].u_input.g_entry[1].entry[192]$_DFF_P_/CLK``
+     - 169.9, 124.0, 99.1
+     - 169.9, 124.0, 99.1
    * - ``gsoa_slice``
      - ``clk``
-     - ``u_queue.g_entry[2].stored[343]$_DFF_P_/CLK``
-     - 154.9, 112.8, 89.9
-     - 153.5, 111.9, 89.5 (``eco_b``: 153.5, 112.0, 89.5)
+     - ``u_ring.g_bank[1].u_bank.u_macro/rclk``
+     - 157.7, 115.0, 92.0
+     - 156.5, 114.3, 91.6
 
 Sign-off reads the constraints in one session for each corner, and there the helper may choose another pin at each corner. The hand-off file therefore times a port path a little differently from sign-off wherever the two pins differ.
 
 Each file is then read back by OpenSTA in a fresh session that has only the kit's cell Liberty and the register files' Liberty at the corner, for the top the hand-off Liberty of the same revision's partitions, and the hand-off netlist and SPEF (``scripts/readback_sdc.tcl``, at SS and FF in both modes). The readback fails when a file is missing, when a statement or query of the constraint file is not an SDC command or holds a variable, when reading the file gives any warning or error (an object that the netlist lacks among them), and when ``check_setup`` finds an unconstrained endpoint or an unclocked register. ``make check-bad-handoff-sdc`` shows these failures on the small case in ``tests/cases/handoff_sdc_bad``. Other findings of ``check_setup`` are only noted. At the top, every file is noted for ``rst_n``, which has no input delay because the reset's maximum delay alone bounds it.
 
-The figures below come from the readback of the release 1.0 databases and hand-off views (``make handoff-sdc``, the target that ``make handoff`` runs, on the build of ``make signoff`` on a clean checkout of commit ``8667144``), with the sign-off run of release 1.0 beside them (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` of each configuration). Every one of the 28 readbacks passed, without a warning and without an unconstrained endpoint.
+The figures below come from the readback of the candidate run for release 1.1 (``make handoff`` at commit ``3d600a9`` on the build of ``make signoff`` on a clean checkout of commit ``4ae21c1``, run ``release-1.1-rc1``), with that run's sign-off figures beside them (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` of each configuration). Every one of the 28 readbacks passed, without a warning and without an unconstrained endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -90,228 +90,228 @@ The figures below come from the readback of the release 1.0 databases and hand-o
      - ``gsoa_slice``
      - ``func``
      - SS
-     - +26.30
-     - +26.30
-     - +28.23
-     - +28.23
+     - +23.91
+     - +21.26
+     - +30.55
+     - +30.55
    * - ``base``
      - ``gsoa_slice``
      - ``func``
      - FF
-     - +113.94
-     - +114.49
-     - +9.21
-     - +8.94
+     - +114.78
+     - +115.41
+     - +8.66
+     - +8.34
    * - ``base``
      - ``gsoa_slice``
      - ``shift``
      - SS
-     - +6263.40
-     - +6263.40
-     - +28.23
-     - +28.23
+     - +6374.59
+     - +6371.94
+     - +30.55
+     - +30.55
    * - ``base``
      - ``gsoa_slice``
      - ``shift``
      - FF
-     - +6616.75
-     - +6617.30
-     - +9.21
-     - +8.94
+     - +6666.88
+     - +6666.25
+     - +8.66
+     - +8.34
    * - ``base``
      - ``gsoa_merge``
      - ``func``
      - SS
-     - +12.50
-     - +12.11
-     - +9.53
-     - +9.08
+     - +5.60
+     - +4.97
+     - +8.46
+     - +7.84
    * - ``base``
      - ``gsoa_merge``
      - ``func``
      - FF
-     - +74.35
-     - +74.41
-     - +7.01
-     - +7.01
+     - +70.35
+     - +70.58
+     - +5.38
+     - +5.38
    * - ``base``
      - ``gsoa_merge``
      - ``shift``
      - SS
-     - +6300.23
-     - +6299.83
-     - +9.53
-     - +9.08
+     - +6278.75
+     - +6278.12
+     - +8.46
+     - +7.84
    * - ``base``
      - ``gsoa_merge``
      - ``shift``
      - FF
-     - +6619.14
-     - +6619.08
-     - +7.01
-     - +7.01
+     - +6620.06
+     - +6619.84
+     - +5.38
+     - +5.38
    * - ``base``
      - ``gsoa``
      - ``func``
      - SS
-     - +21.27
-     - +22.42
-     - +35.71
-     - +35.72
+     - +15.50
+     - +17.36
+     - +31.56
+     - +31.56
    * - ``base``
      - ``gsoa``
      - ``func``
      - FF
-     - +122.27
-     - +122.09
-     - +11.34
-     - +11.33
+     - +132.66
+     - +132.91
+     - +9.42
+     - +9.50
    * - ``base``
      - ``gsoa``
      - ``shift``
      - SS
-     - +627.72
-     - +627.72
-     - +35.71
-     - +35.72
+     - +632.81
+     - +632.81
+     - +31.56
+     - +31.56
    * - ``base``
      - ``gsoa``
      - ``shift``
      - FF
-     - +765.43
-     - +765.43
-     - +11.34
-     - +11.33
+     - +766.59
+     - +766.59
+     - +9.42
+     - +9.50
    * - ``eco_a``
      - ``gsoa_merge``
      - ``func``
      - SS
-     - +12.50
-     - +11.90
-     - +9.55
-     - +8.99
+     - +5.53
+     - +5.41
+     - +8.15
+     - +7.94
    * - ``eco_a``
      - ``gsoa_merge``
      - ``func``
      - FF
-     - +74.33
-     - +74.12
-     - +7.01
-     - +7.01
+     - +70.55
+     - +70.27
+     - +5.36
+     - +5.37
    * - ``eco_a``
      - ``gsoa_merge``
      - ``shift``
      - SS
-     - +6300.07
-     - +6299.46
-     - +9.55
-     - +8.99
+     - +6278.75
+     - +6278.64
+     - +8.15
+     - +7.94
    * - ``eco_a``
      - ``gsoa_merge``
      - ``shift``
      - FF
-     - +6619.16
-     - +6619.37
-     - +7.01
-     - +7.01
+     - +6619.71
+     - +6619.99
+     - +5.36
+     - +5.37
    * - ``eco_a``
      - ``gsoa``
      - ``func``
      - SS
-     - +15.17
-     - +16.32
-     - +35.71
-     - +35.72
+     - +7.27
+     - +9.13
+     - +31.56
+     - +31.56
    * - ``eco_a``
      - ``gsoa``
      - ``func``
      - FF
-     - +114.85
-     - +114.67
-     - +11.34
-     - +11.33
+     - +123.51
+     - +123.76
+     - +9.42
+     - +9.50
    * - ``eco_a``
      - ``gsoa``
      - ``shift``
      - SS
-     - +627.72
-     - +627.72
-     - +35.71
-     - +35.72
+     - +632.81
+     - +632.81
+     - +31.56
+     - +31.56
    * - ``eco_a``
      - ``gsoa``
      - ``shift``
      - FF
-     - +765.43
-     - +765.43
-     - +11.34
-     - +11.33
+     - +766.59
+     - +766.59
+     - +9.42
+     - +9.50
    * - ``eco_b``
      - ``gsoa_slice``
      - ``func``
      - SS
-     - +26.30
-     - +26.30
-     - +28.23
-     - +28.23
+     - +18.44
+     - +18.44
+     - +30.55
+     - +30.55
    * - ``eco_b``
      - ``gsoa_slice``
      - ``func``
      - FF
-     - +113.94
-     - +114.38
-     - +9.21
-     - +8.82
+     - +114.78
+     - +115.42
+     - +8.66
+     - +8.34
    * - ``eco_b``
      - ``gsoa_slice``
      - ``shift``
      - SS
-     - +6263.09
-     - +6263.09
-     - +28.23
-     - +28.23
+     - +6374.59
+     - +6371.92
+     - +30.55
+     - +30.55
    * - ``eco_b``
      - ``gsoa_slice``
      - ``shift``
      - FF
-     - +6616.61
-     - +6617.05
-     - +9.21
-     - +8.82
+     - +6666.88
+     - +6666.25
+     - +8.66
+     - +8.34
    * - ``eco_b``
      - ``gsoa``
      - ``func``
      - SS
-     - +21.27
-     - +22.42
-     - +35.71
-     - +35.72
+     - +15.50
+     - +17.36
+     - +31.56
+     - +31.56
    * - ``eco_b``
      - ``gsoa``
      - ``func``
      - FF
-     - +122.27
-     - +122.09
-     - +11.34
-     - +11.33
+     - +132.66
+     - +132.91
+     - +9.42
+     - +9.50
    * - ``eco_b``
      - ``gsoa``
      - ``shift``
      - SS
-     - +627.72
-     - +627.72
-     - +35.71
-     - +35.72
+     - +632.81
+     - +632.81
+     - +31.56
+     - +31.56
    * - ``eco_b``
      - ``gsoa``
      - ``shift``
      - FF
-     - +765.43
-     - +765.43
-     - +11.34
-     - +11.33
+     - +766.59
+     - +766.59
+     - +9.42
+     - +9.50
 
-The figures agree where the file's pin is the one that sign-off chose at the corner, as for the slice at SS. Elsewhere they differ by up to 1.15 ps. The largest difference is the top's setup in ``func`` at SS, 21.27 ps against 22.42 ps, where the file is the more pessimistic. With sign-off's SS pins put into the top's ``func`` file in place of its own, the readback at SS gives +22.42 ps setup and +35.72 ps hold, so the difference comes from the choice of pin alone. The file reads better than sign-off at the merge at SS, by up to 0.61 ps of setup and 0.56 ps of hold (both in ``eco_a``), and at the slice at FF, whose hold is the slice's worst and reads 0.28 ps better in the base and 0.39 ps better in ``eco_b``. The merge's worst hold, at FF, agrees within 0.01 ps. In a one-off comparison, not kept as a check, the constraints that OpenSTA wrote back from each file were compared with those that the sign-off run of release 1.0 read at SS in both modes for all seven configurations. They differed in the reference pins alone.
+The figures agree where the file's pin is the one that sign-off chose at the corner, as for the top in ``shift`` and ``eco_b``'s slice in ``func`` at SS. Elsewhere they differ by up to 2.67 ps. The file is the more pessimistic for the top's setup in ``func`` at SS (by 1.86 ps in every revision). It reads better than sign-off for the slice's setup at SS (by 2.65 ps in the base, whose file names a ring bank's read clock where sign-off took a register), for the merge at SS (up to 0.63 ps of setup and 0.62 ps of hold), and for the slice's hold at FF, which is the slice's worst and reads 0.32 ps better. These differences come from the choice of reference pin alone, as a comparison on the release 1.0 databases showed, where the top's file with sign-off's SS pins put in gave sign-off's figures exactly. A timer that reads these files can therefore find up to about 3 ps more slack at a port path than sign-off did, and a chip team should keep that margin.
 
 The readback runs OpenSTA only. The files were not read by any other timer, and the TT corner was not read back. Names are written in braces as OpenSTA's own constraint writer gives them, with the brackets of bus bits and flattened register names (``g_entry[2]``) taken literally. Another timer may need these escaped.
 
@@ -396,7 +396,7 @@ Power
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Its mesh on M7, M8 and M9 has feed points on M9, which stand for the chip grid in the block's own analysis. The chip grid must connect to them. They are the bumps of a grid with 43.2 um between bumps of one rail in both directions: VDD bumps on every eighth VDD strap from the one at x = 7.24 um, at y = 21.6 um and every 43.2 um above, and VSS bumps between them, on the VSS strap nearest x = 28.84 um and every 43.2 um to the east, at y = 43.2 um and every 43.2 um above. Each bump lands on its strap's centre line over 12 um. This outline holds 32 VDD and 21 VSS bumps. ``scripts/feed_points.py`` derives them from the floorplan's straps and writes them into the sign-off configurations.
 
-The static IR drop limit of 3% on each rail is spent inside the block, 2% in the top's grid and 1% in each partition's. The block's analysis takes the M9 feed points as ideal sources, so any drop in the chip grid before them is outside this budget. Every SRAM macro is taken to draw 2 mW, so the drop is an estimate. In the base (sign-off runs of release 1.0, commit ``8667144``) the top's grid drops 1.76% on VDD and 1.84% on VSS, each slice 0.77% and the merge 0.61%, and the block draws 164 mW at TT.
+The static IR drop limit of 3% on each rail is spent inside the block, 2% in the top's grid and 1% in each partition's. The block's analysis takes the M9 feed points as ideal sources, so any drop in the chip grid before them is outside this budget. Every SRAM macro is taken to draw 2 mW, so the drop is an estimate. In the base (sign-off runs of the candidate run for release 1.1, ``release-1.1-rc1``, commit ``4ae21c1``) the top's grid drops 1.76% on VDD and 1.84% on VSS, each slice 0.77% and the merge 0.63%, and the block draws 164 mW at TT.
 
 Scan
 ----
@@ -528,7 +528,7 @@ Both changes are applied to the routed base with its SRAMs, pins and clock tree 
 Figures of each revision
 ------------------------
 
-The figures below come from the sign-off and own-check runs of release 1.0 (``make signoff`` on a clean checkout of commit ``8667144``). Setup is at SS and hold at the worst corner, in both cases with the partitions' timing views at the top; flat timing reads every level's netlist and parasitics together. The pin map, the port budgets, the clocks and resets, the feed points and the IR-drop shares above hold for every revision unchanged.
+The figures below come from the sign-off and own-check runs of the candidate run for release 1.1 (``release-1.1-rc1``, ``make signoff`` on a clean checkout of commit ``4ae21c1``). Setup is at SS and hold at the worst corner, in both cases with the partitions' timing views at the top; flat timing reads every level's netlist and parasitics together. The pin map, the port budgets, the clocks and resets, the feed points and the IR-drop shares above hold for every revision unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -540,40 +540,40 @@ The figures below come from the sign-off and own-check runs of release 1.0 (``ma
      - ``eco_b``
    * - Changed partition
      - none
-     - ``gsoa_merge``: 25 cells added, 8 replaced, 104 resized, 4 moved
-     - ``gsoa_slice``: 20 cells added, 5 resized, none moved
+     - ``gsoa_merge``: 13 cells added, 7 replaced, 121 resized, 4 moved
+     - ``gsoa_slice``: no cell changed; 30 spares and 18 spare buffers wired in, 84 nets rerouted
    * - Changed partition, setup and hold
      -
-     - +11.9 ps, +7.0 ps
-     - +26.3 ps, +8.8 ps
+     - +5.4 ps, +5.4 ps
+     - +18.4 ps, +8.3 ps
    * - Top, setup and hold
-     - +22.4 ps, +11.3 ps
-     - +16.3 ps, +11.3 ps
-     - +22.4 ps, +11.3 ps
+     - +17.4 ps, +9.5 ps
+     - +9.1 ps, +9.5 ps
+     - +17.4 ps, +9.5 ps
    * - Flat timing, func: setup at SS, hold at FF
-     - +20.2 ps, +7.0 ps
-     - +14.2 ps, +7.0 ps
-     - +19.7 ps, +7.0 ps
+     - +12.4 ps, +5.4 ps
+     - +3.9 ps, +5.4 ps
+     - +6.7 ps, +5.4 ps
    * - Farthest port register from the mean clock arrival (flat, SS)
-     - 22.7 ps
-     - 22.8 ps
-     - 22.8 ps
+     - 18.2 ps
+     - 18.2 ps
+     - 18.2 ps
    * - Clock latency at the top (sign-off figure, SS)
-     - 276.8 ps
-     - 276.8 ps
-     - 276.8 ps
+     - 310.9 ps
+     - 310.9 ps
+     - 310.9 ps
    * - Static IR drop, top (VDD, VSS)
      - 1.76%, 1.84%
      - 1.76%, 1.84%
      - 1.76%, 1.84%
-   * - Static IR drop, changed partition
+   * - Static IR drop, changed partition (VDD, VSS)
      -
-     - 0.61%
-     - 0.77%
+     - 0.63%, 0.48%
+     - 0.74%, 0.77%
    * - Power at TT (estimate: SRAMs at their Liberty figure)
-     - 164.0 mW
-     - 164.1 mW
-     - 164.0 mW
+     - 164.2 mW
+     - 164.2 mW
+     - 164.2 mW
    * - Views under ``build/handoff/``
      - ``base/gsoa``, ``base/gsoa_slice``, ``base/gsoa_merge``
      - ``eco_a/gsoa``, ``eco_a/gsoa_merge``

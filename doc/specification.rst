@@ -685,6 +685,38 @@ The pool is sized so that each late change of release 1.0 could have been built 
 
 The top has no change of its own in release 1.0. It gets groups at its register block and port gating in the same mix. ``scripts/check_spares.py`` holds each routed level to these rules and counts, and gives the spare share of each level's cells.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Placed cells
+     - Spare share
+   * - ``gsoa_slice`` (each)
+     - 9
+     - 234
+     - 11,911
+     - 1.96%
+   * - ``gsoa_merge``
+     - 9
+     - 234
+     - 15,152
+     - 1.54%
+   * - ``gsoa`` (top rows)
+     - 4
+     - 104
+     - 8,808
+     - 1.18%
+   * - Whole block
+     - 49
+     - 1,274
+     - 71,604
+     - 1.78%
+
+The counts are those of the release 1.1 layouts (the spare cells include their ties).
+
 Late changes
 ------------
 

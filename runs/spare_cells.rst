@@ -1,7 +1,7 @@
 Spare cells in the base
 =======================
 
-The base of release 1.0 carried no spare cells, so a change after its masks needed every mask again. The placement stage now adds groups of spare cells after global placement (specification, section Spare cells): nine groups in each slice, nine in the merge and four in the top's own rows, 1,300 spare cells in all. Every level was then built again from its synthesized netlist, which did not change, and judged by the sign-off command in the project's checkout (runs ``spares-1``, commit ``eecfa4b``: ``signoff run`` on each level with its own output folder). The figures before are those of release 1.0 (run ``release-1.0``, commit ``8667144``).
+The base of release 1.0 carried no spare cells, so a change after its masks needed every mask again. The placement stage now adds groups of spare cells after global placement (specification, section Spare cells): nine groups in each slice, nine in the merge and four in the top's own rows, 1,274 spare cells in all. Every level was then built again from its synthesized netlist, which did not change, and judged by the sign-off command in the project's checkout (runs ``spares-1``, commit ``eecfa4b``: ``signoff run`` on each level with its own output folder). The figures before are those of release 1.0 (run ``release-1.0``, commit ``8667144``).
 
 Before the whole run, the logic checks (``--only logic``: equivalence with synthesis and with the RTL, structure, crossings) ran on the slice's placed netlist with the spares and its chains stitched, and passed. The spares needed no entry in the configurations: the structure check took the tied inputs and the free outputs without a note, equivalence compared in functional mode and left the spare flops, whose data input is tied low, out of every cone, and crossings found no new crossing. The scan check and the check of the spares (``make check-spares``) passed on every routed level.
 
@@ -91,7 +91,7 @@ The top's run passed every check of the design and failed two that compare it wi
 
 The merge lost 7 ps of setup. Its worst path is now a slice bus input (``slice0_vertices[337]`` into its input buffer), which the port budget times from the register nearest the merge's mean clock arrival; that register lies 30 ps later than the input buffer's own, so the path carries the skew of the merge's tree, which moved when the spares took their sites. The slice's worst path is a queue output as before.
 
-The top grew by 1,180 cells, nearly all of them hold delay cells on the emit inputs in the south strip (1,779 against 308). The spares do not cause this directly: the top's clock balancing, which pads each side to the latest and repeats, started from slices 0 and 1 arriving 25 ps later and the top's own tree 25 ps earlier than in release 1.0, padded the top's tree at the port, which loaded the port net and moved every side again, and settled after three passes at 315 ps of insertion against 280 ps. Every emit input then needs about 4 ps more hold margin against the slices' registers, which the repair buys with delay cells. Keeping the spare flops off the tree while it is built (they are hung on the nearest leaf afterwards) changed nothing. The top still meets every target, and its IR drop did not move. The top's power figure fell by 15.5 mW, all of it in the partitions' share, which the top takes from their timing views' power tables; the partitions' own runs read the same power as before.
+The top grew by 1,180 cells, nearly all of them hold delay cells on the emit inputs in the south strip (1,779 against 308). The spares do not cause this directly: the top's clock balancing, which pads each side to the latest and repeats, started from slices 0 and 1 arriving 25 ps later and the top's own tree 25 ps earlier than in release 1.0, padded the top's tree at the port, which loaded the port net and moved every side again, and settled after three passes at 315 ps of insertion against 280 ps. Every emit input then needs about 4 ps more hold margin against the slices' registers, which the repair buys with delay cells. Keeping the spare flops off the tree while it is built (they are hung on the nearest leaf afterwards) changed nothing. The top still meets every target, and its IR drop did not move. The top's power figure read 15.5 mW lower in this run, all of it in the partitions' share: the partitions' runs stood in folders of their own, which the top's configuration does not read, so it took the partitions' power from their timing views' tables. The release 1.1 run, which keeps every run in its place, reads 164.2 mW (release 1.0: 164.0 mW).
 
 .. list-table:: Spare groups and where they stand
    :header-rows: 1
