@@ -14,7 +14,7 @@ Release 1.1 is not cut yet, and release 1.0 (below) stays the signed-off release
 | base | merge | `gsoa_merge` | SIGNOFF PASS | SIGNOFF PASS | +5.0 ps | +5.4 ps |
 | base | top | `gsoa` | SIGNOFF PASS | SIGNOFF PASS | +17.4 ps | +9.5 ps |
 | `eco_a` | merge | `gsoa_merge_eco_a` | SIGNOFF PASS | SIGNOFF PASS | +5.4 ps | +5.4 ps |
-| `eco_a` | top | `gsoa_eco_a` | SIGNOFF PASS | not finished | +9.1 ps | +9.5 ps |
+| `eco_a` | top | `gsoa_eco_a` | SIGNOFF PASS | SIGNOFF PASS | +9.1 ps | +9.5 ps |
 | `eco_b` | slice | `gsoa_slice_eco_b` | SIGNOFF PASS | SIGNOFF PASS | +18.4 ps | +8.3 ps |
 | `eco_b` | top | `gsoa_eco_b` | SIGNOFF PASS | not finished | +17.4 ps | +9.5 ps |
 
