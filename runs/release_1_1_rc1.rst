@@ -53,10 +53,10 @@ Verdicts
      - antenna, rebuilt, faults, record
    * - ``gsoa_eco_b``
      - SIGNOFF PASS, 30 passed
-     - not finished
+     - SIGNOFF PASS, 31 passed
      - antenna, rebuilt, faults, record
 
-The release run of ``gsoa_eco_b`` started last, once that top's own run had passed, and had not finished when the session's runs had to stop; its configuration and layouts are those that passed every other run. The lock check passed in every run, because the clone stood beside the locked limits. The record check counts as not applicable in a ``--record`` run, which writes the figures, and passes in the ``--release`` runs, which compare them with the file just written.
+The release run of ``gsoa_eco_b`` started last, at 22:44, and ended at 23:33. The lock check passed in every run, because the clone stood beside the locked limits. The record check counts as not applicable in a ``--record`` run, which writes the figures, and passes in the ``--release`` runs, which compare them with the file just written.
 
 Figures
 -------

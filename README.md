@@ -6,7 +6,7 @@ The assembler takes the vertices that four shader clusters emit for geometry sha
 
 ## Release 1.1 candidate
 
-Release 1.1 is not cut yet, and release 1.0 (below) stays the signed-off release. The candidate is commit `4ae21c1`: `make signoff` ran whole on a clean checkout of it beside the locked limits, with an empty HOME (run `release-1.1-rc1`, 2026-12-21, 20:03 to 22:51 UTC on 15 cores). It built every level of the base with its spare cells from synthesis to GDS, made `eco_a` by its script and `eco_b` as a metal-only change on the base's routed databases, ran the sign-off command on all seven configurations in both modes at every corner with `--record`, and ran every one of the project's own scripts on the base and on each revision. Every configuration gave **SIGNOFF PASS**, and every own script passed, on the base and on each revision; the release bars (`--release`) then gave **SIGNOFF PASS** on each configuration whose run finished in this session (the table). Its last step, the hand-off views, failed: the Makefile set the hand-off folder only after the rules that write the constraint files had been read. Commit `3d600a9` fixes that and nothing else, and `make handoff` then wrote the views of every revision and read back all 28 constraint files in the same checkout. Release 1.1 needs one whole `make signoff` on a clean checkout of one commit, which is the next run. [runs/signoff.csv](runs/signoff.csv) is the record that the candidate run wrote, and [runs/release_1_1_rc1.rst](runs/release_1_1_rc1.rst) its record.
+Release 1.1 is not cut yet, and release 1.0 (below) stays the signed-off release. The candidate is commit `4ae21c1`: `make signoff` ran whole on a clean checkout of it beside the locked limits, with an empty HOME (run `release-1.1-rc1`, 2026-12-21, 20:03 to 22:51 UTC on 15 cores). It built every level of the base with its spare cells from synthesis to GDS, made `eco_a` by its script and `eco_b` as a metal-only change on the base's routed databases, ran the sign-off command on all seven configurations in both modes at every corner with `--record`, and ran every one of the project's own scripts on the base and on each revision. Every configuration gave **SIGNOFF PASS**, and every own script passed, on the base and on each revision; the release bars (`--release`) then gave **SIGNOFF PASS** on each of the seven configurations in the same checkout. Its last step, the hand-off views, failed: the Makefile set the hand-off folder only after the rules that write the constraint files had been read. Commit `3d600a9` fixes that and nothing else, and `make handoff` then wrote the views of every revision and read back all 28 constraint files in the same checkout. Release 1.1 needs one whole `make signoff` on a clean checkout of one commit, which is the next run. [runs/signoff.csv](runs/signoff.csv) is the record that the candidate run wrote, and [runs/release_1_1_rc1.rst](runs/release_1_1_rc1.rst) its record.
 
 | Revision | Level | Configuration | `make signoff` | `--release` | Setup (SS) | Hold |
 |---|---|---|---|---|---|---|
@@ -16,7 +16,7 @@ Release 1.1 is not cut yet, and release 1.0 (below) stays the signed-off release
 | `eco_a` | merge | `gsoa_merge_eco_a` | SIGNOFF PASS | SIGNOFF PASS | +5.4 ps | +5.4 ps |
 | `eco_a` | top | `gsoa_eco_a` | SIGNOFF PASS | SIGNOFF PASS | +9.1 ps | +9.5 ps |
 | `eco_b` | slice | `gsoa_slice_eco_b` | SIGNOFF PASS | SIGNOFF PASS | +18.4 ps | +8.3 ps |
-| `eco_b` | top | `gsoa_eco_b` | SIGNOFF PASS | not finished | +17.4 ps | +9.5 ps |
+| `eco_b` | top | `gsoa_eco_b` | SIGNOFF PASS | SIGNOFF PASS | +17.4 ps | +9.5 ps |
 
 Changed since release 1.0 (commit `8667144`, [runs/release_1_0.rst](runs/release_1_0.rst)):
 
