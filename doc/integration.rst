@@ -72,7 +72,7 @@ Sign-off reads the constraints in one session for each corner, and there the hel
 
 Each file is then read back by OpenSTA in a fresh session that has only the kit's cell Liberty and the register files' Liberty at the corner, for the top the hand-off Liberty of the same revision's partitions, and the hand-off netlist and SPEF (``scripts/readback_sdc.tcl``, at SS and FF in both modes). The readback fails when a file is missing, when a statement or query of the constraint file is not an SDC command or holds a variable, when reading the file gives any warning or error (an object that the netlist lacks among them), and when ``check_setup`` finds an unconstrained endpoint or an unclocked register. ``make check-bad-handoff-sdc`` shows these failures on the small case in ``tests/cases/handoff_sdc_bad``. Other findings of ``check_setup`` are only noted. At the top, every file is noted for ``rst_n``, which has no input delay because the reset's maximum delay alone bounds it.
 
-The figures below come from the readback of the candidate run for release 1.1 (``make handoff`` at commit ``3d600a9`` on the build of ``make signoff`` on a clean checkout of commit ``4ae21c1``, run ``release-1.1-rc1``), with that run's sign-off figures beside them (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` of each configuration). Every one of the 28 readbacks passed, without a warning and without an unconstrained endpoint.
+The figures below come from the readback in the run of release 1.1 (``make signoff`` on a clean checkout of commit ``cdbbde6``, run ``release-1.1``), with that run's sign-off figures beside them (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` of each configuration). Every one of the 28 readbacks passed, without a warning and without an unconstrained endpoint.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +528,7 @@ Both changes are applied to the routed base with its SRAMs, pins and clock tree 
 Figures of each revision
 ------------------------
 
-The figures below come from the sign-off and own-check runs of the candidate run for release 1.1 (``release-1.1-rc1``, ``make signoff`` on a clean checkout of commit ``4ae21c1``). Setup is at SS and hold at the worst corner, in both cases with the partitions' timing views at the top; flat timing reads every level's netlist and parasitics together. The pin map, the port budgets, the clocks and resets, the feed points and the IR-drop shares above hold for every revision unchanged.
+The figures below come from the sign-off and own-check runs of release 1.1 (run ``release-1.1``, ``make signoff`` on a clean checkout of commit ``cdbbde6``). Setup is at SS and hold at the worst corner, in both cases with the partitions' timing views at the top; flat timing reads every level's netlist and parasitics together. The pin map, the port budgets, the clocks and resets, the feed points and the IR-drop shares above hold for every revision unchanged.
 
 .. list-table::
    :header-rows: 1

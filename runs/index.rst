@@ -547,8 +547,78 @@ Every run that decided something, with its figures at the slow corner (SS, 0.63 
      - 0
      - 0
      - 854.7
+   * - release-1.1
+     - cdbbde6
+     - gsoa_slice
+     - sign-off
+     - +21.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,803.3
+   * - release-1.1
+     - cdbbde6
+     - gsoa_merge
+     - sign-off
+     - +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,808.2
+   * - release-1.1
+     - cdbbde6
+     - gsoa
+     - sign-off
+     - +17.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 854.7
+   * - release-1.1
+     - cdbbde6
+     - gsoa_merge (eco_a)
+     - sign-off
+     - +5.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,809.2
+   * - release-1.1
+     - cdbbde6
+     - gsoa (eco_a)
+     - sign-off
+     - +9.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 854.7
+   * - release-1.1
+     - cdbbde6
+     - gsoa_slice (eco_b)
+     - sign-off
+     - +18.4
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,803.3
+   * - release-1.1
+     - cdbbde6
+     - gsoa (eco_b)
+     - sign-off
+     - +17.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 854.7
 
-``place-1`` and ``merge-2`` are described in the first placement record, ``synth-1`` in the first synthesis record, ``pass-1`` in the record of the first full pass, ``grid-2`` in the record of the top's power grid, and ``eco-1`` in the record of the ECO revisions. ``pass-2`` is the run of ``make signoff`` on a clean checkout, whose layouts equal those of ``grid-2`` byte for byte; its own checks all passed but flat timing, which missed setup by 0.24 ps (see the top power grid record). The sign-off rows come from whole runs of the sign-off command, whose main figures ``runs/signoff.csv`` keeps. The placement rows come from the layout flow's own report at that stage. ``outline-1`` to ``outline-4`` are described in the record of the outline at RTL freeze: the trials ran in the working tree before the commit that names the outline (``3d7d527``), and ``outline-4`` is the run of ``make signoff-base`` on a clean checkout of ``aa99681``, whose own checks all passed, flat timing included. ``eco-2`` are the sign-off runs of both revisions on the layouts of ``outline-4``, described at the end of the record of the ECO revisions. ``release-1.0`` is the run of ``make signoff`` on a clean checkout of ``8667144`` that cut release 1.0, base and both revisions, described in the record of release 1.0; its layouts equal those of ``outline-4`` and ``eco-2`` byte for byte. ``spares-1`` are the sign-off runs of the base with spare cells in the project's checkout, described in the record of the spare cells, whose pictures ``gsoa_spares.png``, ``gsoa_merge_spares.png`` and ``gsoa_slice_spares.png``, and the three ``*_final.png`` pictures, ``make runs-pictures`` generated from those layouts. ``eco-3`` is ``eco_a``'s first run on that base, whose equivalence check failed on 1,049 registers (four gates took both readies), and ``eco-4`` its runs after the fix; the top's run of ``eco-4`` failed power, IR and levels only because the partition's run stood in a folder that the top's configuration does not read, and record against the release 1.0 figures. ``metal-a1`` to ``metal-a3`` are the three forms of the metal-only ``eco_b``, described in its record; the first two ran in a working tree and were judged on their slack alone. ``release-1.1-rc1`` is the run of ``make signoff`` on a clean checkout of ``4ae21c1`` meant to cut release 1.1, described in its record: every sign-off run and own script passed, and its hand-off step failed on the order of two make variables, fixed in ``3d600a9``; its base layouts equal those of ``spares-1`` byte for byte.
+``place-1`` and ``merge-2`` are described in the first placement record, ``synth-1`` in the first synthesis record, ``pass-1`` in the record of the first full pass, ``grid-2`` in the record of the top's power grid, and ``eco-1`` in the record of the ECO revisions. ``pass-2`` is the run of ``make signoff`` on a clean checkout, whose layouts equal those of ``grid-2`` byte for byte; its own checks all passed but flat timing, which missed setup by 0.24 ps (see the top power grid record). The sign-off rows come from whole runs of the sign-off command, whose main figures ``runs/signoff.csv`` keeps. The placement rows come from the layout flow's own report at that stage. ``outline-1`` to ``outline-4`` are described in the record of the outline at RTL freeze: the trials ran in the working tree before the commit that names the outline (``3d7d527``), and ``outline-4`` is the run of ``make signoff-base`` on a clean checkout of ``aa99681``, whose own checks all passed, flat timing included. ``eco-2`` are the sign-off runs of both revisions on the layouts of ``outline-4``, described at the end of the record of the ECO revisions. ``release-1.0`` is the run of ``make signoff`` on a clean checkout of ``8667144`` that cut release 1.0, base and both revisions, described in the record of release 1.0; its layouts equal those of ``outline-4`` and ``eco-2`` byte for byte. ``spares-1`` are the sign-off runs of the base with spare cells in the project's checkout, described in the record of the spare cells, whose pictures ``gsoa_spares.png``, ``gsoa_merge_spares.png`` and ``gsoa_slice_spares.png``, and the three ``*_final.png`` pictures, ``make runs-pictures`` generated from those layouts. ``eco-3`` is ``eco_a``'s first run on that base, whose equivalence check failed on 1,049 registers (four gates took both readies), and ``eco-4`` its runs after the fix; the top's run of ``eco-4`` failed power, IR and levels only because the partition's run stood in a folder that the top's configuration does not read, and record against the release 1.0 figures. ``metal-a1`` to ``metal-a3`` are the three forms of the metal-only ``eco_b``, described in its record; the first two ran in a working tree and were judged on their slack alone. ``release-1.1-rc1`` is the run of ``make signoff`` on a clean checkout of ``4ae21c1`` meant to cut release 1.1, described in its record: every sign-off run and own script passed, and its hand-off step failed on the order of two make variables, fixed in ``3d600a9``; its base layouts equal those of ``spares-1`` byte for byte. ``release-1.1`` is the run of ``make signoff`` on a clean checkout of ``cdbbde6`` that cut release 1.1, base and both revisions, described in the record of release 1.1; every sign-off run, own script and readback passed, and its figures and GDS equal those of ``release-1.1-rc1``.
 
 Records
 -------
@@ -567,3 +637,4 @@ Records
    spare_cells
    eco_b_metal
    release_1_1_rc1
+   release_1_1

@@ -3,7 +3,7 @@ Release 1.1 candidate run
 
 The run ``release-1.1-rc1`` was meant to cut release 1.1 from commit ``4ae21c1``, which adds spare cells to every level, makes ``eco_b`` a metal-only revision built from them, redoes ``eco_a`` on the new base, and hands over constraint files that stand alone. It ran ``make signoff`` on a clean clone of that commit beside the locked limits, started with an empty HOME and only PATH, FLOW_HOME and PDK_ROOT set, on 2026-12-21 from 20:03 to 22:51 UTC on 15 cores, with ``SIGNOFF_FLAGS=--record``. Every level, both revisions, all seven sign-off runs and every own script passed, but the last step, ``make handoff``, failed: the Makefile set the hand-off folder after the make file that writes the constraint files was read, so that file's rules named an empty folder and make found no rule for any constraint file ("No rule to make target"). The release bars (``--release``) ran on each configuration in the same checkout, each started once ``make signoff`` had given it SIGNOFF PASS, with ``SIGNOFF_JOBS=4``.
 
-Commit ``3d600a9`` sets the folder where the rules are read and changes nothing else. ``make handoff`` then ran again in the same checkout at that commit and wrote and read back every constraint file (section Hand-off constraints below). Because the whole of ``make signoff`` did not pass on one commit, release 1.1 is not cut by this run. Its layouts are those that the next whole run will rebuild, since ``3d600a9`` touches no input of a layout or a sign-off run. ``runs/signoff.csv`` is the record that this run wrote.
+Commit ``3d600a9`` sets the folder where the rules are read and changes nothing else. ``make handoff`` then ran again in the same checkout at that commit and wrote and read back every constraint file (section Hand-off constraints below). Because the whole of ``make signoff`` did not pass on one commit, release 1.1 is not cut by this run. It was cut afterwards by the run ``release-1.1`` on commit ``cdbbde6`` (the record of release 1.1), whose figures and GDS equal this run's. Its layouts are those that the next whole run will rebuild, since ``3d600a9`` touches no input of a layout or a sign-off run. ``runs/signoff.csv`` is the record that this run wrote.
 
 What the run did
 ----------------

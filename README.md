@@ -4,9 +4,9 @@ The assembler takes the vertices that four shader clusters emit for geometry sha
 
 ![Top level after routing: slices 0 to 3 along the south edge, the merge over slices 2 and 3, the corridor logic in the west](runs/gsoa_final.png)
 
-## Release 1.1 candidate
+## Release 1.1
 
-Release 1.1 is not cut yet, and release 1.0 (below) stays the signed-off release. The candidate is commit `4ae21c1`: `make signoff` ran whole on a clean checkout of it beside the locked limits, with an empty HOME (run `release-1.1-rc1`, 2026-12-21, 20:03 to 22:51 UTC on 15 cores). It built every level of the base with its spare cells from synthesis to GDS, made `eco_a` by its script and `eco_b` as a metal-only change on the base's routed databases, ran the sign-off command on all seven configurations in both modes at every corner with `--record`, and ran every one of the project's own scripts on the base and on each revision. Every configuration gave **SIGNOFF PASS**, and every own script passed, on the base and on each revision; the release bars (`--release`) then gave **SIGNOFF PASS** on each of the seven configurations in the same checkout. Its last step, the hand-off views, failed: the Makefile set the hand-off folder only after the rules that write the constraint files had been read. Commit `3d600a9` fixes that and nothing else, and `make handoff` then wrote the views of every revision and read back all 28 constraint files in the same checkout. Release 1.1 needs one whole `make signoff` on a clean checkout of one commit, which is the next run. [runs/signoff.csv](runs/signoff.csv) is the record that the candidate run wrote, and [runs/release_1_1_rc1.rst](runs/release_1_1_rc1.rst) its record.
+**Release 1.1 is commit `cdbbde6`** and the signed-off release. It was cut by the run `release-1.1`: `make signoff` on a clean checkout of that commit beside the locked limits, with an empty HOME (2026-12-21 23:46 to 2026-12-22 02:25 UTC, 2 h 39 min on 15 cores, with `--record`). The run built every level of the base with its spare cells from synthesis to GDS, made `eco_a` by its script and `eco_b` as a metal-only change on the base's routed databases, ran the sign-off command on all seven configurations in both modes at every corner, ran every one of the project's own scripts on the base and on each revision, and wrote the hand-off views of every revision, whose 14 constraint files were each read back alone at SS and FF. Every configuration gave **SIGNOFF PASS**, every own script passed and all 28 readbacks passed; `make release` (`--release`) then gave **SIGNOFF PASS** on each of the seven configurations in the same checkout. [runs/signoff.csv](runs/signoff.csv) is the record that the run wrote, and [runs/release_1_1.rst](runs/release_1_1.rst) its record, with excerpts of the sign-off reports. Every figure and all seven GDS equal those of the candidate run `release-1.1-rc1` on `4ae21c1` ([runs/release_1_1_rc1.rst](runs/release_1_1_rc1.rst)), whose hand-off step had failed on the order of two make variables (fixed in `3d600a9`).
 
 | Revision | Level | Configuration | `make signoff` | `--release` | Setup (SS) | Hold |
 |---|---|---|---|---|---|---|
@@ -29,9 +29,8 @@ The cost of the spares in the base: the merge's setup slack fell from +12.1 to +
 
 What stays open or rests on estimates, with its reason:
 
-- Release 1.1 itself: one whole `make signoff` on a clean checkout of one commit, then `make release`, as above.
 - The SRAM macros have only a typical timing view, and their power is taken as 2 mW each, so every timing figure on a path through a macro, the power and the IR drop are estimates (the sign-off command says so in its notes).
-- Sign-off's DRC runs the deck on a sample of each die's windows (the top: 103 of 512; the slice 36 of 54; the merge 36 of 65), so the windows outside the sample are unchecked. ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
+- Sign-off's DRC runs the deck on a sample of each die's windows (the top: 103 of 512; the slice 36 of 54; the merge 36 of 65), so the windows outside the sample are unchecked. Two more draws on each level of the base and one on each revision's changed partition (`--seed`, after the release runs) found no violation either, but the command does not name the windows it draws, so their joint coverage is not known ([runs/release_1_1.rst](runs/release_1_1.rst), section Other draws of the DRC sample). ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - `eco_a` is held until the owners of stream-out approve its behaviour, and `eco_b` is meant for the next stepping (integration notes, section Revisions).
 - The metal-only `eco_b` rests on the base's gate where the ring room meets the start's other terms; a base synthesized again may need its connection file changed. Its patch constraint was chosen from a few values on this base.
 - The hand-off constraint files were read back by one timer, at SS and FF. Where sign-off chose another reference pin at a corner their figures differ from sign-off's by up to 2.7 ps, and at some port paths they read better than sign-off (the slice's setup at SS by 2.65 ps), so a reader should keep that margin.
@@ -40,11 +39,11 @@ What stays open or rests on estimates, with its reason:
 
 ## Release 1.0
 
-**Release 1.0 is commit `8667144`** and the signed-off release, cut by the run `release-1.0` (`make signoff` on a clean checkout, then `make release`): SIGNOFF PASS on all seven configurations in both, and every own script passed. Its record is [runs/release_1_0.rst](runs/release_1_0.rst). It carries no spare cells, and its `eco_b` adds cells in every layer.
+**Release 1.0 is commit `8667144`**, the release before 1.1, cut by the run `release-1.0` (`make signoff` on a clean checkout, then `make release`): SIGNOFF PASS on all seven configurations in both, and every own script passed. Its record is [runs/release_1_0.rst](runs/release_1_0.rst). It carries no spare cells, and its `eco_b` adds cells in every layer. It still builds as it did.
 
 **RTL freeze** is declared at commit `9a1b554`; the RTL has not changed since.
 
-Figures below come from the run `release-1.1-rc1` (`make signoff` on a clean checkout of commit `4ae21c1`; later commits change no input of a layout or a sign-off run), recorded in [runs/signoff.csv](runs/signoff.csv), unless the row names another run. The runs and their records are in [runs/](runs/index.rst); the outline and the work that closed it are in the [record of the outline](runs/outline.rst).
+Figures below come from the run `release-1.1` (`make signoff` on a clean checkout of commit `cdbbde6`, release 1.1; later commits change no input of a layout, a check or a sign-off run), recorded in [runs/signoff.csv](runs/signoff.csv), unless the row names another run. The runs and their records are in [runs/](runs/index.rst); the outline and the work that closed it are in the [record of the outline](runs/outline.rst).
 
 ## Targets and results
 
@@ -70,7 +69,7 @@ Figures below come from the run `release-1.1-rc1` (`make signoff` on a clean che
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | top 29 of 30 and 18 of 20; slice 29 of 30 and 19 of 20; merge 30 of 30 and 20 of 20 | sign-off, `mutants` |
 | Coverage | 90% of lines and branches | 100% of lines and branches | sign-off, `coverage` |
 | Power (TT) | reported | slice 36.6 mW, merge 15.7 mW, top 164.2 mW | sign-off, `power` |
-| Size | about 113,000 placed cells (an estimate) | 71,604 placed cells (1,274 of them spares), 17 SRAM macros | `make check-levels`; see the first synthesis record |
+| Size | about 113,000 placed cells (an estimate) | 71,604 placed cells: 70,330 of the function and 1,274 spare and tie cells (slice 11,677 + 234 each, merge 14,918 + 234, top 8,704 + 104), 17 SRAM macros | `make check-levels`; see the first synthesis record |
 | ECO size | under 150 gates each; SRAMs, pins and clock tree frozen; at most 1% of a partition's cells moved | `eco_a`: 13 cells added, 7 replaced, 121 resized, 4 moved (0.02%); `eco_b`: no cell added, removed, resized or moved, 30 spares and 18 spare buffers wired in, 84 nets rerouted | the revisions' layout step; sign-off, `frozen` |
 | ECO timing | as the base | `eco_a`: merge +5.4 ps setup, +5.4 ps hold, top +9.1 ps, +9.5 ps; `eco_b`: slice +18.4 ps, +8.3 ps, top +17.4 ps, +9.5 ps | the revisions' sign-off runs, `slack` |
 | ECO own scripts | every own script on each revision | all pass; flat timing func at SS: `eco_a` +3.9 ps, `eco_b` +6.7 ps; hold at FF +5.4 ps in both | `make eco-checks-eco_a`, `-eco_b`; `make eco-flat-timing-*` |
@@ -97,7 +96,7 @@ It runs the reference model's tests, the sign-off command's function checks (loc
 | `make route-slice`, `gds-slice`, and so on | later layout stages of a level |
 | `make queue-depth-2`, `queue-depth-4` | the slice at another triangle queue depth: cell count and the workload's figures |
 | `make signoff-base` | every level of the base from a clean checkout to GDS, then the sign-off command and the project's own checks (58 minutes on 15 cores for `aa99681`; the base part of `make signoff`) |
-| `make signoff` | the base as above, then both ECO revisions on its routed databases with their own sign-off runs, every own script on each revision, and the hand-off views (2 h 44 min on 15 cores for release 1.0) |
+| `make signoff` | the base as above, then both ECO revisions on its routed databases with their own sign-off runs, every own script on each revision, and the hand-off views (2 h 39 min on 15 cores for release 1.1) |
 | `make release` | after `make signoff` in the same checkout: the sign-off command with `--release` on each of the seven configurations, each in `build/release/<configuration>/` |
 | `make eco` | both ECO revisions on the base's routed databases: the testbench on their RTL, their layouts and views, and the equivalence of each changed partition with its revision's RTL |
 | `make handoff` | the hand-off views of each revision and level (GDS, LEF, Liberty, netlist, SPEF, and an SDC for each mode that stands alone and is read back by a fresh timer) under `build/handoff/<revision>/<level>/`, after `make signoff` |
