@@ -81,3 +81,8 @@ max = 10
 [[goal]]
 figure = "die_area_um2"
 max = 54000
+
+# power recovery: workload power at TT at least 10% below release 1.1's 164.2 mW
+[[goal]]
+figure = "power_mw"
+max = 147.5
