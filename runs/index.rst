@@ -638,3 +638,4 @@ Records
    eco_b_metal
    release_1_1_rc1
    release_1_1
+   power_1_1
