@@ -149,6 +149,7 @@ module gsoa_merge (
   gsoa_merge_tokens u_tokens (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .token_valid      (token_valid),
     .token_ready      (token_ready),
     .token_data       (token_data),

@@ -1,6 +1,7 @@
 module gsoa_merge_tokens (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        token_valid,
   output logic        token_ready,
@@ -56,6 +57,7 @@ module gsoa_merge_tokens (
   // independent of the output readies.
   gsoa_ram_128x64 u_ram (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (arrival_valid),
     .write_address (write_address),
     .write_data    ({48'd0, arrival_token}),

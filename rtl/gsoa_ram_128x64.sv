@@ -1,5 +1,6 @@
 module gsoa_ram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic [6:0]  write_address,
   input  logic [63:0] write_data,
@@ -8,9 +9,28 @@ module gsoa_ram_128x64 (
   output logic [63:0] read_data
 );
 
+  logic write_clk;
+  logic read_clk;
+
+  // Each clock pin takes a full cycle's energy whenever it toggles, so each
+  // runs only in the cycles in which its port is enabled.
+  gsoa_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  gsoa_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (clk),
-    .rclk      (clk),
+    .wclk      (write_clk),
+    .rclk      (read_clk),
     .wen_in    (write_enable),
     .waddr_in  (write_address),
     .wdata_in  (write_data),

@@ -80,6 +80,7 @@ module gsoa_slice #(
 
   gsoa_slice_ring u_ring (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (ring_write_enable),
     .write_address (ring_write_address),
     .write_data    (ring_write_data),
@@ -98,6 +99,7 @@ module gsoa_slice #(
   gsoa_slice_table u_table (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .write_enable (table_write_enable),
     .write_data   (table_write_data),
     .pop          (table_pop),

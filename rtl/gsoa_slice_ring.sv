@@ -1,5 +1,6 @@
 module gsoa_slice_ring (
   input  logic         clk,
+  input  logic         scan_en,
 
   input  logic         write_enable,
   input  logic [6:0]   write_address,
@@ -14,6 +15,7 @@ module gsoa_slice_ring (
   for (genvar bank = 0; bank < 3; bank++) begin : g_bank
     gsoa_ram_128x64 u_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_data[bank * 64 +: 64]),

@@ -1,6 +1,7 @@
 module gsoa_slice_table (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        write_enable,
   input  logic [45:0] write_data,
@@ -35,6 +36,7 @@ module gsoa_slice_table (
 
   gsoa_ram_32x46 u_table (
     .clk           (clk),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_pointer[4:0]),
     .write_data    (write_data),

@@ -336,11 +336,21 @@ proc nearest_track {tracks goal} {
 
 # The tree builder would give the register files a tree of their own, clocked
 # well before the registers, so their clock pins leave the net while it runs.
+# A pin behind its own clock gate leaves the net with that gate, so the gate's
+# clock pin is the one that is detached.
 proc detach_macro_clocks {pins} {
   set detached {}
   foreach inst [insts_of_master fakeregfile_*] {
     foreach pin $pins {
       set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [[driver_of_net $net] getInst]
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set iterm [$driver findITerm CLK]
+      }
       if {[$iterm getNet] ne "NULL"} {
         lappend detached $iterm
         $iterm disconnect
@@ -397,6 +407,14 @@ proc attach_macro_clocks {iterms master} {
       error "no register clock pin to hang $name on"
     }
     set feed [[[driver_of_net [$nearest getNet]] getInst] findITerm A]
+    if {[string match ICG* [[[[lindex $pins 0] getInst] getMaster] getName]]} {
+      foreach iterm $pins {
+        $iterm connect [$feed getNet]
+      }
+      puts [format "clock: gate %s on %s, beside the leaf of %s, %.1f um away" $name [[$feed getNet] getName] \
+        [[$nearest getInst] getName] [microns $closest]]
+      continue
+    }
     set suffix [string map {. _ \\ {} [ _ ] _} $name]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_macro_$suffix]
     set net [odb::dbNet_create $block clknet_macro_$suffix]
