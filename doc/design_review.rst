@@ -112,3 +112,38 @@ The architecture was reviewed before design work from the requirements and the a
      - low
      - The top's feed points are generated from its floorplan's M9 straps by a script, which the sign-off target checks against the configurations before it runs.
      - The ``ir`` check of every level's sign-off, and the feed point check, which fails on feed points of another grid
+
+Review of the register files' clock gates
+-----------------------------------------
+
+Release 1.2 clocks each register file's ``wclk`` and ``rclk`` through a clock gate in its wrapper, enabled by the port's own write or read enable, and hangs each gate's clock pin in the layout where the macro's clock buffer stood. The change was reviewed in one round from the requirements and the changed plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - A gate hung on the net above the leaf of a register that is itself behind a clock gate, or on an inverted net, loses a ring write in a cycle in which that register's gate is closed.
+     - high
+     - The tap is chosen only among registers whose clock reaches the clock port through buffers and inverters alone, so no gated net is taken. An inverted net is not excluded by the query. The tree is built from buffers only.
+     - Sign-off's testbench on the final netlist and its equivalence check at the slice and the merge (run ``gates-1``, both passed). A query that refuses an inverted tap is not written yet.
+   * - P2
+     - The gates are hung on the tree after it is built, so their delay and load are not balanced, and the difference goes into hold at the macro inputs at FF and read-data setup at SS.
+     - medium
+     - No change: each gate stands where the macro's buffer stood, beside the leaf of the nearest register.
+     - Setup and hold at every corner and mode and port skew in sign-off (run ``gates-1``): slice +5.3 / +10.2 ps, merge +9.7 / +7.0 ps, top +18.3 / +8.9 ps. The slice's setup margin fell from +21.3 ps.
+   * - P3
+     - A gate whose enable is stuck high, or a read or write enable stuck high behind its gate, changes nothing at the ports, so such mutants survive and a gate left open would waste the saving unseen.
+     - medium
+     - Open. The locked testbench checks the ports only. The workload power of each run shows the saving.
+     - The workload power in every sign-off run. Survivors of the mutant run on these enables are not yet listed.
+   * - P4
+     - The macros' typical-only view, derated 10%, is optimistic at SS.
+     - low
+     - No change: every figure through a macro is marked as an estimate.
+     - The sign-off notes on typical-only instances

@@ -639,3 +639,4 @@ Records
    release_1_1_rc1
    release_1_1
    power_1_1
+   macro_clock_gates

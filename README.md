@@ -29,7 +29,7 @@ The cost of the spares in the base: the merge's setup slack fell from +12.1 to +
 
 What stays open or rests on estimates, with its reason:
 
-- Release 1.2 (workload power at TT at most 147.5 mW, the specification's power goal, at the same function, clock, outline and pins) is open. Release 1.1 draws 164.2 mW, which is in the pending list for the top and both revisions' tops. Its breakdown ([runs/power_1_1.rst](runs/power_1_1.rst), run `power-1.1` of commit `5e80d50`) shows that the 17 register files draw 139.3 mW, because their Liberty charges every edge of both clock pins, which run every cycle; release 1.1 stays the signed-off release until then.
+- Release 1.2 (workload power at TT at most 147.5 mW, the specification's power goal, at the same function, clock, outline and pins) is open. Release 1.1 draws 164.2 mW; its breakdown ([runs/power_1_1.rst](runs/power_1_1.rst), run `power-1.1` of commit `5e80d50`) shows that the 17 register files draw 139.3 mW, because their clock pins ran every cycle. The register files are now clocked through gates enabled by their read and write enables ([runs/macro_clock_gates.rst](runs/macro_clock_gates.rst)). In run `gates-1` (`make signoff-base` of that change) the top draws 76.6 mW and every level passes every sign-off check but the record of release 1.1's figures, but the revisions have not been rebuilt on it and no whole `make signoff` has run, so release 1.1 stays the signed-off release.
 - The SRAM macros have only a typical timing view, and their power is their Liberty's plus 2 mW each, so every timing figure on a path through a macro, the power and the IR drop are estimates (the sign-off command says so in its notes).
 - Sign-off's DRC runs the deck on a sample of each die's windows (the top: 103 of 512; the slice 36 of 54; the merge 36 of 65), so the windows outside the sample are unchecked. Two more draws on each level of the base and one on each revision's changed partition (`--seed`, after the release runs) found no violation either, but the command does not name the windows it draws, so their joint coverage is not known ([runs/release_1_1.rst](runs/release_1_1.rst), section Other draws of the DRC sample). ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins and extracts no device.
 - `eco_a` is held until the owners of stream-out approve its behaviour, and `eco_b` is meant for the next stepping (integration notes, section Revisions).
