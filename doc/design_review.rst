@@ -130,8 +130,8 @@ Release 1.2 clocks each register file's ``wclk`` and ``rclk`` through a clock ga
    * - P1
      - A gate hung on the net above the leaf of a register that is itself behind a clock gate, or on an inverted net, loses a ring write in a cycle in which that register's gate is closed.
      - high
-     - The tap is chosen only among registers whose clock reaches the clock port through buffers and inverters alone, so no gated net is taken. An inverted net is not excluded by the query. The tree is built from buffers only.
-     - Sign-off's testbench on the final netlist and its equivalence check at the slice and the merge (run ``gates-1``, both passed). A query that refuses an inverted tap is not written yet.
+     - The tap is chosen only among registers whose leaf and the net above it both carry the clock port's clock through buffers and an even number of inverters, so no gated or inverted net is taken (``ungated`` in ``flow/common/procs.tcl``). The tree is built from buffers only, so the query left every layout as it was (the three levels' final DEFs equal those of ``gates-1`` byte for byte).
+     - Sign-off's testbench on the final netlist and its equivalence check at the slice and the merge (runs ``gates-1`` and ``release-1.2``, both passed).
    * - P2
      - The gates are hung on the tree after it is built, so their delay and load are not balanced, and the difference goes into hold at the macro inputs at FF and read-data setup at SS.
      - medium
@@ -140,8 +140,8 @@ Release 1.2 clocks each register file's ``wclk`` and ``rclk`` through a clock ga
    * - P3
      - A gate whose enable is stuck high, or a read or write enable stuck high behind its gate, changes nothing at the ports, so such mutants survive and a gate left open would waste the saving unseen.
      - medium
-     - Open. The locked testbench checks the ports only. The workload power of each run shows the saving.
-     - The workload power in every sign-off run. Survivors of the mutant run on these enables are not yet listed.
+     - None in the design. The locked testbench checks the ports only, so the workload power of each run is the check that the gates close.
+     - The workload power in every sign-off run. The surviving mutants 2 and 7 of the slice are listed in the test plan (section Mutants) as equivalent, with the open gate under its weaknesses.
    * - P4
      - The macros' typical-only view, derated 10%, is optimistic at SS.
      - low

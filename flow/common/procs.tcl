@@ -385,7 +385,11 @@ proc attach_macro_clocks {iterms master} {
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [ungated [$clock getNet]]} {
-      lappend registers $clock
+      set leaf_driver ""
+      catch {set leaf_driver [[driver_of_net [$clock getNet]] getInst]}
+      if {$leaf_driver ne "" && [ungated [[$leaf_driver findITerm A] getNet]]} {
+        lappend registers $clock
+      }
     }
   }
   set macros [dict create]
@@ -440,14 +444,17 @@ proc driver_of_net {net} {
   error "net [$net getName] has no driver"
 }
 
-# a clock net that reaches its port through buffers and inverters alone
+# A clock net that carries its port's clock through buffers and an even
+# number of inverters. A register file's gate is hung on the net above a
+# register's leaf, so that net must be neither gated nor inverted.
 proc ungated {net} {
+  set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
       return 0
     }
     if {[llength [$net getBTerms]]} {
-      return 1
+      return [expr {!$inverted}]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -457,6 +464,9 @@ proc ungated {net} {
     }
     if {$driver eq "" || ![regexp {^(BUF|INV|CKINV)} [[$driver getMaster] getName]]} {
       return 0
+    }
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
     }
     set net [[$driver findITerm A] getNet]
   }
