@@ -44,6 +44,7 @@ set absorb_forms {
   AND2 OA21x2_ASAP7_75t_SL
   NAND2 OAI21x1_ASAP7_75t_SL
   AND3 OA211x2_ASAP7_75t_SL
+  OA211 OA221x2_ASAP7_75t_SL
   OR2 OR3x4_ASAP7_75t_SL
   NOR2 NOR3x2_ASAP7_75t_SL
 }

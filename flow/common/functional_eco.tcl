@@ -194,10 +194,96 @@ proc names {objects} {
   return [join [lsort [lmap object $objects {$object getName}]] ", "]
 }
 
+# nets that a net follows back through logic, up to a depth
+proc cone_nets {net depth} {
+  set found [dict create $net 1]
+  set driver [net_driver $net]
+  if {$depth > 0 && $driver ne "NULL" && [is_logic $driver]} {
+    foreach input [signal_inputs $driver] {
+      set found [dict merge $found [cone_nets $input [expr {$depth - 1}]]]
+    }
+  }
+  return $found
+}
+
+# the value of a net under values given to some nets, from its cells' Liberty functions
+proc logic_value {net values} {
+  if {[dict exists $values $net]} {
+    return [dict get $values $net]
+  }
+  set driver [net_driver $net]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set cell [[$driver getMaster] getName]
+  set function [get_property [lindex [get_lib_pins */$cell/[[$output getMTerm] getName]] 0] function]
+  set inputs [dict create]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict set inputs [[$iterm getMTerm] getName] [logic_value [$iterm getNet] $values]
+    }
+  }
+  set text [string map {* & + |} $function]
+  set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {[dict get $inputs &]}]
+  return [expr [subst $text]]
+}
+
+# Where the layout's repair has copied a condition, the copies are taken as
+# one when each is the same function of the nets that all their cones share.
+proc equal_conditions {nets} {
+  set cones [lmap net $nets { cone_nets $net 4 }]
+  set shared [dict keys [lindex $cones 0]]
+  foreach cone [lrange $cones 1 end] {
+    set shared [lmap net $shared {expr {[dict exists $cone $net] ? $net : [continue]}}]
+  }
+  set shared [lmap net $shared {expr {$net in $nets ? [continue] : $net}}]
+  set variables {}
+  foreach net $nets {
+    set stack [list $net]
+    while {[llength $stack]} {
+      set stack [lassign $stack current]
+      if {$current in $shared} {
+        if {$current ni $variables} {
+          lappend variables $current
+        }
+        continue
+      }
+      set driver [net_driver $current]
+      if {$driver eq "NULL" || ![is_logic $driver] || ![dict exists [lindex $cones [lsearch $nets $net]] $current]} {
+        return 0
+      }
+      lappend stack {*}[signal_inputs $driver]
+    }
+  }
+  if {![llength $variables] || [llength $variables] > 10} {
+    return 0
+  }
+  for {set pattern 0} {$pattern < (1 << [llength $variables])} {incr pattern} {
+    set values [dict create]
+    set bit 0
+    foreach variable $variables {
+      dict set values $variable [expr {($pattern >> $bit) & 1}]
+      incr bit
+    }
+    set first [logic_value [lindex $nets 0] $values]
+    foreach net [lrange $nets 1 end] {
+      if {[logic_value $net $values] != $first} {
+        return 0
+      }
+    }
+  }
+  puts "eco: [names $nets] are one function of [names $variables]"
+  return 1
+}
+
 # The condition that meets the readies at the roots of a group's load enable:
 # the one settled input of the roots from which every other one follows
-# through buffers and inverters. Its sense is not checked here; the proof
-# against the revision's RTL covers it.
+# through buffers and inverters, or else the first of copies that are one
+# function. Its sense is not checked here; the proof against the revision's
+# RTL covers it.
 proc enable_condition {group ports} {
   set roots [enable_roots $group $ports]
   set settled [lsort -unique [concat {*}[dict values $roots]]]
@@ -205,6 +291,9 @@ proc enable_condition {group ports} {
   foreach net $settled {
     set chain [net_chain $net]
     set common [lmap candidate $common {expr {$candidate in $chain ? $candidate : [continue]}}]
+  }
+  if {[llength $common] != 1 && [equal_conditions $settled]} {
+    set common [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $settled] 0]
   }
   if {[llength $common] != 1} {
     error "the enable of $group meets the readies with [llength $settled] conditions ([names $settled]) at [names [dict keys $roots]], and no one of them drives the others"
@@ -431,6 +520,16 @@ if {[info exists patch_absorb]} {
         }
         OR2 - NOR2 {
           lappend added [new_gate $form [$gate getName] [list A $ready B $early_net C {*}$others Y $output]]
+        }
+        OA211 {
+          # the ready must be one of the product terms, which becomes an OR with the early term
+          set pin [[$iterm getMTerm] getName]
+          if {$pin ni {B C}} {
+            error "[$gate getName] ($master) takes $name on $pin, and only a ready on B or C has a form"
+          }
+          set rest [expr {$pin eq "B" ? "C" : "B"}]
+          lappend added [new_gate $form [$gate getName] [list A1 [[$gate findITerm A1] getNet] A2 [[$gate findITerm A2] getNet] \
+            B1 $ready B2 $early_net C [[$gate findITerm $rest] getNet] Y $output]]
         }
         default {
           error "no pin order for the family $family of [$gate getName]"
