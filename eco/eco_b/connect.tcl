@@ -1,7 +1,6 @@
 set patch_module gsoa_eco_b_admit
 
-# patch inputs: the registers whose inverted outputs they take, and the other
-# pins of the base's gate that the patch stands in for
+# patch inputs: the registers whose inverted outputs they take
 set patch_inputs {
   head_max_n[0] {register u_intake.buffer_head[166]}
   head_max_n[1] {register u_intake.buffer_head[167]}
@@ -24,19 +23,12 @@ set patch_inputs {
   head_first_n {register u_intake.buffer_head[163]}
   head_empty_n {register u_intake.buffer_head[165]}
   ring_room_n {register u_intake.ring_room}
-  gate_a1 {gate_input u_intake.ring_room OA211x2_ASAP7_75t_R A1}
-  gate_b {gate_input u_intake.ring_room OA211x2_ASAP7_75t_R B}
-  gate_c {gate_input u_intake.ring_room OA211x2_ASAP7_75t_R C}
 }
 
-# The patch stands in for the gate where the register's inverter meets the
-# other terms of the start, so that the compare reaches the start through two
-# gates less (that inverter and that gate). The true ring room takes over the
-# inverter's other loads, and the inverted one the register's other loads but
-# its own hold logic and the scan chain.
+# The base reads the register's inverted output straight into the start's
+# and the append's gates, so the patch's inverted ring room takes over every
+# load of that output but the register's own hold logic and the scan chain.
 set patch_outputs {
-  start_terms {gate u_intake.ring_room OA211x2_ASAP7_75t_R}
-  ring_room_start {inverter u_intake.ring_room}
   ring_room_start_n {register u_intake.ring_room}
 }
 

@@ -4,6 +4,4 @@
 create_clock -name budget -period 100
 set_input_delay 0 -clock budget [all_inputs]
 set_input_delay 60 -clock budget [get_ports head_max_n*]
-set_output_delay 0 -clock budget [get_ports start_terms]
-set_output_delay -30 -clock budget [get_ports ring_room_start]
-set_output_delay -40 -clock budget [get_ports ring_room_start_n]
+set_output_delay 0 -clock budget [get_ports ring_room_start_n]

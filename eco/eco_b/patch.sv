@@ -4,11 +4,6 @@ module gsoa_eco_b_admit (
   input  logic       head_first_n,
   input  logic       head_empty_n,
   input  logic       ring_room_n,
-  input  logic       gate_a1,
-  input  logic       gate_b,
-  input  logic       gate_c,
-  output logic       start_terms,
-  output logic       ring_room_start,
   output logic       ring_room_start_n
 );
 
@@ -26,11 +21,6 @@ module gsoa_eco_b_admit (
   assign head_max = ~head_max_n;
   assign ring_free = ~ring_free_n;
   assign fits = head_first_n | ~head_empty_n | ring_free[7] | (head_max[9:7] == 3'd0 && ring_free[6:0] > head_max[6:0]);
-  assign ring_room_start = ~ring_room_n & fits;
-  assign ring_room_start_n = ~ring_room_start;
-
-  // the base's gate that took the ring room from the register's inverter on
-  // its A2 pin
-  assign start_terms = (gate_a1 | ring_room_start) & gate_b & gate_c;
+  assign ring_room_start_n = ring_room_n | ~fits;
 
 endmodule
