@@ -14,10 +14,12 @@ set db [ord::get_db]
 source $::env(ECO_CONNECT)
 set prefix $::env(ECO_NAME)
 
-# the base's own figures, from its routed parasitics
-define_process_corner -ext_model_index 0 X
+# The base's own figures, from the extraction that sign-off uses. The
+# router's own extraction gives about 15% more capacitance a net, and read
+# the patch paths of the first metal-only form 24 ps slower than sign-off.
+signoff_extraction $::env(ECO_BASE_DEF) $build_dir/base.spef $build_dir/extract_base.log
 foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_BASE_SPEF)
+  read_spef -corner $corner $build_dir/base.spef
 }
 set base_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set base_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -800,9 +802,8 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 
-# routed parasitics, read back from SPEF for each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# routed parasitics by sign-off's extraction, for each corner
+signoff_extraction $build_dir/final.def $build_dir/final.spef $build_dir/extract_final.log
 foreach corner $corners {
   read_spef -corner $corner $build_dir/final.spef
 }
@@ -962,9 +963,10 @@ puts $report "\nCells: [dict size $base_cells], none added, removed, resized or 
 close $report
 puts [read [open $build_dir/metal_eco.rpt]]
 
-# The change must leave hold met. Setup is left to sign-off, whose timer
-# reads the paths through the patch some 20 ps faster than this one, and no
-# cell may be resized here to win time.
+# The change must leave hold met. Setup is left to sign-off: with the same
+# parasitics this timer reads the base's multi-input AO and OA cells slower
+# than sign-off does, and so the patch paths up to 15 ps slower, and no cell
+# may be resized here to win time.
 if {[sta::worst_slack_cmd min] < 0} {
   error [format "the metal-only change leaves hold slack at %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
