@@ -66,7 +66,7 @@ runs-pictures: pictures-slice pictures-merge pictures-top
 	convert $(PNR_DIR)/gsoa_slice/spares.png -resize 320x -colors 16 runs/gsoa_slice_spares.png
 
 # the project's own checks, each also seen to refuse a bad input
-check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc
+check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc check-bad-handoff-against-signoff
 
 checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels check-spares
 

@@ -25,295 +25,24 @@ The views are built for each revision by ``make handoff``, which writes them und
    * - SPEF
      - Parasitics extracted from the routed top
    * - SDC
-     - One file for each mode, ``func`` and ``shift``, written from the final database so that it stands alone (section Hand-off constraints)
+     - One file for each mode, ``func`` and ``shift``, and each corner, SS, TT and FF, written from the final database so that it stands alone (section Hand-off constraints)
 
 The SRAM macros have only a typical timing view, which sign-off derates by 10%. Timing on paths through a macro is therefore an estimate in every view. By design, no port path passes through a macro.
 
 Hand-off constraints
 --------------------
 
-Each hand-off folder holds one constraint file for each mode, ``<level>_func.sdc`` and ``<level>_shift.sdc``, which a timer reads alone with the folder's netlist, SPEF and Liberty views. The file contains only SDC commands and object queries: units (ps and fF), the clocks with their uncertainty, propagated clocks, case analysis, drivers and loads, the derates, the port delays and the exceptions. Above each exception stands the reason that the block's own constraints give for it. No environment variable, helper or Tcl variable is needed, and none is read.
+Each hand-off folder holds one constraint file for each mode and corner, ``<level>_<mode>_<corner>.sdc`` (for example ``gsoa_slice_func_ss.sdc``), which a timer reads alone with the folder's netlist, SPEF and Liberty views of that corner. The file contains only SDC commands and object queries: units (ps and fF), the clocks with their uncertainty, propagated clocks, case analysis, drivers and loads, the derates, the port delays and the exceptions. Above each exception stands the reason that the block's own constraints give for it. No environment variable, helper or Tcl variable is needed, and none is read.
 
-``make handoff`` writes the files in a layout session on each level's final database, with the sign-off run's parasitics at SS, TT and FF loaded together (``flow/common/standalone_sdc.tcl``). The session sources the block's constraints for the mode and records every constraint that they set, with the objects named by the constraints' own patterns where these have no options, and by full name otherwise. Port delays are written once for each port and side, with the value that the last command left, so the file sets the constraints that sign-off reads in that mode. The writer stops when an exception has no reason above it or when the constraints use a command that it does not write. The tops of ``eco_a`` and ``eco_b`` are written from their copies of the base top, with the revision's partition views.
+``make handoff`` writes each file in a layout session of its own on the level's final database, with the sign-off run's parasitics and the Liberty of that one corner loaded, as sign-off loads them (``flow/common/standalone_sdc.tcl``). The session sources the block's constraints for the mode and records every constraint that they set, with the objects named by the constraints' own patterns where these have no options, and by full name otherwise. Port delays are written once for each port and side, with the value that the last command left, so the file sets the constraints that sign-off reads in that mode. The writer stops when an exception has no reason above it or when the constraints use a command that it does not write. The tops of ``eco_a`` and ``eco_b`` are written from their copies of the base top, with the revision's partition views.
 
-The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes each corner's own routed arrival at it, as sign-off does. A delay with the arrival added as a number would hold one corner's arrival in every corner. Because all three corners are loaded when the file is written, the pin is the one whose arrival, midway between early and late, lies nearest the mean at every corner. A comment above the port delays gives its arrival and the mean at each corner. The pins are the same in every revision. The slice's pin is the read clock of a ring bank, which the sign-off command's helper took as the pin nearest the mean with all three corners loaded.
+The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes the routed arrival at it, as sign-off does, and a comment above the port delays gives its arrival and the mean. A delay with the arrival added as a number would not follow the netlist if a reader re-extracts it. The pin is chosen with one corner loaded, so it is the pin that sign-off takes at that corner, and may differ from corner to corner. In release 1.1 one file served every corner, and its pin, chosen with all three corners loaded, made the slice's file read a port path 2.65 ps easier than sign-off at SS.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 8 38 20 20
+Each file is then read back by OpenSTA in a fresh session that has only the kit's cell Liberty and the register files' Liberty at the corner, for the top the hand-off Liberty of the same revision's partitions, and the hand-off netlist and SPEF (``scripts/readback_sdc.tcl``, each file at its own corner). The readback fails when a file is missing, when a statement or query of the constraint file is not an SDC command or holds a variable, when reading the file gives any warning or error (an object that the netlist lacks among them), and when ``check_setup`` finds an unconstrained endpoint or an unclocked register. ``make check-bad-handoff-sdc`` shows these failures on the small case in ``tests/cases/handoff_sdc_bad``. Other findings of ``check_setup`` are only noted. At the top, every file is noted for ``rst_n``, which has no input delay because the reset's maximum delay alone bounds it.
 
-   * - Level
-     - Clock
-     - Register clock pin
-     - Arrival at SS, TT, FF (ps)
-     - Mean of the registers (ps)
-   * - ``gsoa``
-     - ``clk``
-     - ``u_registers.g_counter[6].u_counter.count[27]$_SDFF_PP0_/CLK``
-     - 310.7, 227.0, 181.3
-     - 311.0, 227.0, 181.1
-   * - ``gsoa``
-     - ``hclk``
-     - ``u_ahb_slave.phase_write$_DFFE_PP_/CLK``
-     - 69.1, 49.6, 39.5
-     - 69.1, 49.6, 39.5
-   * - ``gsoa_merge``
-     - ``clk``
-     - ``g_input[1].u_input.g_entry[1].entry[192]$_DFF_P_/CLK``
-     - 169.9, 124.0, 99.1
-     - 169.9, 124.0, 99.1
-   * - ``gsoa_slice``
-     - ``clk``
-     - ``u_ring.g_bank[1].u_bank.u_macro/rclk``
-     - 157.7, 115.0, 92.0
-     - 156.5, 114.3, 91.6
+The readback's worst setup and hold slack of each file are then held to the sign-off run of the same configuration at the same mode and corner, the worst of its register and output items (``scripts/handoff_against_signoff.py``). A file that reads either figure better than sign-off by more than the rounding of the figures (0.05 ps) fails, as does a readback without a sign-off figure beside it. ``make check-bad-handoff-against-signoff`` shows both failures on the small case in ``tests/cases/handoff_against_signoff_bad``. ``make handoff`` writes the comparison to ``against_signoff.txt`` beside the readback figures, and the record of release 1.2 gives its figures.
 
-Sign-off reads the constraints in one session for each corner, and there the helper may choose another pin at each corner. The hand-off file therefore times a port path a little differently from sign-off wherever the two pins differ.
-
-Each file is then read back by OpenSTA in a fresh session that has only the kit's cell Liberty and the register files' Liberty at the corner, for the top the hand-off Liberty of the same revision's partitions, and the hand-off netlist and SPEF (``scripts/readback_sdc.tcl``, at SS and FF in both modes). The readback fails when a file is missing, when a statement or query of the constraint file is not an SDC command or holds a variable, when reading the file gives any warning or error (an object that the netlist lacks among them), and when ``check_setup`` finds an unconstrained endpoint or an unclocked register. ``make check-bad-handoff-sdc`` shows these failures on the small case in ``tests/cases/handoff_sdc_bad``. Other findings of ``check_setup`` are only noted. At the top, every file is noted for ``rst_n``, which has no input delay because the reset's maximum delay alone bounds it.
-
-The figures below come from the readback in the run of release 1.1 (``make signoff`` on a clean checkout of commit ``cdbbde6``, run ``release-1.1``), with that run's sign-off figures beside them (``setup_slack_<mode>_<corner>_ns`` and ``hold_slack_<mode>_<corner>_ns`` of each configuration). Every one of the 28 readbacks passed, without a warning and without an unconstrained endpoint.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 10 14 9 8 15 15 15 14
-
-   * - Revision
-     - Level
-     - Mode
-     - Corner
-     - Setup, readback (ps)
-     - Setup, sign-off (ps)
-     - Hold, readback (ps)
-     - Hold, sign-off (ps)
-   * - ``base``
-     - ``gsoa_slice``
-     - ``func``
-     - SS
-     - +23.91
-     - +21.26
-     - +30.55
-     - +30.55
-   * - ``base``
-     - ``gsoa_slice``
-     - ``func``
-     - FF
-     - +114.78
-     - +115.41
-     - +8.66
-     - +8.34
-   * - ``base``
-     - ``gsoa_slice``
-     - ``shift``
-     - SS
-     - +6374.59
-     - +6371.94
-     - +30.55
-     - +30.55
-   * - ``base``
-     - ``gsoa_slice``
-     - ``shift``
-     - FF
-     - +6666.88
-     - +6666.25
-     - +8.66
-     - +8.34
-   * - ``base``
-     - ``gsoa_merge``
-     - ``func``
-     - SS
-     - +5.60
-     - +4.97
-     - +8.46
-     - +7.84
-   * - ``base``
-     - ``gsoa_merge``
-     - ``func``
-     - FF
-     - +70.35
-     - +70.58
-     - +5.38
-     - +5.38
-   * - ``base``
-     - ``gsoa_merge``
-     - ``shift``
-     - SS
-     - +6278.75
-     - +6278.12
-     - +8.46
-     - +7.84
-   * - ``base``
-     - ``gsoa_merge``
-     - ``shift``
-     - FF
-     - +6620.06
-     - +6619.84
-     - +5.38
-     - +5.38
-   * - ``base``
-     - ``gsoa``
-     - ``func``
-     - SS
-     - +15.50
-     - +17.36
-     - +31.56
-     - +31.56
-   * - ``base``
-     - ``gsoa``
-     - ``func``
-     - FF
-     - +132.66
-     - +132.91
-     - +9.42
-     - +9.50
-   * - ``base``
-     - ``gsoa``
-     - ``shift``
-     - SS
-     - +632.81
-     - +632.81
-     - +31.56
-     - +31.56
-   * - ``base``
-     - ``gsoa``
-     - ``shift``
-     - FF
-     - +766.59
-     - +766.59
-     - +9.42
-     - +9.50
-   * - ``eco_a``
-     - ``gsoa_merge``
-     - ``func``
-     - SS
-     - +5.53
-     - +5.41
-     - +8.15
-     - +7.94
-   * - ``eco_a``
-     - ``gsoa_merge``
-     - ``func``
-     - FF
-     - +70.55
-     - +70.27
-     - +5.36
-     - +5.37
-   * - ``eco_a``
-     - ``gsoa_merge``
-     - ``shift``
-     - SS
-     - +6278.75
-     - +6278.64
-     - +8.15
-     - +7.94
-   * - ``eco_a``
-     - ``gsoa_merge``
-     - ``shift``
-     - FF
-     - +6619.71
-     - +6619.99
-     - +5.36
-     - +5.37
-   * - ``eco_a``
-     - ``gsoa``
-     - ``func``
-     - SS
-     - +7.27
-     - +9.13
-     - +31.56
-     - +31.56
-   * - ``eco_a``
-     - ``gsoa``
-     - ``func``
-     - FF
-     - +123.51
-     - +123.76
-     - +9.42
-     - +9.50
-   * - ``eco_a``
-     - ``gsoa``
-     - ``shift``
-     - SS
-     - +632.81
-     - +632.81
-     - +31.56
-     - +31.56
-   * - ``eco_a``
-     - ``gsoa``
-     - ``shift``
-     - FF
-     - +766.59
-     - +766.59
-     - +9.42
-     - +9.50
-   * - ``eco_b``
-     - ``gsoa_slice``
-     - ``func``
-     - SS
-     - +18.44
-     - +18.44
-     - +30.55
-     - +30.55
-   * - ``eco_b``
-     - ``gsoa_slice``
-     - ``func``
-     - FF
-     - +114.78
-     - +115.42
-     - +8.66
-     - +8.34
-   * - ``eco_b``
-     - ``gsoa_slice``
-     - ``shift``
-     - SS
-     - +6374.59
-     - +6371.92
-     - +30.55
-     - +30.55
-   * - ``eco_b``
-     - ``gsoa_slice``
-     - ``shift``
-     - FF
-     - +6666.88
-     - +6666.25
-     - +8.66
-     - +8.34
-   * - ``eco_b``
-     - ``gsoa``
-     - ``func``
-     - SS
-     - +15.50
-     - +17.36
-     - +31.56
-     - +31.56
-   * - ``eco_b``
-     - ``gsoa``
-     - ``func``
-     - FF
-     - +132.66
-     - +132.91
-     - +9.42
-     - +9.50
-   * - ``eco_b``
-     - ``gsoa``
-     - ``shift``
-     - SS
-     - +632.81
-     - +632.81
-     - +31.56
-     - +31.56
-   * - ``eco_b``
-     - ``gsoa``
-     - ``shift``
-     - FF
-     - +766.59
-     - +766.59
-     - +9.42
-     - +9.50
-
-The figures agree where the file's pin is the one that sign-off chose at the corner, as for the top in ``shift`` and ``eco_b``'s slice in ``func`` at SS. Elsewhere they differ by up to 2.67 ps. The file is the more pessimistic for the top's setup in ``func`` at SS (by 1.86 ps in every revision). It reads better than sign-off for the slice's setup at SS (by 2.65 ps in the base, whose file names a ring bank's read clock where sign-off took a register), for the merge at SS (up to 0.63 ps of setup and 0.62 ps of hold), and for the slice's hold at FF, which is the slice's worst and reads 0.32 ps better. These differences come from the choice of reference pin alone, as a comparison on the release 1.0 databases showed, where the top's file with sign-off's SS pins put in gave sign-off's figures exactly. A timer that reads these files can therefore find up to about 3 ps more slack at a port path than sign-off did, and a chip team should keep that margin.
-
-The readback runs OpenSTA only. The files were not read by any other timer, and the TT corner was not read back. Names are written in braces as OpenSTA's own constraint writer gives them, with the brackets of bus bits and flattened register names (``g_entry[2]``) taken literally. Another timer may need these escaped.
+The readback runs OpenSTA only, and the files were not read by any other timer. Names are written in braces as OpenSTA's own constraint writer gives them, with the brackets of bus bits and flattened register names (``g_entry[2]``) taken literally. Another timer may need these escaped.
 
 Clocks
 ------

@@ -3,11 +3,16 @@ source [file join [file dirname [info script]] init.tcl]
 # static timing only, whose figures do not depend on the thread count
 set_thread_count $::env(FLOW_THREADS)
 
-# routed database with the sign-off parasitics of every corner
-read_db $build_dir/final.odb
-foreach timing_corner $corners {
-  read_spef -corner $timing_corner $::env(FLOW_PARASITICS)/[string toupper $timing_corner].spef
+# One file is written for each corner, in a session that loads that corner
+# alone, as sign-off does. With several corners loaded, the constraints chose
+# a reference pin that suited all of them, and the slice's file then read a
+# port path 2.65 ps easier than sign-off at SS.
+if {[llength $corners] != 1} {
+  error "the hand-off constraints are written one corner a session, not at $corners"
 }
+read_db $build_dir/final.odb
+read_spef $::env(FLOW_PARASITICS)/[string toupper $corner].spef
+set scene [[lindex [sta::scenes] 0] name]
 
 # The project's constraints are sourced, not read with read_sdc, so that each
 # command keeps the file and line that it came from. Every constraint that
@@ -319,7 +324,7 @@ set groups [standalone::port_delays [lmap entry $standalone::commands {
 }]]
 
 set output [open $::env(FLOW_STANDALONE_SDC) w]
-puts $output "# $design, revision $::env(FLOW_REVISION), mode $mode: written by flow/common/standalone_sdc.tcl from the routed database and its sign-off parasitics"
+puts $output "# $design, revision $::env(FLOW_REVISION), mode $mode, corner [string toupper $corner]: written by flow/common/standalone_sdc.tcl from the routed database and its sign-off parasitics"
 puts $output "set_units -time $time_unit -capacitance $capacitance_unit"
 set label ""
 set reason {}
@@ -346,7 +351,7 @@ foreach entry $standalone::commands {
     set reason {}
   }
 
-  # every port delay in one place, with the arrival of its register clock pin at each corner
+  # every port delay in one place, with the arrival of its register clock pin
   if {$name in $delay_commands} {
     dict for {signature ports} $groups {
       lassign $signature direction clock reference maximum minimum
@@ -356,11 +361,9 @@ foreach entry $standalone::commands {
         if {![dict exists $referenced $reference]} {
           set times {}
           set means {}
-          foreach timing_corner $corners {
-            lappend times [format "%.1f ps at %s" [standalone::arrival $reference $clock $timing_corner] [string toupper $timing_corner]]
-            lappend means [format %.1f [mean_clock_arrival $clock $timing_corner]]
-          }
-          puts $output "# $clock reaches [get_full_name $reference] at [join $times {, }] (register mean [join $means {, }] ps)"
+          set time [format %.1f [standalone::arrival $reference $clock $scene]]
+          set mean [format %.1f [mean_clock_arrival $clock]]
+          puts $output "# $clock reaches [get_full_name $reference] at $time ps (register mean $mean ps)"
           dict set referenced $reference 1
         }
       }
