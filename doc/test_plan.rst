@@ -85,7 +85,7 @@ In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word access
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from ``signoff run signoff/<level>.toml --only bench,mutants,coverage -j 4``, run for the three levels on 2026-12-21 between 06:22 and 06:38 UTC. Every level also reached 100% of its lines and branches (159 and 97 in the slice, 101 and 70 in the merge, 417 and 228 at the top).
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.2`` (``make signoff`` on a clean checkout of the commit of release 1.2). The draw depends on the RTL, so the register files' clock gates of release 1.2 changed it: the numbers below differ from those of release 1.1. Every level also reached 100% of its lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +96,7 @@ The sign-off command draws 30 mutants over all modules of a level and 20 more in
      - Caught in control logic (at least 70%)
      - Replaced as proved equivalent
    * - ``gsoa_slice``
-     - 29 of 30
+     - 28 of 30
      - 19 of 20
      - 1
    * - ``gsoa_merge``
@@ -122,17 +122,22 @@ The mutants that no run catches are the following. A mutant is called equivalent
      - Verdict
      - Reason
    * - ``gsoa_slice``
-     - 6
-     - Write enable of the invocation table's macro stuck at 1
+     - 2
+     - Enable of ring bank 2's read clock gate stuck at 1
      - Equivalent
-     - Every cycle writes the row at the table's write pointer. That row never holds an entry that is still to be read. The slice admits at most 32 closed invocations, and whenever entries wait in the macro at least one more is in the head registers or being read into them, so at most 31 wait. They lie from the read pointer up to the row before the write pointer. The real write of that row comes later and overwrites it, and a read never meets the row being written, so the macro model never returns unknown data.
+     - The bank's read clock then runs every cycle, but the macro reads only while its own read enable, which the mutant leaves alone, is high, and keeps its output otherwise. Only the power changes.
+   * - ``gsoa_slice``
+     - 7
+     - Write enable of the invocation table's macro stuck at 1 behind its write clock gate
+     - Equivalent
+     - The gate still passes the write clock only when a write is enabled, so no row is written that the design does not write. The one other effect of the pin is in the model's read port, which returns unknown data when a read meets the row at the write address. The read address is the table's read pointer and the write address its write pointer, and a read never addresses the row at the write pointer: the slice admits at most 32 closed invocations, and whenever entries wait in the macro at least one more is in the head registers or being read into them, so at most 31 wait, from the read pointer up to the row before the write pointer.
    * - ``gsoa_slice``
      - 100
      - ``start`` stuck at 1 as the load condition of the open invocation's ring base
      - Equivalent
      - The base is written into the invocation table and nothing reads it back. The strip converter reads the ring in order from its own pointer and takes only the count and the tag from the table.
    * - ``gsoa``
-     - 18
+     - 17
      - Enable of the clock gate of counter 7 (``DROPPED``) stuck at 1
      - Equivalent
      - With the gate always open the counter's registers load their own value plus a step of 0, so only the power changes.
@@ -143,9 +148,9 @@ The mutants that no run catches are the following. A mutant is called equivalent
      - The mutant changes the count only once bit 30 is set, after 2\ :sup:`30` triangles. The counter is read-only and can only be cleared, so no test can preload it, and it counts at most one triangle a cycle: 2\ :sup:`30` core cycles are about 0.95 s of the block's time, against 300,000 cycles for the longest run.
    * - ``gsoa``
      - 101
-     - Ring read enable inverted as the load condition of the converter's held address
+     - Ring read enable (the enable of bank 0's read clock gate) inverted as the load condition of the converter's held address in slice 0
      - Equivalent
-     - The held address reaches the ring's read address only in cycles in which no read is issued. The macro's model does not read while its read enable is low and keeps its output, so the wrong address is never read.
+     - The held address reaches the ring's read address only in cycles in which no read is issued. The macro does not read while its read enable is low, and its read clock is then gated as well, so the wrong address is never read.
 
 Weaknesses
 ----------
@@ -155,6 +160,7 @@ The following cases pass the testbench although a stricter reading of the specif
 * Synchronizer windows. Near the phases where a synchronizer can take either value, both wait-state counts of a row pass, so a fault in the release of the handshake that shows only within 25 ps of those phases goes unseen. The windows cover 100 ps of the 889 ps ``clk`` period.
 * The core edge at which an access executes. A core half that starts the access one core cycle later still raises its acknowledge before the second ``hclk`` edge after the request, so every wait-state count stays the same. The specification leaves the core cycle of a read free within the access and says only that a write takes effect before its data phase ends, so nothing at the ports tells such a bridge apart, and the testbench passes it. A copy of the RTL whose core half registers its start once more passed the runs ``registers``, ``fabric_reset``, ``core_reset`` and ``binding`` (``make bench`` with ``RTL_FILES`` naming the copy, 2026-12-21).
 * Accesses without an exact count. The first access after ``hresetn`` rises, a word access behind a request that a fabric reset cut off before the next word access completes, and the accesses in or near the ERROR window of a core reset take counts that the testbench does not check.
+* Clock gates left open. A gate whose enable is stuck high changes only the power, and the testbench checks the ports alone, so mutants 2 of the slice and 17 of the top pass. The workload power that each sign-off run reports is the only check that the register files' gates close.
 * High counter bits. The largest count in any run is that of ``SETUP_TRIANGLES`` in the run ``workload`` (8,084 in the sign-off runs under Mutants), so a fault in the upper bits of a counter, such as mutant 96 above, passes.
 
 Checks seen to fail
