@@ -34,9 +34,9 @@ Hand-off constraints
 
 Each hand-off folder holds one constraint file for each mode and corner, ``<level>_<mode>_<corner>.sdc`` (for example ``gsoa_slice_func_ss.sdc``), which a timer reads alone with the folder's netlist, SPEF and Liberty views of that corner. The file contains only SDC commands and object queries: units (ps and fF), the clocks with their uncertainty, propagated clocks, case analysis, drivers and loads, the derates, the port delays and the exceptions. Above each exception stands the reason that the block's own constraints give for it. No environment variable, helper or Tcl variable is needed, and none is read.
 
-``make handoff`` writes each file in a layout session of its own on the level's final database, with the sign-off run's parasitics and the Liberty of that one corner loaded, as sign-off loads them (``flow/common/standalone_sdc.tcl``). The session sources the block's constraints for the mode and records every constraint that they set, with the objects named by the constraints' own patterns where these have no options, and by full name otherwise. Port delays are written once for each port and side, with the value that the last command left, so the file sets the constraints that sign-off reads in that mode. The writer stops when an exception has no reason above it or when the constraints use a command that it does not write. The tops of ``eco_a`` and ``eco_b`` are written from their copies of the base top, with the revision's partition views.
+``make handoff`` writes each file in a layout session of its own on the level's final database, with the sign-off run's parasitics and the Liberty of that one corner loaded, as sign-off loads them, and with the sign-off run's constraints of that mode and corner beside it (``flow/common/standalone_sdc.tcl``). The session sources the block's constraints for the mode and records every constraint that they set, with the objects named by the constraints' own patterns where these have no options, and by full name otherwise. Port delays are written once for each port and side, with the value that the last command left, so the file sets the constraints that sign-off reads in that mode. The writer stops when an exception has no reason above it or when the constraints use a command that it does not write. The tops of ``eco_a`` and ``eco_b`` are written from their copies of the base top, with the revision's partition views.
 
-The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes the routed arrival at it, as sign-off does, and a comment above the port delays gives its arrival and the mean. A delay with the arrival added as a number would not follow the netlist if a reader re-extracts it. The pin is chosen with one corner loaded, so it is the pin that sign-off takes at that corner, and may differ from corner to corner. In release 1.1 one file served every corner, and its pin, chosen with all three corners loaded, made the slice's file read a port path 2.65 ps easier than sign-off at SS.
+The port budgets count from the mean clock arrival at the registers. The block's constraints find the register clock pin nearest that mean on the routed database and pass it to the port delays as ``-reference_pin``. The hand-off file names that pin, so that the timer takes the routed arrival at it, as sign-off does, and a comment above the port delays gives its arrival and the mean. A delay with the arrival added as a number would not follow the netlist if a reader re-extracts it. The file names the pin that sign-off took at that mode and corner, which the writer reads from the constraints that the sign-off run wrote out, so the pin may differ from corner to corner. The nearest registers lie within a fraction of a picosecond of the mean on either side, and a timer whose arrivals differ from sign-off's by about as much picks another pin: the layout tool's own choice made the merge's files read up to 0.54 ps easier than sign-off. In release 1.1 one file served every corner, and its pin, chosen with all three corners loaded, made the slice's file read a port path 2.65 ps easier than sign-off at SS.
 
 Each file is then read back by OpenSTA in a fresh session that has only the kit's cell Liberty and the register files' Liberty at the corner, for the top the hand-off Liberty of the same revision's partitions, and the hand-off netlist and SPEF (``scripts/readback_sdc.tcl``, each file at its own corner). The readback fails when a file is missing, when a statement or query of the constraint file is not an SDC command or holds a variable, when reading the file gives any warning or error (an object that the netlist lacks among them), and when ``check_setup`` finds an unconstrained endpoint or an unclocked register. ``make check-bad-handoff-sdc`` shows these failures on the small case in ``tests/cases/handoff_sdc_bad``. Other findings of ``check_setup`` are only noted. At the top, every file is noted for ``rst_n``, which has no input delay because the reset's maximum delay alone bounds it.
 

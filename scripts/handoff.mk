@@ -16,6 +16,9 @@ flow_level_gsoa = top
 lower_SS = ss
 lower_TT = tt
 lower_FF = ff
+upper_ss = SS
+upper_tt = TT
+upper_ff = FF
 
 # fields of a row, by revision and level or by a path REVISION/LEVEL/...
 handoff_row = $(subst :, ,$(filter $(1):$(2):%,$(handoff_rows)))
@@ -46,6 +49,7 @@ $(HANDOFF_DIR)/%.sdc: constraints/$$(call handoff_level,$$*).sdc constraints/por
 	FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(flow_level_$(call handoff_level,$*)) FLOW_BUILD=$(call handoff_field,$*,3) \
 	  FLOW_SDC=constraints/$(call handoff_level,$*).sdc FLOW_CORNER=$(call handoff_corner,$*) FLOW_ABSTRACTS=$(call handoff_field,$*,5) \
 	  FLOW_PARASITICS=$(SIGNOFF_DIR)/$(call handoff_field,$*,4)/parasitics FLOW_MODE=$(call handoff_mode,$*) \
+	  FLOW_SIGNOFF_SDC=$(SIGNOFF_DIR)/$(call handoff_field,$*,4)/timing/$(call handoff_mode,$*)/$(upper_$(call handoff_corner,$*))/effective.sdc \
 	  FLOW_REVISION=$(call handoff_revision,$*) FLOW_THREADS=$(HANDOFF_THREADS) FLOW_STANDALONE_SDC=$@ \
 	  $(PNR) flow/common/standalone_sdc.tcl > $(READBACK_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(READBACK_DIR)/$*.log; rm -f $@; exit 1; }

@@ -4,8 +4,8 @@ source [file join [file dirname [info script]] init.tcl]
 set_thread_count $::env(FLOW_THREADS)
 
 # One file is written for each corner, in a session that loads that corner
-# alone, as sign-off does. With several corners loaded, the constraints chose
-# a reference pin that suited all of them, and the slice's file then read a
+# alone, as sign-off does. In release 1.1 one file served every corner, with
+# reference pins chosen with three corners loaded, and the slice's file read a
 # port path 2.65 ps easier than sign-off at SS.
 if {[llength $corners] != 1} {
   error "the hand-off constraints are written one corner a session, not at $corners"
@@ -323,6 +323,33 @@ set groups [standalone::port_delays [lmap entry $standalone::commands {
   lindex $entry 0
 }]]
 
+# The reference pin of each clock is the one that sign-off took at this mode
+# and corner, read from the constraints that its run wrote out. The nearest
+# registers lie within a fraction of a picosecond of the mean on either side,
+# so this tool's timer, whose arrivals differ from sign-off's by about as
+# much, chose other pins, and the merge's file read up to 0.54 ps easier.
+set signoff_pins [dict create]
+set file [open $::env(FLOW_SIGNOFF_SDC)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    if {[dict exists $signoff_pins $clock] && [dict get $signoff_pins $clock] ne $pin} {
+      error "sign-off's constraints give clock $clock the reference pins [dict get $signoff_pins $clock] and $pin"
+    }
+    dict set signoff_pins $clock $pin
+  }
+}
+close $file
+proc standalone::signoff_pin {clock} {
+  if {![dict exists $::signoff_pins $clock]} {
+    error "sign-off's constraints $::env(FLOW_SIGNOFF_SDC) give clock $clock no reference pin"
+  }
+  set pin [get_pins -quiet [dict get $::signoff_pins $clock]]
+  if {[llength $pin] != 1} {
+    error "sign-off's reference pin [dict get $::signoff_pins $clock] is not in this netlist"
+  }
+  return $pin
+}
+
 set output [open $::env(FLOW_STANDALONE_SDC) w]
 puts $output "# $design, revision $::env(FLOW_REVISION), mode $mode, corner [string toupper $corner]: written by flow/common/standalone_sdc.tcl from the routed database and its sign-off parasitics"
 puts $output "set_units -time $time_unit -capacitance $capacitance_unit"
@@ -357,7 +384,8 @@ foreach entry $standalone::commands {
       lassign $signature direction clock reference maximum minimum
       set options [list -clock $clock]
       if {$reference ne ""} {
-        lappend options -reference_pin [standalone::object_text $reference]
+        set reference [standalone::signoff_pin $clock]
+        lappend options -reference_pin "\[get_pins [standalone::patterns [list [get_full_name $reference]]]\]"
         if {![dict exists $referenced $reference]} {
           set times {}
           set means {}
