@@ -20,8 +20,6 @@ pnr_design_top = gsoa
 # The top's clock tree and later stages take the routed partitions' views.
 partition_views = $(foreach design,$(2),$(1)/$(design).lef $(foreach corner,ss ff,$(1)/$(design)_$(corner).lib))
 pnr_pins_merge = $(PNR_DIR)/gsoa_slice/2_place.lef
-# the slice's width follows from the merge's counted area and west edge
-pnr_outline_slice = $(SYNTH_DIR)/gsoa_merge/synth.v
 pnr_placed_views_top = $(call partition_views,$(PLACED_ABSTRACT_DIR),gsoa_slice gsoa_merge)
 pnr_final_views_top = $(call partition_views,$(ABSTRACT_DIR),gsoa_slice gsoa_merge)
 pnr_gds_top = $(foreach design,gsoa_slice gsoa_merge,$(PNR_DIR)/$(design)/final.gds)
@@ -32,7 +30,7 @@ stage_scripts = flow/common/init.tcl flow/common/procs.tcl flow/$(1)/setup.tcl
 
 pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=$(PNR_DIR)/$(pnr_design_$(1)) \
 	FLOW_NETLIST=$(SYNTH_DIR)/$(pnr_design_$(1))/synth.v FLOW_SDC=constraints/$(pnr_design_$(1)).sdc \
-	FLOW_PINS="$(pnr_pins_$(1))" FLOW_OUTLINE_NETLIST="$(pnr_outline_$(1))"
+	FLOW_PINS="$(pnr_pins_$(1))"
 
 # runs one stage, keeping its log beside the database
 pnr_stage = $(call pnr_env,$(1)) $(3) $(PNR) flow/common/$(2).tcl > $(PNR_DIR)/$(pnr_design_$(1))/$(2)$(4).log 2>&1 \
@@ -47,8 +45,8 @@ define stage_stamp
 endef
 
 define pnr_level
-$(PNR_DIR)/$(2)/1_floorplan.stamp: $(SYNTH_DIR)/$(2)/synth.v $(pnr_pins_$(1)) $(pnr_outline_$(1)) $(pnr_placed_views_$(1)) pnr_always
-	$$(call stage_stamp,$(SYNTH_DIR)/$(2)/synth.v $(floorplan_scripts) $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(if $(filter slice,$(1)),flow/merge/setup.tcl) $(pnr_pins_$(1)) $(pnr_outline_$(1)) $(pnr_placed_views_$(1)),$(PNR))
+$(PNR_DIR)/$(2)/1_floorplan.stamp: $(SYNTH_DIR)/$(2)/synth.v $(pnr_pins_$(1)) $(pnr_placed_views_$(1)) pnr_always
+	$$(call stage_stamp,$(SYNTH_DIR)/$(2)/synth.v $(floorplan_scripts) $(filter-out flow/$(1)/clock.tcl flow/$(1)/eco.tcl,$(wildcard flow/$(1)/*.tcl)) $(if $(filter slice,$(1)),flow/merge/setup.tcl) $(pnr_pins_$(1)) $(pnr_placed_views_$(1)),$(PNR))
 
 $(PNR_DIR)/$(2)/1_floorplan.odb $(PNR_DIR)/$(2)/1_floorplan.def &: $(PNR_DIR)/$(2)/1_floorplan.stamp
 	@mkdir -p $$(@D)

@@ -39,30 +39,6 @@ proc netlist_cell_area {} {
   return $area
 }
 
-# the same for a netlist that is not loaded, read from its file
-proc netlist_file_cell_area {path} {
-  set db [ord::get_db]
-  set area 0.0
-  set file [open $path]
-  while {[gets $file line] >= 0} {
-    if {![regexp {^\s*(\w+_ASAP7_75t_\w+)\s} $line -> name]} {
-      continue
-    }
-    regsub {^DFFHQNx(\d)_} $name {SDFHx\1_} name
-    set master [$db findMaster $name]
-    if {$master eq "NULL"} {
-      close $file
-      error "$path: no cell $name"
-    }
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-  }
-  close $file
-  if {$area == 0.0} {
-    error "$path: no cells"
-  }
-  return $area
-}
-
 # settings of another level, read in an interpreter of their own
 proc level_settings {level names} {
   set reader [interp create]
@@ -447,13 +423,16 @@ proc driver_of_net {net} {
 # A clock net that carries its port's clock through buffers and an even
 # number of inverters. A register file's gate is hung on the net above a
 # register's leaf, so that net must be neither gated nor inverted.
-proc ungated {net} {
+proc ungated {net {port ""}} {
   set inverted 0
   for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq "NULL"} {
       return 0
     }
     if {[llength [$net getBTerms]]} {
+      if {$port ne "" && [[lindex [$net getBTerms] 0] getName] ne $port} {
+        return 0
+      }
       return [expr {!$inverted}]
     }
     set driver ""

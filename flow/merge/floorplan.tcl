@@ -23,7 +23,7 @@ set token_height [microns [[$token getMaster] getHeight]]
 set die_width [snap_up [expr {2 * $slice_width + $channel}] $site_width]
 set core_width [expr {$die_width - 2 * $core_margin}]
 set blocked [expr {($token_width + 2 * $macro_halo) * ($token_height + $macro_halo)}]
-set cell_area [netlist_cell_area]
+set cell_area $outline_cell_area
 set core_height [snap_up [expr {($cell_area / $utilization + $blocked) / $core_width}] [expr {2 * $row_height}]]
 
 # Slices 0 and 1 come up the corridor west of the merge and turn east into its
@@ -35,8 +35,8 @@ set west_bus [concat \
   [lreverse [ports_in_pin_order $slice $triangle_pins tri_ slice0_]]]
 set edge_density [tcl::mathop::+ {*}[lmap layer $side_layers {dict get $pin_density $layer}]]
 set bus_height [expr {[llength $west_bus] / $edge_density}]
-puts [format "outline: cells %.1f um2, core %.3f x %.3f um, west edge needs %.1f um" \
-  $cell_area $core_width $core_height $bus_height]
+puts [format "outline: cells %.1f um2 (%.1f um2 in this netlist), core %.3f x %.3f um, west edge needs %.1f um" \
+  $cell_area [netlist_cell_area] $core_width $core_height $bus_height]
 if {$core_height < $bus_height} {
   error [format "the west edge needs %.1f um for %d pins, but %.0f%% utilization gives the merge %.1f um at the width of two slices" \
     $bus_height [llength $west_bus] [expr {100 * $utilization}] $core_height]

@@ -36,8 +36,8 @@ proc stack_size {stack halo} {
 # edge sets the merge's height, its area at its utilization then sets its
 # width, and the slice takes half of that width less the channel. The slice's
 # own area then gives its height.
-set merge [level_settings merge {utilization core_margin macro_halo channel pin_density}]
-set merge_cells [netlist_file_cell_area $::env(FLOW_OUTLINE_NETLIST)]
+set merge [level_settings merge {utilization outline_cell_area core_margin macro_halo channel pin_density}]
+set merge_cells [dict get $merge outline_cell_area]
 set token [[ord::get_db] findMaster fakeregfile_128x64]
 set token_blocked [expr {([microns [$token getWidth]] + 2 * [dict get $merge macro_halo]) \
   * ([microns [$token getHeight]] + [dict get $merge macro_halo])}]
@@ -53,14 +53,14 @@ puts [format "outline: merge cells %.1f um2, west edge %.3f um for %d pins, merg
 lassign [stack_size $west_stack $macro_halo] west_width west_height west_blocked
 lassign [stack_size $east_stack $macro_halo] east_width east_height east_blocked
 set blocked [expr {$west_blocked + $east_blocked}]
-set cell_area [netlist_cell_area]
+set cell_area $outline_cell_area
 set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [snap_up [expr {($cell_area / $utilization + $blocked) / $core_width}] [expr {2 * $row_height}]]
 set stack_height [expr {max($west_height, $east_height) + $macro_halo}]
 if {$core_height < $stack_height} {
   error [format "a core of %.3f um leaves no room for the macro stacks of %.3f um" $core_height $stack_height]
 }
-puts [format "outline: cells %.1f um2, macros with halo %.1f um2, core %.3f x %.3f um" $cell_area $blocked $core_width $core_height]
+puts [format "outline: cells %.1f um2 (%.1f um2 in this netlist), macros with halo %.1f um2, core %.3f x %.3f um" $cell_area [netlist_cell_area] $blocked $core_width $core_height]
 
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_die $die_width $die_height $core_margin
