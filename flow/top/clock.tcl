@@ -24,7 +24,7 @@ clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers -max_skew $c
 set leaves {}
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {$clock ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$clock getNet] ne "NULL" && [ungated [$clock getNet]]} {
+  if {$clock ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && [$clock getNet] ne "NULL" && [ungated [$clock getNet] clk]} {
     lappend leaves $clock
   }
 }
