@@ -284,9 +284,80 @@ proc equal_conditions {nets} {
 # through buffers and inverters, or else the first of copies that are one
 # function. Its sense is not checked here; the proof against the revision's
 # RTL covers it.
+# The sense in which a root gate takes a settled input: 1 when the readies
+# can reach the gate's output only while the input is high, as a loadable
+# condition does, 0 when only while it is low, and "" otherwise.
+proc root_sense {inst net} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  set function [get_property [lindex [get_lib_pins */[[$inst getMaster] getName]/[[$output getMTerm] getName]] 0] function]
+  set condition_pins {}
+  set ready_pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$iterm getNet] eq $net} {
+      lappend condition_pins [[$iterm getMTerm] getName]
+    } else {
+      lappend ready_pins [[$iterm getMTerm] getName]
+    }
+  }
+  set text [regsub -all {[A-Za-z_][A-Za-z0-9_]*} [string map {* & + |} $function] {[dict get $values &]}]
+  set passes {}
+  foreach level {0 1} {
+    set passed 0
+    for {set pattern 0} {$pattern < (1 << [llength $ready_pins])} {incr pattern} {
+      set values [dict create]
+      foreach pin $condition_pins {
+        dict set values $pin $level
+      }
+      set bit 0
+      foreach pin $ready_pins {
+        dict set values $pin [expr {($pattern >> $bit) & 1}]
+        incr bit
+      }
+      set first [expr [subst $text]]
+      foreach pin $ready_pins {
+        dict set values $pin [expr {1 - [dict get $values $pin]}]
+        if {[expr [subst $text]] != $first} {
+          set passed 1
+        }
+        dict set values $pin [expr {1 - [dict get $values $pin]}]
+      }
+    }
+    lappend passes $passed
+  }
+  switch $passes {
+    {0 1} { return 1 }
+    {1 0} { return 0 }
+  }
+  return ""
+}
+
 proc enable_condition {group ports} {
   set roots [enable_roots $group $ports]
-  set settled [lsort -unique [concat {*}[dict values $roots]]]
+
+  # Only inputs that pass the readies while high stand for the loadable
+  # condition; their inverted copies are left out, so that the patch never
+  # takes the condition in the wrong sense.
+  set senses [dict create]
+  dict for {inst inputs} $roots {
+    foreach net $inputs {
+      set sense [root_sense $inst $net]
+      if {[dict exists $senses $net] && [dict get $senses $net] ne $sense} {
+        set sense ""
+      }
+      dict set senses $net $sense
+    }
+  }
+  set settled [lsort -unique [lmap net [dict keys $senses] {expr {[dict get $senses $net] eq "1" ? $net : [continue]}}]]
+  if {![llength $settled]} {
+    error "the enable of $group meets the readies at [names [dict keys $roots]] with no condition that passes them while high"
+  }
   set common $settled
   foreach net $settled {
     set chain [net_chain $net]
@@ -298,7 +369,7 @@ proc enable_condition {group ports} {
   if {[llength $common] != 1} {
     error "the enable of $group meets the readies with [llength $settled] conditions ([names $settled]) at [names [dict keys $roots]], and no one of them drives the others"
   }
-  puts "eco: the enable of $group meets the readies with [names $common] at [names [dict keys $roots]]"
+  puts "eco: the enable of $group meets the readies with [names $common] at [names [dict keys $roots]], senses [lmap net [lsort [dict keys $senses]] {string cat [$net getName] = [dict get $senses $net]}]"
   return [lindex $common 0]
 }
 
