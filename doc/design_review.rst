@@ -131,7 +131,7 @@ Release 1.2 clocks each register file's ``wclk`` and ``rclk`` through a clock ga
      - A gate hung on the net above the leaf of a register that is itself behind a clock gate, or on an inverted net, loses a ring write in a cycle in which that register's gate is closed.
      - high
      - The tap is chosen only among registers whose leaf and the net above it both carry the clock port's clock through buffers and an even number of inverters, so no gated or inverted net is taken (``ungated`` in ``flow/common/procs.tcl``). The tree is built from buffers only, so the query left every layout as it was (the three levels' final DEFs equal those of ``gates-1`` byte for byte).
-     - Sign-off's testbench on the final netlist and its equivalence check at the slice and the merge (runs ``gates-1`` and ``release-1.2``, both passed).
+     - Sign-off's testbench on the final netlist and its equivalence check at the slice and the merge (runs ``gates-1`` and ``release-1.2-rc3``, both passed).
    * - P2
      - The gates are hung on the tree after it is built, so their delay and load are not balanced, and the difference goes into hold at the macro inputs at FF and read-data setup at SS.
      - medium

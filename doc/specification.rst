@@ -185,19 +185,19 @@ Memories
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 12
-     - ``wclk`` and ``rclk`` on ``clk``
+     - ``wclk`` and ``rclk`` on ``clk``, each through a clock gate
    * - ``u_slice*`` invocation table
      - ``fakeregfile_32x46``
      - 6.08 x 16.8
      - 4
-     - ``wclk`` and ``rclk`` on ``clk``
+     - ``wclk`` and ``rclk`` on ``clk``, each through a clock gate
    * - ``u_merge`` token FIFO
      - ``fakeregfile_128x64``
      - 8.36 x 33.6
      - 1
-     - ``wclk`` and ``rclk`` on ``clk``
+     - ``wclk`` and ``rclk`` on ``clk``, each through a clock gate
 
-Every macro sits behind a wrapper (``gsoa_ram_128x64``, ``gsoa_ram_32x46``) with its write mask tied high. The simulation models of the macros are the project's own. The macros' signal pins lie on M4 along one long side, which is the west side in the unflipped orientation, and their obstructions cover M1 to M4.
+Every macro sits behind a wrapper (``gsoa_ram_128x64``, ``gsoa_ram_32x46``) with its write mask tied high. The wrapper clocks ``wclk`` through a clock gate enabled by the write enable and ``rclk`` through one enabled by the read enable, with ``scan_en`` as their test enable. The macros' Liberty charges a full cycle's energy on every clock edge, about 3 mW a pin at 1.125 GHz, whether the port is enabled or not, and the ring banks are read and written in about a fifth of the cycles, the tables and the token FIFO in about one in fifty. The gates took the block's workload power from 164.2 to 76.6 mW (release 1.2). The macro's own enables stay connected, so a gate that is left open changes only the power. The simulation models of the macros are the project's own. The macros' signal pins lie on M4 along one long side, which is the west side in the unflipped orientation, and their obstructions cover M1 to M4.
 
 The macros have only a typical Liberty view. It gives read data 218 ps after ``rclk`` and a setup and hold time of 50 ps on every input. Sign-off derates instances with only a typical view by 10%, which makes the read about 240 ps. Every figure on a path through a macro is an estimate for this reason.
 
@@ -237,7 +237,7 @@ The core holds a reset status, stretched in the core domain, which crosses to th
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates are ``ICGx*_ASAP7_75t_*`` cells behind the wrapper ``gsoa_clock_gate``. They serve the triangle queue, the window, the merge input buffers, the counters and the configuration registers. A gate that covers flops with a reset value has the partition's reset in its enable, so that the synchronous reset reaches those flops. Registers enabled from ``setup_ready`` or ``so_ready`` are not gated (see Output stage).
+Clock gates are ``ICGx*_ASAP7_75t_*`` cells behind the wrapper ``gsoa_clock_gate``. They serve the triangle queue, the window, the merge input buffers, the counters, the configuration registers and the register files' clock pins. A gate that covers flops with a reset value has the partition's reset in its enable, so that the synchronous reset reaches those flops. Registers enabled from ``setup_ready`` or ``so_ready`` are not gated (see Output stage).
 
 Modes
 ~~~~~
@@ -397,7 +397,7 @@ A partition port that faces a port of the top is budgeted with the external dela
 Clock trees
 ~~~~~~~~~~~
 
-Each partition builds its own tree. Each register file gets a clock buffer of its own, because its clock pins take 25 fF each, and clock gates are split so that none drives more than 16 registers. At the top, one buffer at the ``clk`` port drives the top's tree and a buffer of its own beside each partition's clock pin. The top's registers and each partition's registers (the pin's arrival and the insertion delay that the partition's view states) are brought to one mean arrival by delay cells and by the sizes of the buffers that drive each side, first at the clock tree stage and again on the routed database with the parasitics as sign-off extracts them, because the top's tree comes out about 30 ps faster after routing than its estimate and the partitions' feeds 5 to 15 ps faster. Port budgets count from the mean arrival of the registers that a timing run sees, so with one common mean the top's run with the partitions' views and flat timing count them from the same time, and every port register of every level lies within the port skew limit of that mean.
+Each partition builds its own tree. Each register file's two clock gates are hung on the net above the leaf of the nearest register whose clock is neither gated nor inverted, in the place of the clock buffer that each macro would otherwise get, because its clock pins take 25 fF each, and clock gates are split so that none drives more than 16 registers. At the top, one buffer at the ``clk`` port drives the top's tree and a buffer of its own beside each partition's clock pin. The top's registers and each partition's registers (the pin's arrival and the insertion delay that the partition's view states) are brought to one mean arrival by delay cells and by the sizes of the buffers that drive each side, first at the clock tree stage and again on the routed database with the parasitics as sign-off extracts them, because the top's tree comes out about 30 ps faster after routing than its estimate and the partitions' feeds 5 to 15 ps faster. Port budgets count from the mean arrival of the registers that a timing run sees, so with one common mean the top's run with the partitions' views and flat timing count them from the same time, and every port register of every level lies within the port skew limit of that mean.
 
 Partitions and floorplan
 ------------------------
@@ -438,7 +438,7 @@ Partitions and floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,006 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 45.7 um, so the merge's core is at least 45.9 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic.
+The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,006 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 45.7 um, so the merge's core is at least 45.9 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The outline was frozen at RTL freeze with the cell areas counted then (slice 1,539.4 um2, merge 2,404.5 um2, which the floorplan scripts take as settings), so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The register files' clock gates of release 1.2 start the slice and the merge at 46.1%.
 
 A wider merge does not work. At 135 um its core would be about 42 um tall, too short for the 1,006 pins of its west edge. With the control pins also on the west edge, the merge has to be taller still, so the slices and the die grow past their goals. The control pins therefore stand on the merge's north edge, west of the stream-out pins.
 

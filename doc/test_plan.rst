@@ -85,7 +85,7 @@ In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word access
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.2`` (``make signoff`` on a clean checkout of the commit of release 1.2). The draw depends on the RTL, so the register files' clock gates of release 1.2 changed it: the numbers below differ from those of release 1.1. Every level also reached 100% of its lines and branches.
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.2-rc3`` (``make signoff`` on a clean checkout of ``53f056d``, the candidate of release 1.2). The draw depends on the RTL, so the register files' clock gates of release 1.2 changed it: the numbers below differ from those of release 1.1. Every level also reached 100% of its lines and branches.
 
 .. list-table::
    :header-rows: 1
