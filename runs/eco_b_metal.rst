@@ -48,3 +48,9 @@ The first two attempts failed on the same paths: the compare's registers (``ring
      - M2 to M6 and V1 to V5 (nets changed: M2 84, M3 83, M4 61, M5 27, M6 7). M1, the cell layers and the supply wiring are the base's.
 
 Noted and left: the base's inverter and OA211 that the patch stands in for stay in place with their outputs unloaded, as a metal-only change must leave them, and the structure check passed with them. The layout script's own timer reads the patch's paths about 24 ps slower than sign-off (-5.5 ps against +18.4 ps), so the script stops only on a hold miss and leaves setup to sign-off. The patch constraint (the declared maximum arriving 60 ps into a 100 ps budget) was picked from a few values on this base, and the sign-off figure moved by about 10 ps between them. The third form depends on the base having that OA211 behind the inverter; the script stops if it does not, and the equivalence proof would catch a wrong function.
+
+On the base of release 1.2
+--------------------------
+
+The base of release 1.2 was synthesized again with the register files' clock gates, and its intake no longer has the inverter and the OA211 gate behind the ring room register that the third form stood in for. The connection file now hands the patch's inverted, qualified ring room every load of the register's inverted output but its own hold logic and the scan chain, and the patch logic gives only that output. This first form on the new base bound 26 patch cells to spares and 18 spare buffers, drew 76 nets again, and passed sign-off at the slice and the top. The script now times the patch on sign-off's extraction, and the gap that remains between its timer and sign-off's is given in the record of release 1.2 (section The metal-only script against sign-off's timer).
+

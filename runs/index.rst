@@ -617,8 +617,198 @@ Every run that decided something, with its figures at the slow corner (SS, 0.63 
      - 0
      - 0
      - 854.7
+   * - power-1.1
+     - 5e80d50
+     - gsoa_slice
+     - sign-off
+     - +21.3
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 1,803.3
+   * - power-1.1
+     - 5e80d50
+     - gsoa_merge
+     - sign-off
+     - +5.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 2,808.2
+   * - power-1.1
+     - 5e80d50
+     - gsoa
+     - sign-off
+     - +17.4
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 854.7
+   * - gates-1
+     - db74298
+     - gsoa_slice
+     - sign-off
+     - +5.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,844.7
+   * - gates-1
+     - db74298
+     - gsoa_merge
+     - sign-off
+     - +9.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,824.0
+   * - gates-1
+     - db74298
+     - gsoa
+     - sign-off
+     - +18.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 815.4
+   * - eco-5
+     - a0609da
+     - gsoa_merge (eco_a)
+     - sign-off
+     - +9.6
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 2,826.0
+   * - eco-5
+     - 5330775
+     - gsoa_slice (eco_b)
+     - sign-off
+     - +5.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 1,844.7
+   * - eco-5
+     - a0609da
+     - gsoa (eco_a)
+     - sign-off
+     - +12.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 815.4
+   * - eco-5
+     - 5330775
+     - gsoa (eco_b)
+     - sign-off
+     - +18.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 815.4
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa_slice
+     - sign-off
+     - +22.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,855.0
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa_merge
+     - sign-off
+     - +17.0
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 2,833.2
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa
+     - sign-off
+     - +22.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 765.5
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa_merge (eco_a)
+     - sign-off, failed equiv
+     - +12.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 2,836.0
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa (eco_a)
+     - sign-off, failed levels
+     - +18.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 765.5
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa_slice (eco_b)
+     - sign-off
+     - +22.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1,855.0
+   * - release-1.2-rc3
+     - 53f056d
+     - gsoa (eco_b)
+     - sign-off
+     - +22.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 765.5
+   * - eco-6
+     - 5d6b038
+     - gsoa_merge (eco_a)
+     - sign-off
+     - +12.3
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 2,836.1
+   * - eco-6
+     - 5d6b038
+     - gsoa (eco_a)
+     - sign-off
+     - +19.0
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 765.5
 
-``place-1`` and ``merge-2`` are described in the first placement record, ``synth-1`` in the first synthesis record, ``pass-1`` in the record of the first full pass, ``grid-2`` in the record of the top's power grid, and ``eco-1`` in the record of the ECO revisions. ``pass-2`` is the run of ``make signoff`` on a clean checkout, whose layouts equal those of ``grid-2`` byte for byte; its own checks all passed but flat timing, which missed setup by 0.24 ps (see the top power grid record). The sign-off rows come from whole runs of the sign-off command, whose main figures ``runs/signoff.csv`` keeps. The placement rows come from the layout flow's own report at that stage. ``outline-1`` to ``outline-4`` are described in the record of the outline at RTL freeze: the trials ran in the working tree before the commit that names the outline (``3d7d527``), and ``outline-4`` is the run of ``make signoff-base`` on a clean checkout of ``aa99681``, whose own checks all passed, flat timing included. ``eco-2`` are the sign-off runs of both revisions on the layouts of ``outline-4``, described at the end of the record of the ECO revisions. ``release-1.0`` is the run of ``make signoff`` on a clean checkout of ``8667144`` that cut release 1.0, base and both revisions, described in the record of release 1.0; its layouts equal those of ``outline-4`` and ``eco-2`` byte for byte. ``spares-1`` are the sign-off runs of the base with spare cells in the project's checkout, described in the record of the spare cells, whose pictures ``gsoa_spares.png``, ``gsoa_merge_spares.png`` and ``gsoa_slice_spares.png``, and the three ``*_final.png`` pictures, ``make runs-pictures`` generated from those layouts. ``eco-3`` is ``eco_a``'s first run on that base, whose equivalence check failed on 1,049 registers (four gates took both readies), and ``eco-4`` its runs after the fix; the top's run of ``eco-4`` failed power, IR and levels only because the partition's run stood in a folder that the top's configuration does not read, and record against the release 1.0 figures. ``metal-a1`` to ``metal-a3`` are the three forms of the metal-only ``eco_b``, described in its record; the first two ran in a working tree and were judged on their slack alone. ``release-1.1-rc1`` is the run of ``make signoff`` on a clean checkout of ``4ae21c1`` meant to cut release 1.1, described in its record: every sign-off run and own script passed, and its hand-off step failed on the order of two make variables, fixed in ``3d600a9``; its base layouts equal those of ``spares-1`` byte for byte. ``release-1.1`` is the run of ``make signoff`` on a clean checkout of ``cdbbde6`` that cut release 1.1, base and both revisions, described in the record of release 1.1; every sign-off run, own script and readback passed, and its figures and GDS equal those of ``release-1.1-rc1``.
+``place-1`` and ``merge-2`` are described in the first placement record, ``synth-1`` in the first synthesis record, ``pass-1`` in the record of the first full pass, ``grid-2`` in the record of the top's power grid, and ``eco-1`` in the record of the ECO revisions. ``pass-2`` is the run of ``make signoff`` on a clean checkout, whose layouts equal those of ``grid-2`` byte for byte; its own checks all passed but flat timing, which missed setup by 0.24 ps (see the top power grid record). The sign-off rows come from whole runs of the sign-off command, whose main figures ``runs/signoff.csv`` keeps. The placement rows come from the layout flow's own report at that stage. ``outline-1`` to ``outline-4`` are described in the record of the outline at RTL freeze: the trials ran in the working tree before the commit that names the outline (``3d7d527``), and ``outline-4`` is the run of ``make signoff-base`` on a clean checkout of ``aa99681``, whose own checks all passed, flat timing included. ``eco-2`` are the sign-off runs of both revisions on the layouts of ``outline-4``, described at the end of the record of the ECO revisions. ``release-1.0`` is the run of ``make signoff`` on a clean checkout of ``8667144`` that cut release 1.0, base and both revisions, described in the record of release 1.0; its layouts equal those of ``outline-4`` and ``eco-2`` byte for byte. ``spares-1`` are the sign-off runs of the base with spare cells in the project's checkout, described in the record of the spare cells, whose pictures ``gsoa_spares.png``, ``gsoa_merge_spares.png`` and ``gsoa_slice_spares.png``, and the three ``*_final.png`` pictures, ``make runs-pictures`` generated from those layouts. ``eco-3`` is ``eco_a``'s first run on that base, whose equivalence check failed on 1,049 registers (four gates took both readies), and ``eco-4`` its runs after the fix; the top's run of ``eco-4`` failed power, IR and levels only because the partition's run stood in a folder that the top's configuration does not read, and record against the release 1.0 figures. ``metal-a1`` to ``metal-a3`` are the three forms of the metal-only ``eco_b``, described in its record; the first two ran in a working tree and were judged on their slack alone. ``release-1.1-rc1`` is the run of ``make signoff`` on a clean checkout of ``4ae21c1`` meant to cut release 1.1, described in its record: every sign-off run and own script passed, and its hand-off step failed on the order of two make variables, fixed in ``3d600a9``; its base layouts equal those of ``spares-1`` byte for byte. ``release-1.1`` is the run of ``make signoff`` on a clean checkout of ``cdbbde6`` that cut release 1.1, base and both revisions, described in the record of release 1.1; every sign-off run, own script and readback passed, and its figures and GDS equal those of ``release-1.1-rc1``. ``power-1.1`` is ``make signoff-base`` of ``5e80d50`` in the project's checkout on a new machine, which rebuilt the layouts of release 1.1 and broke their power down (Power of release 1.1). ``gates-1`` is ``make signoff-base`` of ``db74298``, the register file clock gates, in a checkout of its own (Register file clock gates); every check passed but the record of release 1.1's figures. The hold column of these and later rows is the worst hold at FF; the merge's worst hold of all corners is at SS (+3.6 ps, an input port path). ``eco-5`` are both revisions rebuilt on that base in the project's checkout, with the changes that ``a0609da`` to ``75985ad`` commit, and their sign-off runs, which passed every check but the record of release 1.1's figures and, at the tops, the levels check that reads the partitions' verdicts. ``release-1.2-rc1`` (``667cef7``) and ``release-1.2-rc2`` (``65ad63a``) are candidate runs of ``make signoff`` on clean checkouts, stopped early and described in the record of release 1.2; the base figures of ``rc2`` equal those of ``gates-1``. ``release-1.2-rc3`` is the run of ``make signoff`` on a clean checkout of ``53f056d``, on the outline of release 1.1 again, in which every configuration but ``eco_a``'s passed (Release 1.2); ``eco-6`` are ``eco_a``'s layout, sign-off runs and own scripts again, in a checkout of ``5d6b038`` on a copy of that run's base.
 
 Records
 -------
@@ -640,3 +830,5 @@ Records
    release_1_1
    power_1_1
    macro_clock_gates
+   release_1_2
+   power_1_2

@@ -29,4 +29,6 @@ Run ``gates-1`` is ``make signoff-base`` of this change in its own checkout. Eve
      - +17.4 to +18.3
      - +9.5 to +8.9
 
-The slice's setup margin fell by 16 ps. Its worst path was not read in this run. The revisions have not been rebuilt on this base, and no whole ``make signoff`` of this commit has run, so the change is not yet released. The macros' power rests on their typical-only view and is an estimate.
+The slice's setup margin fell by 16 ps. Its worst path, read later in the sign-off report of the same commit rebuilt in the project's checkout (with figures equal to those of ``gates-1``), is the scan input ``scan_in[3]`` into the first flop of a chain in the triangle queue, in mode ``func`` at SS: the input's budget of three quarters of the period counts from the reference register, whose clock arrives 23 ps after the capturing flop's (both behind clock gates of the queue), and the path carries two hold buffers (113 ps) that hold repair put on the port. The revisions have not been rebuilt on this base, and no whole ``make signoff`` of this commit has run, so the change is not yet released. The macros' power rests on their typical-only view and is an estimate.
+
+The outlines of this run were later found grown by the gates' cells and were frozen again at release 1.1's (Release 1.2, section What changed since release 1.1). On that outline the slice's setup margin is +22.1 ps (run ``release-1.2-rc3``).
