@@ -1363,6 +1363,76 @@ module gsoa_tb;
     end
   endtask
 
+  // Invocation A of one cluster holds the merge while cluster c's invocations B and D wait in the block with one marker
+  // between them: B's own when B ends in a one-vertex strip, or that of an empty invocation of c. The first marker at a
+  // switch is free when the next token is in the registers, in one slice as between slices.
+  task automatic same_slice_case(int ending);
+    int order[$] = '{0, 1, 2, 3};
+    int clusters[$];
+    logic [13:0] tags[$];
+    int first;
+    int c;
+    string what;
+    int lengths[$];
+    int streams[$];
+    order.shuffle();
+    c = order[1];
+    if (model.open_tokens() != 0) bench_error("same slice case started with tokens still waiting");
+    first = model.token_log.size();
+    lengths = '{30};
+    streams = '{0};
+    clusters.push_back(order[0]);
+    tags.push_back(traffic.push_invocation(order[0], lengths, streams));
+    if (ending == 1) begin
+      lengths = '{4, 1};
+      streams = '{0, 0};
+    end else begin
+      lengths = '{3};
+      streams = '{0};
+    end
+    clusters.push_back(c);
+    tags.push_back(traffic.push_invocation(c, lengths, streams));
+    if (ending != 1) begin
+      clusters.push_back(c);
+      tags.push_back(traffic.push_empty(c));
+    end
+    lengths = '{8};
+    streams = '{0};
+    clusters.push_back(c);
+    tags.push_back(traffic.push_invocation(c, lengths, streams));
+    wait_cycles(60);
+    foreach (clusters[i]) traffic.push_token(clusters[i], tags[i]);
+    wait_idle();
+    if (model.token_log.size() < first + clusters.size()) begin
+      bench_error("same slice case: not every token retired");
+      return;
+    end
+    begin
+      token_log_t log_a = model.token_log[first];
+      token_log_t log_b = model.token_log[first + 1];
+      token_log_t log_d = model.token_log[first + clusters.size() - 1];
+      longint last_b = model.stream[log_b.last_entry].accepted_setup;
+      longint first_d = model.stream[log_d.first_entry].accepted_setup;
+      longint record_edge = 0;
+      longint token_edge = 0;
+      int allowed = switch_allowance(1, 0);
+      for (int i = first; i < first + clusters.size(); i++) begin
+        if (model.token_log[i].record_edge > record_edge) record_edge = model.token_log[i].record_edge;
+        if (model.token_log[i].token_edge > token_edge) token_edge = model.token_log[i].token_edge;
+      end
+      if (record_edge > model.stream[log_a.first_entry].accepted_setup - 4 ||
+          token_edge > model.stream[log_a.last_entry].accepted_setup - 8)
+        bench_error($sformatf("same slice case %0d: the invocations were not waiting in time", ending));
+      if (ending == 1) what = "a one-vertex tail";
+      else what = "an empty invocation between";
+      $display("same slice case: cluster %0d, %s, %0d idle cycles at setup before its next invocation, %0d allowed", c, what,
+               first_d - last_b - 1, allowed);
+      if (first_d - last_b - 1 > allowed)
+        bench_error($sformatf("edge %0d: setup took the first triangle of cluster %0d's next invocation %0d cycles after the last of the one before (%s), %0d idle cycles allowed",
+                              first_d, c, first_d - last_b - 1, what, allowed));
+    end
+  endtask
+
   task automatic run_strips();
     start_run(32'hF1);
     set_traffic(0, 0, 100, 100);
@@ -1376,6 +1446,7 @@ module gsoa_tb;
       for (int ending = 0; ending < 3; ending++)
         gap_case(k, ending, k + ending);
     for (int i = 0; i < 4; i++) double_retire_case(1 + i % 2);
+    for (int i = 0; i < 4; i++) same_slice_case(i % 2);
     for (int i = 0; i < 8; i++) waiting_strip_case(i / 2);
     check_registers();
   endtask
