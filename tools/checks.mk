@@ -60,14 +60,16 @@ check-scan-bad-run:
 
 # no control output unknown after reset, from unknown registers
 reset_x_files_rtl = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(call design_files,gsoa)
-reset_x_files_netlist = -nospecify $(CHECK_MODELS) $(MACRO_MODELS) \
+reset_x_files_netlist = -nospecify -D NETLIST $(CHECK_MODELS) $(MACRO_MODELS) \
 	$(call check_netlist,gsoa) $(call check_netlist,gsoa_slice) $(call check_netlist,gsoa_merge)
 reset_x_files_bad = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
 	$(filter-out rtl/gsoa_merge%,$(call design_files,gsoa)) tests/cases/checks_bad/merge_unreset.sv
+reset_x_files_torn = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) \
+	$(filter-out rtl/gsoa_ahb_slave.sv,$(call design_files,gsoa)) tests/cases/checks_bad/ahb_slave_torn.sv
 
-check-reset-x-rtl check-reset-x-netlist check-reset-x-bad-run: check-reset-x-%: $(CHECK_MODELS)
+check-reset-x-rtl check-reset-x-netlist check-reset-x-bad-run check-reset-x-torn-run: check-reset-x-%: $(CHECK_MODELS)
 	@mkdir -p $(CHECKS_DIR)/reset_x
-	$(POPPY) sim --threads $(CHECK_THREADS) --top reset_x_tb $(reset_x_files_$(patsubst %-run,%,$*)) tests/reset_x_tb.sv \
+	$(POPPY) sim --threads $(CHECK_THREADS) --top reset_x_tb $(reset_x_files_$(patsubst %-run,%,$*)) tests/reset_x_tb.sv tests/reset_x_edge.c \
 		> $(CHECKS_DIR)/reset_x/$*.log 2>&1; status=$$?; \
 		grep -m 20 '^ERROR\|^RESET X' $(CHECKS_DIR)/reset_x/$*.log; \
 		grep -q '^RESET X PASS' $(CHECKS_DIR)/reset_x/$*.log && [ $$status -eq 0 ] \
@@ -82,6 +84,14 @@ check-bad-reset-x:
 		cat $(CHECKS_DIR)/bad/reset_x.log; echo "the reset bench passed an unreset valid"; exit 1; fi
 	@grep -m 3 '^ERROR\|^RESET X FAIL' $(CHECKS_DIR)/bad/reset_x.log
 	@grep -q 'u_merge.setup_valid is x' $(CHECKS_DIR)/bad/reset_x.log || { echo "the reset bench failed for another reason"; exit 1; }
+
+# the check must refuse a slave whose bridge request and held bus are loaded from a register that hresetn clears
+check-bad-reset-x-torn:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reset-x-torn-run > $(CHECKS_DIR)/bad/reset_x_torn.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/reset_x_torn.log; echo "the reset bench passed a torn access"; exit 1; fi
+	@grep -m 3 '^ERROR\|^RESET X FAIL' $(CHECKS_DIR)/bad/reset_x_torn.log
+	@grep -q 'the request to the core is x' $(CHECKS_DIR)/bad/reset_x_torn.log || { echo "the reset bench failed for another reason"; exit 1; }
 
 # flat timing across the hierarchy, on the netlists and parasitics that sign-off wrote for each level
 # (an ECO revision names its own sign-off runs of the levels that it changes)
@@ -139,7 +149,8 @@ check-bad-flat-timing:
 .PHONY: check-flat-timing check-flat-bad-run check-flat-missing-run check-bad-flat-timing
 
 .PHONY: check-scan check-scan-slice check-scan-merge check-scan-top check-bad-scan check-scan-bad-run \
-	check-reset-x check-reset-x-rtl check-reset-x-netlist check-bad-reset-x check-reset-x-bad-run
+	check-reset-x check-reset-x-rtl check-reset-x-netlist check-bad-reset-x check-reset-x-bad-run \
+	check-bad-reset-x-torn check-reset-x-torn-run
 
 # flat timing of an ECO revision, on its own sign-off runs of the changed partition and the top
 eco-flat-timing-%:
