@@ -24,14 +24,17 @@ module gsoa_ahb_slave (
 );
 
   logic       reset_n_sync;
+  logic       reset_stage;
   logic       fabric_reset;
   logic       core_busy;
   logic       acknowledged;
+  logic       accept;
   logic       take;
   logic [9:0] phase_address;
   logic       phase_write;
   logic       phase_word;
   logic       waiting;
+  logic       holding;
   logic       active;
   logic       fail;
   logic       local_done;
@@ -46,9 +49,10 @@ module gsoa_ahb_slave (
     .reset_n_sync (reset_n_sync)
   );
 
-  // the synchronizer output falls asynchronously, so it reaches one flop only
+  // the synchronizer output falls asynchronously, so it reaches reset_stage only
   always_ff @(posedge hclk) begin
-    fabric_reset <= !reset_n_sync;
+    reset_stage <= !reset_n_sync;
+    fabric_reset <= reset_stage;
   end
 
   // crossings from the core
@@ -64,11 +68,14 @@ module gsoa_ahb_slave (
     .data_out (acknowledged)
   );
 
-  // address phase, taken also while the slave is still in reset
-  assign take = ahb_hready & ahb_hsel & ahb_transfer;
+  // Address phase, taken also while the slave is still in reset. The slave
+  // ignores ahb_hready while its own data phase holds the bus, because the
+  // bus then returns ahb_hreadyout, which hresetn can raise at any time.
+  assign accept = ahb_hready & !(holding & !fabric_reset);
+  assign take = accept & ahb_hsel & ahb_transfer;
 
   always_ff @(posedge hclk) begin
-    if (ahb_hready) begin
+    if (accept) begin
       phase_address <= ahb_haddr[11:2];
       phase_write <= ahb_hwrite;
       phase_word <= (ahb_hsize == 3'd2) & (ahb_haddr[1:0] == 2'd0);
@@ -77,10 +84,11 @@ module gsoa_ahb_slave (
 
   // A request cut off by a fabric reset can still be acknowledged about five
   // clk cycles after it rose, which may be after the slave has left reset.
-  // Launching waits three more edges so that this acknowledge is seen first.
+  // Launching waits two edges after fabric_reset falls, so that this
+  // acknowledge is seen first.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
-      settle <= 2'd3;
+      settle <= 2'd2;
     end else if (settle != 2'd0) begin
       settle <= settle - 2'd1;
     end
@@ -93,24 +101,34 @@ module gsoa_ahb_slave (
   assign core_done = active & !core_busy & request & acknowledged;
   assign launch = active & !core_busy & phase_word & !request & !acknowledged & (settle == 2'd0);
 
-  // The response is cleared by hresetn itself, because the bus needs
-  // ahb_hreadyout high for as long as hresetn is low. Its release is
-  // synchronous to hclk on the bus, so the first address phase after it can
-  // hold ahb_hreadyout low while the rest of the slave is still in reset.
+  // data phase state, which hresetn reaches only through the synchronizer
+  always_ff @(posedge hclk) begin
+    if (accept) begin
+      waiting <= take;
+      holding <= take;
+    end else if (fail) begin
+      waiting <= 1'b0;
+    end else if (local_done | core_done | !waiting) begin
+      waiting <= 1'b0;
+      holding <= 1'b0;
+    end
+  end
+
+  // hresetn itself forces an OKAY response with ahb_hreadyout high, because
+  // the bus needs that for as long as hresetn is low. No other register reads
+  // these two. The release is synchronous to hclk on the bus, so the first
+  // address phase after it can hold ahb_hreadyout low while the rest of the
+  // slave is still in reset.
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      waiting <= 1'b0;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
-    end else if (ahb_hready) begin
-      waiting <= take;
+    end else if (accept) begin
       ahb_hreadyout <= !take;
       ahb_hresp <= 1'b0;
     end else if (fail) begin
-      waiting <= 1'b0;
       ahb_hresp <= 1'b1;
     end else if (local_done | core_done) begin
-      waiting <= 1'b0;
       ahb_hreadyout <= 1'b1;
     end else if (ahb_hresp) begin
       ahb_hreadyout <= 1'b1;
