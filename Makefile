@@ -66,7 +66,7 @@ runs-pictures: pictures-slice pictures-merge pictures-top
 	convert $(PNR_DIR)/gsoa_slice/spares.png -resize 320x -colors 16 runs/gsoa_slice_spares.png
 
 # the project's own checks, each also seen to refuse a bad input
-check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc check-bad-handoff-against-signoff
+check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc check-bad-handoff-against-signoff check-bad-eco-size check-bad-reset-x-torn
 
 checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels check-spares
 
@@ -118,7 +118,7 @@ signoff-%:
 
 # both ECO revisions on the base's routed databases: the testbench on their RTL, their layouts and views, and
 # the equivalence of each changed partition's final netlist with its revision's RTL
-eco: eco-bench-eco_a eco-bench-eco_b eco-views-eco_a eco-views-eco_b equivalence-eco-eco_a equivalence-eco-eco_b
+eco: eco-bench-eco_a eco-bench-eco_b eco-views-eco_a eco-views-eco_b equivalence-eco-eco_a equivalence-eco-eco_b check-eco-size-eco_a check-eco-size-eco_b
 
 # Hand-off views of each revision and level: GDS, LEF, Liberty, netlist, SPEF and SDC, under
 # build/handoff/REVISION/LEVEL. The SPEF is the sign-off run's, so make signoff comes first. The SDC of each mode

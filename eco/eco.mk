@@ -151,6 +151,7 @@ eco-checks-%: eco-views-%
 	grep -v '^PASS scan/chain\|^PASS pin_density' $(CHECKS_DIR)/$*/floorplan.log; \
 	if grep -q '^# except list: written' $(call eco_config,$*); then \
 	  python3 scripts/frozen_except.py --check --log $(call eco_log,$*) --config $(call eco_config,$*) || status=1; fi; \
+	$(call eco_size,$*) || status=1; \
 	$(MAKE) -k -f $(firstword $(MAKEFILE_LIST)) check-scan check-reset-x-netlist check-levels \
 	  PNR_DIR=$(call eco_folder,$*) CHECKS_DIR=$(CHECKS_DIR)/$* || status=1; \
 	exit $$status
@@ -175,3 +176,31 @@ check-bad-frozen-except:
 	@grep '^FAIL' $(CHECKS_DIR)/bad/frozen_except.log
 
 .PHONY: check-bad-frozen-except
+
+# A revision stays under 150 gates, counted as the cells that it adds and replaces or, made in metal alone, as
+# the spares that it wires in, and moves at most 1% of the placed cells of its partition's base. The sign-off
+# command sets no limit on either, so they are read from the layout step's log.
+eco_size = python3 scripts/eco_size.py --layout $(eco_layout_$(1)) --log $(call eco_log,$(1)) \
+	--def $(PNR_DIR)/gsoa_$(eco_level_$(1))/final.def
+check-eco-size-%: eco-layout-%
+	$(call eco_size,$*)
+
+# the check must refuse a change over either limit, and a log without its figures
+eco_size_case = python3 scripts/eco_size.py --def tests/cases/checks_bad/eco_size_base.def
+check-bad-eco-size:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@for run in functional_eco:functional metal_eco:metal metal_eco:functional; do \
+	  layout=$${run%%:*}; excerpt=$${run#*:}; result=$(CHECKS_DIR)/bad/eco_size_$${layout}_$$excerpt.log; \
+	  if $(eco_size_case) --layout $$layout --log tests/cases/checks_bad/eco_size_$$excerpt.log > $$result 2>&1; then \
+	    cat $$result; echo "eco_size passed $$excerpt as $$layout"; exit 1; fi; \
+	done
+	@for expected in functional_eco_functional:'FAIL eco_size/gates: 150 gates' \
+	    functional_eco_functional:'FAIL eco_size/moved: 1 of 8 placed cells' \
+	    metal_eco_metal:'FAIL eco_size/gates: 150 gates' \
+	    metal_eco_functional:'FAIL eco_size: the check could not run'; do \
+	  result=$(CHECKS_DIR)/bad/eco_size_$${expected%%:*}.log; \
+	  grep -q "^$${expected#*:}" $$result || { cat $$result; echo "eco_size missed $${expected#*:}"; exit 1; }; \
+	done
+	@grep -h '^FAIL' $(CHECKS_DIR)/bad/eco_size_*.log
+
+.PHONY: check-bad-eco-size

@@ -76,7 +76,7 @@ Figures below come from the run `release-1.2-rc3` (`make signoff` on a clean che
 | Coverage | 90% of lines and branches | 100% of lines and branches | sign-off, `coverage` |
 | Power (TT, workload) | top at most 147.5 mW | slice 16.2 mW, merge 9.7 mW, top 76.5 mW (`eco_a` 76.5 mW in `eco-6`, `eco_b` 76.4 mW) | sign-off, `power`, `goals` |
 | Size | about 113,000 placed cells (an estimate) | 71,011 placed cells: 69,737 of the function and 1,274 spare and tie cells (slice 11,872 + 234 each, merge 14,919 + 234, top 7,330 + 104), 17 SRAM macros | `make check-levels`; see the first synthesis record |
-| ECO size | under 150 gates each; SRAMs, pins and clock tree frozen; at most 1% of a partition's cells moved | `eco_a` (`eco-6`): 27 cells added, 5 replaced, 487 resized, 6 moved (0.04%); `eco_b`: no cell added, removed, resized or moved, 26 spares and 18 spare buffers wired in, 76 nets rerouted | the revisions' layout step; sign-off, `frozen` |
+| ECO size | under 150 gates each; SRAMs, pins and clock tree frozen; at most 1% of a partition's cells moved | `eco_a` (`eco-6`): 27 cells added and 5 replaced (32 gates), 487 resized, 6 moved (0.04%); `eco_b`: no cell added, removed, resized or moved, 26 spares and 18 spare buffers wired in (44 gates), 76 nets rerouted | `make check-eco-size-eco_a`, `-eco_b` on the layout step's log, not yet run on these layouts; sign-off, `frozen` |
 | ECO timing | as the base | `eco_a` (`eco-6`): merge +12.3 ps setup, +5.5 ps hold, top +19.0 ps, +8.9 ps; `eco_b`: slice +22.1 ps, +10.6 ps, top +22.8 ps, +8.9 ps | the revisions' sign-off runs, `slack` |
 | ECO own scripts | every own script on each revision | all pass; flat timing func at SS: `eco_a` +14.0 ps (`eco-6`), `eco_b` +18.1 ps; hold at FF +5.5 ps in both | `make eco-checks-eco_a`, `-eco_b`; `make eco-flat-timing-*` |
 | ECO equivalence and throughput | each revision equal to its changed RTL; 1 triangle per core cycle | both proved (`eco_a` in `eco-6`; in `release-1.2-rc3` its merge failed, see above); 1.0000 in both | `make equivalence-eco-eco_a`, `-eco_b`; sign-off, `equiv`; testbench `workload` on each revision's RTL |
