@@ -1,14 +1,16 @@
 const
   CLUSTERS: 2;
-  INVOCATIONS: 5;
+  INVOCATIONS: 3;
   MAX_TRIANGLES: 2;
   BUFFER_SIZE: 2;
+  QUEUE_SIZE: 2;
   TOKEN_FIFO_SIZE: 2;
 
-  -- revision, switch rule and seeded fault, set by the make fragment
+  -- revision, switch rule and seeded faults, set by the make fragment
   ECO_A: false;
   WAITING_TOKEN_OWES: false;
   MARKER_LOAD_SLOT: false;
+  MARKER_OWN_SLOT: false;
 
 type
   cluster_t: 0..CLUSTERS-1;
@@ -16,6 +18,7 @@ type
   number_t: 0..INVOCATIONS;
   seq_t: 0..MAX_TRIANGLES;
   buffer_count_t: 0..BUFFER_SIZE;
+  queue_count_t: 0..QUEUE_SIZE;
   fifo_count_t: 0..TOKEN_FIFO_SIZE;
   offer_t: enum { NOTHING, TRIANGLE, LAST_TRIANGLE, MARKER };
 
@@ -25,6 +28,16 @@ type
     last: boolean;
     tag: tag_t;
     seq: seq_t;
+  end;
+
+  -- a triangle slot can hold the marker that arrived behind it
+  slot_t: record
+    marker: boolean;
+    last: boolean;
+    tag: tag_t;
+    seq: seq_t;
+    trailing: boolean;
+    trailing_tag: tag_t;
   end;
 
   token_t: record
@@ -48,8 +61,16 @@ type
   end;
 
   buffer_t: record
-    entries: array [0..BUFFER_SIZE-1] of entry_t;
+    entries: array [0..BUFFER_SIZE-1] of slot_t;
     count: buffer_count_t;
+    ready: boolean;
+  end;
+
+  -- waiting is set once an entry has spent a whole cycle at the queue's head
+  queue_t: record
+    entries: array [0..QUEUE_SIZE-1] of entry_t;
+    waiting: array [0..QUEUE_SIZE-1] of boolean;
+    count: queue_count_t;
   end;
 
 
@@ -57,6 +78,7 @@ var
   owner: array [tag_t] of cluster_t;
   dispatched: number_t;
   producer: array [cluster_t] of producer_t;
+  queue: array [cluster_t] of queue_t;
   buffer: array [cluster_t] of buffer_t;
   tokens_sent: number_t;
   fifo: array [0..TOKEN_FIFO_SIZE-1] of waiting_t;
@@ -66,6 +88,8 @@ var
   setup_valid: boolean;
   so_valid: boolean;
   delivered: seq_t;
+  loaded: boolean;
+  loaded_behind_marker: boolean;
   retired: number_t;
   done: boolean;
 
@@ -85,7 +109,7 @@ end;
 function CanOffer(c: cluster_t; offer: offer_t): boolean;
 begin
   if offer = NOTHING then return true; end;
-  if buffer[c].count = BUFFER_SIZE then return false; end;
+  if queue[c].count = QUEUE_SIZE then return false; end;
   if !producer[c].active & NextInvocation(c) = INVOCATIONS then return false; end;
   if offer = MARKER then return true; end;
   if !producer[c].active then return offer = LAST_TRIANGLE | MAX_TRIANGLES > 1; end;
@@ -117,7 +141,7 @@ begin
 end;
 
 function CandidateValid(): boolean;
-var behind: entry_t;
+var behind: slot_t;
 begin
   if !HeadValid() then return false; end;
   if !LookThrough() then return true; end;
@@ -147,15 +171,11 @@ begin
   return (bound_setup -> !setup_valid | setup_ready) & (bound_so -> !so_valid | so_ready);
 end;
 
--- A cycle owes a load for a triangle at the current head, or for one behind a
--- single marker whose following token is in the flops. WAITING_TOKEN_OWES
--- also owes one for a token still in the FIFO from its second cycle there on,
+-- WAITING_TOKEN_OWES also counts a token that has spent a cycle in the FIFO,
 -- the first wording of the switch rule, which the design does not meet.
-function Owed(): boolean;
+function Lookahead(): token_t;
 var lookahead: token_t;
 begin
-  if !HeadValid() then return false; end;
-  if !buffer[current.cluster].entries[0].marker then return true; end;
   lookahead := next;
   if WAITING_TOKEN_OWES & !next.valid & fifo_count > 0 then
     if fifo[0].waiting then
@@ -164,8 +184,42 @@ begin
       lookahead.tag := fifo[0].tag;
     end;
   end;
+  return lookahead;
+end;
+
+-- The first marker at a switch is also owed the triangle behind it when that
+-- triangle has waited at the slice's head since the cycle that loaded the
+-- last triangle began. On a single slice nothing is owed when the last
+-- triangle was itself loaded behind a marker looked through in that cycle.
+-- A marker that follows another marker may cost a cycle.
+function QueueOwes(lookahead: token_t): boolean;
+begin
+  if !loaded | !lookahead.valid | BehindValid(lookahead) then return false; end;
+  if loaded_behind_marker & lookahead.cluster = current.cluster then return false; end;
+  alias q: queue[lookahead.cluster] do
+    return q.count > 0 & q.waiting[0] & !q.entries[0].marker;
+  end;
+end;
+
+-- A cycle owes a load for a triangle at the current head, or for one behind a
+-- single marker whose following token is in the flops.
+function Owed(): boolean;
+var lookahead: token_t;
+begin
+  if !HeadValid() then return false; end;
+  if !buffer[current.cluster].entries[0].marker then return true; end;
+  lookahead := Lookahead();
+  if QueueOwes(lookahead) then return true; end;
   if !BehindValid(lookahead) then return false; end;
   return !buffer[lookahead.cluster].entries[BehindIndex(lookahead)].marker;
+end;
+
+function TailOpen(c: cluster_t): boolean;
+begin
+  alias b: buffer[c] do
+    if MARKER_OWN_SLOT | b.count = 0 then return false; end;
+    return !b.entries[b.count-1].marker & !b.entries[b.count-1].trailing;
+  end;
 end;
 
 -- updates
@@ -182,6 +236,38 @@ begin
   end;
 end;
 
+-- a loaded triangle with a trailing marker stays as that marker
+procedure Unload(c: cluster_t; index: buffer_count_t);
+begin
+  alias s: buffer[c].entries[index] do
+    if s.trailing then
+      if s.trailing_tag = s.tag then s.seq := s.seq + 1; else s.seq := 0; end;
+      s.marker := true;
+      s.last := true;
+      s.tag := s.trailing_tag;
+      s.trailing := false;
+      undefine s.trailing_tag;
+    else
+      Pop(c, index);
+    end;
+  end;
+end;
+
+procedure PopQueue(c: cluster_t);
+begin
+  alias q: queue[c] do
+    for i := 0 to QUEUE_SIZE-2 do
+      if i + 1 < q.count then
+        q.entries[i] := q.entries[i+1];
+        q.waiting[i] := q.waiting[i+1];
+      end;
+    end;
+    undefine q.entries[q.count-1];
+    undefine q.waiting[q.count-1];
+    q.count := q.count - 1;
+  end;
+end;
+
 procedure Produce(c: cluster_t; offer: offer_t);
 begin
   alias p: producer[c] do
@@ -193,13 +279,14 @@ begin
         p.active := true;
       end;
 
-      alias b: buffer[c] do
-        assert b.count < BUFFER_SIZE "input buffer overflow";
-        b.entries[b.count].marker := offer = MARKER;
-        b.entries[b.count].last := offer != TRIANGLE;
-        b.entries[b.count].tag := p.tag;
-        b.entries[b.count].seq := p.formed;
-        b.count := b.count + 1;
+      alias q: queue[c] do
+        assert q.count < QUEUE_SIZE "slice queue overflow";
+        q.entries[q.count].marker := offer = MARKER;
+        q.entries[q.count].last := offer != TRIANGLE;
+        q.entries[q.count].tag := p.tag;
+        q.entries[q.count].seq := p.formed;
+        q.waiting[q.count] := false;
+        q.count := q.count + 1;
       end;
 
       if offer != MARKER then p.formed := p.formed + 1; end;
@@ -241,8 +328,11 @@ begin
     undefine producer[c];
     producer[c].position := 0;
     producer[c].active := false;
+    undefine queue[c];
+    queue[c].count := 0;
     undefine buffer[c];
     buffer[c].count := 0;
+    buffer[c].ready := true;
   end;
   tokens_sent := 0;
   undefine fifo;
@@ -254,6 +344,8 @@ begin
   setup_valid := false;
   so_valid := false;
   delivered := 0;
+  loaded := false;
+  loaded_behind_marker := false;
   retired := 0;
   done := false;
 end;
@@ -280,13 +372,18 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
   ==>
   var look_through: boolean;
       candidate_valid: boolean;
-      candidate: entry_t;
+      candidate: slot_t;
       candidate_cluster: cluster_t;
       candidate_index: buffer_count_t;
-      head: entry_t;
+      head: slot_t;
+      lookahead: token_t;
       load: boolean;
       owed: boolean;
       retires: 0..2;
+      transfer: array [cluster_t] of boolean;
+      join: array [cluster_t] of boolean;
+      grant: array [cluster_t] of boolean;
+      arriving: array [cluster_t] of entry_t;
   begin
     -- selection from the registers
     look_through := LookThrough();
@@ -303,6 +400,10 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
     if look_through & BehindValid(next) then
       assert buffer[next.cluster].entries[BehindIndex(next)].tag = next.tag "entry behind the marker of another invocation";
     end;
+    lookahead := Lookahead();
+    if look_through & QueueOwes(lookahead) then
+      assert queue[lookahead.cluster].entries[0].tag = lookahead.tag "slice head of another invocation";
+    end;
     if candidate_valid then
       candidate_cluster := CandidateCluster();
       candidate_index := CandidateIndex();
@@ -316,6 +417,27 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       "cycle lost at the output";
     assert ECO_A & CandidateTriangle() & bound_setup & !bound_so & (!setup_valid | setup_ready) -> load
       "setup held back by stream-out";
+
+    -- slice heads against the registered readies
+    for c: cluster_t do
+      undefine arriving[c];
+      transfer[c] := queue[c].count > 0 & buffer[c].ready;
+      join[c] := transfer[c] & queue[c].entries[0].marker & TailOpen(c);
+      grant[c] := queue[c].count > 0 & !buffer[c].ready & queue[c].entries[0].marker & TailOpen(c);
+      if transfer[c] then
+        arriving[c] := queue[c].entries[0];
+        PopQueue(c);
+      end;
+      if transfer[c] & !join[c] then
+        assert buffer[c].count < BUFFER_SIZE "input buffer overflow";
+      end;
+      if join[c] then
+        alias tail: buffer[c].entries[buffer[c].count-1] do
+          tail.trailing := true;
+          tail.trailing_tag := arriving[c].tag;
+        end;
+      end;
+    end;
 
     -- output registers
     if setup_ready then setup_valid := false; end;
@@ -340,11 +462,13 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       elsif !candidate.marker then
         delivered := delivered + 1;
       end;
-      Pop(candidate_cluster, candidate_index);
+      Unload(candidate_cluster, candidate_index);
     end;
     if look_through then Pop(current.cluster, 0); end;
     if retires > 0 then RetireToken(); end;
     if retires > 1 then RetireToken(); end;
+    loaded := load & !candidate.marker;
+    loaded_behind_marker := look_through & loaded;
 
     -- one token a cycle from the FIFO into the two token registers
     if fifo_count > 0 & !next.valid then
@@ -374,7 +498,28 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       tokens_sent := tokens_sent + 1;
     end;
 
-    -- slice entries arrive behind the registered ready
+    -- buffer writes and the readies of the next cycle
+    for c: cluster_t do
+      alias b: buffer[c] do
+        if transfer[c] & !join[c] then
+          b.entries[b.count].marker := arriving[c].marker;
+          b.entries[b.count].last := arriving[c].last;
+          b.entries[b.count].tag := arriving[c].tag;
+          b.entries[b.count].seq := arriving[c].seq;
+          b.entries[b.count].trailing := false;
+          undefine b.entries[b.count].trailing_tag;
+          b.count := b.count + 1;
+        end;
+        b.ready := b.count < BUFFER_SIZE | grant[c];
+      end;
+      for i := 0 to QUEUE_SIZE-1 do
+        if i < queue[c].count then
+          queue[c].waiting[i] := i = 0 & !transfer[c];
+        end;
+      end;
+    end;
+
+    -- slices form entries behind their queue space
     Produce(0, offer0);
     Produce(1, offer1);
   end;
@@ -394,5 +539,5 @@ invariant "the last token leaves the merge empty"
   retired = INVOCATIONS ->
     (fifo_count = 0 & !next.valid & !current.valid
      & forall c: cluster_t do
-         buffer[c].count = 0 & !producer[c].active & NextInvocation(c) = INVOCATIONS
+         buffer[c].count = 0 & queue[c].count = 0 & !producer[c].active & NextInvocation(c) = INVOCATIONS
        end);

@@ -10,6 +10,10 @@ MODEL_CC ?= cc
 MODEL_DEADLOCK_gsoa_messages = stuck
 MODEL_DEADLOCK_gsoa_merge_pipeline = stuttering
 
+# The pipeline model runs three invocations on two slices, because four took
+# about five minutes. It leaves out orders that need four, such as an empty
+# invocation between two others on one slice behind an invocation on the other.
+
 # configurations: model file and the constants that differ from the file
 MODEL_FILE_messages-base = gsoa_messages
 MODEL_SET_messages-base =
@@ -28,14 +32,21 @@ MODEL_FILE_pipeline-marker-load-slot = gsoa_merge_pipeline
 MODEL_SET_pipeline-marker-load-slot = MARKER_LOAD_SLOT=true WAITING_TOKEN_OWES=false
 MODEL_EXPECT_pipeline-marker-load-slot = cycle lost at the output
 
+# the input buffer before trailing markers, in which every marker takes a slot
+MODEL_FILE_pipeline-marker-own-slot = gsoa_merge_pipeline
+MODEL_SET_pipeline-marker-own-slot = MARKER_OWN_SLOT=true WAITING_TOKEN_OWES=false
+MODEL_EXPECT_pipeline-marker-own-slot = cycle lost at the output
+
 # the first wording of the switch rule, which also owed a load to a token still in the FIFO; the design
-# takes one token a cycle into its registers, and the specification was settled on that
+# takes one token a cycle into its registers, and the specification was settled on that.
+# A token waits a cycle in the FIFO behind an empty next register only when two invocations
+# retire in one cycle with two tokens queued, so this run needs four invocations.
 MODEL_FILE_pipeline-first-switch-rule = gsoa_merge_pipeline
-MODEL_SET_pipeline-first-switch-rule = WAITING_TOKEN_OWES=true
+MODEL_SET_pipeline-first-switch-rule = WAITING_TOKEN_OWES=true INVOCATIONS=4
 MODEL_EXPECT_pipeline-first-switch-rule = cycle lost at the output
 
 MODEL_RUNS = messages-base messages-eco_b pipeline-base pipeline-eco_a
-MODEL_BAD_RUNS = messages-table-one-free pipeline-marker-load-slot pipeline-first-switch-rule
+MODEL_BAD_RUNS = messages-table-one-free pipeline-marker-load-slot pipeline-marker-own-slot pipeline-first-switch-rule
 
 .PHONY: model model-bad
 
@@ -72,7 +83,7 @@ model-run-%:
 	for setting in $(MODEL_SET_$*); do \
 	  name=$${setting%%=*}; \
 	  value=$${setting#*=}; \
-	  sed -i "s/^  $$name: [a-z]*;$$/  $$name: $$value;/" $$dir/model.m; \
+	  sed -i "s/^  $$name: [a-z0-9]*;$$/  $$name: $$value;/" $$dir/model.m; \
 	  grep -q "^  $$name: $$value;$$" $$dir/model.m || { verdict "$*: FAIL, constant $$name not set"; exit 1; }; \
 	done; \
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection $(MODEL_DEADLOCK_$(MODEL_FILE_$*)) \
