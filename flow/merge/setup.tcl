@@ -73,5 +73,7 @@ set setup_margin 10
 # merge input ends in a register, whose delay cells setup can hardly spare, so
 # the merge keeps a smaller margin than the slice.
 set hold_margin 2
-# buffer for a port that repair left without one
-set port_buffer_cell BUFx4_ASAP7_75t_L
+# Buffer for a port that repair left without one. It is added after the last
+# repair, and the slice buses reach the input buffers' next state through a
+# few gates in a quarter of the period, so it is a fast one.
+set port_buffer_cell BUFx6f_ASAP7_75t_SL
