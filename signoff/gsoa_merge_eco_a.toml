@@ -12,9 +12,10 @@ gds = "build/eco/eco_a/pnr/gsoa_merge/final.gds"
 start = "build/pnr/gsoa_merge/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # except list: written by scripts/frozen_except.py from the revision's layout log, do not edit
-except = ["_10420_", "_10933_", "rebuffer4289", "remap4266", "remap4273", "input2952", "rebuffer4136",
-  "rebuffer4184", "rebuffer4362", "rebuffer4668", "rebuffer4708"]
-# replaced in place: 5; moved by the repair to stay legal: 6
+except = ["_11637_", "_11714_", "_11819_", "_11821_", "_11838_", "_11839_", "_14331_", "rebuffer4586",
+  "rebuffer4955", "rebuffer5018", "remap5457", "rebuffer1231", "rebuffer4610", "rebuffer4643", "rebuffer4653",
+  "rebuffer871", "remap5458", "remap5459"]
+# replaced in place: 11; moved by the repair to stay legal: 7
 # end of the written except list
 reason = "eco_a changes only how the readies reach the output stage, after netlist freeze; the cells replaced are the gates that the input buffers of setup_ready and so_ready drive, each replaced in place by a gate of the same function that takes the port's early term as well, and the cells moved were resized by the repair after the change and moved to stay legal"
 

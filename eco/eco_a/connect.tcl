@@ -7,13 +7,15 @@
 # Every use of the readies past the output registers' own valid and event
 # logic is qualified by a loadable candidate, so the loadable binding stands
 # in for the binding. Those valid and event registers keep the port's own
-# ready, through a buffer of their own.
+# ready, through a buffer of their own, and setup's also inverted, where the
+# base takes it so.
 set patch_cells {
   INVx1_ASAP7_75t_R setup_valid_inverter {A setup_valid_n Y setup_valid}
   NAND2x2_ASAP7_75t_SL setup_early_nand {A setup_valid B setup_loadable Y setup_early}
   INVx1_ASAP7_75t_R so_valid_inverter {A so_valid_n Y so_valid}
   NAND2x2_ASAP7_75t_SL so_early_nand {A so_valid B so_loadable Y so_early}
   BUFx2_ASAP7_75t_R setup_ready_buffer {A setup_ready Y setup_ready_kept}
+  INVx2_ASAP7_75t_R setup_ready_inverter {A setup_ready Y setup_ready_kept_n}
   BUFx2_ASAP7_75t_R so_ready_buffer {A so_ready Y so_ready_kept}
 }
 
@@ -41,10 +43,12 @@ set patch_absorb {
 set absorb_forms {
   INV NOR2x2_ASAP7_75t_SL
   BUF OR2x4_ASAP7_75t_SL
+  HB1 OR2x2_ASAP7_75t_R
   AND2 OA21x2_ASAP7_75t_SL
   NAND2 OAI21x1_ASAP7_75t_SL
   AND3 OA211x2_ASAP7_75t_SL
   OA211 OA221x2_ASAP7_75t_SL
+  AO21 AO221x2_ASAP7_75t_SL
   OR2 OR3x4_ASAP7_75t_SL
   NOR2 NOR3x2_ASAP7_75t_SL
 }
@@ -60,6 +64,6 @@ set absorb_pair_forms {
 # gates behind the input buffers that reach only a port's own valid and
 # event registers get that port's ready again
 set patch_keep {
-  setup_ready {u_output.setup_valid u_output.event_setup} setup_ready_kept {}
+  setup_ready {u_output.setup_valid u_output.event_setup} setup_ready_kept setup_ready_kept_n
   so_ready {u_output.so_valid u_output.event_so} so_ready_kept {}
 }

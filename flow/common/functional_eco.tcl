@@ -338,6 +338,51 @@ proc root_sense {inst net} {
   return ""
 }
 
+# Where the repair has split a condition, some roots take a part of it (the
+# candidate loadable) and others the whole (loadable and bound for the port).
+# The settled inputs are grouped into copies of one condition, and the group
+# whose cone holds a net of every other group's chain is the whole condition.
+proc widest_condition {nets} {
+  set classes {}
+  foreach net $nets {
+    set placed 0
+    for {set index 0} {$index < [llength $classes]} {incr index} {
+      set first [lindex $classes $index 0]
+      if {$first in [net_chain $net] || $net in [net_chain $first] || [equal_conditions [list $first $net]]} {
+        lset classes $index [concat [lindex $classes $index] [list $net]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend classes [list $net]
+    }
+  }
+  set widest {}
+  foreach class $classes {
+    set cone [cone_nets [lindex $class 0] 4]
+    set holds 1
+    foreach other $classes {
+      if {$other eq $class} {
+        continue
+      }
+      set shared [lmap net [net_chain [lindex $other 0]] {expr {[dict exists $cone $net] ? $net : [continue]}}]
+      if {![llength $shared]} {
+        set holds 0
+      }
+    }
+    if {$holds} {
+      lappend widest $class
+    }
+  }
+  if {[llength $widest] != 1} {
+    return {}
+  }
+  set class [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [lindex $widest 0]]
+  puts "eco: [names $nets] fall into [llength $classes] conditions, of which [[lindex $class 0] getName] holds the others"
+  return [list [lindex $class 0]]
+}
+
 proc enable_condition {group ports} {
   set roots [enable_roots $group $ports]
 
@@ -365,6 +410,9 @@ proc enable_condition {group ports} {
   }
   if {[llength $common] != 1 && [equal_conditions $settled]} {
     set common [lindex [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $settled] 0]
+  }
+  if {[llength $common] != 1} {
+    set common [widest_condition $settled]
   }
   if {[llength $common] != 1} {
     error "the enable of $group meets the readies with [llength $settled] conditions ([names $settled]) at [names [dict keys $roots]], and no one of them drives the others"
@@ -570,6 +618,21 @@ if {[info exists patch_absorb]} {
             if {![$load isInputSignal] || [lsearch -exact $kept_iterms $load] >= 0} {
               continue
             }
+
+            # An inverter behind the inverter is taken into one gate with it,
+            # which saves the slow NOR's stage on the ready's way.
+            set next [$load getInst]
+            if {[regexp {^INVx} [[$next getMaster] getName]] && [lsearch -exact $added $next] < 0} {
+              set next_output [[gate_output $next] getNet]
+              set pair_form [dict get $absorb_forms BUF]
+              lappend added [new_gate $pair_form [$next getName] [list A $ready B $early_net Y $next_output]]
+              dict set replaced $next_output [$next getLocation]
+              lappend replaced_nets $next_output
+              puts "eco: [$gate getName] and [$next getName] ([[$next getMaster] getName]) are replaced by $pair_form, which takes $early"
+              odb::dbInst_destroy $next
+              continue
+            }
+
             set net [odb::dbNet_create $block ${prefix}_[string map {\\ {} [ _ ] {} . _} [$gate getName]]_output_$index]
             set inst [new_gate $form [$gate getName]_$index [list A $ready B $early_net Y $net]]
             $load disconnect
@@ -580,7 +643,7 @@ if {[info exists patch_absorb]} {
             incr index
           }
         }
-        BUF {
+        BUF - HB1 - HB2 - HB3 - HB4 {
           lappend added [new_gate $form [$gate getName] [list A $ready B $early_net Y $output]]
         }
         AND2 - NAND2 {
@@ -591,6 +654,17 @@ if {[info exists patch_absorb]} {
         }
         OR2 - NOR2 {
           lappend added [new_gate $form [$gate getName] [list A $ready B $early_net C {*}$others Y $output]]
+        }
+        AO21 {
+          # a ready in the product term is ORed with the early term by taking
+          # the product twice, once with each
+          set pin [[$iterm getMTerm] getName]
+          if {$pin ni {A1 A2}} {
+            error "[$gate getName] ($master) takes $name on $pin, and only a ready on A1 or A2 has a form"
+          }
+          set rest [[$gate findITerm [expr {$pin eq "A1" ? "A2" : "A1"}]] getNet]
+          lappend added [new_gate $form [$gate getName] [list A1 $ready A2 $rest B1 $early_net B2 $rest \
+            C [[$gate findITerm B] getNet] Y $output]]
         }
         OA211 {
           # the ready must be one of the product terms, which becomes an OR with the early term
