@@ -75,7 +75,7 @@ The architecture was reviewed before design work from the requirements and the a
    * - S1
      - ``rst_n`` falls just before a clock edge. The synchronizer is cleared asynchronously, so a valid or ready gated by its output can change at any point of the cycle and be sampled half way by the neighbours.
      - high
-     - Two plain registers without an asynchronous clear follow the synchronizer. Only the second drives the synchronous resets and the handshake gating.
+     - Two plain registers without an asynchronous clear follow each synchronizer. Only the first samples the synchronizer. The second drives the synchronous resets, and the handshake gating registers take both, so that they assert with the second.
      - Testbench run ``core_reset``: every change of a handshake output must fall on a ``clk`` edge, through resets that fall 10 ps before and after an edge and a pulse that spans no edge
    * - S2
      - A core reset shorter than one ``hclk`` period: the bridge raises a request before it sees the status, the core leaves reset and sees the request rise, the write executes, and the master then gets ERROR.
@@ -147,3 +147,38 @@ Release 1.2 clocks each register file's ``wclk`` and ``rclk`` through a clock ga
      - low
      - No change: every figure through a macro is marked as an estimate.
      - The sign-off notes on typical-only instances
+
+Review of the merge input buffer
+--------------------------------
+
+Each slice's two-entry input buffer in the merge keeps a marker that arrives behind a triangle with that triangle's slot, and the slot turns into the marker when the triangle loads, so that the first marker at a switch costs no cycle also when the next invocation is on the same slice. The change was reviewed in one round from the requirements, the plan and the changed unit alone, with a directed testbench of the merge and placement timing of each version, and the merge pipeline model was extended to the new buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - M1
+     - One slice holds the last triangles of an invocation that ends in a one-vertex strip, the marker of an empty invocation and the next invocation. The second marker takes the slot that the next invocation's first triangle needs, so setup sees two idle cycles where the interface allowed one.
+     - medium
+     - None in the design: a two-entry buffer cannot hold the second marker and the triangle behind it while the first marker is at its head. The interface specification (section Order tokens and primitive order) states the extra cycle on one slice.
+     - Merge pipeline model, which owes no load behind a marker that a marker follows. No testbench case.
+   * - M2
+     - The bus valid and marker bit came from the pins through the join decision to the ready, the occupancy and the fields, six to seven gates, and the placed merge missed setup by 20.8 ps on those paths.
+     - medium
+     - Every next state of the buffer is formed for each value of the bus valid and marker bit, which select in the last gates, and the turned fields do not depend on them at all: a slot that could have been joined turns at its load whether or not a marker arrived, because without one it is freed.
+     - Setup timing of the merge and of ``eco_a`` in sign-off
+   * - M3
+     - The readies passed two or three gates before the buffer's registers, against the rule that they enter only the last gate.
+     - low
+     - The readies select last for every register of the buffer.
+     - Setup timing of the merge and of ``eco_a`` in sign-off
+   * - M4
+     - Found by the model: on one slice, three invocations of one triangle each, closed by markers, wait in the block. The second triangle loads behind the first marker and turns its slot into the second marker, so the buffer stays full for a cycle and the next invocation's first triangle, waiting at the slice's head, enters a cycle late.
+     - medium
+     - None in the design, for the reason of M1. The interface specification states this cycle as the second exception on one slice.
+     - Merge pipeline model, which checks the rule with this exception (``pipeline-base``, ``pipeline-eco_a``) and catches the old buffer, in which every marker takes a slot (``pipeline-marker-own-slot``)

@@ -64,12 +64,12 @@ Clocks
      - 100 MHz
      - AHB-Lite slave
 
-The two clocks are asynchronous, and no phase or frequency relation between them is assumed. The port budgets count from the mean clock arrival at the block's port registers. The block's insertion delay is carried in its timing model, and the chip's tree must balance ``clk`` at the block's pin against the clock of the neighbours that drive and receive its ports.
+The two clocks are asynchronous, with no phase relation. The period of ``hclk`` must be at most 16/5 of the period of ``clk`` (``hclk`` at least 352 MHz with ``clk`` at 1.125 GHz), because the core's reset status must last more than five ``hclk`` periods (interface specification, section Resets). The port budgets count from the mean clock arrival at the block's port registers. The block's insertion delay is carried in its timing model, and the chip's tree must balance ``clk`` at the block's pin against the clock of the neighbours that drive and receive its ports.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time and for any length. No order between them is needed at power-up or later. The release is synchronized inside the block, so its clock must run for the release to take effect. ``hresetn`` must rise as AHB-Lite releases HRESETn, after a rising edge of ``hclk`` and at most 1.25 ns after it, because it clears the bus response registers directly and is timed against ``hclk`` there. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time and for any length. No order between them is needed at power-up or later. Both edges of ``rst_n`` act through ``clk`` registers, so ``clk`` must run for a core reset to take effect. The status that refuses AHB-Lite accesses is set at the third ``clk`` edge after ``rst_n`` falls, and a word access made while ``clk`` is stopped stays in its data phase until ``clk`` runs. ``hresetn`` must rise as AHB-Lite releases HRESETn, after a rising edge of ``hclk`` and at most 1.25 ns after it, because it clears the bus response registers directly and is timed against ``hclk`` there. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
 
 Handshakes
 ----------

@@ -170,9 +170,9 @@ An order token names the cluster (bits 1:0) and the full 14-bit order tag (bits 
 
 An invocation whose last record is lost stays open in its slice until the cluster sends its next first or empty record, which closes it. Until then the token of that invocation, and every later token, waits at the merge. A cluster that loses the last record of the final invocation it sends therefore holds the merge until it sends another invocation or the core is reset.
 
-When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
+When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. The token whose tag differs is not retired and is not counted in ``INVOCATIONS``. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
 
-The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle: a marker met in the next cycle costs one cycle, because only one token has been taken in since.
+The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle. This holds also when the next invocation is on the same slice as the marker, with two exceptions in which the first marker costs one cycle as well: when a further marker of that slice follows it, and when the triangle in front of it was loaded in the cycle in which a marker of that slice was looked through. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle, or two when all three invocations are on one slice. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle: a marker met in the next cycle costs one cycle, because only one token has been taken in since.
 
 Triangle
 --------
@@ -205,7 +205,7 @@ Triangle
 Binding and output rule
 -----------------------
 
-A triangle is bound for setup when ``CONTROL.raster_enable`` is set and its stream ID equals ``CONTROL.raster_stream``. It is bound for stream-out when bit ``stream ID`` of ``CONTROL.so_enable`` is set. It can be bound for both, one or neither. A triangle bound for neither is dropped without a cycle of its own and counted in ``UNBOUND``. The binding is decided with the ``CONTROL`` value in force in the cycle in which the triangle is loaded into the output stage. A ``CONTROL`` write therefore applies to every triangle loaded after it takes effect in the core, and never to a triangle already offered. Which triangles of a running stream fall before and after the change is free, because the write crosses from the fabric clock.
+A triangle is bound for setup when ``CONTROL.raster_enable`` is set and its stream ID equals ``CONTROL.raster_stream``. It is bound for stream-out when bit ``stream ID`` of ``CONTROL.so_enable`` is set. It can be bound for both, one or neither. A triangle bound for neither port is dropped at its load, which takes a cycle like any other, and is counted in ``UNBOUND``. The binding is decided with the ``CONTROL`` value in force in the cycle in which the triangle is loaded into the output stage. A ``CONTROL`` write therefore applies to every triangle loaded after it takes effect in the core, and never to a triangle already offered. Which triangles of a running stream fall before and after the change is free, because the write crosses from the fabric clock.
 
 The output stage holds one triangle for setup and one for stream-out, each with its own ``valid``. In the base revision the next triangle is loaded only in a cycle in which both ``setup_ready`` and ``so_ready`` are high. At that load, each port's ``valid`` is set if the triangle is bound for it and cleared otherwise. A port's ``valid`` also clears when that port takes its triangle. With both readies held high, setup receives one triangle per core cycle on long strips. This includes a strip whose records have all waited in the block while the merge served another cluster: from the first cycle in which the merge takes that invocation, its triangles reach setup one a cycle.
 
@@ -214,7 +214,7 @@ Revision ``eco_a`` changes only this rule: the next triangle is loaded when ever
 Flow control and admission
 --------------------------
 
-Each slice holds 128 vertex records in its ring and 32 closed invocations in its table, beside the open one. A record taken at the port first enters a two-entry buffer, and ``emitN_ready`` falls while that buffer is full. The rules below admit the record at the head of that buffer into the ring, so the port can take up to two records beyond them, which then wait. In the base revision a record is admitted while the ring has a free entry and, for a first or empty record, the table has room: one free entry, or two while an invocation is open, because that record closes the open invocation too. A ring entry is freed when the strip converter has read its vertex. A first or empty record that meets an open invocation closes it in one cycle and is admitted in the next.
+Each slice holds 128 vertex records in its ring and 32 closed invocations in its table, beside the open one. A record taken at the port first enters a two-entry buffer, and ``emitN_ready`` falls while that buffer is full. The rules below admit the record at the head of that buffer into the ring, so the port can take up to two records beyond them, which then wait. In the base revision a record is admitted while the ring has a free entry and, for a first or empty record, the table has room: one free entry, or two while an invocation is open, because that record closes the open invocation too. A ring entry is freed when the strip converter has read its vertex. A table entry is freed when the converter issues the read of its invocation's last vertex. An invocation with no vertex left to read when it closes has its entry freed when the converter issues the marker that closes it. A first or empty record that meets an open invocation closes it in one cycle and is admitted in the next.
 
 Revision ``eco_b`` adds one rule for the next stepping: a first record that is not empty is admitted only when the ring's free entries number at least its declared maximum count, capped at 128. An empty record is admitted as in the base revision.
 
@@ -223,10 +223,12 @@ Latency and throughput
 
 Without contention (the invocation's token already waiting, queues empty, both readies high), a triangle is offered at setup 6 cycles after the transfer of its last vertex at the emit port, and at most 10. With long strips on all four clusters and both readies high, setup receives one triangle in every core cycle.
 
+A slice reads at most one record a cycle and forms a triangle from the third vertex of each strip on. The first two vertices of a strip, a strip shorter than three vertices, and a marker that closes an invocation with no vertex left to read therefore take cycles in which it forms none. Apart from the markers counted under Order tokens and primitive order, a switch to the next invocation costs no cycle when that invocation's first triangle was formed before the cycle in which the current invocation's last triangle is loaded, and at least one cycle otherwise.
+
 Registers
 ---------
 
-The registers are 32 bits wide and word aligned. Only word accesses (``hsize`` = 2) are supported. An access of another size, or to an address not listed, is answered OKAY, reads 0 and changes nothing. No register has a side effect on read. Reserved bits read 0.
+The registers are 32 bits wide and word aligned. Only word accesses (``hsize`` = 2) are supported. An access of another size, or to an address not listed, is answered OKAY, reads 0 and changes nothing, except in the ERROR window of a core reset (section Resets). No register has a side effect on read. Reserved bits read 0.
 
 .. list-table::
    :header-rows: 1
@@ -256,7 +258,7 @@ The registers are 32 bits wide and word aligned. Only word accesses (``hsize`` =
      - ``ERROR``
      - RW1C
      - 0x00000000
-     - bits 3:0 ``unclosed[3:0]``; bits 7:4 ``stray[3:0]``; bit 8 ``tag``
+     - bits 3:0 ``unclosed[3:0]``; bits 7:4 ``stray[3:0]``; bit 8 ``tag`` (set once, when the merge stops)
    * - 0x010
      - ``COUNT_CLEAR``
      - WO
@@ -307,7 +309,7 @@ The counters are 32 bits and wrap. Where requests meet on one register, the outc
    * - Case
      - Outcome
    * - A counter is read while it counts
-     - The read returns the value of one core cycle during the access; whether events of that cycle are included is free
+     - The read returns the value of one core cycle during the access, and whether events of that cycle are included is free. A counter includes an event from the second ``clk`` edge after the edge of the event, which is the transfer at the port for ``RECORDS``, ``SETUP_TRIANGLES`` and ``SO_TRIANGLES``, the record's removal from the port's two-entry buffer for ``DROPPED`` and ``STRAY``, the load in the merge for ``UNBOUND``, and the load or marker pop that retires the token for ``INVOCATIONS``. Of two tokens retired in one cycle, the second is counted as an event of the next cycle in which no load retires a token.
    * - A ``COUNT_CLEAR`` write meets an event of the same counter in the same core cycle
      - The clear wins: the counter reads 0 afterwards, and that event is not counted
    * - A write of 1 to an ``ERROR`` bit meets a new error of that bit in the same core cycle
@@ -320,7 +322,7 @@ A write takes effect in the core before its AHB data phase ends, so a read that 
 AHB-Lite slave
 --------------
 
-The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back. An access that is not a word access (``hsize`` other than 2, or an address that is not word aligned) is answered after exactly 1 wait state without reaching the core. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
+The slave takes an access when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high, and inserts wait states (``ahb_hreadyout`` low) in the data phase while the access crosses to the core clock and back. An access that is not a word access (``hsize`` other than 2, or an address that is not word aligned) is answered OKAY after exactly 1 wait state without reaching the core, or with ERROR while the fabric half sees the core's reset status. If its address phase is at one of the first three ``hclk`` edges at which ``hresetn`` is high, its data phase ends at the sixth such edge, or at the seventh with ERROR. Responses are OKAY (``ahb_hresp`` low) or a two-cycle ERROR (``ahb_hresp`` high with ``ahb_hreadyout`` low, then with ``ahb_hreadyout`` high). ``ahb_hresp`` is low and ``ahb_hreadyout`` high whenever the slave has no access in its data phase.
 
 A word access raises a request to the core at the first ``hclk`` edge of its data phase at which the fabric half has seen the acknowledge of the previous word access fall, and not before the seventh ``hclk`` edge at which ``hresetn`` is high. The core half takes the request through a two-register synchronizer and executes the access at the fourth rising ``clk`` edge after the ``hclk`` edge that raised the request, where it also raises its acknowledge. At the specified clocks that ``clk`` edge lies at least 0.167 ns after the first ``hclk`` edge that follows the request and at least 1.444 ns before the second. The fabric half therefore takes the acknowledge into its own two-register synchronizer at the second, and ``ahb_hreadyout`` rises at the fourth ``hclk`` edge after the request at every phase of the clocks. A word access whose request is raised at the first edge of its data phase takes exactly 5 wait states.
 
@@ -350,7 +352,7 @@ Resets
 
 ``rst_n`` resets the core: the slices, the merge, the token intake, the registers and the counters. ``hresetn`` resets the AHB-Lite slave and the fabric half of the register bridge. Each reset may be asserted alone, at any time and for any length, while the other domain runs.
 
-Core reset (``rst_n``). The reset is asserted at once through a synchronizer, released through its two stages, and then passes two further registers without an asynchronous clear. The handshakes are gated from the last of these. Counting rising edges of ``clk`` after ``rst_n`` falls, and after it rises (edge 1 is the first in each case), the windows are:
+Core reset (``rst_n``). The reset is asserted at once through a synchronizer, released through its two stages, and then passes two further registers without an asynchronous clear. The handshake gating asserts with the last of these, and releases one cycle after it. Counting rising edges of ``clk`` after ``rst_n`` falls, and after it rises (edge 1 is the first in each case), the windows are:
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +367,7 @@ Core reset (``rst_n``). The reset is asserted at once through a synchronizer, re
    * - From edge 6 after ``rst_n`` rises
      - The gating has ended. Each port takes its first transfer as soon as its logic is ready, at edge 8 at the latest.
 
-A core reset loses every item held in the block, clears every register and counter to its reset value, and clears ``STATUS.stopped``. It also makes AHB accesses fail, as follows. The core holds a reset status while its reset is asserted and for 16 ``clk`` cycles after the release, which is more than 5 ``hclk`` periods at the specified clocks, and the fabric half sees it through a two-register synchronizer. While the fabric half sees the status, every access is answered with ERROR, and an access that was waiting for the core is withdrawn and answered with ERROR. The core half ignores requests while its status is set, and after that acts only on a request that it has seen low first. An access answered with ERROR is therefore never executed once the reset has ended. An access that the core executed at one of the first two ``clk`` edges after ``rst_n`` falls can still be answered with ERROR, but its effect is cleared by the reset. The windows, for an access by its address phase, are:
+A core reset loses every item held in the block, clears every register and counter to its reset value, and clears ``STATUS.stopped``. It also makes AHB accesses fail, as follows. The core holds a reset status while its reset is asserted and for 16 ``clk`` cycles after the release, so that the status lasts more than 5 ``hclk`` periods at every fabric clock that the integration notes allow, and the fabric half sees it through a two-register synchronizer. While the fabric half sees the status, every access is answered with ERROR, and an access that was waiting for the core is withdrawn and answered with ERROR. The core half ignores requests while its status is set, and after that acts only on a request that it has seen low first. An access answered with ERROR is therefore never executed once the reset has ended. An access that the core executed at one of the first two ``clk`` edges after ``rst_n`` falls can still be answered with ERROR, but its effect is cleared by the reset. The windows, for an access by its address phase, are:
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +377,7 @@ A core reset loses every item held in the block, clears every register and count
      - Outcome
    * - Completed OKAY before ``rst_n`` falls
      - Executed. A write is then cleared by the reset.
-   * - From 4 ``hclk`` edges after ``rst_n`` falls, to 20 ``clk`` cycles after ``rst_n`` rises
+   * - From 4 ``hclk`` edges after the third ``clk`` edge after ``rst_n`` falls, to 20 ``clk`` cycles after ``rst_n`` rises
      - ERROR, not executed
    * - From 20 ``clk`` cycles plus 4 ``hclk`` edges after ``rst_n`` rises
      - OKAY, executed normally
@@ -384,9 +386,9 @@ A core reset loses every item held in the block, clears every register and count
 
 A core reset pulse of any length, however short, is seen by both halves, since the synchronizer is cleared asynchronously and the status is stretched.
 
-Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset, and an access whose data phase was open is abandoned. An access that the core half had started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
+Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset. An access whose data phase was open is either abandoned or, when its launch to the core falls at one of the first two ``hclk`` edges after ``hresetn`` falls (three when the fall meets the first edge's setup window), launched whole. An access that the core half had started, or that was launched in this way, completes in the core, and its answer is discarded. No edge launches part of an access. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
 
-``hresetn`` may fall at any time, but it must rise as AHB-Lite releases HRESETn: after a rising edge of ``hclk`` and at most 1.25 ns after it, the AHB-Lite input delay. The bus response registers (``ahb_hreadyout``, ``ahb_hresp`` and the flag of an open data phase) are cleared by ``hresetn`` itself rather than through the synchronizer, so that they leave reset at the next rising edge and take an address phase there. Their recovery and removal are timed against ``hclk`` with that input delay. A later release may keep them in reset for one more edge, and an address phase at that edge is then lost.
+``hresetn`` may fall at any time, but it must rise as AHB-Lite releases HRESETn: after a rising edge of ``hclk`` and at most 1.25 ns after it, the AHB-Lite input delay. The bus response registers (``ahb_hreadyout`` and ``ahb_hresp``) are cleared by ``hresetn`` itself rather than through the synchronizer, so that they leave reset at the next rising edge and hold the data phase of an address phase taken there. Every other register of the slave leaves reset through the synchronizer and two plain registers, and the flag of an open data phase takes an address phase at every edge at which ``ahb_hready`` is high while the slave is in reset. Their recovery and removal are timed against ``hclk`` with that input delay. A later release may keep them in reset for one more edge, and an address phase at that edge is then lost.
 
 Test
 ----

@@ -86,7 +86,7 @@ Units
      - An arrival register at the port, 128 tokens in one 128x64 macro (one token per row) and the next two tokens in flops
    * - Input buffers
      - merge
-     - One two-entry buffer for each slice, with a registered ready
+     - One two-entry buffer for each slice, with a registered ready, which keeps a marker with the triangle before it
    * - Ordered selector
      - merge
      - Current slice register, four-way select, switch rule, marker look-through, tag check
@@ -146,7 +146,7 @@ Every port of a partition is driven by a register or ends in one, with one excep
 
 A ready that is a flop output reaches the sender one cycle after the state that it reflects. The receiver must then still take the item that was sent while the ready was high, so each receiving buffer has two entries. One entry holds the item waiting for its consumer, and the other takes the item already in flight. At full rate the buffer holds one entry and the ready stays high. This covers the round trip between partitions, because both directions of the partition bus run register to register within one cycle. The same argument applies to the emit intake and to the top's token intake.
 
-A slice's queue pops on ``tri_valid`` and ``tri_ready``, where ``tri_ready`` is the merge input buffer's registered not-full.
+A slice's queue pops on ``tri_valid`` and ``tri_ready``, where ``tri_ready`` is the merge input buffer's registered ready. It is high while the buffer will have a free slot, and also while a marker waits at the slice's head that can join the last triangle in the buffer (see Output stage).
 
 Ring read
 ~~~~~~~~~
@@ -159,6 +159,8 @@ Output stage
 The setup and stream-out registers have separate load enables. In the base revision both equal the advance of the candidate, which needs ``setup_ready`` and ``so_ready`` both high. At the load each port's valid is set if the triangle is bound for it, and a port's valid clears when that port accepts. A triangle bound for neither port is dropped at the load.
 
 When the loaded entry is its invocation's last, the current slice register takes the next token's cluster, so the next candidate comes from that slice's input buffer. A marker never takes a load slot. When the selected buffer's head is a marker, it is popped and the candidate of the same cycle comes from the slice that the following token names. This is why two tokens are kept in flops. One marker is looked through per cycle. A second marker at the same switch (an invocation that ends in a strip too short for a triangle, followed by an empty one) costs one idle cycle at setup, which meets the specification's rule that the merge switches to the next invocation's slice in the cycle after the last triangle, and keeps the selector a single look-ahead deep.
+
+A marker that arrives behind a triangle in a slice's input buffer takes no slot of its own. It is kept with that triangle's slot, and when the triangle loads, the slot turns into the marker instead of being freed. The other slot is then free for the entry that follows the marker, so the first marker at a switch costs no cycle also when the next invocation is on the same slice, whose first triangle must otherwise wait for the slot that the marker holds. A full buffer raises its ready for a marker that waits at the slice's head and can join the last triangle in the buffer, because the slice holds its head until it is taken and that triangle stays in the buffer while the buffer stays full. A marker behind a marker, or behind a triangle that already keeps one, takes a slot.
 
 Every merge input ends in a register. The free slot of each input buffer takes the partition bus in every cycle and the bus valid only marks it occupied, and a token waits one cycle in an arrival register before it is written into the macro or the token flops. Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
 
@@ -228,7 +230,7 @@ The two clocks are asynchronous. The only crossings are the bridge's request and
 Resets
 ~~~~~~
 
-``rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. Two plain registers without an asynchronous clear follow each synchronizer, and only the second drives synchronous resets and the handshake gating. This keeps an asynchronous edge off every path that a neighbour samples. For the core, the first of these registers is in the top and the second on the ``rst`` port of each partition (and in the top for its own logic), so the reset is registered in each partition before it fans out. Every other flop resets synchronously or has no reset (datapath).
+``rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. Two plain registers without an asynchronous clear follow each synchronizer (``reset_stage``, then ``core_reset`` or ``fabric_reset``). The first is the only register that samples the synchronizer's output, and the second drives the synchronous resets. The core's handshake gating registers take the first as well as the second, so that they assert at the same edge as the second rather than one edge later. This keeps an asynchronous edge off every path that a neighbour samples. Both core registers are in the top, and each partition registers its ``rst`` port once more before the reset fans out. Every other flop resets synchronously or has no reset (datapath), except the AHB-Lite slave's two response registers (``ahb_hreadyout`` and ``ahb_hresp``). ``hresetn`` forces these directly, because AHB-Lite wants a slave in reset to answer OKAY with ``ahb_hreadyout`` high. Inside the block they feed only the next state of ``ahb_hreadyout``, and the slave ignores ``ahb_hready`` while its own data phase is open, so their change as ``hresetn`` falls reaches no register through the bus either. The fabric half's data phase state, request and held bus are therefore loaded from ``hclk`` registers alone, and a fall of ``hresetn`` at any time launches a whole access to the core or none.
 
 The handshake outputs are gated off from the cycle in which the reset takes effect inside the block until the cycle after every register behind them has left reset. No port therefore accepts a transfer while the logic behind it is in reset.
 

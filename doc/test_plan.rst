@@ -161,6 +161,8 @@ The following cases pass the testbench although a stricter reading of the specif
 * The core edge at which an access executes. A core half that starts the access one core cycle later still raises its acknowledge before the second ``hclk`` edge after the request, so every wait-state count stays the same. The specification leaves the core cycle of a read free within the access and says only that a write takes effect before its data phase ends, so nothing at the ports tells such a bridge apart, and the testbench passes it. A copy of the RTL whose core half registers its start once more passed the runs ``registers``, ``fabric_reset``, ``core_reset`` and ``binding`` (``make bench`` with ``RTL_FILES`` naming the copy, 2026-12-21).
 * Accesses without an exact count. The first access after ``hresetn`` rises, a word access behind a request that a fabric reset cut off before the next word access completes, and the accesses in or near the ERROR window of a core reset take counts that the testbench does not check.
 * Clock gates left open. A gate whose enable is stuck high changes only the power, and the testbench checks the ports alone, so mutants 2 of the slice and 17 of the top pass. The workload power that each sign-off run reports is the only check that the register files' gates close.
+* Markers on one slice. The testbench's run ``strips`` holds the first marker at a switch within one slice to no idle cycle in the two cases that it builds. The two cases of the merge's design review in which the first marker costs a cycle on one slice (M1 and M4, stated in the Interface specification, Order tokens and primitive order) have no testbench case, and only the merge pipeline model holds the rule with those exceptions.
+* The fabric reset's edge. The four-state reset check drives unknown every register that samples the fall of ``hresetn`` at an ``hclk`` edge at which an access launches, and fails on a torn access. It runs on the RTL alone, because the top's netlist is flat, and the testbench's zero-delay runs cannot show the fault. The slave's refusal of ``ahb_hready`` while its own data phase is open is seen by that case alone.
 * High counter bits. The largest count in any run is that of ``SETUP_TRIANGLES`` in the run ``workload`` (8,084 in the sign-off runs under Mutants), so a fault in the upper bits of a counter, such as mutant 96 above, passes.
 
 Checks seen to fail
