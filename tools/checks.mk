@@ -93,6 +93,55 @@ check-bad-reset-x-torn:
 	@grep -m 3 '^ERROR\|^RESET X FAIL' $(CHECKS_DIR)/bad/reset_x_torn.log
 	@grep -q 'the request to the core is x' $(CHECKS_DIR)/bad/reset_x_torn.log || { echo "the reset bench failed for another reason"; exit 1; }
 
+# the merge's input buffers and tag check, driven at the merge's own ports
+merge_input_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/models/fakeregfile_128x64.v \
+	$(call design_files,gsoa_merge)
+merge_input_files_rtl = $(merge_input_files)
+merge_input_files_hold-none = $(filter-out rtl/gsoa_merge_input.sv,$(merge_input_files)) tests/cases/checks_bad/merge_input_hold_none.sv
+merge_input_files_hold-joined = $(filter-out rtl/gsoa_merge_input.sv,$(merge_input_files)) tests/cases/checks_bad/merge_input_hold_joined.sv
+merge_input_files_behind-wrong = $(filter-out rtl/gsoa_merge_selector.sv,$(merge_input_files)) \
+	tests/cases/checks_bad/merge_selector_behind_wrong.sv
+
+# files, log name
+define merge_input_check
+	@mkdir -p $(CHECKS_DIR)/merge_input
+	$(POPPY) sim --threads $(CHECK_THREADS) --top merge_input_tb $(1) tests/merge_input_tb.sv \
+		> $(CHECKS_DIR)/merge_input/$(2).log 2>&1; status=$$?; \
+		grep '^CASE\|^ERROR\|^MERGE INPUT' $(CHECKS_DIR)/merge_input/$(2).log; \
+		grep -q '^MERGE INPUT PASS' $(CHECKS_DIR)/merge_input/$(2).log && [ $$status -eq 0 ] \
+		|| { tail -n 5 $(CHECKS_DIR)/merge_input/$(2).log; echo "FAIL merge_input: exit $$status"; exit 1; }
+endef
+
+check-merge-input:
+	$(call merge_input_check,$(merge_input_files_rtl),rtl)
+
+check-merge-input-hold-none-run check-merge-input-hold-joined-run check-merge-input-behind-wrong-run: check-merge-input-%-run:
+	$(call merge_input_check,$(merge_input_files_$*),$*)
+
+# the failure that each mutant must give
+merge_input_reason_hold-none = ^ERROR idle_full slice 3 head [01]: slice 3 took a triangle into a full buffer
+merge_input_reason_hold-joined = ^ERROR join_full slice 1 head [01]: slice 1 took a triangle into a full buffer
+merge_input_reason_behind-wrong = ^ERROR behind_wrong slice 3 slot 0 [a-z ]*: not stopped at the retire of the invocation ahead
+
+define merge_input_bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-merge-input-$(1)-run > $(CHECKS_DIR)/bad/merge_input_$(1).log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/merge_input_$(1).log; echo "the merge input bench passed the mutant $(1)"; exit 1; fi
+	@grep -m 3 '^ERROR\|^MERGE INPUT FAIL' $(CHECKS_DIR)/bad/merge_input_$(1).log
+	@grep -q '$(merge_input_reason_$(1))' $(CHECKS_DIR)/bad/merge_input_$(1).log \
+		|| { echo "the merge input bench failed the mutant $(1) for another reason"; exit 1; }
+endef
+
+# the check must refuse a full buffer that raises its ready on an idle bus (slice 3) or after a join (slice 1),
+# and a tag check behind a marker that misses slice 3's slot 0
+check-bad-merge-input:
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call merge_input_bad,hold-none)
+	$(call merge_input_bad,hold-joined)
+	$(call merge_input_bad,behind-wrong)
+
+.PHONY: check-merge-input check-merge-input-hold-none-run check-merge-input-hold-joined-run \
+	check-merge-input-behind-wrong-run check-bad-merge-input
+
 # flat timing across the hierarchy, on the netlists and parasitics that sign-off wrote for each level
 # (an ECO revision names its own sign-off runs of the levels that it changes)
 FLAT_SIGNOFF_DIR ?= build/signoff
