@@ -1,0 +1,473 @@
+`timescale 1ns/1ps
+
+module merge_input_tb;
+
+  localparam real CLK_HALF_NS = 0.4445;
+  localparam int  TIMEOUT_CYCLES = 20000;
+  localparam int  DELIVERY_CYCLES = 80;
+  // an entry's tag with this bit flipped belongs to no token
+  localparam logic [13:0] WRONG_TAG = 14'h2000;
+
+  typedef struct {
+    int           offer;
+    logic [500:0] entry;
+  } slice_item_t;
+
+  typedef struct {
+    int          offer;
+    logic [15:0] token;
+  } token_item_t;
+
+  typedef struct {
+    int           id;
+    int           slice;
+    logic [495:0] data;
+  } triangle_t;
+
+  logic              clk = 1'b0;
+  logic              rst = 1'b1;
+  logic [3:0]        slice_valid = '0;
+  wire  [3:0]        slice_ready;
+  logic [3:0][500:0] slice_entry = '0;
+  logic              token_valid = 1'b0;
+  wire               token_ready;
+  logic [15:0]       token_data = '0;
+  logic              setup_ready = 1'b1;
+  logic              so_ready = 1'b1;
+  wire               setup_valid;
+  wire  [495:0]      setup_data;
+  wire               so_valid;
+  wire  [495:0]      so_data;
+  wire               stopped;
+  wire               event_setup;
+  wire               event_so;
+  wire               event_unbound;
+  wire               event_invocation;
+  wire  [7:0]        scan_out;
+
+  always #(CLK_HALF_NS) clk = !clk;
+
+  // stream 0 only, bound to both ports
+  gsoa_merge dut (
+    .clk                     (clk),
+    .rst                     (rst),
+    .slice0_valid            (slice_valid[0]),
+    .slice0_ready            (slice_ready[0]),
+    .slice0_vertices         (slice_entry[0][479:0]),
+    .slice0_stream           (slice_entry[0][481:480]),
+    .slice0_first_invocation (slice_entry[0][482]),
+    .slice0_first_strip      (slice_entry[0][483]),
+    .slice0_odd              (slice_entry[0][484]),
+    .slice0_tag              (slice_entry[0][498:485]),
+    .slice0_last             (slice_entry[0][499]),
+    .slice0_marker           (slice_entry[0][500]),
+    .slice1_valid            (slice_valid[1]),
+    .slice1_ready            (slice_ready[1]),
+    .slice1_vertices         (slice_entry[1][479:0]),
+    .slice1_stream           (slice_entry[1][481:480]),
+    .slice1_first_invocation (slice_entry[1][482]),
+    .slice1_first_strip      (slice_entry[1][483]),
+    .slice1_odd              (slice_entry[1][484]),
+    .slice1_tag              (slice_entry[1][498:485]),
+    .slice1_last             (slice_entry[1][499]),
+    .slice1_marker           (slice_entry[1][500]),
+    .slice2_valid            (slice_valid[2]),
+    .slice2_ready            (slice_ready[2]),
+    .slice2_vertices         (slice_entry[2][479:0]),
+    .slice2_stream           (slice_entry[2][481:480]),
+    .slice2_first_invocation (slice_entry[2][482]),
+    .slice2_first_strip      (slice_entry[2][483]),
+    .slice2_odd              (slice_entry[2][484]),
+    .slice2_tag              (slice_entry[2][498:485]),
+    .slice2_last             (slice_entry[2][499]),
+    .slice2_marker           (slice_entry[2][500]),
+    .slice3_valid            (slice_valid[3]),
+    .slice3_ready            (slice_ready[3]),
+    .slice3_vertices         (slice_entry[3][479:0]),
+    .slice3_stream           (slice_entry[3][481:480]),
+    .slice3_first_invocation (slice_entry[3][482]),
+    .slice3_first_strip      (slice_entry[3][483]),
+    .slice3_odd              (slice_entry[3][484]),
+    .slice3_tag              (slice_entry[3][498:485]),
+    .slice3_last             (slice_entry[3][499]),
+    .slice3_marker           (slice_entry[3][500]),
+    .token_valid             (token_valid),
+    .token_ready             (token_ready),
+    .token_data              (token_data),
+    .setup_valid             (setup_valid),
+    .setup_ready             (setup_ready),
+    .setup_data              (setup_data),
+    .so_valid                (so_valid),
+    .so_ready                (so_ready),
+    .so_data                 (so_data),
+    .raster_enable           (1'b1),
+    .raster_stream           (2'd0),
+    .so_enable               (4'b0001),
+    .stopped                 (stopped),
+    .event_setup             (event_setup),
+    .event_so                (event_so),
+    .event_unbound           (event_unbound),
+    .event_invocation        (event_invocation),
+    .scan_en                 (1'b0),
+    .test_mode               (1'b0),
+    .scan_in                 (8'd0),
+    .scan_out                (scan_out)
+  );
+
+  int          cycle = 0;
+  slice_item_t slice_queue[4][$];
+  token_item_t token_queue[$];
+  // port 0 is setup, port 1 stream-out
+  triangle_t   expected[2][$];
+  bit          mismatched_ids[int];
+  bit          holding = 1'b1;
+  bit          checking = 1'b0;
+  bit          sinks_open = 1'b1;
+  bit          stop_expected = 1'b0;
+  bit          stop_seen = 1'b0;
+  int          retires = 0;
+  int          retires_ahead = -1;
+  int          errors = 0;
+  int          case_errors = 0;
+  string       case_name = "reset";
+  int          next_id = 1;
+  int          next_tag = 16;
+
+  function automatic void fail(string message);
+    $display("ERROR %s: %s at cycle %0d", case_name, message, cycle);
+    errors++;
+  endfunction
+
+  // slice buses, token port and sinks
+  // Each bus offers its head from the item's cycle on and holds it until it
+  // is taken, as a slice does. The sinks' readies never look at valid.
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    for (int s = 0; s < 4; s++) begin
+      if (slice_valid[s] && slice_ready[s] && slice_queue[s].size() > 0)
+        void'(slice_queue[s].pop_front());
+      slice_valid[s] <= !holding && slice_queue[s].size() > 0 && slice_queue[s][0].offer <= cycle + 1;
+      slice_entry[s] <= slice_queue[s].size() > 0 ? slice_queue[s][0].entry : '0;
+    end
+
+    if (token_valid && token_ready && token_queue.size() > 0)
+      void'(token_queue.pop_front());
+    token_valid <= !holding && token_queue.size() > 0 && token_queue[0].offer <= cycle + 1;
+    token_data <= token_queue.size() > 0 ? token_queue[0].token : '0;
+
+    setup_ready <= sinks_open;
+    so_ready <= sinks_open;
+  end
+
+  // scoreboard in token order
+  function automatic void take(int port, logic [495:0] data);
+    string name;
+    int    id;
+
+    name = port == 0 ? "setup" : "stream-out";
+    id = int'(data[31:0]);
+    if (mismatched_ids.exists(id)) begin
+      fail($sformatf("%s took triangle %0d of the mismatched invocation", name, id));
+    end else if (expected[port].size() == 0) begin
+      fail($sformatf("%s took triangle %0d, none expected", name, id));
+    end else begin
+      if (data !== expected[port][0].data)
+        fail($sformatf("%s took triangle %0d from slice %0d, expected %0d from slice %0d", name, id, data[486:485],
+                       expected[port][0].id, expected[port][0].slice));
+      void'(expected[port].pop_front());
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (checking) begin
+      if (setup_valid && setup_ready)
+        take(0, setup_data);
+      if (so_valid && so_ready)
+        take(1, so_data);
+
+      // The entry behind a looked-through marker is checked in the cycle in
+      // which the marker is taken, so the stop must be seen with the retire
+      // event of the marker's invocation, not a cycle after it.
+      if (event_invocation) begin
+        retires++;
+        if (retires == retires_ahead && !stopped)
+          fail("not stopped at the retire of the invocation ahead of the mismatch");
+        if (retires_ahead >= 0 && retires > retires_ahead)
+          fail("the mismatched invocation retired");
+      end
+
+      if (stopped && !stop_expected && !stop_seen) begin
+        fail("the merge stopped");
+        stop_seen = 1'b1;
+      end
+    end
+  end
+
+  // no transfer into a full buffer
+  // Only a marker may meet a full buffer, and only to join the triangle in
+  // the slot written last, which must not keep a marker already.
+  logic [3:0][1:0] trailing;
+
+  for (genvar s = 0; s < 4; s++) begin : g_buffer
+    assign trailing[s] = dut.g_input[s].u_input.trailing;
+
+    always @(posedge clk) begin
+      if (checking && slice_valid[s] && slice_ready[s] && &dut.occupied[s]) begin
+        if (!slice_entry[s][500])
+          fail($sformatf("slice %0d took a triangle into a full buffer", s));
+        else if (dut.slot_marker[s][!dut.read_pointer[s]] || trailing[s][!dut.read_pointer[s]])
+          fail($sformatf("slice %0d took a marker into a full buffer that cannot keep it", s));
+      end
+    end
+  end
+
+  // stimulus helpers
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic [500:0] triangle_entry(logic [13:0] tag, int id, bit last);
+    logic [500:0] entry;
+
+    entry = '0;
+    entry[479:0] = {15{id}};
+    entry[498:485] = tag;
+    entry[499] = last;
+    return entry;
+  endfunction
+
+  function automatic logic [500:0] marker_entry(logic [13:0] tag);
+    logic [500:0] entry;
+
+    entry = '0;
+    entry[498:485] = tag;
+    entry[499] = 1'b1;
+    entry[500] = 1'b1;
+    return entry;
+  endfunction
+
+  function automatic void offer(int s, logic [500:0] entry, int delay = 1);
+    slice_queue[s].push_back('{cycle + delay, entry});
+  endfunction
+
+  // offers a triangle and, unless it is to be lost, expects it at both ports
+  function automatic int send_triangle(int s, logic [13:0] tag, bit last, bit delivered = 1'b1, int delay = 1);
+    logic [500:0] entry;
+    int           id;
+
+    id = next_id++;
+    entry = triangle_entry(tag, id, last);
+    offer(s, entry, delay);
+    if (delivered) begin
+      for (int port = 0; port < 2; port++)
+        expected[port].push_back('{id, s, {entry[493:485], 2'(s), entry[484:0]}});
+    end
+    return id;
+  endfunction
+
+  function automatic void send_token(int s, logic [13:0] tag);
+    token_queue.push_back('{cycle + 1, {tag, 2'(s)}});
+  endfunction
+
+  function automatic logic [13:0] new_tag();
+    return 14'(next_tag++);
+  endfunction
+
+  task automatic wait_delivered();
+    int waited;
+
+    waited = 0;
+    while ((expected[0].size() > 0 || expected[1].size() > 0) && waited < DELIVERY_CYCLES) begin
+      cycles(1);
+      waited++;
+    end
+    if (expected[0].size() > 0 || expected[1].size() > 0)
+      fail($sformatf("triangles left undelivered: %0d at setup, %0d at stream-out", expected[0].size(),
+                     expected[1].size()));
+  endtask
+
+  task automatic wait_full(int s);
+    int waited;
+
+    waited = 0;
+    while (dut.occupied[s] != 2'b11 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (dut.occupied[s] != 2'b11)
+      fail($sformatf("slice %0d's buffer never filled", s));
+  endtask
+
+  // core reset between cases
+  // The slices and the token intake lose their items with the merge, so the
+  // buses stay idle until the merge's readies come back.
+  task automatic start_case(string name);
+    @(negedge clk);
+    checking = 1'b0;
+    holding = 1'b1;
+    rst = 1'b1;
+    for (int s = 0; s < 4; s++)
+      slice_queue[s].delete();
+    token_queue.delete();
+    expected[0].delete();
+    expected[1].delete();
+    mismatched_ids.delete();
+    sinks_open = 1'b1;
+    stop_expected = 1'b0;
+    stop_seen = 1'b0;
+    retires = 0;
+    retires_ahead = -1;
+    cycles(4);
+    rst = 1'b0;
+    cycles(3);
+    case_name = name;
+    case_errors = errors;
+    holding = 1'b0;
+    checking = 1'b1;
+    if (stopped)
+      fail("stopped is still set after the core reset");
+  endtask
+
+  task automatic finish_case();
+    if (errors == case_errors)
+      $display("CASE %s: pass", case_name);
+    else
+      $display("CASE %s: FAIL, errors: %0d", case_name, errors - case_errors);
+  endtask
+
+  // moves the slice's head to slot 1
+  task automatic prime(int s);
+    logic [13:0] tag;
+
+    tag = new_tag();
+    void'(send_triangle(s, tag, 1'b1));
+    send_token(s, tag);
+    wait_delivered();
+    cycles(2);
+    if (dut.read_pointer[s] !== 1'b1 || dut.occupied[s] !== 2'b00)
+      fail($sformatf("slice %0d's buffer did not drain to head slot 1", s));
+  endtask
+
+  // Two triangles fill the buffer ahead of their token, the bus idles for a
+  // cycle, and the third triangle must wait on the bus until a slot frees.
+  task automatic idle_full(int s, int head);
+    logic [13:0] tag;
+
+    start_case($sformatf("idle_full slice %0d head %0d", s, head));
+    if (head == 1)
+      prime(s);
+    tag = new_tag();
+    void'(send_triangle(s, tag, 1'b0));
+    void'(send_triangle(s, tag, 1'b0));
+    wait_full(s);
+    void'(send_triangle(s, tag, 1'b1));
+    cycles(8);
+    send_token(s, tag);
+    wait_delivered();
+    finish_case();
+  endtask
+
+  // A marker joins the last triangle of a full buffer through the one-cycle
+  // ready, and the next invocation's first triangle must wait behind it.
+  task automatic join_full(int s, int head);
+    logic [13:0] first;
+    logic [13:0] second;
+    int          waited;
+
+    start_case($sformatf("join_full slice %0d head %0d", s, head));
+    if (head == 1)
+      prime(s);
+    first = new_tag();
+    second = new_tag();
+    void'(send_triangle(s, first, 1'b0));
+    void'(send_triangle(s, first, 1'b0));
+    offer(s, marker_entry(first));
+    void'(send_triangle(s, second, 1'b0));
+    void'(send_triangle(s, second, 1'b1));
+
+    waited = 0;
+    while (trailing[s] == 2'b00 && waited < 20) begin
+      cycles(1);
+      waited++;
+    end
+    if (trailing[s] == 2'b00 || dut.occupied[s] != 2'b11)
+      fail("the marker did not join the full buffer");
+    cycles(8);
+    send_token(s, first);
+    send_token(s, second);
+    wait_delivered();
+    finish_case();
+  endtask
+
+  // A marker is looked through while the entry behind it, in slice s at the
+  // given slot, carries another tag than the next token. The invocation ahead
+  // of the marker is delivered and retired, and nothing of the next one.
+  task automatic behind_wrong(int s, int slot, bit same);
+    int          ahead;
+    logic [13:0] ahead_tag;
+    logic [13:0] behind_tag;
+    int          id;
+
+    start_case($sformatf("behind_wrong slice %0d slot %0d %s", s, slot, same ? "same slice" : "other slice"));
+    ahead = same ? s : (s + 1) % 4;
+    if (same ? slot == 0 : slot == 1)
+      prime(s);
+
+    // hold the sinks so that both tokens reach their registers first
+    sinks_open = 1'b0;
+    ahead_tag = new_tag();
+    behind_tag = new_tag();
+    void'(send_triangle(ahead, ahead_tag, 1'b0));
+    offer(ahead, marker_entry(ahead_tag));
+    id = send_triangle(s, behind_tag ^ WRONG_TAG, 1'b1, 1'b0);
+    mismatched_ids[id] = 1'b1;
+    send_token(ahead, ahead_tag);
+    send_token(s, behind_tag);
+    cycles(12);
+    if (!dut.occupied[s][slot] || dut.slot_tag[s][slot] != (behind_tag ^ WRONG_TAG))
+      fail($sformatf("the mismatched entry is not in slot %0d", slot));
+
+    stop_expected = 1'b1;
+    retires_ahead = retires + 1;
+    sinks_open = 1'b1;
+    cycles(30);
+    if (!stopped)
+      fail("the merge did not stop");
+    if (expected[0].size() > 0 || expected[1].size() > 0)
+      fail("the invocation ahead of the mismatch was not delivered");
+    if (retires != retires_ahead)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, retires_ahead));
+    finish_case();
+  endtask
+
+  initial begin
+    for (int s = 0; s < 4; s++) begin
+      for (int head = 0; head < 2; head++) begin
+        idle_full(s, head);
+        join_full(s, head);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        behind_wrong(s, slot, 1'b0);
+        behind_wrong(s, slot, 1'b1);
+      end
+    end
+
+    if (errors == 0) begin
+      $display("MERGE INPUT PASS");
+      $finish;
+    end
+    $display("MERGE INPUT FAIL: %0d errors", errors);
+    $fatal(1);
+  end
+
+  initial begin
+    repeat (TIMEOUT_CYCLES) @(posedge clk);
+    $display("ERROR time-out after %0d cycles", TIMEOUT_CYCLES);
+    $display("MERGE INPUT FAIL: time-out");
+    $fatal(1);
+  end
+
+endmodule
