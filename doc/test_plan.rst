@@ -85,7 +85,7 @@ In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word access
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.2-rc3`` (``make signoff`` on a clean checkout of ``53f056d``, the candidate of release 1.2). The draw depends on the RTL, so the register files' clock gates of release 1.2 changed it: the numbers below differ from those of release 1.1. Every level also reached 100% of its lines and branches.
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.2`` (``make signoff`` on a clean checkout of ``c5da5b8``). The draw depends on the RTL, so the merge's input buffer and the AHB-Lite slave of release 1.2 changed it at the merge and the top. Every level also reached 100% of its lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -100,8 +100,8 @@ The sign-off command draws 30 mutants over all modules of a level and 20 more in
      - 19 of 20
      - 1
    * - ``gsoa_merge``
-     - 30 of 30
-     - 20 of 20
+     - 28 of 30
+     - 19 of 20
      - 1
    * - ``gsoa``
      - 29 of 30
@@ -136,6 +136,21 @@ The mutants that no run catches are the following. A mutant is called equivalent
      - ``start`` stuck at 1 as the load condition of the open invocation's ring base
      - Equivalent
      - The base is written into the invocation table and nothing reads it back. The strip converter reads the ring in order from its own pointer and takes only the count and the tag from the table.
+   * - ``gsoa_merge``
+     - 0
+     - Slice 3's ready formed as high whenever its bus is idle (``~&hold_none`` stuck at 1)
+     - Reachable
+     - A transfer that follows would meet a full buffer, but no run leaves slice 3's buffer full of triangles whose token has not come while its bus is idle for a cycle. The merge's directed testbench (``make check-merge-input``, case ``idle_full``) builds that state on every slice and catches the mutant.
+   * - ``gsoa_merge``
+     - 29
+     - Tag check of the entry behind a looked-through marker stuck at no mismatch, for slice 3's slot 0
+     - Reachable
+     - The mismatch is then found one cycle later at the head, so nothing of the wrong invocation is delivered, and the merge stops a cycle late. The run ``errors`` places its mismatches behind markers by the old buffer's slots, and none falls in that slot now that a marker rides with the triangle before it. Case ``behind_wrong`` of the merge's directed testbench holds the stop to the cycle of the retire and catches the mutant.
+   * - ``gsoa_merge``
+     - 99
+     - Slice 1's ready formed as high after a marker joins (``~&hold_joined`` stuck at 1)
+     - Reachable
+     - A full buffer that takes a waiting marker stays full, so the triangle after it would be lost. The run ``strips`` builds this state only on the clusters that it draws for its one-vertex endings, 3 and 0 in that run. Case ``join_full`` of the merge's directed testbench builds it on every slice and catches the mutant.
    * - ``gsoa``
      - 17
      - Enable of the clock gate of counter 7 (``DROPPED``) stuck at 1
