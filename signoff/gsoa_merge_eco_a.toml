@@ -13,9 +13,11 @@ start = "build/pnr/gsoa_merge/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # except list: written by scripts/frozen_except.py from the revision's layout log, do not edit
 except = ["_11637_", "_11714_", "_11819_", "_11821_", "_11838_", "_11839_", "_14331_", "rebuffer4586",
-  "rebuffer4955", "rebuffer5018", "remap5457", "rebuffer1231", "rebuffer4610", "rebuffer4643", "rebuffer4653",
-  "rebuffer871", "remap5458", "remap5459"]
-# replaced in place: 11; moved by the repair to stay legal: 7
+  "rebuffer4955", "rebuffer5018", "remap5457", "_12118_", "_14173_", "_14446_", "_14452_", "_15615_", "input1330",
+  "input2332", "input2339", "input2874", "input2929", "rebuffer1243", "rebuffer4610", "rebuffer4621", "rebuffer4622",
+  "rebuffer4637", "rebuffer4643", "rebuffer4646", "rebuffer4650", "rebuffer4656", "rebuffer4977", "rebuffer4979",
+  "rebuffer865", "rebuffer868", "rebuffer871", "rebuffer903", "remap5458"]
+# replaced in place: 11; moved by the repair to stay legal: 26
 # end of the written except list
 reason = "eco_a changes only how the readies reach the output stage, after netlist freeze; the cells replaced are the gates that the input buffers of setup_ready and so_ready drive, each replaced in place by a gate of the same function that takes the port's early term as well, and the cells moved were resized by the repair after the change and moved to stay legal"
 

@@ -861,7 +861,11 @@ if {$setup_miss || $hold_miss} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
   }
+  # The revision's limits count added gates and moved cells, not area, and
+  # the readies' paths cross into the top with less margin than the merge's
+  # own run shows, so the repair may trade more area for slack than the base's.
   if {$setup_miss} {
+    set_opt_config -area_per_period 20
     repair_timing -setup -setup_margin $repair_margin -skip_size_down
   }
   if {$hold_miss} {
