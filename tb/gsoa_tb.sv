@@ -1363,9 +1363,10 @@ module gsoa_tb;
     end
   endtask
 
-  // Invocation A of one cluster holds the merge while cluster c's invocations B and D wait in the block with one marker
-  // between them: B's own when B ends in a one-vertex strip, or that of an empty invocation of c. The first marker at a
-  // switch is free when the next token is in the registers, in one slice as between slices.
+  // Invocation A of one cluster holds the merge while cluster c's invocations B and D wait in the block with markers
+  // between them: B's own when B ends in a one-vertex strip, that of an empty invocation of c, or both. The first marker
+  // at a switch is free when the next token is in the registers, in one slice as between slices, and each further one
+  // costs a cycle. From its first triangle on, D's triangles reach setup one a cycle.
   task automatic same_slice_case(int ending);
     int order[$] = '{0, 1, 2, 3};
     int clusters[$];
@@ -1383,7 +1384,7 @@ module gsoa_tb;
     streams = '{0};
     clusters.push_back(order[0]);
     tags.push_back(traffic.push_invocation(order[0], lengths, streams));
-    if (ending == 1) begin
+    if (ending != 0) begin
       lengths = '{4, 1};
       streams = '{0, 0};
     end else begin
@@ -1415,7 +1416,7 @@ module gsoa_tb;
       longint first_d = model.stream[log_d.first_entry].accepted_setup;
       longint record_edge = 0;
       longint token_edge = 0;
-      int allowed = switch_allowance(1, 0);
+      int allowed = switch_allowance(ending == 2 ? 2 : 1, 0);
       for (int i = first; i < first + clusters.size(); i++) begin
         if (model.token_log[i].record_edge > record_edge) record_edge = model.token_log[i].record_edge;
         if (model.token_log[i].token_edge > token_edge) token_edge = model.token_log[i].token_edge;
@@ -1424,12 +1425,19 @@ module gsoa_tb;
           token_edge > model.stream[log_a.last_entry].accepted_setup - 8)
         bench_error($sformatf("same slice case %0d: the invocations were not waiting in time", ending));
       if (ending == 1) what = "a one-vertex tail";
+      else if (ending == 2) what = "a one-vertex tail and an empty invocation between";
       else what = "an empty invocation between";
       $display("same slice case: cluster %0d, %s, %0d idle cycles at setup before its next invocation, %0d allowed", c, what,
                first_d - last_b - 1, allowed);
       if (first_d - last_b - 1 > allowed)
         bench_error($sformatf("edge %0d: setup took the first triangle of cluster %0d's next invocation %0d cycles after the last of the one before (%s), %0d idle cycles allowed",
                               first_d, c, first_d - last_b - 1, what, allowed));
+      // from its first triangle on, the invocation's triangles reach setup one a cycle
+      for (int j = log_d.first_entry + 1; j <= log_d.last_entry; j++)
+        if (model.stream[j].accepted_setup != first_d + (j - log_d.first_entry))
+          bench_error($sformatf("edge %0d: setup took triangle %0d of cluster %0d's next invocation %0d cycles after its first (%s), %0d expected",
+                                model.stream[j].accepted_setup, j - log_d.first_entry, c,
+                                model.stream[j].accepted_setup - first_d, what, j - log_d.first_entry));
     end
   endtask
 
@@ -1446,7 +1454,7 @@ module gsoa_tb;
       for (int ending = 0; ending < 3; ending++)
         gap_case(k, ending, k + ending);
     for (int i = 0; i < 4; i++) double_retire_case(1 + i % 2);
-    for (int i = 0; i < 4; i++) same_slice_case(i % 2);
+    for (int i = 0; i < 6; i++) same_slice_case(i % 3);
     for (int i = 0; i < 8; i++) waiting_strip_case(i / 2);
     check_registers();
   endtask
