@@ -107,6 +107,8 @@ module gsoa_merge (
   logic [3:0][1:0][13:0]  slot_tag;
   logic [3:0][1:0][1:0]   slot_stream;
   logic [3:0]             pop_marker;
+  logic [3:0]             served_hold;
+  logic [3:0]             served_load;
   logic [3:0][1:0]        select;
   logic [3:0][1:0]        load_select;
   logic                   ports_ready;
@@ -120,6 +122,8 @@ module gsoa_merge (
       .in_ready     (slice_ready[slice]),
       .in_entry     (slice_entry[slice]),
       .pop_marker   (pop_marker[slice]),
+      .served_hold  (served_hold[slice]),
+      .served_load  (served_load[slice]),
       .ports_ready  (ports_ready),
       .load_select  (load_select[slice]),
       .entries      (entries[slice]),
@@ -145,25 +149,43 @@ module gsoa_merge (
   logic [13:0] next_tag;
   logic        retire_marker;
   logic        retire_candidate;
+  logic        current_valid_hold;
+  logic [1:0]  current_cluster_hold;
+  logic        current_valid_load;
+  logic [1:0]  current_cluster_load;
 
   gsoa_merge_tokens u_tokens (
-    .clk              (clk),
-    .reset            (reset),
-    .scan_en          (scan_en),
-    .token_valid      (token_valid),
-    .token_ready      (token_ready),
-    .token_data       (token_data),
-    .current_valid    (current_valid),
-    .current_cluster  (current_cluster),
-    .current_tag      (current_tag),
-    .next_valid       (next_valid),
-    .next_cluster     (next_cluster),
-    .next_tag         (next_tag),
-    .retire_marker    (retire_marker),
-    .retire_candidate (retire_candidate),
-    .ports_ready      (ports_ready),
-    .event_invocation (event_invocation)
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .token_valid          (token_valid),
+    .token_ready          (token_ready),
+    .token_data           (token_data),
+    .current_valid        (current_valid),
+    .current_cluster      (current_cluster),
+    .current_tag          (current_tag),
+    .next_valid           (next_valid),
+    .next_cluster         (next_cluster),
+    .next_tag             (next_tag),
+    .current_valid_hold   (current_valid_hold),
+    .current_cluster_hold (current_cluster_hold),
+    .current_valid_load   (current_valid_load),
+    .current_cluster_load (current_cluster_load),
+    .retire_marker        (retire_marker),
+    .retire_candidate     (retire_candidate),
+    .ports_ready          (ports_ready),
+    .event_invocation     (event_invocation)
   );
+
+  // the slice that the next cycle's current token names, without a load and
+  // with one, which retires a token only when the candidate is the last
+  for (genvar slice = 0; slice < 4; slice++) begin : g_served
+    logic served_retired;
+
+    assign served_hold[slice] = current_valid_hold & (current_cluster_hold == 2'(slice));
+    assign served_retired = current_valid_load & (current_cluster_load == 2'(slice));
+    assign served_load[slice] = retire_candidate ? served_retired : served_hold[slice];
+  end
 
   // ordered selector
   logic            loadable;

@@ -14,6 +14,11 @@ module gsoa_merge_tokens (
   output logic [1:0]  next_cluster,
   output logic [13:0] next_tag,
 
+  output logic        current_valid_hold,
+  output logic [1:0]  current_cluster_hold,
+  output logic        current_valid_load,
+  output logic [1:0]  current_cluster_load,
+
   input  logic        retire_marker,
   input  logic        retire_candidate,
   input  logic        ports_ready,
@@ -82,7 +87,6 @@ module gsoa_merge_tokens (
   // next state without a retiring load
   logic [1:0]  occupancy;
   logic [1:0]  remaining_hold;
-  logic        current_valid_hold;
   logic [15:0] current_token_hold;
   logic        next_valid_hold;
   logic [15:0] next_token_hold;
@@ -98,7 +102,6 @@ module gsoa_merge_tokens (
 
   // next state with a retiring load
   logic [1:0]  remaining_load;
-  logic        current_valid_load;
   logic [15:0] current_token_load;
   logic        next_valid_load;
   logic        taken_load;
@@ -108,6 +111,10 @@ module gsoa_merge_tokens (
   assign current_token_load = remaining_load == 2'd0 ? incoming_token : next_token;
   assign next_valid_load = remaining_load == 2'd1 && incoming_valid;
   assign taken_load = incoming_valid;
+
+  // the input buffers see which slice the next cycle serves in both cases
+  assign current_cluster_hold = current_token_hold[1:0];
+  assign current_cluster_load = current_token_load[1:0];
 
   // read port
   // The macro pins never wait for the readies. When the candidate would retire

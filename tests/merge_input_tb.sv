@@ -120,6 +120,7 @@ module merge_input_tb;
   // port 0 is setup, port 1 stream-out
   triangle_t   expected[2][$];
   bit          mismatched_ids[int];
+  int          setup_cycles[int];
   bit          holding = 1'b1;
   bit          checking = 1'b0;
   bit          sinks_open = 1'b1;
@@ -167,6 +168,8 @@ module merge_input_tb;
 
     name = port == 0 ? "setup" : "stream-out";
     id = int'(data[31:0]);
+    if (port == 0)
+      setup_cycles[id] = cycle;
     if (mismatched_ids.exists(id)) begin
       fail($sformatf("%s took triangle %0d of the mismatched invocation", name, id));
     end else if (expected[port].size() == 0) begin
@@ -205,19 +208,38 @@ module merge_input_tb;
   end
 
   // no transfer into a full buffer
-  // Only a marker may meet a full buffer, and only to join the triangle in
-  // the slot written last, which must not keep a marker already.
+  // A full buffer takes a marker that joins the triangle in the slot written
+  // last, which must not keep a marker already, or any entry while its head
+  // marker is popped in the same cycle. That entry must be found in the
+  // popped marker's slot in the next cycle.
   logic [3:0][1:0] trailing;
 
   for (genvar s = 0; s < 4; s++) begin : g_buffer
+    bit           refill = 1'b0;
+    bit           refill_slot;
+    logic [500:0] refill_entry;
+    bit           head_slot;
+
     assign trailing[s] = dut.g_input[s].u_input.trailing;
 
     always @(posedge clk) begin
+      if (refill && (!dut.occupied[s][refill_slot] || dut.entries[s][refill_slot] !== refill_entry))
+        fail($sformatf("slice %0d's entry taken as its head marker popped is not in slot %0d", s, refill_slot));
+      refill = 1'b0;
+
       if (checking && slice_valid[s] && slice_ready[s] && &dut.occupied[s]) begin
-        if (!slice_entry[s][500])
+        head_slot = dut.read_pointer[s];
+        if (slice_entry[s][500] && !dut.slot_marker[s][!head_slot] && !trailing[s][!head_slot]) begin
+          // joins the tail
+        end else if (dut.slot_marker[s][head_slot] && dut.pop_marker[s]) begin
+          refill = 1'b1;
+          refill_slot = head_slot;
+          refill_entry = slice_entry[s];
+        end else if (!slice_entry[s][500]) begin
           fail($sformatf("slice %0d took a triangle into a full buffer", s));
-        else if (dut.slot_marker[s][!dut.read_pointer[s]] || trailing[s][!dut.read_pointer[s]])
+        end else begin
           fail($sformatf("slice %0d took a marker into a full buffer that cannot keep it", s));
+        end
       end
     end
   end
@@ -227,11 +249,13 @@ module merge_input_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  function automatic logic [500:0] triangle_entry(logic [13:0] tag, int id, bit last);
+  // flags are odd, first of its strip and first of its invocation
+  function automatic logic [500:0] triangle_entry(logic [13:0] tag, int id, bit last, logic [2:0] flags = 3'b000);
     logic [500:0] entry;
 
     entry = '0;
     entry[479:0] = {15{id}};
+    entry[484:482] = flags;
     entry[498:485] = tag;
     entry[499] = last;
     return entry;
@@ -252,12 +276,13 @@ module merge_input_tb;
   endfunction
 
   // offers a triangle and, unless it is to be lost, expects it at both ports
-  function automatic int send_triangle(int s, logic [13:0] tag, bit last, bit delivered = 1'b1, int delay = 1);
+  function automatic int send_triangle(int s, logic [13:0] tag, bit last, bit delivered = 1'b1, int delay = 1,
+                                      logic [2:0] flags = 3'b000);
     logic [500:0] entry;
     int           id;
 
     id = next_id++;
-    entry = triangle_entry(tag, id, last);
+    entry = triangle_entry(tag, id, last, flags);
     offer(s, entry, delay);
     if (delivered) begin
       for (int port = 0; port < 2; port++)
@@ -313,6 +338,7 @@ module merge_input_tb;
     expected[0].delete();
     expected[1].delete();
     mismatched_ids.delete();
+    setup_cycles.delete();
     sinks_open = 1'b1;
     stop_expected = 1'b0;
     stop_seen = 1'b0;
@@ -441,11 +467,125 @@ module merge_input_tb;
     finish_case();
   endtask
 
+  // the triangles of one strip as its slice forms them
+  function automatic void send_strip(int s, logic [13:0] tag, int vertices, bit first, bit closes);
+    for (int index = 0; index + 2 < vertices; index++)
+      void'(send_triangle(s, tag, closes && index + 3 == vertices, 1'b1, 1,
+                          {index % 2 == 1, index == 0, first && index == 0}));
+  endfunction
+
+  // Invocation A on slice a, B and D on slice c, and E on slice f wait with
+  // the sinks closed. The shape sets the markers between B and D: the empty
+  // invocation C alone, a one-vertex strip that closes B, or both. When the
+  // sinks open, every triangle must reach setup in the cycle after the one
+  // before it, except that the second marker at the switch from B to D may
+  // cost one idle cycle before D's first triangle.
+  typedef enum {EMPTY, CLOSED, CLOSED_EMPTY} shape_t;
+
+  task automatic marker_switch(int c, int head, shape_t shape, bit same);
+    string       shape_name;
+    int          a;
+    int          f;
+    int          d;
+    logic [13:0] tag_a;
+    logic [13:0] tag_b;
+    logic [13:0] tag_c;
+    logic [13:0] tag_d;
+    logic [13:0] tag_e;
+    int          first_id;
+    int          d_first_id;
+    int          last_id;
+    int          allowed;
+    int          idle;
+    int          tokens;
+
+    shape_name = shape == EMPTY ? "empty" : shape == CLOSED ? "closed" : "closed empty";
+    start_case($sformatf("marker_switch %s slice %0d head %0d %s", shape_name, c, head,
+                         same ? "same slice" : "other slice"));
+    a = (c + 1) % 4;
+    f = (c + 2) % 4;
+    d = same ? c : (c + 3) % 4;
+    if (head == 1)
+      prime(c);
+    sinks_open = 1'b0;
+    cycles(2);
+
+    tag_a = new_tag();
+    tag_b = new_tag();
+    tag_c = new_tag();
+    tag_d = new_tag();
+    tag_e = new_tag();
+    first_id = next_id;
+
+    send_strip(a, tag_a, 10, 1'b1, 1'b1);
+    case (shape)
+      EMPTY: begin
+        send_strip(c, tag_b, 3, 1'b1, 1'b1);
+        offer(c, marker_entry(tag_c));
+      end
+      CLOSED: begin
+        send_strip(c, tag_b, 4, 1'b1, 1'b0);
+        offer(c, marker_entry(tag_b));
+      end
+      default: begin
+        send_strip(c, tag_b, 3, 1'b1, 1'b0);
+        offer(c, marker_entry(tag_b));
+        offer(c, marker_entry(tag_c));
+      end
+    endcase
+    d_first_id = next_id;
+    send_strip(d, tag_d, shape == CLOSED ? 8 : 4, 1'b1, 1'b1);
+    send_strip(f, tag_e, 8, 1'b1, 1'b1);
+    last_id = next_id - 1;
+
+    send_token(a, tag_a);
+    send_token(c, tag_b);
+    if (shape != CLOSED)
+      send_token(c, tag_c);
+    send_token(d, tag_d);
+    send_token(f, tag_e);
+    tokens = retires + (shape == CLOSED ? 4 : 5);
+
+    cycles(16);
+    if (token_queue.size() > 0)
+      fail($sformatf("%0d tokens not taken with the sinks closed", token_queue.size()));
+    if (trailing[c] === 2'b00 || (dut.occupied[c] !== 2'b11 && (same || shape != EMPTY)))
+      fail($sformatf("slice %0d's buffer does not hold B with a marker behind it", c));
+
+    sinks_open = 1'b1;
+    wait_delivered();
+    cycles(4);
+
+    allowed = shape == CLOSED_EMPTY ? 1 : 0;
+    for (int id = first_id + 1; id <= last_id; id++) begin
+      if (!setup_cycles.exists(id) || !setup_cycles.exists(id - 1)) begin
+        fail($sformatf("no setup cycle to time triangle %0d against the one before it", id));
+        break;
+      end
+      idle = setup_cycles[id] - setup_cycles[id - 1] - 1;
+      if (idle > (id == d_first_id ? allowed : 0))
+        fail($sformatf("triangle %0d reached setup after %0d idle cycles, %0d allowed (D's first is %0d)", id, idle,
+                       id == d_first_id ? allowed : 0, d_first_id));
+    end
+    if (retires != tokens)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, tokens));
+    finish_case();
+  endtask
+
   initial begin
     for (int s = 0; s < 4; s++) begin
       for (int head = 0; head < 2; head++) begin
         idle_full(s, head);
         join_full(s, head);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int head = 0; head < 2; head++) begin
+        for (int same = 1; same >= 0; same--) begin
+          marker_switch(s, head, EMPTY, same);
+          marker_switch(s, head, CLOSED, same);
+          marker_switch(s, head, CLOSED_EMPTY, same);
+        end
       end
     end
     for (int s = 0; s < 4; s++) begin

@@ -8,6 +8,8 @@ module gsoa_merge_input (
   input  logic [500:0]      in_entry,
 
   input  logic              pop_marker,
+  input  logic              served_hold,
+  input  logic              served_load,
   input  logic              ports_ready,
   input  logic [1:0]        load_select,
 
@@ -39,6 +41,7 @@ module gsoa_merge_input (
   logic [1:0]       joinable;
   logic [1:0]       joined;
   logic             marker_in;
+  logic             joining;
 
   for (genvar index = 0; index < 2; index++) begin : g_open
     assign open[index] = occupied[index] & ~fields[index][15] & ~trailing[index];
@@ -50,15 +53,20 @@ module gsoa_merge_input (
   // values, and they select last.
   assign marker_in = in_valid & in_entry[500];
   assign joined = {2{marker_in}} & joinable;
+  assign joining = marker_in & |joinable;
 
   // entry storage
   // The free slot at the write pointer takes the bus in every cycle, so its
   // clock gate is enabled from registers alone and in_valid only marks the
-  // slot occupied. The marker, last and tag fields are held by a mux, because
-  // a load that turns the slot into its marker is known only with the readies.
-  // A joinable slot that loads turns into the bus's marker whether or not one
-  // arrives, since without one the slot is freed and its fields are not read.
+  // slot occupied. In a full buffer the write pointer names the head, and a
+  // marker there holds no triangle, so it takes the bus as well, but its
+  // fields are read until the cycle in which it is popped (popping). The
+  // marker, last and tag fields are held by a mux, because a load that turns
+  // the slot into its marker is known only with the readies. A joinable slot
+  // that loads turns into the bus's marker whether or not one arrives, since
+  // without one the slot is freed and its fields are not read.
   logic [1:0] capture;
+  logic       popping;
 
   for (genvar index = 0; index < 2; index++) begin : g_entry
     logic         entry_clk;
@@ -66,7 +74,7 @@ module gsoa_merge_input (
     logic         turn;
     logic [13:0]  turn_tag;
 
-    assign capture[index] = ~occupied[index] & (write_pointer == 1'(index));
+    assign capture[index] = (write_pointer == 1'(index)) & (~occupied[index] | (full & fields[index][15]));
 
     gsoa_clock_gate u_gate (
       .clk         (clk),
@@ -82,7 +90,7 @@ module gsoa_merge_input (
     assign turn_tag = trailing[index] ? trailing_tag[index] : in_entry[498:485];
 
     always_ff @(posedge clk) begin
-      if (capture[index]) begin
+      if (capture[index] & (~occupied[index] | popping)) begin
         fields[index] <= in_entry[500:485];
       end else if (turn) begin
         fields[index] <= {2'b11, turn_tag};
@@ -114,11 +122,8 @@ module gsoa_merge_input (
   logic [1:0] load_joined;
   logic [1:0] occupied_hold;
   logic [1:0] occupied_load;
-  logic       joining;
   logic       advance;
   logic       advance_joined;
-
-  assign joining = marker_in & |joinable;
 
   for (genvar index = 0; index < 2; index++) begin : g_slot
     assign kept[index] = occupied[index] & ~(pop_marker & (read_pointer == 1'(index)));
@@ -151,10 +156,22 @@ module gsoa_merge_input (
   // still takes a marker that waits at the slice's head, because the slice
   // holds its head until it is taken and the tail stays open while the buffer
   // stays full.
-  logic read_pointer_hold;
-  logic ready_hold;
-  logic ready_load;
-  logic grant;
+  // A full buffer is also ready when its head will be a marker and the
+  // current token will name this slice, since that marker is then popped
+  // whatever the readies do, or else the merge stops. The next invocation's
+  // triangles then follow the one behind the marker without a gap.
+  logic       read_pointer_hold;
+  logic       read_pointer_load;
+  logic       read_pointer_joined;
+  logic [1:0] marker_load;
+  logic [1:0] marker_joined;
+  logic       popping_hold;
+  logic       popping_load;
+  logic       popping_joined;
+  logic       popping_next_load;
+  logic       ready_hold;
+  logic       ready_load;
+  logic       grant;
 
   // deliberate fault: a marker that joins a full buffer leaves its ready high, in
   // slice 1 alone, which is found by its path because the module has no slice number
@@ -167,14 +184,28 @@ module gsoa_merge_input (
   end
 
   assign read_pointer_hold = read_pointer ^ pop_marker;
+  assign read_pointer_load = read_pointer_hold ^ advance;
+  assign read_pointer_joined = read_pointer_hold ^ advance_joined;
   assign grant = ~in_ready & full & open[tail];
 
+  // head marker after a load, without a joining marker and with one
+  for (genvar index = 0; index < 2; index++) begin : g_marker
+    assign marker_load[index] = fields[index][15] | (load_select[index] & trailing[index]);
+    assign marker_joined[index] = fields[index][15] | (load_select[index] & (trailing[index] | joinable[index]));
+  end
+
+  assign popping_hold = served_hold & fields[read_pointer_hold][15];
+  assign popping_load = served_load & marker_load[read_pointer_load];
+  assign popping_joined = served_load & marker_joined[read_pointer_joined];
+
   always_comb begin
-    ready_hold = ~&hold_none;
-    ready_load = ~&load_none;
+    ready_hold = ~&hold_none | popping_hold;
+    ready_load = ~&load_none | popping_load;
+    popping_next_load = popping_load;
     if (in_valid) begin
-      ready_hold = joining ? faulty | ~&hold_joined : ~&hold_triangle | (in_entry[500] & grant);
-      ready_load = joining ? ~&load_joined : ~&load_triangle | (in_entry[500] & grant);
+      ready_hold = joining ? faulty | ~&hold_joined | popping_hold : ~&hold_triangle | (in_entry[500] & grant) | popping_hold;
+      ready_load = joining ? ~&load_joined | popping_joined : ~&load_triangle | (in_entry[500] & grant) | popping_load;
+      popping_next_load = joining ? popping_joined : popping_load;
     end
   end
 
@@ -183,11 +214,13 @@ module gsoa_merge_input (
       occupied <= 2'b00;
       read_pointer <= 1'b0;
       in_ready <= 1'b0;
+      popping <= 1'b0;
       trailing <= 2'b00;
     end else begin
       occupied <= occupied_hold & ~({2{ports_ready}} & ~occupied_load);
       read_pointer <= read_pointer_hold ^ (ports_ready & (joining ? advance_joined : advance));
       in_ready <= ready_hold | (ports_ready & ready_load);
+      popping <= popping_hold | (ports_ready & popping_next_load);
       trailing <= (trailing | joined) & ~({2{ports_ready}} & load_select);
     end
   end
