@@ -326,6 +326,8 @@ module gsoa (
     .clk            (clk),
     .rst            (core_reset),
     .core_status    (core_status),
+    .hresetn        (hresetn),
+    .test_mode      (test_mode),
     .request        (request),
     .bus_address    (bus_address),
     .bus_write      (bus_write),

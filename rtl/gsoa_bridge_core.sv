@@ -2,6 +2,8 @@ module gsoa_bridge_core (
   input  logic        clk,
   input  logic        rst,
   input  logic        core_status,
+  input  logic        hresetn,
+  input  logic        test_mode,
 
   input  logic        request,
   input  logic [9:0]  bus_address,
@@ -20,6 +22,9 @@ module gsoa_bridge_core (
   logic request_seen;
   logic armed;
   logic start;
+  logic fabric_n_sync;
+  logic fabric_stage;
+  logic fabric_reset;
 
   gsoa_sync u_request_sync (
     .clk      (clk),
@@ -27,10 +32,27 @@ module gsoa_bridge_core (
     .data_out (request_seen)
   );
 
+  // fabric reset as the core sees it
+  // A request raised at the first edge of a data phase cannot know of an
+  // hresetn fall in that cycle, after which the master's write data is free.
+  // The fall reaches fabric_reset by the second clk edge after the request
+  // rose, before the access would start, so such a request is dropped.
+  gsoa_reset_sync u_fabric_sync (
+    .clk          (clk),
+    .reset_n      (hresetn),
+    .test_mode    (test_mode),
+    .reset_n_sync (fabric_n_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    fabric_stage <= !fabric_n_sync;
+    fabric_reset <= fabric_stage;
+  end
+
   // A request that stayed high through the reset status may be one that the
   // fabric half has answered with ERROR, so only a rising edge seen outside
   // the status starts an access.
-  assign start = armed & request_seen;
+  assign start = armed & request_seen & !fabric_reset;
 
   always_ff @(posedge clk) begin
     if (rst | core_status) begin
