@@ -69,7 +69,7 @@ The two clocks are asynchronous, with no phase relation. The period of ``hclk`` 
 Resets
 ------
 
-``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time. ``rst_n`` may be asserted for any length, and ``hresetn`` must stay low across at least three rising edges of ``hclk``, so that the slave sees every fabric reset before the bus leaves it. No order between them is needed at power-up or later. Both edges of ``rst_n`` act through ``clk`` registers, so ``clk`` must run for a core reset to take effect. The status that refuses AHB-Lite accesses is set at the third ``clk`` edge after ``rst_n`` falls, and a word access made while ``clk`` is stopped stays in its data phase until ``clk`` runs. ``hresetn`` must rise as AHB-Lite releases HRESETn, after a rising edge of ``hclk`` and at most 1.25 ns after it, because it clears the bus response registers directly and is timed against ``hclk`` there. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
+``rst_n`` resets the core and ``hresetn`` the AHB-Lite slave. Both are active low and may be asserted asynchronously, alone or together, at any time. ``rst_n`` may be asserted for any length, and ``hresetn`` must stay low across at least three rising edges of ``hclk``, so that the slave sees every fabric reset before the bus leaves it. No order between them is needed at power-up or later. Both edges of ``rst_n`` act through ``clk`` registers, so ``clk`` must run for a core reset to take effect. The status that refuses AHB-Lite accesses is set at the third ``clk`` edge after ``rst_n`` falls, and a word access made while ``clk`` is stopped stays in its data phase until ``clk`` runs. Before ``clk`` has first run after power-up, such an access may also be answered with ERROR at once. ``hresetn`` must rise as AHB-Lite releases HRESETn, after a rising edge of ``hclk`` and at most 1.25 ns after it, because it clears the bus response registers directly and is timed against ``hclk`` there. The windows in which transfers and AHB accesses still complete or are refused around each reset are given in cycles in the interface specification.
 
 Handshakes
 ----------
