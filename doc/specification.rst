@@ -440,7 +440,7 @@ Partitions and floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,006 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 45.7 um, so the merge's core is at least 45.9 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The outline was frozen at RTL freeze with the cell areas counted then (slice 1,539.4 um2, merge 2,404.5 um2, which the floorplan scripts take as settings), so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The register files' clock gates of release 1.2 start the slice and the merge at 46.1%.
+The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,006 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 45.7 um, so the merge's core is at least 45.9 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The floorplan scripts take the counted cell areas as settings, so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The slice's (1,539.4 um2) is the area counted at RTL freeze. The merge's input buffers grew by about 125 um2 after it, in the repairs of the marker handling, so the merge's outline is sized from the area that the netlist of release 1.3 counts (2,530.9 um2), and the slices, whose width follows it, are reshaped with it.
 
 A wider merge does not work. At 135 um its core would be about 42 um tall, too short for the 1,006 pins of its west edge. With the control pins also on the west edge, the merge has to be taller still, so the slices and the die grow past their goals. The control pins therefore stand on the merge's north edge, west of the stream-out pins.
 
@@ -577,7 +577,7 @@ Each partition's outline is derived from its synthesized cell area, taken as 46%
      - 
      - 319.68 x 159.84
 
-The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Without the macros and with scan flops in place of flops, the slice's cells take 1,539.4 um2 and the merge's 2,404.5 um2, the figures from which the outlines are derived. Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,300, so the whole block holds about 69,500 placed cells against the estimate of about 113,000.
+The cell counts and areas are those of synthesis at the slow corner, before scan flops, clock trees and repair, at a triangle queue depth of 4 (the first synthesis run record gives depth 2 as well). Without the macros and with scan flops in place of flops, the slice's cells take 1,539.4 um2 and the merge's 2,404.5 um2 at RTL freeze. The outlines are derived from these counts, the merge's from its count in release 1.3 (2,530.9 um2). Placement, the clock trees and repair bring the slice to about 11,400 cells and the merge to about 15,300, so the whole block holds about 69,500 placed cells against the estimate of about 113,000.
 
 The chosen ``TRI_QUEUE_DEPTH`` is also given in the first synthesis run record.
 

@@ -3,10 +3,10 @@ set partitions {}
 
 # floorplan
 set utilization 0.46
-# The outline is frozen with the cell area that the netlist had at RTL freeze
-# (release 1.1), so that later netlists keep the outline, pins and macro places
-# and start at the utilization that their own area gives in it.
-set outline_cell_area 2404.5
+# The outline is sized from the cell area that the netlist of release 1.3
+# counts at the floorplan, scan flops included, and later netlists keep it.
+# The slice's outline and pins follow from it.
+set outline_cell_area 2530.9
 set core_margin 0.54
 set macro_halo 2.16
 set tap_distance 25
