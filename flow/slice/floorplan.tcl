@@ -46,7 +46,8 @@ set bus_pins [expr {2 * [llength [expand_ports [lsearch -all -inline -glob $nort
 set edge_density [tcl::mathop::+ {*}[dict values [dict get $merge pin_density]]]
 set merge_core_height [snap_up [expr {$bus_pins / $edge_density}] [expr {2 * $row_height}]]
 set merge_width [expr {$merge_area / $merge_core_height + 2 * [dict get $merge core_margin]}]
-set die_width [snap_down [expr {($merge_width - [dict get $merge channel]) / 2}] $site_width]
+# rounded up, so that the merge's core keeps the height of its bus edge
+set die_width [snap_up [expr {($merge_width - [dict get $merge channel]) / 2}] $site_width]
 puts [format "outline: merge cells %.1f um2, west edge %.3f um for %d pins, merge %.3f um wide" \
   $merge_cells $merge_core_height $bus_pins $merge_width]
 
