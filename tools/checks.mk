@@ -93,6 +93,37 @@ check-bad-reset-x-torn:
 	@grep -m 3 '^ERROR\|^RESET X FAIL' $(CHECKS_DIR)/bad/reset_x_torn.log
 	@grep -q 'the request to the core is x' $(CHECKS_DIR)/bad/reset_x_torn.log || { echo "the reset bench failed for another reason"; exit 1; }
 
+# the fabric reset at the AHB-Lite port, on the RTL and on a core half that ignores hresetn
+ahb_reset_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(MACRO_MODELS) $(call design_files,gsoa)
+ahb_reset_files_no_veto = $(filter-out rtl/gsoa_bridge_core.sv,$(ahb_reset_files)) tests/cases/checks_bad/bridge_core_no_veto.sv
+
+# files, log name
+define ahb_reset_check
+	@mkdir -p $(CHECKS_DIR)/ahb_reset
+	$(POPPY) sim --threads $(CHECK_THREADS) --top ahb_reset_tb $(1) tests/ahb_reset_tb.sv \
+		> $(CHECKS_DIR)/ahb_reset/$(2).log 2>&1; status=$$?; \
+		grep '^CASE\|^AHB RESET' $(CHECKS_DIR)/ahb_reset/$(2).log; grep -m 20 '^ERROR' $(CHECKS_DIR)/ahb_reset/$(2).log; \
+		[ "$$(tail -n 1 $(CHECKS_DIR)/ahb_reset/$(2).log)" = "AHB RESET PASS" ] && [ $$status -eq 0 ] \
+		|| { tail -n 3 $(CHECKS_DIR)/ahb_reset/$(2).log; echo "FAIL ahb_reset: exit $$status"; exit 1; }
+endef
+
+check-ahb-reset:
+	$(call ahb_reset_check,$(ahb_reset_files),rtl)
+
+check-ahb-reset-no-veto-run:
+	$(call ahb_reset_check,$(ahb_reset_files_no_veto),no_veto)
+
+# the check must refuse a core half that executes a request whose hresetn fell before its first clk edge
+check-bad-ahb-reset:
+	@mkdir -p $(CHECKS_DIR)/bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-ahb-reset-no-veto-run > $(CHECKS_DIR)/bad/ahb_reset.log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/ahb_reset.log; echo "the AHB reset bench passed a core half that ignores hresetn"; exit 1; fi
+	@grep -m 3 '^ERROR\|^AHB RESET FAIL' $(CHECKS_DIR)/bad/ahb_reset.log
+	@grep -q '^ERROR \(back_to_back\|single_write\)[a-z_]* point [0-9]* .*: the write was executed although hresetn fell' \
+		$(CHECKS_DIR)/ahb_reset/no_veto.log || { echo "the AHB reset bench failed for another reason"; exit 1; }
+
+.PHONY: check-ahb-reset check-ahb-reset-no-veto-run check-bad-ahb-reset
+
 # the merge's input buffers and tag check, driven at the merge's own ports
 merge_input_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/models/fakeregfile_128x64.v \
 	$(call design_files,gsoa_merge)
