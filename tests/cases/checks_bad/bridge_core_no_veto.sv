@@ -1,0 +1,85 @@
+module gsoa_bridge_core (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        core_status,
+  input  logic        hresetn,
+  input  logic        test_mode,
+
+  input  logic        request,
+  input  logic [9:0]  bus_address,
+  input  logic        bus_write,
+  input  logic [9:0]  bus_data,
+  output logic        acknowledge,
+  output logic [31:0] read_hold,
+
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [9:0]  access_address,
+  output logic [9:0]  access_data,
+  input  logic [31:0] read_data
+);
+
+  logic request_seen;
+  logic armed;
+  logic start;
+  logic fabric_n_sync;
+  logic fabric_stage;
+  logic fabric_reset;
+
+  gsoa_sync u_request_sync (
+    .clk      (clk),
+    .data_in  (request),
+    .data_out (request_seen)
+  );
+
+  // fabric reset as the core sees it
+  // A request raised at the first edge of a data phase cannot know of an
+  // hresetn fall in that cycle, after which the master's write data is free.
+  // The fall reaches fabric_reset by the second clk edge after the request
+  // rose, before the access would start, so such a request is dropped.
+  gsoa_reset_sync u_fabric_sync (
+    .clk          (clk),
+    .reset_n      (hresetn),
+    .test_mode    (test_mode),
+    .reset_n_sync (fabric_n_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    fabric_stage <= !fabric_n_sync;
+    fabric_reset <= fabric_stage;
+  end
+
+  // A request that stayed high through the reset status may be one that the
+  // fabric half has answered with ERROR, so only a rising edge seen outside
+  // the status starts an access.
+  assign start = armed & request_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst | core_status) begin
+      armed <= 1'b0;
+      access_valid <= 1'b0;
+      acknowledge <= 1'b0;
+    end else begin
+      armed <= !request_seen;
+      access_valid <= start;
+      acknowledge <= access_valid | (acknowledge & request_seen);
+    end
+  end
+
+  // held bus, stable while the request is high
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_write <= bus_write;
+      access_address <= bus_address;
+      access_data <= bus_data;
+    end
+  end
+
+  // no reset, so the fabric half never samples it changing
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_hold <= read_data;
+    end
+  end
+
+endmodule
