@@ -25,16 +25,25 @@ Running the models
      - ``eco_b`` admission
    * - ``pipeline-base``
      - Merge pipeline model
-     - Base load rule, switch rule of the interface specification
+     - Base load rule, switch and output rules of the interface specification
    * - ``pipeline-eco_a``
      - Merge pipeline model
-     - ``eco_a`` load rule, switch rule of the interface specification
+     - ``eco_a`` load rule, switch and output rules of the interface specification
    * - ``messages-table-one-free`` (seeded fault)
      - Message model
      - A first record that meets an open invocation is admitted with one free table entry
    * - ``pipeline-marker-load-slot`` (seeded fault)
      - Merge pipeline model
      - A marker at the head takes a load slot instead of being looked through
+   * - ``pipeline-marker-own-slot`` (seeded fault)
+     - Merge pipeline model
+     - Every marker takes a slot of the input buffer, as before trailing markers
+   * - ``pipeline-no-head-pop-ready`` (seeded fault)
+     - Merge pipeline model
+     - A full input buffer is not ready for the pop of its head marker, as before that repair
+   * - ``pipeline-head-pop-any-token`` (seeded fault)
+     - Merge pipeline model
+     - A full input buffer is ready for its head marker whichever token the next cycle holds
    * - ``pipeline-first-switch-rule`` (first wording)
      - Merge pipeline model
      - Base load rule, switch rule that also owes a load to a token still in the FIFO
@@ -136,11 +145,13 @@ A last record lost on the final invocation of a cluster leaves that invocation o
 Merge pipeline model
 --------------------
 
-The model (``formal/gsoa_merge_pipeline.m``) contains the merge of two slices, cycle by cycle, as the specification describes it (section Output stage). The primitive order is chosen first. Every cycle then draws, independently, ``setup_ready``, ``so_ready``, the binding of the candidate triangle, an entry offered by each slice and a token offered to the FIFO.
+The model (``formal/gsoa_merge_pipeline.m``) contains the merge of two slices, cycle by cycle, as the specification describes it (sections Registered readies and Output stage). The primitive order and the cluster of each invocation are chosen first. Every cycle then draws, independently, ``setup_ready``, ``so_ready``, the binding of the candidate triangle, an entry formed by each slice and a token offered to the FIFO.
 
-* Each slice offers the entries of its invocations in order: triangles numbered from 0, the last of them with the last bit, or a marker with the last bit after zero to two triangles. An entry is written into the merge's two-entry input buffer only when that buffer was not full at the start of the cycle, which is the registered ready.
+* Each slice forms the entries of its invocations in order into its triangle queue: triangles numbered from 0, the last of them with the last bit, or a marker with the last bit after zero to two triangles. The queue's head is offered to the merge and held until the input buffer takes it.
+* The input buffer of each slice has two slots and a registered ready. A marker that arrives behind a triangle that keeps no marker yet joins that triangle's slot as its trailing marker, and the slot turns into the marker when the triangle loads. A full buffer is ready for such a marker (the grant).
+* The ready of the next cycle is formed as the RTL forms it, from two next states of the buffer and of the token registers: one without the candidate's load and one with it. The register takes the first case's ready, or the second's when the load rule allows the load. In each case the buffer is ready when it will have a free slot, when the grant applies, or when its head will be a marker and the current token of that case names its slice, because such a marker is popped in the next cycle whatever the readies do. An entry that a full buffer takes is written into the slot of that marker as it pops.
 * Tokens wait in a FIFO of two, and one token a cycle moves into the two token registers (current and next).
-* A triangle at the head of the current slice's buffer is the candidate. A marker at that head is popped in the same cycle without a load slot, and the candidate is then the entry that follows it: the first entry of the next token's slice, or the second entry of the same buffer when both tokens name one slice. One marker is looked through per cycle.
+* A triangle at the head of the current slice's buffer is the candidate. A marker at that head is popped in the same cycle without a load slot, and the candidate is then the entry behind it: the head of the next token's slice, or the second slot of the same buffer when both tokens name one slice. One marker is looked through per cycle.
 * Under the base rule the candidate loads when ``setup_ready`` and ``so_ready`` are both high, and each port's valid is then set if the triangle is bound for it. Under ``eco_a`` it loads when every port it is bound for has its valid low or its ready high, and only those ports load. A triangle bound for neither port loads and is dropped. A port's valid clears when that port takes its triangle.
 * A load of a last entry, and a popped marker, each retire one token, so a cycle can retire two.
 
@@ -157,12 +168,15 @@ The readies never wait for valid. The binding is drawn again in every cycle, whi
      - 2
      - 4
    * - Invocations in a run
-     - 5
+     - 3
      - unbounded
    * - Triangles of one invocation
      - 0 to 2
      - unbounded
-   * - Input buffer entries for each slice
+   * - Triangle queue entries for each slice
+     - 2
+     - 2 to 4
+   * - Input buffer slots for each slice
      - 2
      - 2
    * - Token registers
@@ -175,21 +189,39 @@ The readies never wait for valid. The binding is drawn again in every cycle, whi
 Checks
 ~~~~~~
 
-The head of the current slice and the entry behind a marker must belong to the invocations that the two tokens name. At every load the candidate must be the next triangle of the current invocation, a popped marker must follow all of its invocation's triangles, and tokens must retire in primitive order. A port register must never be loaded while it holds a triangle that its port has not taken. Each port register therefore passes the triangles bound for its port once each and in load order, which is primitive order. Under ``eco_a``, a triangle bound only for setup must load whenever setup can take it, whatever ``so_ready`` and ``so_valid`` are. This keeps setup running with ``so_ready`` held low. When every token has retired, the FIFO, the token registers and the buffers must be empty.
+The head of the current slice and the entry behind a marker must belong to the invocations that the two tokens name. At every load the candidate must be the next triangle of the current invocation, a popped marker must follow all of its invocation's triangles, and tokens must retire in primitive order. A port register must never be loaded while it holds a triangle that its port has not taken. Each port register therefore passes the triangles bound for its port once each and in load order, which is primitive order. An entry that the buffer takes while full must go into the slot of a head marker that pops in the same cycle, since the RTL would otherwise drop the entry or overwrite the marker (input buffer overflow). Under ``eco_a``, a triangle bound only for setup must load whenever setup can take it, whatever ``so_ready`` and ``so_valid`` are. This keeps setup running with ``so_ready`` held low. When every token has retired, the FIFO, the token registers, the buffers and the triangle queues must be empty.
 
-The switch rule is checked as a cycle that is owed a load. A cycle owes a load when the current head is a triangle, or when the head is a marker and the entry behind it is a triangle. If the load rule allows that triangle, it must load in that cycle. The switch rule of the interface specification (section Order tokens and primitive order) takes the entry behind the marker from the token in the next register only. The first wording of that rule also counted a token that was still in the FIFO, from its second cycle there on, and is kept as a configuration that must fail (see Findings and decisions).
+The switch and output rules of the interface specification (sections Order tokens and primitive order, and Binding and output rule) are checked as cycles that are owed a load. If the load rule allows the owed triangle, it must load in that cycle (cycle lost at the output). A cycle owes a load in these cases:
+
+* The head of the current slice's buffer is a triangle.
+* The current slice's buffer is empty and the head of its triangle queue is a triangle that has spent a whole cycle there. From the first cycle in which the merge takes an invocation, its triangles therefore reach setup one a cycle.
+* The head is a marker, the token that follows it is in the next register, and the entry behind the marker is a triangle, either in the buffer or at the head of its slice's triangle queue for a whole cycle. The first marker at a switch therefore costs no cycle, and each further marker exactly one, whichever slices the invocations are on.
+
+A triangle that is not yet in the buffer is owed after a whole cycle at its queue's head, because the buffer could have taken it in that cycle. A triangle that the slice forms later is not owed, which is the latency rule of the interface specification (section Latency and throughput).
 
 A cycle that changes the state moves an entry, a token or a triangle forward, so the only cycles in the state graph return a state to itself. A state whose every cycle returns it to itself is reported as a deadlock. The end of the stream toggles a flag, which keeps it apart from that case.
 
 Left out
 ~~~~~~~~
 
-* The slices, which are reduced to entries offered in any cycle that the ready allows.
+* The slices' ring and converter, which are reduced to entries formed in any cycle in which the triangle queue has room.
 * Vertex data and stream IDs, of which only the binding is kept.
-* The tag check and the stop, since the offered entries always carry the right tag.
-* The read latency of the token macro, beyond one token a cycle into the registers.
+* The tag check and the stop, since the entries always carry the right tag.
+* The read latency of the token macro, beyond one token a cycle into the registers. The model takes the oldest token in the FIFO as the token that the registers' next state can take in.
 * The event counters, including the second retire pulse of a cycle that retires two tokens.
 * Reset.
+* Orders of four invocations or more, such as an empty invocation between two others on one slice behind an invocation on the other. Readies held low let three invocations on one slice wait in the same way. One run of each revision with four invocations, outside ``make model``, found no error: ``pipeline-base`` in 1,202,445 states and 299 s, and ``pipeline-eco_a`` in 970,277 states and 231 s. This leaves too little margin under the time-out for a configuration.
+
+Decisions
+~~~~~~~~~
+
+The buffer is kept as an ordered list, not as two slots with a read pointer. A write into the slot of a popping marker is therefore a pop followed by an append, and the overflow check holds the write to what the RTL's slot capture allows. For the ready, the RTL reads the marker bit of the slot that will be the head, whether or not that slot will be occupied. The model reads it only from an occupied slot, which makes no difference, because a buffer with a free slot is ready anyway.
+
+The ready is modelled in the RTL's form, the first case's ready or the load rule and the second case's ready, rather than from the next state that the cycle took. One run of ``pipeline-base`` with a select between the two cases in place of that form, outside ``make model``, gave the same 90,493 states and no error. The two forms agree because a head marker that the first case's current token pops leaves no candidate that can load.
+
+Under the seeded fault ``pipeline-marker-load-slot`` the ready for a head marker's pop is off, because a selector without look-through pops a marker only at a load.
+
+The earlier check owed a load only at a triangle in the buffer, or behind a marker when the cycle before had loaded a triangle, and on a single slice it owed none after a triangle loaded behind a looked-through marker. It owed no load while the current slice's buffer was empty, and so did not see the cycle lost after the first triangle in the case below. The check above drops the exception and both conditions.
 
 Results
 ~~~~~~~
@@ -205,20 +237,90 @@ Figures from ``make model`` and ``make model-bad``, run on the model files of th
      - Time (s)
      - Result
    * - ``pipeline-base``
-     - 305,089
-     - 57
+     - 90,493
+     - 16
      - pass
    * - ``pipeline-eco_a``
-     - 278,335
-     - 55
+     - 80,383
+     - 13
      - pass
+   * - ``pipeline-marker-load-slot`` (must fail)
+     - 3,153
+     - 0
+     - fails as expected: cycle lost at the output
+   * - ``pipeline-marker-own-slot`` (must fail)
+     - 60,984
+     - 5
+     - fails as expected: cycle lost at the output
+   * - ``pipeline-no-head-pop-ready`` (must fail)
+     - 62,393
+     - 5
+     - fails as expected: cycle lost at the output
+   * - ``pipeline-head-pop-any-token`` (must fail)
+     - 37,913
+     - 1
+     - fails as expected: input buffer overflow
    * - ``pipeline-first-switch-rule`` (must fail)
-     - 118,440
-     - 9
+     - 255,104
+     - 13
      - fails as expected: cycle lost at the output
 
-Findings and decisions
-~~~~~~~~~~~~~~~~~~~~~~
+Neither revision gave a counterexample to the repaired input buffer at this size.
+
+Findings
+~~~~~~~~
+
+Before the repair, a full input buffer was not ready while its head marker popped, and the merge lost a cycle after the first triangle of an invocation that followed a marker on its own slice. This is the configuration ``pipeline-no-head-pop-ready``. The shortest sequence that the checker found has invocation 0 (one triangle) on slice 0, and invocations 1 (empty) and 2 (two triangles) on slice 1, with all tokens in the block and both readies high. The state is given at the start of each cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 22 16 40
+
+   * - Cycle
+     - Current, next token
+     - Slice 1 buffer
+     - Slice 1 queue head
+     - Event
+   * - 4
+     - 0, 1
+     - marker 1
+     - triangle 2.0
+     - Triangle 0.0 loads and token 0 retires. Triangle 2.0 is written, the buffer is full and its ready falls.
+   * - 5
+     - 1, 2
+     - marker 1, triangle 2.0
+     - triangle 2.1
+     - Marker 1 is looked through and triangle 2.0 loads. Triangle 2.1 waits, because the ready is low.
+   * - 6
+     - 2, none
+     - empty
+     - triangle 2.1
+     - Nothing loads, although triangle 2.1 has waited a whole cycle.
+
+With the repair, the ready for cycle 5 is high, because the buffer's head will be marker 1 and the current token will name slice 1. Triangle 2.1 is then written into the marker's slot as it pops, and it loads in cycle 6.
+
+Runs of the model restricted to one order each, outside ``make model``, show that the failing orders fit the model's size. The records wait while the readies are held low, in place of an invocation on another slice. All three orders are on one slice, and each fails without the repair and passes with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Invocations in order
+     - Without the repair
+     - With the repair
+   * - B (one triangle), C (empty), D (two triangles)
+     - Cycle lost after D's first triangle (297 states)
+     - No error (283 states)
+   * - B (one triangle and a one-vertex strip), C (empty), D (two triangles)
+     - A second idle cycle before D's first triangle, where one is allowed (482 states)
+     - No error (446 states)
+   * - B (one triangle and a one-vertex strip), D (two triangles)
+     - Cycle lost after D's first triangle (224 states)
+     - No error (208 states)
+
+The same-slice cases of the testbench's ``strips`` run hold orders of this kind behind an invocation on another cluster (B with one triangle, or with two and a one-vertex strip, and D with six), and check that D's triangles reach setup one a cycle. The shortest sequence above, in which the empty invocation directly follows an invocation on another slice, is not a case of that run.
+
+The seeded fault ``pipeline-head-pop-any-token`` raises the ready of a full buffer for its head marker whichever token the next cycle holds. The checker writes an entry into that marker's slot while no token names the slice, and the overflow check stops it.
 
 The first wording of the interface's switch rule, in which the first marker at a switch never cost a cycle, failed in both revisions when two tokens retire in one cycle. The sequence is the shortest that the checker found.
 
@@ -244,6 +346,6 @@ The first wording of the interface's switch rule, in which the first marker at a
 
 All four tokens are in the block before the records arrive, and both readies are high. In the cycle in which the merge looks through the marker of invocation 0, it loads the only triangle of invocation 1, so tokens 0 and 1 retire together. The token registers take one token a cycle, so in the next cycle only token 2 is in them. The marker of invocation 2 is popped alone, and the first triangle of invocation 3 loads one cycle later. Setup therefore sees one idle cycle between the triangles of invocations 1 and 3, although the marker of invocation 2 is the first marker at that switch. The same happens whichever clusters send invocations 2 and 3, and under ``eco_a`` also with setup's ready low when invocation 1's triangle is bound for neither port. An invocation 1 with two triangles retires its token a cycle after token 0, and no cycle is lost. The interface specification was then settled on the design's behaviour, which meets the requirement that the merge switch to the next invocation's slice in the cycle after the last triangle: a marker is looked through in the same cycle only when the token that follows it is already in the registers, and the extra cycle after a double retire is stated there. ``pipeline-base`` and ``pipeline-eco_a`` check that rule. The first wording is kept as the configuration ``pipeline-first-switch-rule``, which ``make model-bad`` expects to fail with a cycle lost at the output. The sequence above is a case of the testbench's ``strips`` run.
 
-The first wording had to be read with a token that has just arrived in mind. Such a token cannot be in the token registers by the next cycle, so that configuration counts a token in the FIFO only from its second cycle there on.
+The first wording had to be read with a token that has just arrived in mind. Such a token cannot be in the token registers by the next cycle, so that configuration counts a token in the FIFO only from its second cycle there on. It needs four invocations, because a token waits a cycle in the FIFO behind an empty next register only when two tokens retire together with two more queued.
 
 The binding is drawn in every cycle, not once for each triangle, so a triangle that waits may change its binding. This covers a ``CONTROL`` write while a triangle waits.

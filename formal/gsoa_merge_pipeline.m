@@ -11,6 +11,8 @@ const
   WAITING_TOKEN_OWES: false;
   MARKER_LOAD_SLOT: false;
   MARKER_OWN_SLOT: false;
+  HEAD_POP_READY: true;
+  HEAD_POP_ANY_TOKEN: false;
 
 type
   cluster_t: 0..CLUSTERS-1;
@@ -88,8 +90,6 @@ var
   setup_valid: boolean;
   so_valid: boolean;
   delivered: seq_t;
-  loaded: boolean;
-  loaded_behind_marker: boolean;
   retired: number_t;
   done: boolean;
 
@@ -187,30 +187,27 @@ begin
   return lookahead;
 end;
 
--- The first marker at a switch is also owed the triangle behind it when that
--- triangle has waited at the slice's head since the cycle that loaded the
--- last triangle began. On a single slice nothing is owed when the last
--- triangle was itself loaded behind a marker looked through in that cycle.
--- A marker that follows another marker may cost a cycle.
-function QueueOwes(lookahead: token_t): boolean;
+function QueueWaits(c: cluster_t): boolean;
 begin
-  if !loaded | !lookahead.valid | BehindValid(lookahead) then return false; end;
-  if loaded_behind_marker & lookahead.cluster = current.cluster then return false; end;
-  alias q: queue[lookahead.cluster] do
+  alias q: queue[c] do
     return q.count > 0 & q.waiting[0] & !q.entries[0].marker;
   end;
 end;
 
--- A cycle owes a load for a triangle at the current head, or for one behind a
--- single marker whose following token is in the flops.
+-- A cycle owes a load for a triangle at the current head, and for a triangle
+-- behind a single marker there when the token that follows the marker is in
+-- the registers. A triangle that is missing from the buffer is owed when it
+-- has spent a whole cycle at its slice's head, since the buffer could have
+-- taken it in that cycle. A marker that follows another marker costs a cycle.
 function Owed(): boolean;
 var lookahead: token_t;
 begin
-  if !HeadValid() then return false; end;
+  if !current.valid then return false; end;
+  if buffer[current.cluster].count = 0 then return QueueWaits(current.cluster); end;
   if !buffer[current.cluster].entries[0].marker then return true; end;
   lookahead := Lookahead();
-  if QueueOwes(lookahead) then return true; end;
-  if !BehindValid(lookahead) then return false; end;
+  if !lookahead.valid then return false; end;
+  if !BehindValid(lookahead) then return QueueWaits(lookahead.cluster); end;
   return !buffer[lookahead.cluster].entries[BehindIndex(lookahead)].marker;
 end;
 
@@ -224,22 +221,20 @@ end;
 
 -- updates
 
-procedure Pop(c: cluster_t; index: buffer_count_t);
+procedure Pop(var b: buffer_t; index: buffer_count_t);
 begin
-  alias b: buffer[c] do
-    assert index < b.count "pop of an empty buffer entry";
-    for i := 0 to BUFFER_SIZE-2 do
-      if i >= index & i + 1 < b.count then b.entries[i] := b.entries[i+1]; end;
-    end;
-    undefine b.entries[b.count-1];
-    b.count := b.count - 1;
+  assert index < b.count "pop of an empty buffer entry";
+  for i := 0 to BUFFER_SIZE-2 do
+    if i >= index & i + 1 < b.count then b.entries[i] := b.entries[i+1]; end;
   end;
+  undefine b.entries[b.count-1];
+  b.count := b.count - 1;
 end;
 
 -- a loaded triangle with a trailing marker stays as that marker
-procedure Unload(c: cluster_t; index: buffer_count_t);
+procedure Unload(var b: buffer_t; index: buffer_count_t);
 begin
-  alias s: buffer[c].entries[index] do
+  alias s: b.entries[index] do
     if s.trailing then
       if s.trailing_tag = s.tag then s.seq := s.seq + 1; else s.seq := 0; end;
       s.marker := true;
@@ -248,9 +243,51 @@ begin
       s.trailing := false;
       undefine s.trailing_tag;
     else
-      Pop(c, index);
+      Pop(b, index);
     end;
   end;
+end;
+
+procedure Append(var b: buffer_t; entry: entry_t);
+begin
+  assert b.count < BUFFER_SIZE "input buffer overflow";
+  b.entries[b.count].marker := entry.marker;
+  b.entries[b.count].last := entry.last;
+  b.entries[b.count].tag := entry.tag;
+  b.entries[b.count].seq := entry.seq;
+  b.entries[b.count].trailing := false;
+  undefine b.entries[b.count].trailing_tag;
+  b.count := b.count + 1;
+end;
+
+-- The buffer state of the next cycle, with or without the candidate's load.
+-- A write into a full buffer goes into the slot of the marker that pops at
+-- its head, which is the pop followed by the append in this ordered form.
+procedure Advance(var b: buffer_t; unload: boolean; index: buffer_count_t; pop: boolean; write: boolean; entry: entry_t);
+begin
+  if unload then Unload(b, index); end;
+  if pop then Pop(b, 0); end;
+  if write then Append(b, entry); end;
+end;
+
+-- the current token of the next cycle names the slice
+function Served(c: cluster_t; retires: 0..2): boolean;
+var first: token_t;
+begin
+  first := current;
+  if retires = 1 then first := next; end;
+  if retires = 2 then first.valid := false; end;
+  if first.valid then return first.cluster = c; end;
+  return fifo_count > 0 & fifo[0].cluster = c;
+end;
+
+-- A full buffer is ready when its head will be a marker that the next cycle's
+-- current token pops, because that pop does not wait for the readies. The
+-- selector without look-through pops a marker only at a load.
+function Ready(b: buffer_t; grant: boolean; served: boolean): boolean;
+begin
+  if b.count < BUFFER_SIZE | grant then return true; end;
+  return HEAD_POP_READY & !MARKER_LOAD_SLOT & (served | HEAD_POP_ANY_TOKEN) & b.entries[0].marker;
 end;
 
 procedure PopQueue(c: cluster_t);
@@ -344,8 +381,6 @@ begin
   setup_valid := false;
   so_valid := false;
   delivered := 0;
-  loaded := false;
-  loaded_behind_marker := false;
   retired := 0;
   done := false;
 end;
@@ -380,10 +415,16 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       load: boolean;
       owed: boolean;
       retires: 0..2;
+      retires_hold: 0..1;
+      retires_load: 0..2;
       transfer: array [cluster_t] of boolean;
       join: array [cluster_t] of boolean;
       grant: array [cluster_t] of boolean;
+      popped: array [cluster_t] of boolean;
       arriving: array [cluster_t] of entry_t;
+      held: buffer_t;
+      unloaded: buffer_t;
+      ready: boolean;
   begin
     -- selection from the registers
     look_through := LookThrough();
@@ -400,8 +441,11 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
     if look_through & BehindValid(next) then
       assert buffer[next.cluster].entries[BehindIndex(next)].tag = next.tag "entry behind the marker of another invocation";
     end;
+    if current.valid & buffer[current.cluster].count = 0 & QueueWaits(current.cluster) then
+      assert queue[current.cluster].entries[0].tag = current.tag "slice head of another invocation";
+    end;
     lookahead := Lookahead();
-    if look_through & QueueOwes(lookahead) then
+    if look_through & lookahead.valid & !BehindValid(lookahead) & QueueWaits(lookahead.cluster) then
       assert queue[lookahead.cluster].entries[0].tag = lookahead.tag "slice head of another invocation";
     end;
     if candidate_valid then
@@ -421,6 +465,7 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
     -- slice heads against the registered readies
     for c: cluster_t do
       undefine arriving[c];
+      popped[c] := look_through & current.cluster = c;
       transfer[c] := queue[c].count > 0 & buffer[c].ready;
       join[c] := transfer[c] & queue[c].entries[0].marker & TailOpen(c);
       grant[c] := queue[c].count > 0 & !buffer[c].ready & queue[c].entries[0].marker & TailOpen(c);
@@ -428,8 +473,8 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
         arriving[c] := queue[c].entries[0];
         PopQueue(c);
       end;
-      if transfer[c] & !join[c] then
-        assert buffer[c].count < BUFFER_SIZE "input buffer overflow";
+      if transfer[c] & !join[c] & buffer[c].count = BUFFER_SIZE then
+        assert popped[c] & buffer[c].entries[0].marker "input buffer overflow";
       end;
       if join[c] then
         alias tail: buffer[c].entries[buffer[c].count-1] do
@@ -437,6 +482,24 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
           tail.trailing_tag := arriving[c].tag;
         end;
       end;
+    end;
+
+    -- next buffer states and readies, without and with the load
+    retires_hold := look_through ? 1 : 0;
+    retires_load := retires_hold + (candidate_valid & candidate.last ? 1 : 0);
+    for c: cluster_t do
+      held := buffer[c];
+      Advance(held, false, 0, popped[c], transfer[c] & !join[c], arriving[c]);
+      unloaded := buffer[c];
+      if candidate_valid & candidate_cluster = c then
+        Advance(unloaded, true, candidate_index, popped[c], transfer[c] & !join[c], arriving[c]);
+      else
+        Advance(unloaded, false, 0, popped[c], transfer[c] & !join[c], arriving[c]);
+      end;
+      ready := Ready(held, grant[c], Served(c, retires_hold))
+               | Allowed(setup_ready, so_ready, bound_setup, bound_so) & Ready(unloaded, grant[c], Served(c, retires_load));
+      if load then buffer[c] := unloaded; else buffer[c] := held; end;
+      buffer[c].ready := ready;
     end;
 
     -- output registers
@@ -462,13 +525,9 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       elsif !candidate.marker then
         delivered := delivered + 1;
       end;
-      Unload(candidate_cluster, candidate_index);
     end;
-    if look_through then Pop(current.cluster, 0); end;
     if retires > 0 then RetireToken(); end;
     if retires > 1 then RetireToken(); end;
-    loaded := load & !candidate.marker;
-    loaded_behind_marker := look_through & loaded;
 
     -- one token a cycle from the FIFO into the two token registers
     if fifo_count > 0 & !next.valid then
@@ -498,20 +557,8 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       tokens_sent := tokens_sent + 1;
     end;
 
-    -- buffer writes and the readies of the next cycle
+    -- slice queue heads that wait
     for c: cluster_t do
-      alias b: buffer[c] do
-        if transfer[c] & !join[c] then
-          b.entries[b.count].marker := arriving[c].marker;
-          b.entries[b.count].last := arriving[c].last;
-          b.entries[b.count].tag := arriving[c].tag;
-          b.entries[b.count].seq := arriving[c].seq;
-          b.entries[b.count].trailing := false;
-          undefine b.entries[b.count].trailing_tag;
-          b.count := b.count + 1;
-        end;
-        b.ready := b.count < BUFFER_SIZE | grant[c];
-      end;
       for i := 0 to QUEUE_SIZE-1 do
         if i < queue[c].count then
           queue[c].waiting[i] := i = 0 & !transfer[c];

@@ -13,6 +13,7 @@ MODEL_DEADLOCK_gsoa_merge_pipeline = stuttering
 # The pipeline model runs three invocations on two slices, because four took
 # about five minutes. It leaves out orders that need four, such as an empty
 # invocation between two others on one slice behind an invocation on the other.
+# Readies held low let three invocations on one slice wait in the same way.
 
 # configurations: model file and the constants that differ from the file
 MODEL_FILE_messages-base = gsoa_messages
@@ -37,6 +38,16 @@ MODEL_FILE_pipeline-marker-own-slot = gsoa_merge_pipeline
 MODEL_SET_pipeline-marker-own-slot = MARKER_OWN_SLOT=true WAITING_TOKEN_OWES=false
 MODEL_EXPECT_pipeline-marker-own-slot = cycle lost at the output
 
+# the input buffer before the head marker's pop made a full buffer ready
+MODEL_FILE_pipeline-no-head-pop-ready = gsoa_merge_pipeline
+MODEL_SET_pipeline-no-head-pop-ready = HEAD_POP_READY=false WAITING_TOKEN_OWES=false
+MODEL_EXPECT_pipeline-no-head-pop-ready = cycle lost at the output
+
+# a full buffer made ready by a head marker whatever token the next cycle holds
+MODEL_FILE_pipeline-head-pop-any-token = gsoa_merge_pipeline
+MODEL_SET_pipeline-head-pop-any-token = HEAD_POP_ANY_TOKEN=true WAITING_TOKEN_OWES=false
+MODEL_EXPECT_pipeline-head-pop-any-token = input buffer overflow
+
 # the first wording of the switch rule, which also owed a load to a token still in the FIFO; the design
 # takes one token a cycle into its registers, and the specification was settled on that.
 # A token waits a cycle in the FIFO behind an empty next register only when two invocations
@@ -46,7 +57,8 @@ MODEL_SET_pipeline-first-switch-rule = WAITING_TOKEN_OWES=true INVOCATIONS=4
 MODEL_EXPECT_pipeline-first-switch-rule = cycle lost at the output
 
 MODEL_RUNS = messages-base messages-eco_b pipeline-base pipeline-eco_a
-MODEL_BAD_RUNS = messages-table-one-free pipeline-marker-load-slot pipeline-marker-own-slot pipeline-first-switch-rule
+MODEL_BAD_RUNS = messages-table-one-free pipeline-marker-load-slot pipeline-marker-own-slot pipeline-no-head-pop-ready \
+  pipeline-head-pop-any-token pipeline-first-switch-rule
 
 .PHONY: model model-bad
 
