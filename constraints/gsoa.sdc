@@ -66,6 +66,14 @@ if {$mode eq "shift"} {
     port_budgets $fabric {hresetn 1250}
 }
 
+# The core half of the bridge reads hresetn through a reset synchronizer of its own on clk. The assertion needs no
+# timing. At the release the synchronizer's first register is the first stage of a synchronizer, and the second
+# still takes a low data input at that edge, so the path from the port to their clears is not timed. test_mode
+# bypasses the synchronizer, and the tester then holds hresetn, so its path to the register behind it is not timed
+# either.
+set fabric_sync_ends [concat [get_pins u_bridge_core.u_fabric_sync.*/RESETN] [get_pins u_bridge_core.fabric_stage*/D]]
+set_false_path -from [get_ports hresetn] -to $fabric_sync_ends
+
 # bridge crossings
 set request_from [get_pins u_ahb_slave.request*/CLK]
 set request_to [get_pins u_bridge_core.u_request_sync.capture*/D]
