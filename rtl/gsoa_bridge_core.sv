@@ -19,12 +19,14 @@ module gsoa_bridge_core (
   input  logic [31:0] read_data
 );
 
-  logic request_seen;
-  logic armed;
-  logic start;
-  logic fabric_n_sync;
-  logic fabric_stage;
-  logic fabric_reset;
+  logic       request_seen;
+  logic       armed;
+  logic       start;
+  logic       fabric_n_sync;
+  logic       fabric_stage;
+  logic       fabric_reset;
+  logic [2:0] quiet;
+  logic       settled;
 
   gsoa_sync u_request_sync (
     .clk      (clk),
@@ -36,7 +38,7 @@ module gsoa_bridge_core (
   // A request raised at the first edge of a data phase cannot know of an
   // hresetn fall in that cycle, after which the master's write data is free.
   // The fall reaches fabric_reset by the second clk edge after the request
-  // rose, before the access would start, so such a request is dropped.
+  // rose, before the access would start, so such a request never starts.
   gsoa_reset_sync u_fabric_sync (
     .clk          (clk),
     .reset_n      (hresetn),
@@ -49,10 +51,26 @@ module gsoa_bridge_core (
     fabric_reset <= fabric_stage;
   end
 
+  // While clk is stopped the core half's view of hresetn goes stale, so a
+  // request raised after the release can first be seen with fabric_reset
+  // still high. No request starts, and none is disarmed, until fabric_reset
+  // has been low for seven cycles. By then the fabric half has withdrawn
+  // every request raised after the fall, and the core half has seen it low,
+  // since hresetn stays low across three hclk edges.
+  always_ff @(posedge clk) begin
+    if (fabric_reset) begin
+      quiet <= 3'd0;
+    end else if (quiet != 3'd7) begin
+      quiet <= quiet + 3'd1;
+    end
+  end
+
+  assign settled = !fabric_reset & (quiet == 3'd7);
+
   // A request that stayed high through the reset status may be one that the
   // fabric half has answered with ERROR, so only a rising edge seen outside
   // the status starts an access.
-  assign start = armed & request_seen & !fabric_reset;
+  assign start = armed & request_seen & settled;
 
   always_ff @(posedge clk) begin
     if (rst | core_status) begin
@@ -60,7 +78,7 @@ module gsoa_bridge_core (
       access_valid <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
-      armed <= !request_seen;
+      armed <= settled ? !request_seen : armed | !request_seen;
       access_valid <= start;
       acknowledge <= access_valid | (acknowledge & request_seen);
     end
