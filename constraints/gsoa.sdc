@@ -66,13 +66,13 @@ if {$mode eq "shift"} {
     port_budgets $fabric {hresetn 1250}
 }
 
-# The core half of the bridge reads hresetn through a reset synchronizer of its own on clk. The assertion needs no
-# timing. At the release the synchronizer's first register is the first stage of a synchronizer, and the second
-# still takes a low data input at that edge, so the path from the port to their clears is not timed. test_mode
-# bypasses the synchronizer, and the tester then holds hresetn, so its path to the register behind it is not timed
-# either.
+# The core half of the bridge reads hresetn through a reset synchronizer of its own on clk, which test_mode
+# bypasses into the register behind it. The release comes at most 1.25 ns after an hclk edge, and the path from the
+# port into clk is bounded to one clk period after that, 2,139 ps from the hclk edge at which the input delay counts.
 set fabric_sync_ends [concat [get_pins u_bridge_core.u_fabric_sync.*/RESETN] [get_pins u_bridge_core.fabric_stage*/D]]
-set_false_path -from [get_ports hresetn] -to $fabric_sync_ends
+set_max_delay 2139 -ignore_clock_latency -from [get_ports hresetn] -to $fabric_sync_ends
+# the synchronizer has no hold or removal check across the asynchronous clocks
+set_false_path -hold -from [get_ports hresetn] -to $fabric_sync_ends
 
 # bridge crossings
 set request_from [get_pins u_ahb_slave.request*/CLK]
