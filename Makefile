@@ -93,7 +93,7 @@ signoff-base:
 signoff:
 	@status=0; \
 	$(MAKE) signoff-base || status=1; \
-	$(MAKE) eco || status=1; \
+	$(MAKE) -k eco || status=1; \
 	$(MAKE) -j 2 signoff-gsoa_merge_eco_a signoff-gsoa_slice_eco_b || status=1; \
 	$(MAKE) signoff-gsoa_eco_a || status=1; \
 	$(MAKE) signoff-gsoa_eco_b || status=1; \

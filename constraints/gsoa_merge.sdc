@@ -56,4 +56,7 @@ set_input_delay {*}$core -min 25 [get_ports -filter "direction == input" slice*]
 if {$mode eq "flow"} {
     # the layout flow times scan_en so that it gets its buffer tree and the chains their hold repair
     port_budgets $core {scan_en 0}
+    # The layout flow takes the readies 15 ps later than sign-off, because eco_a puts a gate that also takes the
+    # port's early term in place of every gate behind them. Without this margin the revision started 19.9 ps short.
+    port_budgets $core {{setup_ready so_ready} 626}
 }

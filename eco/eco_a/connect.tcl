@@ -7,8 +7,8 @@
 # Every use of the readies past the output registers' own valid and event
 # logic is qualified by a loadable candidate, so the loadable binding stands
 # in for the binding. Those valid and event registers keep the port's own
-# ready, through a buffer of their own, and setup's also inverted, where the
-# base takes it so.
+# ready, through a buffer of their own, and also inverted, where the base
+# takes it so.
 set patch_cells {
   INVx1_ASAP7_75t_R setup_valid_inverter {A setup_valid_n Y setup_valid}
   NAND2x2_ASAP7_75t_SL setup_early_nand {A setup_valid B setup_loadable Y setup_early}
@@ -17,6 +17,7 @@ set patch_cells {
   BUFx2_ASAP7_75t_R setup_ready_buffer {A setup_ready Y setup_ready_kept}
   INVx2_ASAP7_75t_R setup_ready_inverter {A setup_ready Y setup_ready_kept_n}
   BUFx2_ASAP7_75t_R so_ready_buffer {A so_ready Y so_ready_kept}
+  INVx2_ASAP7_75t_R so_ready_inverter {A so_ready Y so_ready_kept_n}
 }
 
 # Patch inputs: the readies past their input buffers, the output registers'
@@ -65,5 +66,5 @@ set absorb_pair_forms {
 # event registers get that port's ready again
 set patch_keep {
   setup_ready {u_output.setup_valid u_output.event_setup} setup_ready_kept setup_ready_kept_n
-  so_ready {u_output.so_valid u_output.event_so} so_ready_kept {}
+  so_ready {u_output.so_valid u_output.event_so} so_ready_kept so_ready_kept_n
 }
