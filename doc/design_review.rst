@@ -165,8 +165,8 @@ Each slice's two-entry input buffer in the merge keeps a marker that arrives beh
    * - M1
      - One slice holds the last triangles of an invocation that ends in a one-vertex strip, the marker of an empty invocation and the next invocation. The second marker takes the slot that the next invocation's first triangle needs, so setup sees two idle cycles where the interface allowed one.
      - medium
-     - None in the design: a two-entry buffer cannot hold the second marker and the triangle behind it while the first marker is at its head. The interface specification (section Order tokens and primitive order) states the extra cycle on one slice.
-     - Merge pipeline model, which owes no load behind a marker that a marker follows. No testbench case.
+     - Fixed by the head-pop ready (section below): the second marker is popped in the cycle in which the first invocation's slot frees, and the entry behind it is written as it pops, so setup sees the one idle cycle that the interface allows.
+     - Testbench run ``strips`` (a one-vertex tail and an empty invocation between, 1 idle cycle, 1 allowed) and the merge's directed testbench (cases ``marker_switch`` closed empty)
    * - M2
      - The bus valid and marker bit came from the pins through the join decision to the ready, the occupancy and the fields, six to seven gates, and the placed merge missed setup by 20.8 ps on those paths.
      - medium
@@ -180,5 +180,35 @@ Each slice's two-entry input buffer in the merge keeps a marker that arrives beh
    * - M4
      - Found by the model: on one slice, three invocations of one triangle each, closed by markers, wait in the block. The second triangle loads behind the first marker and turns its slot into the second marker, so the buffer stays full for a cycle and the next invocation's first triangle, waiting at the slice's head, enters a cycle late.
      - medium
-     - None in the design, for the reason of M1. The interface specification states this cycle as the second exception on one slice.
-     - Merge pipeline model, which checks the rule with this exception (``pipeline-base``, ``pipeline-eco_a``) and catches the old buffer, in which every marker takes a slot (``pipeline-marker-own-slot``)
+     - Fixed as written by the head-pop ready (section below): the third invocation's triangle now loads without an idle cycle. The same limit returns one invocation later (N1).
+     - Merge pipeline model (``pipeline-base``, ``pipeline-eco_a``, three invocations), which catches the buffer before the head-pop ready (``pipeline-no-head-pop-ready``) and the one before trailing markers (``pipeline-marker-own-slot``)
+
+Review of the head-pop ready and the core half's fabric reset
+-------------------------------------------------------------
+
+Two later changes were reviewed in one round from the requirements, the plan and the changed units, by reading them and working cases through them cycle by cycle. The first lets a full input buffer of the merge take the next entry when its head will be a marker that the next current token pops. The second gives the core half of the register bridge its own synchronizer on ``hresetn`` and starts no request that it sees after a fall. Cases were run in the simulator at the merge's ports, at the two halves of the bridge, and as one case in the whole block's testbench, all written for this review and not among the testbench's runs. The merge was also synthesized and placed on trial (not signed off). The monotone ready of the buffer held: a cycle in which the head-pop term without a load is set can have no load, and with a load that term is clear, so the hold case never admits an entry that the load case refuses. The same holds under the load rule of ``eco_a``. A head marker that is predicted to pop and does not pop occurs only when the merge stops in that cycle, and the entry written over it is then never delivered. The merge's directed testbench (80 cases) and the testbench run ``strips`` pass. In the trial layout the new terms from the token macro and from the token registers reach the buffers' readies with +175 and +58.9 ps of setup slack at SS, and the merge's worst setup was -5.6 ps against -14.3 ps for the buffer before the change in the same flow, on paths from the slice bus pins. These figures are estimates from placement parasitics and the macro's typical-only view. A sweep of 3,060 falls of ``hresetn`` (every 100 ps from 2.4 ns before to 6 ns after the first edge of a write's data phase, at 18 phases of ``clk``, single and back to back) found no access executed with data driven after the fall, none lost after the release and none executed twice, where the bridge before the change executed such data in 975 of them. That simulation has no gate delays, so it cannot show N3. A fabric reset together with a core reset, test mode and scan were worked through by reading alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - N1
+     - On one slice, invocations A, B and C each end one triangle with a one-vertex strip, so each is a triangle and a marker on the bus, and D is a strip of eight vertices. All wait while another cluster's invocation holds the merge. At the switch the buffer holds A's and B's triangles with their markers. A's triangle loads and turns into its marker, B's triangle loads as that marker pops and C's triangle enters its slot, and C's triangle loads as B's marker pops while C's marker joins it. C's marker then pops with nothing behind it, because D's first triangle enters only in that cycle. Setup took A, B and C at edges 874, 875 and 876 and D's first triangle at 878. Every switch has one marker, so the interface specification (section Order tokens and primitive order) allows no idle cycle. With four such invocations there are two, and one more for each further one. The case of M4 itself now passes.
+     - medium
+     - Open. A marker on the bus costs a cycle of the slice bus, and the buffer holds only two markers with their triangles, so a run of short invocations on one slice cannot keep one triangle a cycle. A fix needs either room for a third marker or a marker carried in the entry ahead of it, or an exception in the interface specification that counts the markers of one slice beyond the two that the buffer holds.
+     - No testbench case. The merge pipeline model holds three invocations on two slices, too few for the case.
+   * - N2
+     - ``clk`` stops, ``hresetn`` is held low across three ``hclk`` edges, and a write to ``CONTROL`` has its address phase at the first edge after the release. The fabric half raises the request at the seventh edge at which ``hresetn`` is high. The core half's synchronizer was cleared by the fall and releases only on ``clk`` edges. When ``clk`` runs again, ``fabric_reset`` is high at the second edge, where the request is seen, so the start at the third edge is refused and ``armed`` falls while the request stays high. ``fabric_reset`` falls a cycle later, but the request is never seen low, so the access never starts and is never acknowledged, and ``ahb_hreadyout`` stayed low for 200 ``hclk`` cycles until the run ended. The integration notes say that such an access stays in its data phase until ``clk`` runs, and the interface specification that no access is lost. The bridge before the change executed it when ``clk`` ran. The same happens whenever the request of an access taken after the release is already high when the core half's synchronizer still holds the fall.
+     - high
+     - Fixed: after a fabric reset the core half starts no request, and disarms none, until ``fabric_reset`` has been low for seven ``clk`` cycles. A request raised after the fall has been withdrawn by the fabric half and seen low by then, and the first access after the release raises its request later still, so no wait-state count changes.
+     - No testbench case, because no testbench stops a clock. The review's case was run again on the changed unit in the simulator, and the write executed once ``clk`` ran.
+   * - N3
+     - The first ``clk`` edge after the ``hclk`` edge that raises a write's request follows it by 20 ps, and ``hresetn`` falls 50 ps before that ``hclk`` edge. The synchronizer register's reset-to-output delay is 92 to 110 ps at SS in the library, so ``fabric_stage`` still takes the old value at that ``clk`` edge, ``fabric_reset`` stays low at the third edge and the access starts with the write data that the fabric half took 50 ps after the fall. The interface specification (section Resets) says that a request raised after ``hresetn`` falls is never executed. The window is about the synchronizer's delay and setup time wide and opens only at the phases where the ``clk`` edge lies within it after the request's edge.
+     - low
+     - None in the design: judging ``hresetn`` at a later ``clk`` edge would start every access a cycle later. The interface specification (section Resets) states the window, about 0.15 ns before the first ``clk`` edge after the request rises, in which either outcome can occur.
+     - Not covered. The case rests on gate delays and was not simulated.

@@ -172,7 +172,7 @@ An invocation whose last record is lost stays open in its slice until the cluste
 
 When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. The token whose tag differs is not retired and is not counted in ``INVOCATIONS``. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
 
-The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle, whether the next invocation is on the marker's slice or on another. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle: a marker met in the next cycle costs one cycle, because only one token has been taken in since.
+The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle, whether the next invocation is on the marker's slice or on another. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle. A marker also takes a cycle on its slice's bus to the merge, whose buffer holds two entries, so on one slice a third invocation in a row that closes with a marker behind a single triangle puts one idle cycle at setup before the next invocation's first triangle, and each further one puts one more. This limit is open. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle: a marker met in the next cycle costs one cycle, because only one token has been taken in since.
 
 Triangle
 --------
