@@ -1364,9 +1364,11 @@ module gsoa_tb;
   endtask
 
   // Invocation A of one cluster holds the merge while cluster c's invocations B and D wait in the block with markers
-  // between them: B's own when B ends in a one-vertex strip, that of an empty invocation of c, or both. The first marker
-  // at a switch is free when the next token is in the registers, in one slice as between slices, and each further one
-  // costs a cycle. From its first triangle on, D's triangles reach setup one a cycle.
+  // between them: B's own when B ends in a strip shorter than three vertices, that of an empty invocation of c, or both.
+  // The first marker at a switch is free when the next token is in the registers, in one slice as between slices, and
+  // each further one costs a cycle. From its first triangle on, D's triangles reach setup one a cycle. D's first
+  // triangle is formed before B's last loads, since at most six entries of c precede it: two in the merge's input
+  // buffer and four in the triangle queue (TRI_QUEUE_DEPTH 4).
   task automatic same_slice_case(int ending);
     int order[$] = '{0, 1, 2, 3};
     int clusters[$];
@@ -1384,7 +1386,15 @@ module gsoa_tb;
     streams = '{0};
     clusters.push_back(order[0]);
     tags.push_back(traffic.push_invocation(order[0], lengths, streams));
-    if (ending != 0) begin
+    // ending 3 and 4: three or four triangles before the marker, so that the slice's fifth or sixth entry is
+    // the next invocation's first triangle, formed in the triangle queue of four before setup is released
+    if (ending == 3) begin
+      lengths = '{5, 1};
+      streams = '{0, 0};
+    end else if (ending == 4) begin
+      lengths = '{6, 2};
+      streams = '{0, 0};
+    end else if (ending != 0) begin
       lengths = '{4, 1};
       streams = '{0, 0};
     end else begin
@@ -1393,7 +1403,7 @@ module gsoa_tb;
     end
     clusters.push_back(c);
     tags.push_back(traffic.push_invocation(c, lengths, streams));
-    if (ending != 1) begin
+    if (ending == 0 || ending == 2) begin
       clusters.push_back(c);
       tags.push_back(traffic.push_empty(c));
     end
@@ -1426,6 +1436,8 @@ module gsoa_tb;
         bench_error($sformatf("same slice case %0d: the invocations were not waiting in time", ending));
       if (ending == 1) what = "a one-vertex tail";
       else if (ending == 2) what = "a one-vertex tail and an empty invocation between";
+      else if (ending == 3) what = "three triangles and a one-vertex tail";
+      else if (ending == 4) what = "four triangles and a two-vertex tail";
       else what = "an empty invocation between";
       $display("same slice case: cluster %0d, %s, %0d idle cycles at setup before its next invocation, %0d allowed", c, what,
                first_d - last_b - 1, allowed);
@@ -1454,7 +1466,7 @@ module gsoa_tb;
       for (int ending = 0; ending < 3; ending++)
         gap_case(k, ending, k + ending);
     for (int i = 0; i < 4; i++) double_retire_case(1 + i % 2);
-    for (int i = 0; i < 6; i++) same_slice_case(i % 3);
+    for (int i = 0; i < 10; i++) same_slice_case(i % 5);
     for (int i = 0; i < 8; i++) waiting_strip_case(i / 2);
     check_registers();
   endtask
