@@ -63,6 +63,8 @@ module gsoa (
   logic [3:0][13:0]    tri_tag;
   logic [3:0]          tri_last;
   logic [3:0]          tri_marker;
+  logic [3:0]          tri_trailing;
+  logic [3:0][13:0]    tri_trailing_tag;
   logic [3:0]          event_record;
   logic [3:0]          event_drop;
   logic [3:0]          event_stray;
@@ -130,6 +132,8 @@ module gsoa (
     .tri_tag              (tri_tag[0]),
     .tri_last             (tri_last[0]),
     .tri_marker           (tri_marker[0]),
+    .tri_trailing         (tri_trailing[0]),
+    .tri_trailing_tag     (tri_trailing_tag[0]),
     .event_record         (event_record[0]),
     .event_drop           (event_drop[0]),
     .event_stray          (event_stray[0]),
@@ -156,6 +160,8 @@ module gsoa (
     .tri_tag              (tri_tag[1]),
     .tri_last             (tri_last[1]),
     .tri_marker           (tri_marker[1]),
+    .tri_trailing         (tri_trailing[1]),
+    .tri_trailing_tag     (tri_trailing_tag[1]),
     .event_record         (event_record[1]),
     .event_drop           (event_drop[1]),
     .event_stray          (event_stray[1]),
@@ -182,6 +188,8 @@ module gsoa (
     .tri_tag              (tri_tag[2]),
     .tri_last             (tri_last[2]),
     .tri_marker           (tri_marker[2]),
+    .tri_trailing         (tri_trailing[2]),
+    .tri_trailing_tag     (tri_trailing_tag[2]),
     .event_record         (event_record[2]),
     .event_drop           (event_drop[2]),
     .event_stray          (event_stray[2]),
@@ -208,6 +216,8 @@ module gsoa (
     .tri_tag              (tri_tag[3]),
     .tri_last             (tri_last[3]),
     .tri_marker           (tri_marker[3]),
+    .tri_trailing         (tri_trailing[3]),
+    .tri_trailing_tag     (tri_trailing_tag[3]),
     .event_record         (event_record[3]),
     .event_drop           (event_drop[3]),
     .event_stray          (event_stray[3]),
@@ -244,6 +254,8 @@ module gsoa (
     .slice0_tag              (tri_tag[0]),
     .slice0_last             (tri_last[0]),
     .slice0_marker           (tri_marker[0]),
+    .slice0_trailing         (tri_trailing[0]),
+    .slice0_trailing_tag     (tri_trailing_tag[0]),
     .slice1_valid            (tri_valid[1]),
     .slice1_ready            (tri_ready[1]),
     .slice1_vertices         (tri_vertices[1]),
@@ -254,6 +266,8 @@ module gsoa (
     .slice1_tag              (tri_tag[1]),
     .slice1_last             (tri_last[1]),
     .slice1_marker           (tri_marker[1]),
+    .slice1_trailing         (tri_trailing[1]),
+    .slice1_trailing_tag     (tri_trailing_tag[1]),
     .slice2_valid            (tri_valid[2]),
     .slice2_ready            (tri_ready[2]),
     .slice2_vertices         (tri_vertices[2]),
@@ -264,6 +278,8 @@ module gsoa (
     .slice2_tag              (tri_tag[2]),
     .slice2_last             (tri_last[2]),
     .slice2_marker           (tri_marker[2]),
+    .slice2_trailing         (tri_trailing[2]),
+    .slice2_trailing_tag     (tri_trailing_tag[2]),
     .slice3_valid            (tri_valid[3]),
     .slice3_ready            (tri_ready[3]),
     .slice3_vertices         (tri_vertices[3]),
@@ -274,6 +290,8 @@ module gsoa (
     .slice3_tag              (tri_tag[3]),
     .slice3_last             (tri_last[3]),
     .slice3_marker           (tri_marker[3]),
+    .slice3_trailing         (tri_trailing[3]),
+    .slice3_trailing_tag     (tri_trailing_tag[3]),
     .token_valid             (merge_token_valid),
     .token_ready             (merge_token_ready),
     .token_data              (merge_token_data),

@@ -12,6 +12,8 @@ module gsoa_merge (
   input  logic [13:0]  slice0_tag,
   input  logic         slice0_last,
   input  logic         slice0_marker,
+  input  logic         slice0_trailing,
+  input  logic [13:0]  slice0_trailing_tag,
 
   input  logic         slice1_valid,
   output logic         slice1_ready,
@@ -23,6 +25,8 @@ module gsoa_merge (
   input  logic [13:0]  slice1_tag,
   input  logic         slice1_last,
   input  logic         slice1_marker,
+  input  logic         slice1_trailing,
+  input  logic [13:0]  slice1_trailing_tag,
 
   input  logic         slice2_valid,
   output logic         slice2_ready,
@@ -34,6 +38,8 @@ module gsoa_merge (
   input  logic [13:0]  slice2_tag,
   input  logic         slice2_last,
   input  logic         slice2_marker,
+  input  logic         slice2_trailing,
+  input  logic [13:0]  slice2_trailing_tag,
 
   input  logic         slice3_valid,
   output logic         slice3_ready,
@@ -45,6 +51,8 @@ module gsoa_merge (
   input  logic [13:0]  slice3_tag,
   input  logic         slice3_last,
   input  logic         slice3_marker,
+  input  logic         slice3_trailing,
+  input  logic [13:0]  slice3_trailing_tag,
 
   input  logic         token_valid,
   output logic         token_ready,
@@ -86,12 +94,16 @@ module gsoa_merge (
   logic [3:0]        slice_valid;
   logic [3:0]        slice_ready;
   logic [3:0][500:0] slice_entry;
+  logic [3:0]        slice_trailing;
+  logic [3:0][13:0]  slice_trailing_tag;
 
   assign slice_valid = {slice3_valid, slice2_valid, slice1_valid, slice0_valid};
   assign slice_entry[0] = {slice0_marker, slice0_last, slice0_tag, slice0_odd, slice0_first_strip, slice0_first_invocation, slice0_stream, slice0_vertices};
   assign slice_entry[1] = {slice1_marker, slice1_last, slice1_tag, slice1_odd, slice1_first_strip, slice1_first_invocation, slice1_stream, slice1_vertices};
   assign slice_entry[2] = {slice2_marker, slice2_last, slice2_tag, slice2_odd, slice2_first_strip, slice2_first_invocation, slice2_stream, slice2_vertices};
   assign slice_entry[3] = {slice3_marker, slice3_last, slice3_tag, slice3_odd, slice3_first_strip, slice3_first_invocation, slice3_stream, slice3_vertices};
+  assign slice_trailing = {slice3_trailing, slice2_trailing, slice1_trailing, slice0_trailing};
+  assign slice_trailing_tag = {slice3_trailing_tag, slice2_trailing_tag, slice1_trailing_tag, slice0_trailing_tag};
   assign slice0_ready = slice_ready[0];
   assign slice1_ready = slice_ready[1];
   assign slice2_ready = slice_ready[2];
@@ -115,20 +127,22 @@ module gsoa_merge (
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_input
     gsoa_merge_input u_input (
-      .clk          (clk),
-      .reset        (reset),
-      .scan_en      (scan_en),
-      .in_valid     (slice_valid[slice]),
-      .in_ready     (slice_ready[slice]),
-      .in_entry     (slice_entry[slice]),
-      .pop_marker   (pop_marker[slice]),
-      .served_hold  (served_hold[slice]),
-      .served_load  (served_load[slice]),
-      .ports_ready  (ports_ready),
-      .load_select  (load_select[slice]),
-      .entries      (entries[slice]),
-      .occupied     (occupied[slice]),
-      .read_pointer (read_pointer[slice])
+      .clk             (clk),
+      .reset           (reset),
+      .scan_en         (scan_en),
+      .in_valid        (slice_valid[slice]),
+      .in_ready        (slice_ready[slice]),
+      .in_entry        (slice_entry[slice]),
+      .in_trailing     (slice_trailing[slice]),
+      .in_trailing_tag (slice_trailing_tag[slice]),
+      .pop_marker      (pop_marker[slice]),
+      .served_hold     (served_hold[slice]),
+      .served_load     (served_load[slice]),
+      .ports_ready     (ports_ready),
+      .load_select     (load_select[slice]),
+      .entries         (entries[slice]),
+      .occupied        (occupied[slice]),
+      .read_pointer    (read_pointer[slice])
     );
 
     for (genvar index = 0; index < 2; index++) begin : g_slot

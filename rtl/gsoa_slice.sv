@@ -18,6 +18,8 @@ module gsoa_slice #(
   output logic [13:0]  tri_tag,
   output logic         tri_last,
   output logic         tri_marker,
+  output logic         tri_trailing,
+  output logic [13:0]  tri_trailing_tag,
 
   output logic         event_record,
   output logic         event_drop,
@@ -179,7 +181,9 @@ module gsoa_slice #(
     .tri_odd               (tri_odd),
     .tri_tag               (tri_tag),
     .tri_last              (tri_last),
-    .tri_marker            (tri_marker)
+    .tri_marker            (tri_marker),
+    .tri_trailing          (tri_trailing),
+    .tri_trailing_tag      (tri_trailing_tag)
   );
 
   // scan chains are stitched in the layout

@@ -26,7 +26,9 @@ module gsoa_slice_queue #(
   output logic         tri_odd,
   output logic [13:0]  tri_tag,
   output logic         tri_last,
-  output logic         tri_marker
+  output logic         tri_marker,
+  output logic         tri_trailing,
+  output logic [13:0]  tri_trailing_tag
 );
 
   localparam int WIDTH = 500;
@@ -37,13 +39,7 @@ module gsoa_slice_queue #(
   logic [DEPTH-1:0] valid_above;
   logic [DEPTH-1:0] kept;
   logic [DEPTH-1:0] kept_below;
-  logic [DEPTH-1:0] newest;
-  logic [DEPTH-1:0] last;
-  logic [DEPTH-1:0] last_above;
-  logic [DEPTH-1:0] last_kept;
-  logic [DEPTH-1:0] last_next;
   logic             pop;
-  logic             fold;
 
   assign push_entry = {push_marker, push_tag, push_odd, push_first_strip, push_first_invocation, push_stream, push_vertices};
 
@@ -54,45 +50,72 @@ module gsoa_slice_queue #(
   assign kept_below = {kept[DEPTH-2:0], 1'b1};
   assign space = ~valid[DEPTH-1];
 
-  // closing markers
-  // A marker that closes the invocation of the newest entry is not queued
-  // while that triangle is still here: the triangle takes the last bit
-  // instead. Every marker has its last bit set, so a newest entry without one
-  // is a triangle of the invocation that the marker closes. The marker would
-  // otherwise take a cycle of the bus to the merge, which the merge cannot
-  // make up when its buffer for this slice was full as the slice's turn came.
-  // The head's last bit may therefore rise while the merge holds it off.
+  // markers folded into the newest triangle
+  // A marker costs a cycle of the bus to the merge, which the merge cannot make
+  // up when its buffer for this slice was full as the slice's turn came. So a
+  // marker whose newest entry here is a triangle is not queued. When that
+  // triangle's invocation is still open, the marker closes it and the triangle
+  // takes the last bit. Otherwise the marker is that of an invocation with no
+  // triangle, and the triangle carries it with its tag as a trailing marker,
+  // one at most. The head's last and trailing bits may therefore rise while the
+  // merge holds it off.
+  logic [DEPTH-1:0]       newest;
+  logic [DEPTH-1:0]       marker;
+  logic [DEPTH-1:0]       last;
+  logic [DEPTH-1:0]       trailing;
+  logic [DEPTH-1:0][13:0] trailing_tag;
+  logic [DEPTH-1:0]       marker_kept;
+  logic [DEPTH-1:0]       last_kept;
+  logic [DEPTH-1:0]       trailing_kept;
+  logic [DEPTH-1:0][13:0] trailing_tag_kept;
+  logic                   fold_close;
+  logic                   fold_trailing;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_kept
+    assign marker[index] = entry[index][WIDTH-1];
+
+    if (index == DEPTH - 1) begin : g_top
+      assign marker_kept[index] = ~pop & valid[index] & marker[index];
+      assign last_kept[index] = ~pop & valid[index] & last[index];
+      assign trailing_kept[index] = ~pop & valid[index] & trailing[index];
+      assign trailing_tag_kept[index] = trailing_tag[index];
+    end else begin : g_below
+      assign marker_kept[index] = pop ? valid[index + 1] & marker[index + 1] : valid[index] & marker[index];
+      assign last_kept[index] = pop ? valid[index + 1] & last[index + 1] : valid[index] & last[index];
+      assign trailing_kept[index] = pop ? valid[index + 1] & trailing[index + 1] : valid[index] & trailing[index];
+      assign trailing_tag_kept[index] = pop ? trailing_tag[index + 1] : trailing_tag[index];
+    end
+  end
+
   assign newest = kept & ~{1'b0, kept[DEPTH-1:1]};
-  assign fold = push & push_marker & |(newest & ~last_kept);
+  assign fold_close = push & push_marker & |(newest & ~last_kept);
+  assign fold_trailing = push & push_marker & |(newest & last_kept & ~marker_kept & ~trailing_kept);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= '0;
     end else begin
-      valid <= kept | ({DEPTH{push & ~fold}} & kept_below);
+      valid <= kept | ({DEPTH{push & ~fold_close & ~fold_trailing}} & kept_below);
     end
   end
 
-  // last bits
-  assign last_above = {push_last, last[DEPTH-1:1]};
-
-  for (genvar index = 0; index < DEPTH; index++) begin : g_last
-    always_comb begin
-      if (pop) begin
-        last_kept[index] = valid_above[index] & last_above[index];
-      end else begin
-        last_kept[index] = valid[index] & last[index];
-      end
-      if (~kept[index]) begin
-        last_next[index] = push_last;
-      end else begin
-        last_next[index] = last_kept[index] | (fold & newest[index]);
-      end
-    end
-  end
-
+  // A free place takes the push's bits in every cycle, as the entries do on a
+  // load, and a folded marker sets them on the newest entry.
   always_ff @(posedge clk) begin
-    last <= last_next;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (~kept[index]) begin
+        last[index] <= push_last;
+        trailing[index] <= 1'b0;
+      end else begin
+        last[index] <= last_kept[index] | (fold_close & newest[index]);
+        trailing[index] <= trailing_kept[index] | (fold_trailing & newest[index]);
+      end
+      if (fold_trailing & newest[index]) begin
+        trailing_tag[index] <= push_tag;
+      end else if (pop) begin
+        trailing_tag[index] <= trailing_tag_kept[index];
+      end
+    end
   end
 
   // entries shift toward the head
@@ -125,5 +148,7 @@ module gsoa_slice_queue #(
   assign tri_valid = valid[0];
   assign {tri_marker, tri_tag, tri_odd, tri_first_strip, tri_first_invocation, tri_stream, tri_vertices} = entry[0];
   assign tri_last = last[0];
+  assign tri_trailing = trailing[0];
+  assign tri_trailing_tag = trailing_tag[0];
 
 endmodule
