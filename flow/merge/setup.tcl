@@ -19,7 +19,7 @@ set stream_out_span 40.0
 set setup_strip 5.0
 
 # pins
-set slice_bus {ready valid vertices stream first_invocation first_strip odd tag last marker}
+set slice_bus {ready valid vertices stream first_invocation first_strip odd tag last marker trailing trailing_tag}
 # the control pins take the north edge west of the stream-out pins
 set north_controls {
   clk rst scan_en test_mode scan_in scan_out token_valid token_ready token_data

@@ -19,7 +19,7 @@ set north_pins {
   clk rst scan_en test_mode
   event_record event_drop event_stray event_unclosed
   tri_ready tri_valid tri_vertices tri_stream tri_first_invocation tri_first_strip
-  tri_odd tri_tag tri_last tri_marker
+  tri_odd tri_tag tri_last tri_marker tri_trailing tri_trailing_tag
 }
 set edge_layers {M3 M5}
 
