@@ -6,6 +6,8 @@ module gsoa_merge_input (
   input  logic              in_valid,
   output logic              in_ready,
   input  logic [500:0]      in_entry,
+  input  logic              in_trailing,
+  input  logic [13:0]       in_trailing_tag,
 
   input  logic              pop_marker,
   input  logic              served_hold,
@@ -33,7 +35,8 @@ module gsoa_merge_input (
   // instead of a slot of its own, and the slot turns into the marker when the
   // triangle loads. The other slot is then free for the next invocation's
   // first triangle, so the first marker at a switch costs no cycle in one
-  // slice as between slices.
+  // slice as between slices. A triangle can also arrive with its trailing
+  // marker, which the slice folded into it.
   logic [1:0]       trailing;
   logic [1:0][13:0] trailing_tag;
   logic [1:0][15:0] fields;
@@ -97,10 +100,12 @@ module gsoa_merge_input (
       end
     end
 
-    // the tag is taken whenever the slot could be joined, and is used only once it is
+    // the tag is taken whenever the slot could be joined or written, and is used only once it trails
     always_ff @(posedge clk) begin
       if (joinable[index]) begin
         trailing_tag[index] <= in_entry[498:485];
+      end else if (capture[index]) begin
+        trailing_tag[index] <= in_trailing_tag;
       end
     end
 
@@ -221,7 +226,7 @@ module gsoa_merge_input (
       read_pointer <= read_pointer_hold ^ (ports_ready & (joining ? advance_joined : advance));
       in_ready <= ready_hold | (ports_ready & ready_load);
       popping <= popping_hold | (ports_ready & popping_next_load);
-      trailing <= (trailing | joined) & ~({2{ports_ready}} & load_select);
+      trailing <= (trailing | joined | ({2{in_valid & in_trailing}} & written)) & ~({2{ports_ready}} & load_select);
     end
   end
 
