@@ -386,7 +386,7 @@ A core reset loses every item held in the block, clears every register and count
 
 A core reset pulse of any length, however short, is seen by both halves, since the synchronizer is cleared asynchronously and the status is stretched.
 
-Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset. The fabric half sees the fall through its synchronizer and two registers, at the second ``hclk`` edge after it or at the third when the fall meets the first edge's setup window, which is why ``hresetn`` must stay low across three edges. Until then it may still raise the request of an access whose data phase was open, always whole. The core half reads ``hresetn`` through a synchronizer of its own and executes a request only if ``hresetn`` was still high at the first rising ``clk`` edge after the request rose. Otherwise it leaves the request, which the fabric half then withdraws, and never acknowledges it. Either can happen when the fall comes less than about 0.15 ns before that edge, the synchronizer's clear-to-output delay and setup time. After a fabric reset the core half starts no request until it has seen ``hresetn`` high for seven ``clk`` cycles, so an access made after the release while ``clk`` was stopped completes once ``clk`` runs. A request raised after ``hresetn`` falls is therefore never executed, so the core writes no data that the master drove after the fall. An access that the core half has started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
+Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset. The fabric half sees the fall through its synchronizer and two registers, at the second ``hclk`` edge after it or at the third when the fall meets the first edge's setup window, which is why ``hresetn`` must stay low across three edges. Until then it may still raise the request of an access whose data phase was open, always whole. The core half reads ``hresetn`` through a synchronizer of its own and executes a request only if ``hresetn`` was still high at the first rising ``clk`` edge after the request rose. Otherwise it leaves the request, which the fabric half then withdraws, and never acknowledges it. Either can happen when the fall comes less than about 0.15 ns before that edge, the synchronizer's clear-to-output delay and setup time. After a fabric reset the core half starts no request until it has seen ``hresetn`` high for seven ``clk`` cycles, so an access made after the release while ``clk`` was stopped completes once ``clk`` runs. A request raised more than about 0.15 ns after ``hresetn`` falls is therefore never executed, so the core writes no data that the master drove after that. An access that the core half has started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
 
 ``hresetn`` may fall at any time, but it must rise as AHB-Lite releases HRESETn: after a rising edge of ``hclk`` and at most 1.25 ns after it, the AHB-Lite input delay. The bus response registers (``ahb_hreadyout`` and ``ahb_hresp``) are cleared by ``hresetn`` itself rather than through the synchronizer, so that they leave reset at the next rising edge and hold the data phase of an address phase taken there. Every other register of the slave leaves reset through the synchronizer and two plain registers, and the flag of an open data phase takes an address phase at every edge at which ``ahb_hready`` is high while the slave is in reset. Their recovery and removal are timed against ``hclk`` with that input delay. A later release may keep them in reset for one more edge, and an address phase at that edge is then lost. The fabric half reads the core reset status only once its own logic has left reset, so an access whose address phase is at one of the first four ``hclk`` edges at which ``hresetn`` is high meets the windows of a core reset as if its address phase were at the fourth such edge, or the fifth after a later release.
 

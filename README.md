@@ -20,7 +20,7 @@ The assembler takes the vertices that four shader clusters emit for geometry sha
 
 Changed since release 1.2 (commit `c5da5b8`, [runs/release_1_2.rst](runs/release_1_2.rst)):
 
-- **No write with data driven after a fabric reset.** The core half of the register bridge reads `hresetn` through a synchronizer of its own and starts a request only after seeing it high for seven `clk` cycles, so a request raised after `hresetn` falls is never executed; the wait states are unchanged. `hresetn` must stay low across at least three `hclk` edges.
+- **No write with data driven after a fabric reset.** The core half of the register bridge reads `hresetn` through a synchronizer of its own and starts a request only after seeing it high for seven `clk` cycles, so a request raised more than about 0.15 ns after `hresetn` falls is never executed; the wait states are unchanged. `hresetn` must stay low across at least three `hclk` edges.
 - **The next invocation on the marker's own slice follows without a gap.** A full input buffer of the merge takes the next entry when its head will be a marker that the next current token pops. The interface specification's two exceptions are gone.
 - **The merge starts at 46.0%.** Its outline is sized from this netlist's cell area (2,530.9 um2), the slices take the new width, and the die is 312.1 x 156.1 um.
 - **Both revisions on the new base.** `eco_a` (65 gates, 69 cells moved) on a merge whose flow keeps 15 ps for it on the readies; `eco_b` metal-only as before.
