@@ -66,11 +66,11 @@ runs-pictures: pictures-slice pictures-merge pictures-top
 	convert $(PNR_DIR)/gsoa_slice/spares.png -resize 320x -colors 16 runs/gsoa_slice_spares.png
 
 # the project's own checks, each also seen to refuse a bad input
-check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc check-bad-handoff-against-signoff check-bad-eco-size check-bad-reset-x-torn check-bad-merge-input check-bad-ahb-reset
+check-bad: check-floorplan-bad check-bad-scan check-bad-reset-x check-bad-flat-timing check-bad-levels check-bad-feed-points check-bad-spares check-bad-frozen-except check-bad-handoff-sdc check-bad-handoff-against-signoff check-bad-eco-size check-bad-reset-x-torn check-bad-merge-input check-bad-slice-queue check-bad-ahb-reset
 
-checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels check-spares check-merge-input check-ahb-reset
+checks: check-floorplan-slice check-floorplan-merge check-floorplan-top check-feed-points check-scan check-reset-x check-flat-timing check-levels check-spares check-merge-input check-slice-queue check-ahb-reset
 
-ci-checks: check-bad check-reset-x-rtl check-merge-input check-ahb-reset
+ci-checks: check-bad check-reset-x-rtl check-merge-input check-slice-queue check-ahb-reset
 
 ci: model-test ci-function ci-mutants ci-slice ci-early ci-checks
 

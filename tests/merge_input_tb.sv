@@ -8,9 +8,11 @@ module merge_input_tb;
   // an entry's tag with this bit flipped belongs to no token
   localparam logic [13:0] WRONG_TAG = 14'h2000;
 
+  // bits 500:0 as the bus's fields from tri_vertices to tri_marker, then
+  // tri_trailing and tri_trailing_tag
   typedef struct {
     int           offer;
-    logic [500:0] entry;
+    logic [515:0] entry;
   } slice_item_t;
 
   typedef struct {
@@ -28,7 +30,7 @@ module merge_input_tb;
   logic              rst = 1'b1;
   logic [3:0]        slice_valid = '0;
   wire  [3:0]        slice_ready;
-  logic [3:0][500:0] slice_entry = '0;
+  logic [3:0][515:0] slice_entry = '0;
   logic              token_valid = 1'b0;
   wire               token_ready;
   logic [15:0]       token_data = '0;
@@ -61,8 +63,8 @@ module merge_input_tb;
     .slice0_tag              (slice_entry[0][498:485]),
     .slice0_last             (slice_entry[0][499]),
     .slice0_marker           (slice_entry[0][500]),
-    .slice0_trailing         (1'b0),
-    .slice0_trailing_tag     (14'd0),
+    .slice0_trailing         (slice_entry[0][501]),
+    .slice0_trailing_tag     (slice_entry[0][515:502]),
     .slice1_valid            (slice_valid[1]),
     .slice1_ready            (slice_ready[1]),
     .slice1_vertices         (slice_entry[1][479:0]),
@@ -73,8 +75,8 @@ module merge_input_tb;
     .slice1_tag              (slice_entry[1][498:485]),
     .slice1_last             (slice_entry[1][499]),
     .slice1_marker           (slice_entry[1][500]),
-    .slice1_trailing         (1'b0),
-    .slice1_trailing_tag     (14'd0),
+    .slice1_trailing         (slice_entry[1][501]),
+    .slice1_trailing_tag     (slice_entry[1][515:502]),
     .slice2_valid            (slice_valid[2]),
     .slice2_ready            (slice_ready[2]),
     .slice2_vertices         (slice_entry[2][479:0]),
@@ -85,8 +87,8 @@ module merge_input_tb;
     .slice2_tag              (slice_entry[2][498:485]),
     .slice2_last             (slice_entry[2][499]),
     .slice2_marker           (slice_entry[2][500]),
-    .slice2_trailing         (1'b0),
-    .slice2_trailing_tag     (14'd0),
+    .slice2_trailing         (slice_entry[2][501]),
+    .slice2_trailing_tag     (slice_entry[2][515:502]),
     .slice3_valid            (slice_valid[3]),
     .slice3_ready            (slice_ready[3]),
     .slice3_vertices         (slice_entry[3][479:0]),
@@ -97,8 +99,8 @@ module merge_input_tb;
     .slice3_tag              (slice_entry[3][498:485]),
     .slice3_last             (slice_entry[3][499]),
     .slice3_marker           (slice_entry[3][500]),
-    .slice3_trailing         (1'b0),
-    .slice3_trailing_tag     (14'd0),
+    .slice3_trailing         (slice_entry[3][501]),
+    .slice3_trailing_tag     (slice_entry[3][515:502]),
     .token_valid             (token_valid),
     .token_ready             (token_ready),
     .token_data              (token_data),
@@ -136,6 +138,9 @@ module merge_input_tb;
   bit          stop_seen = 1'b0;
   int          retires = 0;
   int          retires_ahead = -1;
+  // cycles after the retire of the invocation ahead by which the stop is due
+  int          stop_lag = 0;
+  int          ahead_cycle = -1;
   int          errors = 0;
   int          case_errors = 0;
   string       case_name = "reset";
@@ -202,11 +207,18 @@ module merge_input_tb;
       // event of the marker's invocation, not a cycle after it.
       if (event_invocation) begin
         retires++;
-        if (retires == retires_ahead && !stopped)
+        if (retires == retires_ahead)
+          ahead_cycle = cycle;
+        if (retires == retires_ahead && stop_lag == 0 && !stopped)
           fail("not stopped at the retire of the invocation ahead of the mismatch");
         if (retires_ahead >= 0 && retires > retires_ahead)
           fail("the mismatched invocation retired");
       end
+
+      // a mismatched marker is checked as the head in the cycle after the
+      // triangle that carried it loads, where its retire would have been
+      if (stop_lag > 0 && retires == retires_ahead && cycle == ahead_cycle + stop_lag && !stopped)
+        fail($sformatf("not stopped %0d cycle after the retire of the invocation ahead of the mismatch", stop_lag));
 
       if (stopped && !stop_expected && !stop_seen) begin
         fail("the merge stopped");
@@ -242,7 +254,9 @@ module merge_input_tb;
         end else if (dut.slot_marker[s][head_slot] && dut.pop_marker[s]) begin
           refill = 1'b1;
           refill_slot = head_slot;
-          refill_entry = slice_entry[s];
+          refill_entry = slice_entry[s][500:0];
+        end else if (dut.u_selector.stop) begin
+          // the ready leaves out the tag check, and once the merge stops no buffer is read before a core reset
         end else if (!slice_entry[s][500]) begin
           fail($sformatf("slice %0d took a triangle into a full buffer", s));
         end else begin
@@ -279,18 +293,21 @@ module merge_input_tb;
     return entry;
   endfunction
 
-  function automatic void offer(int s, logic [500:0] entry, int delay = 1);
+  function automatic void offer(int s, logic [515:0] entry, int delay = 1);
     slice_queue[s].push_back('{cycle + delay, entry});
   endfunction
 
   // offers a triangle and, unless it is to be lost, expects it at both ports
   function automatic int send_triangle(int s, logic [13:0] tag, bit last, bit delivered = 1'b1, int delay = 1,
-                                      logic [2:0] flags = 3'b000);
-    logic [500:0] entry;
+                                      logic [2:0] flags = 3'b000, bit trailing = 1'b0,
+                                      logic [13:0] trailing_tag = '0);
+    logic [515:0] entry;
     int           id;
 
     id = next_id++;
     entry = triangle_entry(tag, id, last, flags);
+    entry[501] = trailing;
+    entry[515:502] = trailing_tag;
     offer(s, entry, delay);
     if (delivered) begin
       for (int port = 0; port < 2; port++)
@@ -352,6 +369,8 @@ module merge_input_tb;
     stop_seen = 1'b0;
     retires = 0;
     retires_ahead = -1;
+    stop_lag = 0;
+    ahead_cycle = -1;
     cycles(4);
     rst = 1'b0;
     cycles(3);
@@ -580,6 +599,228 @@ module merge_input_tb;
     finish_case();
   endtask
 
+  // every triangle from first to last reaches setup in the cycle after the one
+  // before it
+  function automatic void check_no_idle(int first, int last);
+    int idle;
+
+    for (int id = first + 1; id <= last; id++) begin
+      if (!setup_cycles.exists(id) || !setup_cycles.exists(id - 1)) begin
+        fail($sformatf("no setup cycle to time triangle %0d against the one before it", id));
+        break;
+      end
+      idle = setup_cycles[id] - setup_cycles[id - 1] - 1;
+      if (idle > 0)
+        fail($sformatf("triangle %0d reached setup after %0d idle cycles, none allowed", id, idle));
+    end
+  endfunction
+
+  // the triangles of an invocation in one strip, the last carrying the marker
+  // of an empty invocation when a trailing tag is given
+  function automatic void send_trailing_strip(int s, logic [13:0] tag, int triangles, bit trailing = 1'b0,
+                                              logic [13:0] trailing_tag = '0);
+    for (int index = 0; index < triangles; index++)
+      void'(send_triangle(s, tag, index + 1 == triangles, 1'b1, 1, {index % 2 == 1, index == 0, index == 0},
+                          trailing && index + 1 == triangles, trailing_tag));
+  endfunction
+
+  // The merge serves A on slice a while slice c's buffer fills with X, whose
+  // last triangle carries the marker of the empty invocation E, and D follows
+  // on c or on slice d. The turn of c starts with its buffer full, so its
+  // first bus cycle is lost, and still every triangle from A on must reach
+  // setup one a cycle.
+  task automatic trailing_switch(int c, int head, int triangles, bit same);
+    int          a;
+    int          d;
+    logic [13:0] tag_a;
+    logic [13:0] tag_x;
+    logic [13:0] tag_e;
+    logic [13:0] tag_d;
+    int          first_id;
+    int          a_last_id;
+    int          tokens;
+
+    start_case($sformatf("trailing_switch x%0d slice %0d head %0d %s", triangles, c, head,
+                         same ? "same slice" : "other slice"));
+    a = (c + 1) % 4;
+    d = same ? c : (c + 3) % 4;
+    if (head == 1)
+      prime(c);
+
+    tag_a = new_tag();
+    tag_x = new_tag();
+    tag_e = new_tag();
+    tag_d = new_tag();
+    first_id = next_id;
+    send_strip(a, tag_a, 12, 1'b1, 1'b1);
+    a_last_id = next_id - 1;
+    send_trailing_strip(c, tag_x, triangles, 1'b1, tag_e);
+    send_trailing_strip(d, tag_d, 4);
+
+    send_token(a, tag_a);
+    send_token(c, tag_x);
+    send_token(c, tag_e);
+    send_token(d, tag_d);
+    tokens = retires + 4;
+
+    wait_full(c);
+    if (setup_cycles.exists(a_last_id))
+      fail($sformatf("A was delivered before slice %0d's buffer filled", c));
+    wait_delivered();
+    cycles(4);
+    check_no_idle(first_id, next_id - 1);
+    if (retires != tokens)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, tokens));
+    finish_case();
+  endtask
+
+  // X on slice c carries the marker of the empty invocation E on its last
+  // triangle, and Y on another slice comes between them in token order. The
+  // marker waits in c's buffer through Y and is looked through when E's turn
+  // comes, on to D on c or on a third slice, with no idle cycle anywhere.
+  task automatic trailing_elsewhere(int c, int head, bit same);
+    int          y;
+    int          d;
+    logic [13:0] tag_x;
+    logic [13:0] tag_y;
+    logic [13:0] tag_e;
+    logic [13:0] tag_d;
+    int          first_id;
+    int          tokens;
+
+    start_case($sformatf("trailing_elsewhere slice %0d head %0d %s", c, head, same ? "same slice" : "other slice"));
+    y = (c + 1) % 4;
+    d = same ? c : (c + 3) % 4;
+    if (head == 1)
+      prime(c);
+    sinks_open = 1'b0;
+    cycles(2);
+
+    tag_x = new_tag();
+    tag_y = new_tag();
+    tag_e = new_tag();
+    tag_d = new_tag();
+    first_id = next_id;
+    send_trailing_strip(c, tag_x, 2, 1'b1, tag_e);
+    send_trailing_strip(y, tag_y, 5);
+    send_trailing_strip(d, tag_d, 4);
+
+    send_token(c, tag_x);
+    send_token(y, tag_y);
+    send_token(c, tag_e);
+    send_token(d, tag_d);
+    tokens = retires + 4;
+
+    cycles(16);
+    if (token_queue.size() > 0)
+      fail($sformatf("%0d tokens not taken with the sinks closed", token_queue.size()));
+    if (trailing[c] === 2'b00)
+      fail($sformatf("slice %0d's buffer does not keep X's trailing marker", c));
+
+    sinks_open = 1'b1;
+    wait_delivered();
+    cycles(4);
+    check_no_idle(first_id, next_id - 1);
+    if (retires != tokens)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, tokens));
+    if (dut.occupied[c] !== 2'b00)
+      fail($sformatf("slice %0d's buffer is not empty at the end", c));
+    finish_case();
+  endtask
+
+  // X's last triangle on slice c carries a marker whose tag is not E's. X is
+  // delivered and retires, and the merge stops when the marker is the head
+  // that E's token selects, so neither E nor D (on c or another slice)
+  // retires or delivers.
+  task automatic trailing_wrong(int c, int head, bit same);
+    int          d;
+    logic [13:0] tag_x;
+    logic [13:0] tag_e;
+    logic [13:0] tag_d;
+    int          id;
+
+    start_case($sformatf("trailing_wrong slice %0d head %0d %s", c, head, same ? "same slice" : "other slice"));
+    d = same ? c : (c + 1) % 4;
+    if (head == 1)
+      prime(c);
+
+    sinks_open = 1'b0;
+    tag_x = new_tag();
+    tag_e = new_tag();
+    tag_d = new_tag();
+    send_trailing_strip(c, tag_x, 2, 1'b1, tag_e ^ WRONG_TAG);
+    for (int index = 0; index < 2; index++) begin
+      id = send_triangle(d, tag_d, index == 1, 1'b0);
+      mismatched_ids[id] = 1'b1;
+    end
+    send_token(c, tag_x);
+    send_token(c, tag_e);
+    send_token(d, tag_d);
+    cycles(12);
+    if (trailing[c] === 2'b00)
+      fail($sformatf("slice %0d's buffer does not keep X's trailing marker", c));
+
+    stop_expected = 1'b1;
+    retires_ahead = retires + 1;
+    stop_lag = 1;
+    sinks_open = 1'b1;
+    cycles(30);
+    if (!stopped)
+      fail("the merge did not stop");
+    if (setup_valid || so_valid)
+      fail($sformatf("stopped with setup_valid %b and so_valid %b", setup_valid, so_valid));
+    if (expected[0].size() > 0 || expected[1].size() > 0)
+      fail("the invocation ahead of the mismatch was not delivered");
+    if (retires != retires_ahead)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, retires_ahead));
+    finish_case();
+  endtask
+
+  // X's last triangle on slice c carries E's marker with E's tag, and D's
+  // first triangle, on c or another slice, carries another tag than D's
+  // token. The marker is looked through, and the merge must stop with E's
+  // retire, as for a marker on its own.
+  task automatic behind_trailing_wrong(int c, int head, bit same);
+    int          d;
+    logic [13:0] tag_x;
+    logic [13:0] tag_e;
+    logic [13:0] tag_d;
+    int          id;
+
+    start_case($sformatf("behind_trailing_wrong slice %0d head %0d %s", c, head, same ? "same slice" : "other slice"));
+    d = same ? c : (c + 1) % 4;
+    if (head == 1)
+      prime(c);
+
+    sinks_open = 1'b0;
+    tag_x = new_tag();
+    tag_e = new_tag();
+    tag_d = new_tag();
+    send_trailing_strip(c, tag_x, 2, 1'b1, tag_e);
+    id = send_triangle(d, tag_d ^ WRONG_TAG, 1'b1, 1'b0);
+    mismatched_ids[id] = 1'b1;
+    send_token(c, tag_x);
+    send_token(c, tag_e);
+    send_token(d, tag_d);
+    cycles(12);
+    if (trailing[c] === 2'b00)
+      fail($sformatf("slice %0d's buffer does not keep X's trailing marker", c));
+
+    stop_expected = 1'b1;
+    retires_ahead = retires + 2;
+    sinks_open = 1'b1;
+    cycles(30);
+    if (!stopped)
+      fail("the merge did not stop");
+    if (setup_valid || so_valid)
+      fail($sformatf("stopped with setup_valid %b and so_valid %b", setup_valid, so_valid));
+    if (expected[0].size() > 0 || expected[1].size() > 0)
+      fail("the invocation ahead of the mismatch was not delivered");
+    if (retires != retires_ahead)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, retires_ahead));
+    finish_case();
+  endtask
+
   initial begin
     for (int s = 0; s < 4; s++) begin
       for (int head = 0; head < 2; head++) begin
@@ -600,6 +841,17 @@ module merge_input_tb;
       for (int slot = 0; slot < 2; slot++) begin
         behind_wrong(s, slot, 1'b0);
         behind_wrong(s, slot, 1'b1);
+      end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int head = 0; head < 2; head++) begin
+        for (int same = 1; same >= 0; same--) begin
+          trailing_switch(s, head, 3, same);
+          trailing_switch(s, head, 4, same);
+          trailing_elsewhere(s, head, same);
+          trailing_wrong(s, head, same);
+          behind_trailing_wrong(s, head, same);
+        end
       end
     end
 
