@@ -178,6 +178,53 @@ check-bad-merge-input:
 .PHONY: check-merge-input check-merge-input-hold-none-run check-merge-input-hold-joined-run \
 	check-merge-input-no-pop-run check-merge-input-behind-wrong-run check-bad-merge-input
 
+# the slice's triangle queue alone, at depths 4 and 2
+slice_queue_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/gsoa_clock_gate.sv
+slice_queue_files_rtl = $(slice_queue_files) rtl/gsoa_slice_queue.sv
+slice_queue_files_no-fold = $(slice_queue_files) tests/cases/checks_bad/slice_queue_no_fold.sv
+slice_queue_files_no-trailing = $(slice_queue_files) tests/cases/checks_bad/slice_queue_no_trailing.sv
+
+# files, log name
+define slice_queue_check
+	@mkdir -p $(CHECKS_DIR)/slice_queue
+	$(POPPY) sim --threads $(CHECK_THREADS) --top slice_queue_tb $(1) tests/slice_queue_tb.sv \
+		> $(CHECKS_DIR)/slice_queue/$(2).log 2>&1; status=$$?; \
+		grep '^CASE\|^ERROR\|^NOTE\|^SLICE QUEUE' $(CHECKS_DIR)/slice_queue/$(2).log; \
+		grep -q '^SLICE QUEUE PASS' $(CHECKS_DIR)/slice_queue/$(2).log && [ $$status -eq 0 ] \
+		|| { tail -n 5 $(CHECKS_DIR)/slice_queue/$(2).log; echo "FAIL slice_queue: exit $$status"; exit 1; }
+endef
+
+check-slice-queue:
+	$(call slice_queue_check,$(slice_queue_files_rtl),rtl)
+
+check-slice-queue-no-fold-run check-slice-queue-no-trailing-run: check-slice-queue-%-run:
+	$(call slice_queue_check,$(slice_queue_files_$*),$*)
+
+# the failure that each faulty copy must give, and a case that it must still pass
+slice_queue_reason_no-fold = ^ERROR close_three depth 4: entries left as 'T1 T2 T3 M1', expected 'T1 T2 T3L'
+slice_queue_passes_no-fold = ^CASE close_leaving depth 4: pass
+slice_queue_reason_no-trailing = ^ERROR trailing_empty depth 4: entries left as 'T1L M2 T2 T3L M4', expected 'T1L+2 T2 T3L+4'
+slice_queue_passes_no-trailing = ^CASE close_three depth 4: pass
+
+define slice_queue_bad
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-slice-queue-$(1)-run > $(CHECKS_DIR)/bad/slice_queue_$(1).log 2>&1; then \
+		cat $(CHECKS_DIR)/bad/slice_queue_$(1).log; echo "the slice queue bench passed the faulty copy $(1)"; exit 1; fi
+	@grep -m 3 '^ERROR\|^SLICE QUEUE FAIL' $(CHECKS_DIR)/bad/slice_queue_$(1).log
+	@grep -q "$(slice_queue_reason_$(1))" $(CHECKS_DIR)/bad/slice_queue_$(1).log \
+		|| { echo "the slice queue bench failed the faulty copy $(1) for another reason"; exit 1; }
+	@grep -q "$(slice_queue_passes_$(1))" $(CHECKS_DIR)/bad/slice_queue_$(1).log \
+		|| { echo "the slice queue bench failed the faulty copy $(1) in a case that its fault does not touch"; exit 1; }
+endef
+
+# the check must refuse a queue that queues every marker, and one that folds a close marker but never takes a
+# trailing marker
+check-bad-slice-queue:
+	@mkdir -p $(CHECKS_DIR)/bad
+	$(call slice_queue_bad,no-fold)
+	$(call slice_queue_bad,no-trailing)
+
+.PHONY: check-slice-queue check-slice-queue-no-fold-run check-slice-queue-no-trailing-run check-bad-slice-queue
+
 # flat timing across the hierarchy, on the netlists and parasitics that sign-off wrote for each level
 # (an ECO revision names its own sign-off runs of the levels that it changes)
 FLAT_SIGNOFF_DIR ?= build/signoff
