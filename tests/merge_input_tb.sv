@@ -227,6 +227,16 @@ module merge_input_tb;
     end
   end
 
+  // cycles with a port not ready
+  // A timing check leaves these out of the idle cycles at setup, since the
+  // base load rule stalls the whole merge for them.
+  bit ports_held[int];
+
+  always @(posedge clk) begin
+    if (checking && !(setup_ready && so_ready))
+      ports_held[cycle] = 1'b1;
+  end
+
   // no transfer into a full buffer
   // A full buffer takes a marker that joins the triangle in the slot written
   // last, which must not keep a marker already, or any entry while its head
@@ -821,6 +831,100 @@ module merge_input_tb;
     finish_case();
   endtask
 
+  // A on slice a ends in a triangle that keeps A's closing marker. Slice c's
+  // buffer holds the marker of the empty invocation E at its head and X's only
+  // triangle T behind it. The sinks drop their readies in the cycle in which
+  // A's marker is looked through to c, and in that same cycle X's closing
+  // marker joins T from c's bus. Y's first triangle on c must be taken in the
+  // next cycle, since E's marker is popped then, so that it follows T at
+  // setup without a gap.
+  task automatic join_at_switch(int c, int head);
+    int          a;
+    logic [13:0] tag_a;
+    logic [13:0] tag_e;
+    logic [13:0] tag_x;
+    logic [13:0] tag_y;
+    int          first_id;
+    int          x_id;
+    int          y_first_id;
+    int          last_id;
+    int          tokens;
+    int          held;
+    int          idle;
+    int          allowed;
+
+    start_case($sformatf("join_at_switch slice %0d head %0d", c, head));
+    a = (c + 1) % 4;
+    if (head == 1)
+      prime(c);
+    sinks_open = 1'b0;
+    cycles(2);
+
+    tag_a = new_tag();
+    tag_e = new_tag();
+    tag_x = new_tag();
+    tag_y = new_tag();
+    first_id = next_id;
+    send_strip(a, tag_a, 4, 1'b1, 1'b0);
+    offer(a, marker_entry(tag_a));
+    offer(c, marker_entry(tag_e));
+    x_id = next_id;
+    send_strip(c, tag_x, 3, 1'b1, 1'b0);
+
+    send_token(a, tag_a);
+    send_token(c, tag_e);
+    send_token(c, tag_x);
+    send_token(c, tag_y);
+    tokens = retires + 4;
+
+    cycles(16);
+    if (token_queue.size() > 0)
+      fail($sformatf("%0d tokens not taken with the sinks closed", token_queue.size()));
+    if (dut.occupied[a] !== 2'b11 || trailing[a] === 2'b00)
+      fail($sformatf("slice %0d's buffer does not hold A's last triangle with its closing marker", a));
+    if (dut.occupied[c] !== 2'b11 || dut.slot_marker[c][dut.read_pointer[c]] !== 1'b1
+        || dut.slot_marker[c][!dut.read_pointer[c]] !== 1'b0 || trailing[c] !== 2'b00)
+      fail($sformatf("slice %0d's buffer does not hold E's marker ahead of an open T", c));
+
+    // A's two triangles load in the first two cycles with the sinks open, and
+    // X's closing marker is first offered in the second, so that it is taken
+    // in the third, the one cycle with the readies low
+    sinks_open = 1'b1;
+    offer(c, marker_entry(tag_x), 2);
+    y_first_id = next_id;
+    send_strip(c, tag_y, 5, 1'b1, 1'b1);
+    last_id = next_id - 1;
+    cycles(2);
+    sinks_open = 1'b0;
+    cycles(1);
+    if (dut.pop_marker[a] !== 1'b1 || setup_ready !== 1'b0
+        || !(slice_valid[c] && slice_ready[c] && slice_entry[c][500]))
+      fail($sformatf("A's marker is not looked through to slice %0d with the readies low as X's marker joins T", c));
+    sinks_open = 1'b1;
+
+    wait_delivered();
+    cycles(4);
+
+    // the second marker at the switch from A to X may cost a cycle
+    for (int id = first_id + 1; id <= last_id; id++) begin
+      if (!setup_cycles.exists(id) || !setup_cycles.exists(id - 1)) begin
+        fail($sformatf("no setup cycle to time triangle %0d against the one before it", id));
+        break;
+      end
+      held = 0;
+      for (int k = setup_cycles[id - 1] + 1; k < setup_cycles[id]; k++)
+        held += ports_held.exists(k);
+      idle = setup_cycles[id] - setup_cycles[id - 1] - 1 - held;
+      allowed = id == x_id ? 1 : 0;
+      if (idle > allowed)
+        fail($sformatf("triangle %0d reached setup after %0d idle cycles with the ports ready, %0d allowed (Y's first is %0d)",
+                       id, idle, allowed, y_first_id));
+    end
+    if (retires != tokens)
+      fail($sformatf("%0d invocations retired, expected %0d", retires, tokens));
+    finish_case();
+  endtask
+
   initial begin
     for (int s = 0; s < 4; s++) begin
       for (int head = 0; head < 2; head++) begin
@@ -853,6 +957,10 @@ module merge_input_tb;
           behind_trailing_wrong(s, head, same);
         end
       end
+    end
+    for (int s = 0; s < 4; s++) begin
+      for (int head = 0; head < 2; head++)
+        join_at_switch(s, head);
     end
 
     if (errors == 0) begin
