@@ -131,6 +131,8 @@ merge_input_files_rtl = $(merge_input_files)
 merge_input_files_hold-none = $(filter-out rtl/gsoa_merge_input.sv,$(merge_input_files)) tests/cases/checks_bad/merge_input_hold_none.sv
 merge_input_files_hold-joined = $(filter-out rtl/gsoa_merge_input.sv,$(merge_input_files)) tests/cases/checks_bad/merge_input_hold_joined.sv
 merge_input_files_no-pop = $(filter-out rtl/gsoa_merge_input.sv,$(merge_input_files)) tests/cases/checks_bad/merge_input_no_pop.sv
+merge_input_files_no-pop-joined = $(filter-out rtl/gsoa_merge_input.sv,$(merge_input_files)) \
+	tests/cases/checks_bad/merge_input_no_pop_joined.sv
 merge_input_files_behind-wrong = $(filter-out rtl/gsoa_merge_selector.sv,$(merge_input_files)) \
 	tests/cases/checks_bad/merge_selector_behind_wrong.sv
 
@@ -148,13 +150,14 @@ check-merge-input:
 	$(call merge_input_check,$(merge_input_files_rtl),rtl)
 
 check-merge-input-hold-none-run check-merge-input-hold-joined-run check-merge-input-no-pop-run \
-check-merge-input-behind-wrong-run: check-merge-input-%-run:
+check-merge-input-no-pop-joined-run check-merge-input-behind-wrong-run: check-merge-input-%-run:
 	$(call merge_input_check,$(merge_input_files_$*),$*)
 
 # the failure that each mutant must give
 merge_input_reason_hold-none = ^ERROR idle_full slice 3 head [01]: slice 3 took a triangle into a full buffer
 merge_input_reason_hold-joined = ^ERROR join_full slice 1 head [01]: slice 1 took a triangle into a full buffer
 merge_input_reason_no-pop = ^ERROR marker_switch [a-z ]* slice [0-3] head [01] same slice: triangle [0-9]* reached setup after [0-9]* idle cycles
+merge_input_reason_no-pop-joined = ^ERROR join_at_switch slice [0-3] head [01]: triangle [0-9]* reached setup after 1 idle cycles with the ports ready, 0 allowed
 merge_input_reason_behind-wrong = ^ERROR behind_wrong slice 3 slot 0 [a-z ]*: not stopped at the retire of the invocation ahead
 
 define merge_input_bad
@@ -167,16 +170,19 @@ endef
 
 # the check must refuse a full buffer that raises its ready on an idle bus (slice 3) or after a join (slice 1),
 # a buffer that leaves a gap after the next invocation's first triangle because it never counts on its head
-# marker's pop, and a tag check behind a marker that misses slice 3's slot 0
+# marker's pop, one that forgets that pop only when a marker joins its tail, and a tag check behind a marker
+# that misses slice 3's slot 0
 check-bad-merge-input:
 	@mkdir -p $(CHECKS_DIR)/bad
 	$(call merge_input_bad,hold-none)
 	$(call merge_input_bad,hold-joined)
 	$(call merge_input_bad,no-pop)
+	$(call merge_input_bad,no-pop-joined)
 	$(call merge_input_bad,behind-wrong)
 
 .PHONY: check-merge-input check-merge-input-hold-none-run check-merge-input-hold-joined-run \
-	check-merge-input-no-pop-run check-merge-input-behind-wrong-run check-bad-merge-input
+	check-merge-input-no-pop-run check-merge-input-no-pop-joined-run check-merge-input-behind-wrong-run \
+	check-bad-merge-input
 
 # the slice's triangle queue alone, at depths 4 and 2
 slice_queue_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v rtl/gsoa_clock_gate.sv
