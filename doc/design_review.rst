@@ -200,8 +200,8 @@ Two later changes were reviewed in one round from the requirements, the plan and
    * - N1
      - On one slice, invocations A, B and C each end one triangle with a one-vertex strip, so each is a triangle and a marker on the bus, and D is a strip of eight vertices. All wait while another cluster's invocation holds the merge. At the switch the buffer holds A's and B's triangles with their markers. A's triangle loads and turns into its marker, B's triangle loads as that marker pops and C's triangle enters its slot, and C's triangle loads as B's marker pops while C's marker joins it. C's marker then pops with nothing behind it, because D's first triangle enters only in that cycle. Setup took A, B and C at edges 874, 875 and 876 and D's first triangle at 878. Every switch has one marker, so the interface specification (section Order tokens and primitive order) allows no idle cycle. With four such invocations there are two, and one more for each further one. The case of M4 itself now passes.
      - medium
-     - Open. A marker on the bus costs a cycle of the slice bus, and the buffer holds only two markers with their triangles, so a run of short invocations on one slice cannot keep one triangle a cycle. A fix needs either room for a third marker or a marker carried in the entry ahead of it, or an exception in the interface specification that counts the markers of one slice beyond the two that the buffer holds.
-     - No testbench case. The merge pipeline model holds three invocations on two slices, too few for the case.
+     - Fixed by the marker folds (section below): a marker whose triangle is still in the slice's triangle queue travels with that triangle and takes no cycle of the bus.
+     - The review of the marker folds ran the case with three and with five such invocations, and setup took every triangle one a cycle. The merge's directed testbench (``trailing_switch``) and the testbench run ``strips`` cover the bus cycle that this needs.
    * - N2
      - ``clk`` stops, ``hresetn`` is held low across three ``hclk`` edges, and a write to ``CONTROL`` has its address phase at the first edge after the release. The fabric half raises the request at the seventh edge at which ``hresetn`` is high. The core half's synchronizer was cleared by the fall and releases only on ``clk`` edges. When ``clk`` runs again, ``fabric_reset`` is high at the second edge, where the request is seen, so the start at the third edge is refused and ``armed`` falls while the request stays high. ``fabric_reset`` falls a cycle later, but the request is never seen low, so the access never starts and is never acknowledged, and ``ahb_hreadyout`` stayed low for 200 ``hclk`` cycles until the run ended. The integration notes say that such an access stays in its data phase until ``clk`` runs, and the interface specification that no access is lost. The bridge before the change executed it when ``clk`` ran. The same happens whenever the request of an access taken after the release is already high when the core half's synchronizer still holds the fall.
      - high
@@ -212,3 +212,43 @@ Two later changes were reviewed in one round from the requirements, the plan and
      - low
      - None in the design: judging ``hresetn`` at a later ``clk`` edge would start every access a cycle later. The interface specification (section Resets) states the window, about 0.15 ns before the first ``clk`` edge after the request rises, in which either outcome can occur.
      - Not covered. The case rests on gate delays and was not simulated.
+
+Review of the marker folds
+--------------------------
+
+The triangle queue of each slice now folds a marker into the newest triangle that it holds: a closing marker becomes that triangle's last bit, and the marker of an invocation with no triangle travels with the last triangle of the invocation before it, on two new fields of the partition bus. The merge's input buffer takes such a triangle as one that already keeps a trailing marker. The change was reviewed in one round from the requirements, the plan and the changed units, by reading them and by cases run in the simulator, all written for this review and not among the testbench's runs: random switch sequences over twelve seeds at triangle queue depths 2, 3 and 4 (about 12,000 switches checked against the rule of the interface specification), the directed cases of finding N1 and its variants, short and empty invocations under random readies, 64 core resets in mid-traffic, and wrong tags on trailing markers and on the entries behind them. No triangle or marker was lost, duplicated or reordered, no marker travelled with the wrong triangle or tag, and no tag check was skipped or late. A trial synthesis of the slice (not placed) gave +19.6 ps of setup slack on ``tri_ready``, against +57.8 ps before the change, because the ready now also reaches the trailing tag's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - Tokens name, in order, a strip of 30 vertices on cluster 0, an empty invocation on cluster 1, a strip of three vertices on cluster 2, a strip of three vertices and an empty invocation on cluster 3, and a strip of eight vertices on cluster 0. Cluster 1's marker is looked through as cluster 2's only triangle loads, so two tokens retire in one cycle. In the next cycle cluster 3's triangle loads and retires one token, and the registers, which take one token a cycle, are still one short. Cluster 3's marker then costs a cycle, and setup sees an idle cycle that the interface specification allowed only for a marker met in the cycle right after the double retire. The same was so before the change.
+     - medium
+     - The interface specification (section Order tokens and primitive order) now states that after two tokens retire in one cycle, the registers hold one token fewer until a cycle in which no token retires, and each marker met before that cycle costs a cycle. Taking two tokens a cycle into the registers would change the token path from the macro, which the review did not ask for.
+     - The testbench run ``strips`` (its double retire cases) checks the cycle right after a double retire. The longer chain has no testbench case.
+   * - P2
+     - An invocation on cluster 1 ends in a two-vertex strip whose last record arrives late, so its closing marker is formed six cycles after its last triangle loaded, while the next invocation's first triangle on cluster 2 was formed long before. Setup sees seven idle cycles, against a rule in the interface specification that asked only for the next triangle to be formed in time.
+     - low
+     - The interface specification (section Latency and throughput) now asks that the markers between the two triangles were formed in time as well. No design can deliver a switch before the record that closes an invocation has arrived.
+     - The random switch sequences of this review, about 12,000 switches with the corrected rule.
+   * - P3
+     - The interface specification and finding N1 still described the idle cycles of N1 as an open limit, which the change removes.
+     - low
+     - Both are corrected.
+     - The testbench run ``strips``.
+   * - P4
+     - The specification's outline and pin figures still counted buses of 503 wires.
+     - low
+     - They now give the 518-wire buses: 1,036 pins on the merge's west edge, which need 47.1 um, a merge core of 47.52 um height, and the outlines of the run ``release-1.4``.
+     - The floorplan check at every level.
+   * - P5
+     - With the trailing fold removed from the triangle queue, every run of the whole block's testbench still passes, although a strip of five vertices, an empty invocation and a strip of eight vertices on one slice, all waiting, then give an idle cycle at setup.
+     - low
+     - The whole block's testbench is the specification's own and is not changed here. The slice queue testbench and the merge's directed testbench cover the fold.
+     - ``make check-slice-queue`` (faulty copy ``slice_queue_no_trailing``) and the merge's directed testbench (``trailing_switch``).

@@ -172,7 +172,7 @@ An invocation whose last record is lost stays open in its slice until the cluste
 
 When the invocation that a token names is reached, its order tag is compared with the tag of that invocation in the slice. If the two differ, ``ERROR.tag`` and ``STATUS.stopped`` are set, and no further triangle is delivered until a core reset. The token whose tag differs is not retired and is not counted in ``INVOCATIONS``. Triangles that were already offered at that time are still delivered. Continuing would deliver every later invocation of that cluster one token out of order.
 
-The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle, whether the next invocation is on the marker's slice or on another. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle. A marker also takes a cycle on its slice's bus to the merge, whose buffer holds two entries, so on one slice a third invocation in a row that closes with a marker behind a single triangle puts one idle cycle at setup before the next invocation's first triangle, and each further one puts one more. This limit is open. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle: a marker met in the next cycle costs one cycle, because only one token has been taken in since.
+The switch from one invocation to the next costs no cycle: the first triangle of the next token's invocation can be offered in the cycle after the last triangle of the current one is loaded into the output stage. Between those two triangles the merge may meet markers: one that closes the current invocation after its last triangle (when its last strip is shorter than three vertices), and one for each invocation with no triangle. The merge holds the current token and the next one in registers, and takes at most one new token into them per cycle. A marker at the head of the current slice's buffer is looked through in the same cycle when the token that follows it is already in the registers. Otherwise the switch waits one cycle for that token. So the first marker at a switch costs no cycle, and each further marker at the same switch costs one cycle, whether the next invocation is on the marker's slice or on another. A slice folds a marker into the triangle ahead of it while that triangle is still in the slice. A closing marker then becomes that triangle's last bit and is not met at all, and the marker of an invocation with no triangle travels with the last triangle of the invocation before it and is met as the first marker at the switch. For example, an invocation that ends in a one-vertex strip, followed by one empty invocation, puts one idle cycle at setup before the next invocation's first triangle when its last triangle left the slice before the closing marker was formed, and none when the slice folded the closing marker. The same holds when a marker is looked through and the entry behind it is the last of its invocation, so that two tokens retire in one cycle. The registers then hold one token fewer until a cycle in which no token retires, because they take in one token a cycle, and each marker met before that cycle costs one cycle.
 
 Triangle
 --------
@@ -223,7 +223,7 @@ Latency and throughput
 
 Without contention (the invocation's token already waiting, queues empty, both readies high), a triangle is offered at setup 6 cycles after the transfer of its last vertex at the emit port, and at most 10. With long strips on all four clusters and both readies high, setup receives one triangle in every core cycle.
 
-A slice reads at most one record a cycle and forms a triangle from the third vertex of each strip on. The first two vertices of a strip, a strip shorter than three vertices, and a marker that closes an invocation with no vertex left to read therefore take cycles in which it forms none. Apart from the markers counted under Order tokens and primitive order, a switch to the next invocation costs no cycle when that invocation's first triangle was formed before the cycle in which the current invocation's last triangle is loaded, and at least one cycle otherwise.
+A slice reads at most one record a cycle and forms a triangle from the third vertex of each strip on. The first two vertices of a strip, a strip shorter than three vertices, and a marker that closes an invocation with no vertex left to read therefore take cycles in which it forms none. Apart from the markers counted under Order tokens and primitive order, a switch to the next invocation costs no cycle when that invocation's first triangle, and every marker between the two, were formed before the cycle in which the current invocation's last triangle is loaded, and at least one cycle otherwise.
 
 Registers
 ---------

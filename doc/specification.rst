@@ -50,11 +50,19 @@ Each slice drives one bus to the merge. An entry carries a triangle without its 
    * - ``tri_marker``
      - 1
      - The entry carries no triangle
+   * - ``tri_trailing``
+     - 1
+     - The triangle also carries the marker of the invocation that follows it
+   * - ``tri_trailing_tag``
+     - 14
+     - Full order tag of that invocation
    * - ``tri_valid``, ``tri_ready``
      - 2
      - Handshake
 
-A bus therefore has 503 wires. A marker closes an invocation whose last triangle has already left the slice, or that formed no triangle at all (an empty invocation, a strip shorter than three vertices, or vertices that were all dropped). The merge consumes a marker without output.
+A bus therefore has 518 wires. A marker closes an invocation after its last triangle, or one that formed no triangle at all (an empty invocation, a strip shorter than three vertices, or vertices that were all dropped). The merge consumes a marker without output.
+
+A marker costs a cycle of the bus, so the triangle queue folds it into the triangle queued before it where it can. When a marker is written and the newest entry that stays in the queue is a triangle with its last bit clear, the marker closes that triangle's invocation, and the triangle takes the last bit instead. When that triangle has its last bit set and carries no trailing marker yet, the marker is that of an invocation with no triangle, and the triangle takes it as its trailing marker with its tag. In every other case (an empty queue, a newest entry that is a marker or already carries one, or a triangle that leaves in the same cycle) the marker is queued. The head's last and trailing bits can therefore rise while the merge holds it off, and the merge reads them only in the cycle in which it takes the entry.
 
 Units
 -----
@@ -146,7 +154,7 @@ Every port of a partition is driven by a register or ends in one, with one excep
 
 A ready that is a flop output reaches the sender one cycle after the state that it reflects. The receiver must then still take the item that was sent while the ready was high, so each receiving buffer has two entries. One entry holds the item waiting for its consumer, and the other takes the item already in flight. At full rate the buffer holds one entry and the ready stays high. This covers the round trip between partitions, because both directions of the partition bus run register to register within one cycle. The same argument applies to the emit intake and to the top's token intake.
 
-A slice's queue pops on ``tri_valid`` and ``tri_ready``, where ``tri_ready`` is the merge input buffer's registered ready. It is high while the buffer will have a free slot, and also while a marker waits at the slice's head that can join the last triangle in the buffer (see Output stage).
+A slice's queue pops on ``tri_valid`` and ``tri_ready``, where ``tri_ready`` is the merge input buffer's registered ready. It is high while the buffer will have a free slot, while a marker waits at the slice's head that can join the last triangle in the buffer, and while the buffer's head will be a marker that the current token pops (see Output stage).
 
 Ring read
 ~~~~~~~~~
@@ -160,7 +168,9 @@ The setup and stream-out registers have separate load enables. In the base revis
 
 When the loaded entry is its invocation's last, the current slice register takes the next token's cluster, so the next candidate comes from that slice's input buffer. A marker never takes a load slot. When the selected buffer's head is a marker, it is popped and the candidate of the same cycle comes from the slice that the following token names. This is why two tokens are kept in flops. One marker is looked through per cycle. A second marker at the same switch (an invocation that ends in a strip too short for a triangle, followed by an empty one) costs one idle cycle at setup, which meets the specification's rule that the merge switches to the next invocation's slice in the cycle after the last triangle, and keeps the selector a single look-ahead deep.
 
-A marker that arrives behind a triangle in a slice's input buffer takes no slot of its own. It is kept with that triangle's slot, and when the triangle loads, the slot turns into the marker instead of being freed. The other slot is then free for the entry that follows the marker, so the first marker at a switch costs no cycle also when the next invocation is on the same slice, whose first triangle must otherwise wait for the slot that the marker holds. A full buffer raises its ready for a marker that waits at the slice's head and can join the last triangle in the buffer, because the slice holds its head until it is taken and that triangle stays in the buffer while the buffer stays full. A marker behind a marker, or behind a triangle that already keeps one, takes a slot.
+A marker that arrives behind a triangle in a slice's input buffer takes no slot of its own. It is kept with that triangle's slot, and when the triangle loads, the slot turns into the marker instead of being freed. The other slot is then free for the entry that follows the marker, so the first marker at a switch costs no cycle also when the next invocation is on the same slice, whose first triangle must otherwise wait for the slot that the marker holds. A full buffer raises its ready for a marker that waits at the slice's head and can join the last triangle in the buffer, because the slice holds its head until it is taken and that triangle stays in the buffer while the buffer stays full. A marker behind a marker, or behind a triangle that already keeps one, takes a slot. A triangle that arrives with a trailing marker takes its slot as one that already keeps that marker, with the marker's tag from ``tri_trailing_tag``. A full buffer is also ready when its head will be a marker and the current token will name its slice, because that marker is popped in the next cycle whatever the readies do, and the entry taken goes into its slot. This ready leaves out the tag check to keep its timing. When the marker's tag differs from the token's, the merge stops instead and the entry taken overwrites a slot, which does no harm, since no buffer is read again before a core reset.
+
+When the current slice's buffer was full as the slice's turn came, its registered ready was low in the first cycle of the turn, since it could not know that its head would load, so that cycle of the bus is lost. A marker sent on its own in that turn would then cost the cycle in which the next invocation's first triangle should have entered. The folds in the triangle queue keep the first marker after a triangle off the bus. A marker is sent on its own only when the triangle ahead of it had already left the slice as the marker was formed. The marker then joins that triangle while it waits in the buffer, or it was formed too late for the switch to be free (interface specification, section Latency and throughput).
 
 Every merge input ends in a register. The free slot of each input buffer takes the partition bus in every cycle and the bus valid only marks it occupied, and a token waits one cycle in an arrival register before it is written into the macro or the token flops. Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
 
@@ -440,9 +450,11 @@ Partitions and floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,006 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 45.7 um, so the merge's core is at least 45.9 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The floorplan scripts take the counted cell areas as settings, so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The slice's (1,539.4 um2) is the area counted at RTL freeze. The merge's input buffers grew by about 125 um2 after it, in the repairs of the marker handling, so the merge's outline is sized from the area that the netlist of release 1.3 counts (2,530.9 um2), and the slices, whose width follows it, are reshaped with it.
+The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,036 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 47.1 um, so the merge's core is at least 47.52 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The floorplan scripts take the counted cell areas as settings, so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The slice's (1,539.4 um2) is the area counted at RTL freeze. The merge's input buffers grew by about 125 um2 after it, in the repairs of the marker handling, so the merge's outline is sized from the area that the netlist of release 1.3 counts (2,530.9 um2), and the slices, whose width follows it, are reshaped with it.
 
-A wider merge does not work. At 135 um its core would be about 42 um tall, too short for the 1,006 pins of its west edge. With the control pins also on the west edge, the merge has to be taller still, so the slices and the die grow past their goals. The control pins therefore stand on the merge's north edge, west of the stream-out pins.
+A wider merge does not work. At 135 um its core would be about 42 um tall, too short for the 1,036 pins of its west edge. With the control pins also on the west edge, the merge has to be taller still, so the slices and the die grow past their goals. The control pins therefore stand on the merge's north edge, west of the stream-out pins.
+
+The outlines that the floorplan scripts derive in run ``release-1.4`` are these.
 
 .. list-table::
    :header-rows: 1
@@ -453,16 +465,16 @@ A wider merge does not work. At 135 um its core would be about 42 um tall, too s
      - Area (um2)
      - Goal (um2)
    * - ``gsoa_slice``
-     - 57.402 x 82.620
-     - 4,743
+     - 58.212 x 81.540
+     - 4,746.6
      - at most 5,000
    * - ``gsoa_merge``
-     - 124.848 x 46.980
-     - 5,865
+     - 126.468 x 48.600
+     - 6,146.3
      - at most 6,200
    * - ``gsoa``
-     - 319.680 x 159.840
-     - 51,098
+     - 320.760 x 160.380
+     - 51,443
      - at most 54,000
 
 Placement
@@ -470,11 +482,11 @@ Placement
 
 The slices stand in cluster order along the south edge, each under its own emit pins. The merge spans slices 2 and 3, with its east edge about 10 um from the die's. Slices 2 and 3 enter the merge straight up through its south edge. Slices 0 and 1 reach its west edge through the corridor above them, which also holds the token intake, the bridge, the registers and the counters. The channels between partitions are 10 um wide and never wider than 12 um.
 
-No bus runs along a channel. A 12 um channel holds 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch), 437 in all, which is fewer than the 503 wires of one bus.
+No bus runs along a channel. A 12 um channel holds 250 horizontal tracks on M4 (48 nm pitch) and 187 on M6 (64 nm pitch), 437 in all, which is fewer than the 518 wires of one bus.
 
 In a slice the intake sits at the south edge under the emit pins, the converter in the middle, and the queue along the north edge under the bus pins. The triangle ready and valid stand in the middle of the north edge, because the ready enables the queue's clock gates along its whole length in the cycle it arrives. In the merge the input buffers lie along the south and west edges next to their slices, and the output stage lies west of the token macro, under the stream-out pins and near the east edge (setup).
 
-The token macro takes 35.8 of the merge's 45.9 um of core height, so every wire that crosses its column passes over the macro on M6, the only horizontal layer that the macro leaves free, or through the 11 um of rows below it. The column holds about 1,100 horizontal tracks. The merge selects the four slices' data in one level of gates, which the placer puts next to the input buffers in the west half, so a macro west of the output stage is crossed both by the selected triangle and by slice 3's bus, about 1,070 nets. The macro therefore stands 5 um from the east edge, east of the output stage and of the stream-out pins, where only the setup outputs and the east end of slice 3's bus cross it, 577 nets. The rows below it carry a soft placement blockage, so that they stay free for the crossing wires. ``setup_ready`` and ``setup_valid`` stand at the south end of the east edge, below the macro, so that the ready reaches the output stage's enables without crossing over it. The run record of the outline gives the global routes of both positions.
+The token macro takes 35.8 of the merge's 47.5 um of core height, so every wire that crosses its column passes over the macro on M6, the only horizontal layer that the macro leaves free, or through the 11 um of rows below it. The column holds about 1,100 horizontal tracks. The merge selects the four slices' data in one level of gates, which the placer puts next to the input buffers in the west half, so a macro west of the output stage is crossed both by the selected triangle and by slice 3's bus, about 1,070 nets. The macro therefore stands 5 um from the east edge, east of the output stage and of the stream-out pins, where only the setup outputs and the east end of slice 3's bus cross it, 577 nets. The rows below it carry a soft placement blockage, so that they stay free for the crossing wires. ``setup_ready`` and ``setup_valid`` stand at the south end of the east edge, below the macro, so that the ready reaches the output stage's enables without crossing over it. The run record of the outline gives the global routes of both positions.
 
 Pins
 ~~~~
@@ -489,17 +501,17 @@ No partition edge carries more than about 12 pins per um on one layer. Each edge
      - Pins
      - Shortest edge at 12 pins per um on each of two layers
    * - Slice north (partition bus, controls and scan)
-     - 523
-     - 22 um
+     - 538
+     - 23 um
    * - Slice south (emit port)
      - 194
      - 8 um
    * - Merge west (buses of slices 0 and 1)
-     - 1,006
-     - 42 um, and 45.7 um at the 11.5 and 10.5 pins per um that M4 and M6 take between the straps
+     - 1,036
+     - 44 um, and 47.1 um at the 11.5 and 10.5 pins per um that M4 and M6 take between the straps
    * - Merge south (buses of slices 2 and 3)
-     - 1,006
-     - 42 um, which the span over two slices exceeds
+     - 1,036
+     - 44 um, which the span over two slices exceeds
    * - Merge east (setup)
      - 498
      - 21 um
