@@ -12,18 +12,14 @@ gds = "build/eco/eco_a/pnr/gsoa_merge/final.gds"
 start = "build/pnr/gsoa_merge/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # except list: written by scripts/frozen_except.py from the revision's layout log, do not edit
-except = ["_11676_", "_11890_", "rebuffer4551", "rebuffer7022", "rebuffer7023", "rebuffer869", "remap7006",
-  "remap7008", "_11889_", "_12351_", "_13593_", "_14821_", "_15097_", "_15107_", "_15398_", "_15415_", "_16085_",
-  "input3258", "rebuffer1145", "rebuffer1172", "rebuffer1222", "rebuffer229", "rebuffer238", "rebuffer250",
-  "rebuffer286", "rebuffer293", "rebuffer296", "rebuffer299", "rebuffer300", "rebuffer312", "rebuffer324",
-  "rebuffer330", "rebuffer353", "rebuffer362", "rebuffer365", "rebuffer369", "rebuffer382", "rebuffer391",
-  "rebuffer396", "rebuffer418", "rebuffer419", "rebuffer432", "rebuffer4572", "rebuffer4581", "rebuffer4592",
-  "rebuffer4594", "rebuffer4596", "rebuffer4599", "rebuffer4676", "rebuffer4685", "rebuffer474", "rebuffer476",
-  "rebuffer4848", "rebuffer485", "rebuffer4858", "rebuffer4859", "rebuffer4863", "rebuffer4867", "rebuffer4987",
-  "rebuffer4988", "rebuffer4992", "rebuffer4996", "rebuffer540", "rebuffer7025", "rebuffer7028", "rebuffer7033",
-  "rebuffer7034", "rebuffer7037", "rebuffer865", "rebuffer883", "rebuffer958", "rebuffer968", "rebuffer979",
-  "rebuffer983", "remap4661", "remap5023", "remap7005"]
-# replaced in place: 8; moved by the repair to stay legal: 69
+except = ["_11369_", "_11830_", "_12064_", "_12173_", "rebuffer4537", "rebuffer4902", "rebuffer5020", "remap4661",
+  "remap5596", "remap5597", "remap5621", "remap5622", "remap5623", "remap5624", "remap7420", "remap7854",
+  "remap7859", "remap7860", "remap7865", "remap7866", "_11932_", "_16017_", "input1262", "input3316", "rebuffer1132",
+  "rebuffer1142", "rebuffer1144", "rebuffer1167", "rebuffer148", "rebuffer4558", "rebuffer5037", "rebuffer5544",
+  "rebuffer5545", "rebuffer5568", "rebuffer7636", "rebuffer7641", "rebuffer7644", "rebuffer7646", "rebuffer7654",
+  "rebuffer7657", "rebuffer7659", "rebuffer7662", "rebuffer7669", "rebuffer7725", "rebuffer7736", "rebuffer7738",
+  "rebuffer7750", "rebuffer87", "rebuffer955", "rebuffer976", "remap7853"]
+# replaced in place: 20; moved by the repair to stay legal: 31
 # end of the written except list
 reason = "eco_a changes only how the readies reach the output stage, after netlist freeze; the cells replaced are the gates that the input buffers of setup_ready and so_ready drive, each replaced in place by a gate of the same function that takes the port's early term as well, and the cells moved were resized by the repair after the change and moved to stay legal"
 
