@@ -216,7 +216,16 @@ module gsoa_merge_input (
       read_pointer <= read_pointer_hold ^ (ports_ready & (joining ? advance_joined : advance));
       in_ready <= ready_hold | (ports_ready & ready_load);
       popping <= popping_hold | (ports_ready & popping_next_load);
-      trailing <= (trailing | joined | ({2{in_valid & in_trailing}} & written)) & ~({2{ports_ready}} & load_select);
+      // The slot that takes the bus takes its trailing bit whether or not the
+      // bus is valid, which keeps the late valid off this register. Nothing
+      // reads the bit of a free slot.
+      for (int index = 0; index < 2; index++) begin
+        if (written[index]) begin
+          trailing[index] <= in_trailing;
+        end else begin
+          trailing[index] <= (trailing[index] | joined[index]) & ~(ports_ready & load_select[index]);
+        end
+      end
     end
   end
 
