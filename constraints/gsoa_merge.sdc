@@ -47,16 +47,24 @@ if {$mode eq "shift"} {
     # period. On the slice buses the top's corridor took up to 215 ps to the merge and 153 ps back for the ready,
     # which leaves 180 ps of the 418 ps between the two quarters after a 10% margin.
     port_budgets $core [list {slice* token_* raster_* so_enable stopped event_* rst scan_in scan_out} [expr {round(0.75 * $period)}]]
+    # The bus inputs reach the input buffers' next state through a few gates, with the readies' registers on
+    # an early leaf, so the merge takes 20 ps of the top's unused 180 ps for them.
+    port_budgets $core {slice* 647}
     # each slice's ready leaves a register at the pin, and the slice takes more of the cycle for it
     port_budgets $core {slice*_ready 720}
 }
-# The partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
-# 25 ps after the mean arrival in every mode; the top's hold repair holds the rest to the merge's view.
-set_input_delay {*}$core -min 25 [get_ports -filter "direction == input" slice*]
+# The partition buses come from the slices' queue head registers and the tokens from the top's intake registers,
+# whose clock-to-output and buffers keep them 25 ps after the mean arrival in every mode; the top's hold repair
+# holds the rest to the merge's view.
+set_input_delay {*}$core -min 25 [get_ports -filter "direction == input" {slice* token_*}]
 if {$mode eq "flow"} {
     # the layout flow times scan_en so that it gets its buffer tree and the chains their hold repair
     port_budgets $core {scan_en 0}
-    # The layout flow takes the readies 15 ps later than sign-off, because eco_a puts a gate that also takes the
-    # port's early term in place of every gate behind them. Without this margin the revision started 19.9 ps short.
-    port_budgets $core {{setup_ready so_ready} 626}
+    # The layout flow takes the readies 30 ps later than sign-off, because eco_a puts a gate that also takes the
+    # port's early term in place of every gate behind them, and an OA211 that takes the place of an AND3 costs
+    # about 30 ps on the stream-out enables.
+    port_budgets $core {{setup_ready so_ready} 641}
+    # Sign-off reads the bus inputs' paths into the input buffers about 5 ps slower than the layout flow does, so
+    # the flow takes them 10 ps later.
+    port_budgets $core {slice* 657 slice*_ready 720}
 }

@@ -170,7 +170,7 @@ When the loaded entry is its invocation's last, the current slice register takes
 
 A marker that arrives behind a triangle in a slice's input buffer takes no slot of its own. It is kept with that triangle's slot, and when the triangle loads, the slot turns into the marker instead of being freed. The other slot is then free for the entry that follows the marker, so the first marker at a switch costs no cycle also when the next invocation is on the same slice, whose first triangle must otherwise wait for the slot that the marker holds. A full buffer raises its ready for a marker that waits at the slice's head and can join the last triangle in the buffer, because the slice holds its head until it is taken and that triangle stays in the buffer while the buffer stays full. A marker behind a marker, or behind a triangle that already keeps one, takes a slot. A triangle that arrives with a trailing marker takes its slot as one that already keeps that marker, with the marker's tag from ``tri_trailing_tag``. A full buffer is also ready when its head will be a marker and the current token will name its slice, because that marker is popped in the next cycle whatever the readies do, and the entry taken goes into its slot. This ready leaves out the tag check to keep its timing. When the marker's tag differs from the token's, the merge stops instead and the entry taken overwrites a slot, which does no harm, since no buffer is read again before a core reset.
 
-When the current slice's buffer was full as the slice's turn came, its registered ready was low in the first cycle of the turn, since it could not know that its head would load, so that cycle of the bus is lost. A marker sent on its own in that turn would then cost the cycle in which the next invocation's first triangle should have entered. The folds in the triangle queue keep the first marker after a triangle off the bus. A marker is sent on its own only when the triangle ahead of it had already left the slice as the marker was formed. The marker then joins that triangle while it waits in the buffer, or it was formed too late for the switch to be free (interface specification, section Latency and throughput).
+When the current slice's buffer was full as the slice's turn came, its registered ready was low in the first cycle of the turn, since it could not know that its head would load, so that cycle of the bus is lost. A marker sent on its own in that turn would then cost the cycle in which the next invocation's first triangle should have entered. The folds in the triangle queue keep the first marker after a triangle off the bus. A marker is sent on its own only when the triangle ahead of it had already left the slice as the marker was formed. The next invocation's first triangle then comes at least three cycles after the marker, because it needs three vertices read, so the marker reaches the buffer and joins that triangle before the first triangle needs the bus, or the switch is one that the latency rule lets cost cycles (interface specification, section Latency and throughput).
 
 Every merge input ends in a register. The free slot of each input buffer takes the partition bus in every cycle and the bus valid only marks it occupied, and a token waits one cycle in an arrival register before it is written into the macro or the token flops. Setup's ready arrives 578 ps into the 889 ps cycle. The candidate, the next two tokens and the switch decision are therefore all in registers before it arrives, and the ready only gates the enables. The registers that these enables load use a hold mux instead of a clock gate, because a gate's enable is checked a tree depth earlier than a flop's data input.
 
@@ -358,9 +358,9 @@ Partition buses
 
 A partition bus runs register to register across the top, over up to about 300 um. Each partition spends at most a quarter of the period (222 ps) between its register and its pin. The top keeps 889 - 2 x 222 - 27 = 418 ps for the buffered route between the partitions.
 
-For hold, the merge takes its slice bus inputs at least 25 ps after the mean clock arrival, since they come from the slices' queue-head registers through their clock-to-output delay and port buffers. The top's own hold repair covers the rest of each bus.
+For hold, the merge takes its slice bus and token inputs at least 25 ps after the mean clock arrival, since they come from the slices' queue-head registers and the top's token intake registers through their clock-to-output delay and buffers. The top's own hold repair covers the rest of each bus.
 
-On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that leaves about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets, with one exception. The triangle ready leaves a register at the merge's pin, and in the slice it enables the queue's clock gates, whose clock pins stand about a gate's delay ahead of the mean arrival. The merge therefore keeps 169 ps of it (output delay 720 ps) and the slice 289 ps (input delay 600 ps), which leaves the top 889 - 169 - 289 - 27 = 404 ps for the ready's route.
+On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that leaves about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets, with two exceptions. The merge's bus inputs reach its input buffers' next state through several gates, and the readies' registers there stand on early leaves, so the merge takes 20 ps of the top's unused time for them (input delay 647 ps). The triangle ready also leaves a register at the merge's pin, and in the slice it enables the queue's clock gates, whose clock pins stand about a gate's delay ahead of the mean arrival. The merge therefore keeps 169 ps of it (output delay 720 ps) and the slice 289 ps (input delay 600 ps), which leaves the top 889 - 169 - 289 - 27 = 404 ps for the ready's route.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -22,6 +22,9 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # timing repair, setup at the slow corner, then hold at both
+if {[info exists area_per_period]} {
+  set_opt_config -area_per_period $area_per_period
+}
 repair_timing -setup -setup_margin $setup_margin
 fix_port_buffers 1
 repair_timing -hold -hold_margin $hold_margin

@@ -39,6 +39,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 repair_design
 if {[sta::worst_slack_cmd max] < $setup_margin} {
+  if {[info exists area_per_period]} {
+    set_opt_config -area_per_period $area_per_period
+  }
   repair_timing -setup -setup_margin $setup_margin
 }
 if {[sta::worst_slack_cmd min] < $hold_margin} {

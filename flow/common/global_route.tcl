@@ -15,6 +15,9 @@ global_route -congestion_report_file $build_dir/4_congestion.rpt -verbose
 # timing repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[info exists area_per_period]} {
+  set_opt_config -area_per_period $area_per_period
+}
 repair_timing -setup -setup_margin $setup_margin
 fix_port_buffers 1
 repair_timing -hold -hold_margin $hold_margin

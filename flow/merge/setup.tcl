@@ -69,6 +69,10 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*}
 set delay_cells {HB*_ASAP7*}
 set setup_margin 10
+# The outline is fixed from the counted area, so the repair may trade more
+# area for slack than by default. At the default it stopped 2 ps short on the
+# slice bus inputs with RVT gates left on them.
+set area_per_period 10
 # Hold inside a partition reads a few ps worse in flat timing than alone. Every
 # merge input ends in a register, whose delay cells setup can hardly spare, so
 # the merge keeps a smaller margin than the slice.
