@@ -12,14 +12,13 @@ gds = "build/eco/eco_a/pnr/gsoa_merge/final.gds"
 start = "build/pnr/gsoa_merge/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # except list: written by scripts/frozen_except.py from the revision's layout log, do not edit
-except = ["_11369_", "_11830_", "_12064_", "_12173_", "rebuffer4537", "rebuffer4902", "rebuffer5020", "remap4661",
-  "remap5596", "remap5597", "remap5621", "remap5622", "remap5623", "remap5624", "remap7420", "remap7854",
-  "remap7859", "remap7860", "remap7865", "remap7866", "_11932_", "_16017_", "input1262", "input3316", "rebuffer1132",
-  "rebuffer1142", "rebuffer1144", "rebuffer1167", "rebuffer148", "rebuffer4558", "rebuffer5037", "rebuffer5544",
-  "rebuffer5545", "rebuffer5568", "rebuffer7636", "rebuffer7641", "rebuffer7644", "rebuffer7646", "rebuffer7654",
-  "rebuffer7657", "rebuffer7659", "rebuffer7662", "rebuffer7669", "rebuffer7725", "rebuffer7736", "rebuffer7738",
-  "rebuffer7750", "rebuffer87", "rebuffer955", "rebuffer976", "remap7853"]
-# replaced in place: 20; moved by the repair to stay legal: 31
+except = ["_11637_", "_11948_", "_14910_", "rebuffer1009", "rebuffer1010", "rebuffer5472", "rebuffer5473",
+  "remap4554", "remap4571", "remap4713", "remap5567", "remap5604", "remap5610", "_11899_", "_11928_",
+  "g_input\[3\].u_input.g_entry\[1\].triangle\[474\]$_DFF_P_", "hold9628", "input1225", "input1233", "input1292",
+  "input1412", "input1744", "input1750", "input2821", "input2822", "input2827", "input2837", "input3296",
+  "output3469", "output3715", "rebuffer1143", "rebuffer4553", "rebuffer5484", "rebuffer5946", "rebuffer5955",
+  "remap4705", "remap5587"]
+# replaced in place: 13; moved by the repair to stay legal: 24
 # end of the written except list
 reason = "eco_a changes only how the readies reach the output stage, after netlist freeze; the cells replaced are the gates that the input buffers of setup_ready and so_ready drive, each replaced in place by a gate of the same function that takes the port's early term as well, and the cells moved were resized by the repair after the change and moved to stay legal"
 
