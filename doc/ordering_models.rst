@@ -25,10 +25,10 @@ Running the models
      - ``eco_b`` admission
    * - ``pipeline-base``
      - Merge pipeline model
-     - Base load rule, switch and output rules of the interface specification
+     - Base load rule, switch, output and latency rules of the interface specification
    * - ``pipeline-eco_a``
      - Merge pipeline model
-     - ``eco_a`` load rule, switch and output rules of the interface specification
+     - ``eco_a`` load rule, switch, output and latency rules of the interface specification
    * - ``messages-table-one-free`` (seeded fault)
      - Message model
      - A first record that meets an open invocation is admitted with one free table entry
@@ -44,6 +44,18 @@ Running the models
    * - ``pipeline-head-pop-any-token`` (seeded fault)
      - Merge pipeline model
      - A full input buffer is ready for its head marker whichever token the next cycle holds
+   * - ``pipeline-queue-no-fold`` (seeded fault)
+     - Merge pipeline model
+     - The triangle queue folds no marker, and every marker is queued
+   * - ``pipeline-queue-no-close-fold`` (seeded fault)
+     - Merge pipeline model
+     - The triangle queue folds no closing marker into the triangle ahead of it
+   * - ``pipeline-queue-no-trailing-fold`` (seeded fault)
+     - Merge pipeline model
+     - The triangle queue does not let a triangle with its last bit carry a trailing marker
+   * - ``pipeline-unspaced-first-triangle`` (faster slice)
+     - Merge pipeline model
+     - A slice forms a first triangle in the cycle after the entry that closed the invocation before it
    * - ``pipeline-first-switch-rule`` (first wording)
      - Merge pipeline model
      - Base load rule, switch rule that also owes a load to a token still in the FIFO
@@ -126,12 +138,16 @@ Figures from ``make model`` and ``make model-bad``, run on the model files of th
      - Result
    * - ``messages-base``
      - 9,360,040
-     - 106
+     - 87
      - pass
    * - ``messages-eco_b``
      - 8,704,798
-     - 104
+     - 81
      - pass
+   * - ``messages-table-one-free`` (must fail)
+     - 282,078
+     - 1
+     - fails as expected: invocation table overflow
 
 Findings and decisions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -145,10 +161,11 @@ A last record lost on the final invocation of a cluster leaves that invocation o
 Merge pipeline model
 --------------------
 
-The model (``formal/gsoa_merge_pipeline.m``) contains the merge of two slices, cycle by cycle, as the specification describes it (sections Registered readies and Output stage). The primitive order and the cluster of each invocation are chosen first. Every cycle then draws, independently, ``setup_ready``, ``so_ready``, the binding of the candidate triangle, an entry formed by each slice and a token offered to the FIFO.
+The model (``formal/gsoa_merge_pipeline.m``) contains the triangle queues of two slices and the merge, cycle by cycle, as the specification describes them (sections Partition bus, Registered readies and Output stage). The primitive order and the cluster of each invocation are chosen first. Every cycle then draws, independently, ``setup_ready``, ``so_ready``, the binding of the candidate triangle, an entry formed by each slice and a token offered to the FIFO.
 
-* Each slice forms the entries of its invocations in order into its triangle queue: triangles numbered from 0, the last of them with the last bit, or a marker with the last bit after zero to two triangles. The queue's head is offered to the merge and held until the input buffer takes it.
-* The input buffer of each slice has two slots and a registered ready. A marker that arrives behind a triangle that keeps no marker yet joins that triangle's slot as its trailing marker, and the slot turns into the marker when the triangle loads. A full buffer is ready for such a marker (the grant).
+* Each slice forms the entries of its invocations in order: triangles numbered from 0, the last of them with the last bit, or a marker with the last bit after zero to three triangles. An entry can be formed in any cycle that starts with a free entry in the triangle queue, with one exception. The first triangle of an invocation is formed no earlier than the third cycle after the cycle in which the slice formed the entry that closed the invocation before it on that slice, whether that entry was a triangle or a marker and whether the queue folded it or not. The strip converter reads at most one record a cycle and forms a triangle only from the third vertex of a strip, and the closing entry takes the cycle of the last vertex's read, or a cycle of its own for a marker with no vertex left to read (specification, section Output stage). A marker of the next invocation can follow in the next cycle.
+* The triangle queue folds a marker into its newest entry when that entry stays in the queue in the same cycle. If the entry is a triangle with its last bit clear, the marker closes that triangle's invocation and the triangle takes the last bit. If the triangle has its last bit set and carries no trailing marker yet, it takes the marker as its trailing marker, with the marker's tag. Otherwise the marker is queued. The queue's head is offered to the merge and held until the input buffer takes it, and its last and trailing bits can rise while it is held.
+* The input buffer of each slice has two slots and a registered ready. A triangle that arrives with a trailing marker takes a slot that already keeps that marker. A marker that arrives behind a triangle that keeps no marker yet joins that triangle's slot as its trailing marker. A slot with a trailing marker turns into the marker when its triangle loads. A full buffer is ready for a marker at its slice's head that can join in this way (the grant).
 * The ready of the next cycle is formed as the RTL forms it, from two next states of the buffer and of the token registers: one without the candidate's load and one with it. The register takes the first case's ready, or the second's when the load rule allows the load. In each case the buffer is ready when it will have a free slot, when the grant applies, or when its head will be a marker and the current token of that case names its slice, because such a marker is popped in the next cycle whatever the readies do. An entry that a full buffer takes is written into the slot of that marker as it pops.
 * Tokens wait in a FIFO of two, and one token a cycle moves into the two token registers (current and next).
 * A triangle at the head of the current slice's buffer is the candidate. A marker at that head is popped in the same cycle without a load slot, and the candidate is then the entry behind it: the head of the next token's slice, or the second slot of the same buffer when both tokens name one slice. One marker is looked through per cycle.
@@ -171,11 +188,14 @@ The readies never wait for valid. The binding is drawn again in every cycle, whi
      - 3
      - unbounded
    * - Triangles of one invocation
-     - 0 to 2
+     - 0 to 3
      - unbounded
    * - Triangle queue entries for each slice
-     - 2
-     - 2 to 4
+     - 4
+     - 4
+   * - Cycles from a closing entry to the next first triangle on a slice
+     - 3 or more
+     - 3 or more
    * - Input buffer slots for each slice
      - 2
      - 2
@@ -186,40 +206,47 @@ The readies never wait for valid. The binding is drawn again in every cycle, whi
      - 2
      - 128
 
+The configuration ``pipeline-first-switch-rule`` runs four invocations of at most two triangles with queues of two entries, because it needs a fourth token.
+
 Checks
 ~~~~~~
 
-The head of the current slice and the entry behind a marker must belong to the invocations that the two tokens name. At every load the candidate must be the next triangle of the current invocation, a popped marker must follow all of its invocation's triangles, and tokens must retire in primitive order. A port register must never be loaded while it holds a triangle that its port has not taken. Each port register therefore passes the triangles bound for its port once each and in load order, which is primitive order. An entry that the buffer takes while full must go into the slot of a head marker that pops in the same cycle, since the RTL would otherwise drop the entry or overwrite the marker (input buffer overflow). Under ``eco_a``, a triangle bound only for setup must load whenever setup can take it, whatever ``so_ready`` and ``so_valid`` are. This keeps setup running with ``so_ready`` held low. When every token has retired, the FIFO, the token registers, the buffers and the triangle queues must be empty.
+The head of the current slice and the entry behind a marker must belong to the invocations that the two tokens name. At every load the candidate must be the next triangle of the current invocation, a popped marker must follow all of its invocation's triangles, and tokens must retire in primitive order. A closing marker may be folded only into a triangle of its own invocation. A port register must never be loaded while it holds a triangle that its port has not taken. Each port register therefore passes the triangles bound for its port once each and in load order, which is primitive order. An entry that the buffer takes while full must go into the slot of a head marker that pops in the same cycle, since the RTL would otherwise drop the entry or overwrite the marker (input buffer overflow). Under ``eco_a``, a triangle bound only for setup must load whenever setup can take it, whatever ``so_ready`` and ``so_valid`` are. This keeps setup running with ``so_ready`` held low. When every token has retired, the FIFO, the token registers, the buffers and the triangle queues must be empty.
 
-The switch and output rules of the interface specification (sections Order tokens and primitive order, and Binding and output rule) are checked as cycles that are owed a load. If the load rule allows the owed triangle, it must load in that cycle (cycle lost at the output). A cycle owes a load in these cases:
+The switch, output and latency rules of the interface specification (sections Order tokens and primitive order, Binding and output rule, and Latency and throughput) are checked as cycles that are owed a load. If the load rule allows the owed triangle, it must load in that cycle (cycle lost at the output). A cycle owes a load in these cases:
 
 * The head of the current slice's buffer is a triangle.
-* The current slice's buffer is empty and the head of its triangle queue is a triangle that has spent a whole cycle there. From the first cycle in which the merge takes an invocation, its triangles therefore reach setup one a cycle.
-* The head is a marker, the token that follows it is in the next register, and the entry behind the marker is a triangle, either in the buffer or at the head of its slice's triangle queue for a whole cycle. The first marker at a switch therefore costs no cycle, and each further marker exactly one, whichever slices the invocations are on.
+* The current slice's buffer is empty and the head of its triangle queue is an owed triangle.
+* The head is a marker, the token that follows it is in the next register, and the entry behind the marker is a triangle, either in the buffer or an owed triangle at the head of its slice's triangle queue. The first marker at a switch therefore costs no cycle, and each further marker exactly one, whichever slices the invocations are on.
 
-A triangle that is not yet in the buffer is owed after a whole cycle at its queue's head, because the buffer could have taken it in that cycle. A triangle that the slice forms later is not owed, which is the latency rule of the interface specification (section Latency and throughput).
+A triangle at the head of a slice's triangle queue is owed when it has spent a whole cycle there, because the buffer could have taken it in that cycle. A first triangle is also owed when it was in its slice's queue at the start of a cycle in which the last triangle of an earlier invocation loaded. That is the interface's rule that a switch costs no cycle when the next invocation's first triangle was formed before the cycle in which the current invocation's last triangle is loaded. A loaded triangle counts as the last of its invocation when it has its last bit, or when its slice has formed the marker that closes the invocation and no triangle of it is left behind. A triangle that the slice forms later is not owed.
 
 A cycle that changes the state moves an entry, a token or a triangle forward, so the only cycles in the state graph return a state to itself. A state whose every cycle returns it to itself is reported as a deadlock. The end of the stream toggles a flag, which keeps it apart from that case.
 
 Left out
 ~~~~~~~~
 
-* The slices' ring and converter, which are reduced to entries formed in any cycle in which the triangle queue has room.
+* The slices' ring and converter, which are reduced to entries formed in any cycle that starts with room in the triangle queue, apart from the spacing of a first triangle. The other cycles in which the converter forms nothing are left out, so the model's slices can be faster than the design, never slower. Among them are the first two vertices of a strip after a cut inside an invocation, and the reads of a one- or two-vertex invocation before its marker.
 * Vertex data and stream IDs, of which only the binding is kept.
 * The tag check and the stop, since the entries always carry the right tag.
 * The read latency of the token macro, beyond one token a cycle into the registers. The model takes the oldest token in the FIFO as the token that the registers' next state can take in.
 * The event counters, including the second retire pulse of a cycle that retires two tokens.
 * Reset.
-* Orders of four invocations or more, such as an empty invocation between two others on one slice behind an invocation on the other. Readies held low let three invocations on one slice wait in the same way. One run of each revision with four invocations, outside ``make model``, found no error: ``pipeline-base`` in 1,202,445 states and 299 s, and ``pipeline-eco_a`` in 970,277 states and 231 s. This leaves too little margin under the time-out for a configuration.
+* Invocations of four triangles or more. Three triangles fill the input buffer and one queue entry ahead of a closing marker, which is the shortest case that the folds must cover (see Findings). Four triangles were not run.
+* Orders of four invocations or more, such as an empty invocation between two others on one slice behind an invocation on the other. Readies held low let three invocations on one slice wait in the same way. No run of ``pipeline-base`` or ``pipeline-eco_a`` with four invocations was made with this form of the model.
 
 Decisions
 ~~~~~~~~~
 
 The buffer is kept as an ordered list, not as two slots with a read pointer. A write into the slot of a popping marker is therefore a pop followed by an append, and the overflow check holds the write to what the RTL's slot capture allows. For the ready, the RTL reads the marker bit of the slot that will be the head, whether or not that slot will be occupied. The model reads it only from an occupied slot, which makes no difference, because a buffer with a free slot is ready anyway.
 
-The ready is modelled in the RTL's form, the first case's ready or the load rule and the second case's ready, rather than from the next state that the cycle took. One run of ``pipeline-base`` with a select between the two cases in place of that form, outside ``make model``, gave the same 90,493 states and no error. The two forms agree because a head marker that the first case's current token pops leaves no candidate that can load.
+The ready is modelled in the RTL's form, the first case's ready or the load rule and the second case's ready, rather than from the next state that the cycle took. One run of ``pipeline-base`` on the model before the folds, with a select between the two cases in place of that form, outside ``make model``, gave the same 90,493 states and no error. The two forms agree because a head marker that the first case's current token pops leaves no candidate that can load.
 
 Under the seeded fault ``pipeline-marker-load-slot`` the ready for a head marker's pop is off, because a selector without look-through pops a marker only at a load.
+
+The spacing of a first triangle was taken from the strip converter's RTL. Each read is held at the ring output until the queue takes it, the next read is issued at the earliest in the cycle in which the held one is taken, and a triangle or marker is written into the queue only as a held read is taken. The entry that closes an invocation and the next invocation's first three vertices are therefore taken in four different cycles, one after the other, and the first triangle is written with the third vertex. The bound of three cycles is reached when the queue has room. A short simulation of the converter alone, outside the testbench, with closed invocations of 2, 3, 0 and 3 vertices in its table and a queue that always had room, wrote the first invocation's closing marker in cycle 4, the next invocation's first triangle in cycle 7, the empty invocation's marker in cycle 8 and the last invocation's first triangle in cycle 11. The model does not make the spacing stricter than this.
+
+The interface makes a switch free when the next invocation's first triangle, and every marker between the two, were formed before the cycle in which the current invocation's last triangle is loaded. The model counts a loaded triangle as the last of its invocation only when the entry that closes the invocation has already been formed. It does not follow when the marker of an empty invocation between the two was formed. Such a marker delays the owed load only through the marker cases above, which is stricter than the interface.
 
 The earlier check owed a load only at a triangle in the buffer, or behind a marker when the cycle before had loaded a triangle, and on a single slice it owed none after a triangle loaded behind a looked-through marker. It owed no load while the current slice's buffer was empty, and so did not see the cycle lost after the first triangle in the case below. The check above drops the exception and both conditions.
 
@@ -230,45 +257,136 @@ Figures from ``make model`` and ``make model-bad``, run on the model files of th
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 20 15 30
+   :widths: 40 18 12 30
 
    * - Configuration
      - States
      - Time (s)
      - Result
    * - ``pipeline-base``
-     - 90,493
-     - 16
+     - 455,477
+     - 124
      - pass
    * - ``pipeline-eco_a``
-     - 80,383
-     - 13
+     - 395,305
+     - 116
      - pass
    * - ``pipeline-marker-load-slot`` (must fail)
-     - 3,153
+     - 28,174
      - 0
      - fails as expected: cycle lost at the output
    * - ``pipeline-marker-own-slot`` (must fail)
-     - 60,984
-     - 5
+     - 207,762
+     - 33
      - fails as expected: cycle lost at the output
    * - ``pipeline-no-head-pop-ready`` (must fail)
-     - 62,393
-     - 5
+     - 224,993
+     - 37
      - fails as expected: cycle lost at the output
    * - ``pipeline-head-pop-any-token`` (must fail)
-     - 37,913
-     - 1
+     - 53,581
+     - 2
      - fails as expected: input buffer overflow
+   * - ``pipeline-queue-no-fold`` (must fail)
+     - 401,606
+     - 92
+     - fails as expected: cycle lost at the output
+   * - ``pipeline-queue-no-close-fold`` (must fail)
+     - 180,759
+     - 25
+     - fails as expected: cycle lost at the output
+   * - ``pipeline-queue-no-trailing-fold`` (must fail)
+     - 429,865
+     - 110
+     - fails as expected: cycle lost at the output
+   * - ``pipeline-unspaced-first-triangle`` (must fail)
+     - 277,111
+     - 44
+     - fails as expected: cycle lost at the output
    * - ``pipeline-first-switch-rule`` (must fail)
-     - 255,104
-     - 13
+     - 392,602
+     - 48
      - fails as expected: cycle lost at the output
 
-Neither revision gave a counterexample to the repaired input buffer at this size.
+Both revisions pass with the full switch, output and latency rules. The two targets ran side by side, each with 4 threads, on a machine that was also running other jobs, so the times are only a guide.
 
 Findings
 ~~~~~~~~
+
+Before the spacing of a first triangle was added, both revisions failed the switch rule with a marker formed after the triangle before it had left the slice. The configuration ``pipeline-unspaced-first-triangle`` keeps that form of the slices. Its shortest sequence, from a single-thread run outside ``make model`` (353,180 states in 256 s), has its invocations on slice 0. Invocation 0 has two triangles and a closing marker, and the first triangle of invocation 1 is formed in cycle 3. The state is given at the start of each cycle, and both readies are high from cycle 3 on. An earlier run of the same form under ``eco_a`` (311,502 states in 230 s) found the same sequence with the readies low and every triangle bound for neither port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 20 18 40
+
+   * - Cycle
+     - Current, next token
+     - Slice 0 buffer
+     - Slice 0 queue
+     - Event
+   * - 2
+     - none
+     - triangle 0.0
+     - triangle 0.1
+     - Triangle 0.1 leaves the slice and fills the buffer, so its ready falls. The closing marker of invocation 0 is formed in the same cycle and is queued, because its triangle leaves.
+   * - 3
+     - 0, none
+     - triangles 0.0, 0.1
+     - marker 0
+     - Triangle 0.0 loads. The marker waits, because the ready is low, and the grant raises the ready for cycle 4. Triangle 1.0 is formed.
+   * - 4
+     - 0, none
+     - triangle 0.1
+     - marker 0, triangle 1.0
+     - Triangle 0.1, the last of invocation 0, loads. The marker arrives, joins it and takes its slot.
+   * - 5
+     - 0, 1
+     - marker 0
+     - triangle 1.0
+     - The marker is looked through, but triangle 1.0 is still in the slice. Nothing loads.
+
+The strip converter cannot form triangle 1.0 in cycle 3. After the read that closes invocation 0 in cycle 2 it needs the reads of three vertices, so triangle 1.0 is formed in cycle 5 at the earliest. That is after the cycle in which triangle 0.1 loads, and the interface lets such a switch cost a cycle (sections Order tokens and primitive order, and Latency and throughput). The failure therefore came from slices faster than the design. With the spacing, ``pipeline-base`` and ``pipeline-eco_a`` pass at this size, so no sequence that the design can produce and that breaks the interface's rule was found. An earlier run outside ``make model``, with a queue of three, failed with the marker formed one cycle after its triangle had left. It was not repeated with the spacing.
+
+The seeded faults of the triangle queue fail on the case that the folds were made for. Without the fold of a closing marker (``pipeline-queue-no-close-fold``), the shortest sequence from a single-thread run outside ``make model`` (519,111 states in 527 s) has three invocations on slice 0: invocation 0 with two triangles, invocation 1 with one triangle and a closing marker, and invocation 2. The readies are low and no token is in the registers until cycle 7, so the buffer fills with invocation 0 and the rest waits in the slice. Triangle 1.0 is formed in cycle 4, three cycles after triangle 0.1, and triangle 2.0 in cycle 8, three cycles after marker 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 20 18 40
+
+   * - Cycle
+     - Current, next token
+     - Slice 0 buffer
+     - Slice 0 queue
+     - Event
+   * - 5
+     - none
+     - triangles 0.0, 0.1
+     - triangle 1.0
+     - The closing marker of invocation 1 is formed and queued behind triangle 1.0, which keeps its last bit clear.
+   * - 7
+     - 0, none
+     - triangles 0.0, 0.1
+     - triangle 1.0, marker 1
+     - Triangle 0.0 loads. Triangle 1.0 waits, because the buffer was full as the turn came.
+   * - 8
+     - 0, none
+     - triangle 0.1
+     - triangle 1.0, marker 1
+     - Triangle 0.1 loads and token 0 retires. Triangle 1.0 arrives. Triangle 2.0 is formed.
+   * - 9
+     - 1, none
+     - triangle 1.0
+     - marker 1, triangle 2.0
+     - Triangle 1.0 loads. The marker arrives, joins it and takes its slot.
+   * - 10
+     - 1, 2
+     - marker 1
+     - triangle 2.0
+     - The marker is looked through, but triangle 2.0 is still in the slice. Nothing loads.
+
+With the fold, triangle 1.0 takes the last bit in cycle 5 and leaves in cycle 8, and triangle 2.0 arrives in cycle 9 and loads in cycle 10. Without any fold (``pipeline-queue-no-fold``, 487,021 states in 437 s), and without the trailing fold alone (``pipeline-queue-no-trailing-fold``, 431,179 states in 413 s), single-thread runs outside ``make model`` give one shortest sequence. It has invocation 0 with three triangles, an empty invocation 1 and invocation 2, all on slice 0. The empty invocation's marker is formed in cycle 3 while triangle 0.2 is still queued, takes the bus cycle after it, and triangle 2.0, formed in cycle 6, loads one cycle late in the same way. With the trailing fold, the marker travels with triangle 0.2 and is looked through in the cycle after it loads.
+
+The findings that follow were made with the model before the folds, with invocations of at most two triangles and triangle queues of two entries, and their figures are from those runs.
 
 Before the repair, a full input buffer was not ready while its head marker popped, and the merge lost a cycle after the first triangle of an invocation that followed a marker on its own slice. This is the configuration ``pipeline-no-head-pop-ready``. The shortest sequence that the checker found has invocation 0 (one triangle) on slice 0, and invocations 1 (empty) and 2 (two triangles) on slice 1, with all tokens in the block and both readies high. The state is given at the start of each cycle.
 

@@ -1,13 +1,16 @@
 const
   CLUSTERS: 2;
   INVOCATIONS: 3;
-  MAX_TRIANGLES: 2;
+  MAX_TRIANGLES: 3;
   BUFFER_SIZE: 2;
-  QUEUE_SIZE: 2;
+  QUEUE_SIZE: 4;
   TOKEN_FIFO_SIZE: 2;
 
-  -- revision, switch rule and seeded faults, set by the make fragment
+  -- revision, queue folds, switch rule, slice timing and seeded faults, set by the make fragment
   ECO_A: false;
+  CLOSE_FOLD: true;
+  TRAILING_FOLD: true;
+  FIRST_TRIANGLE_SPACING: true;
   WAITING_TOKEN_OWES: false;
   MARKER_LOAD_SLOT: false;
   MARKER_OWN_SLOT: false;
@@ -23,17 +26,10 @@ type
   queue_count_t: 0..QUEUE_SIZE;
   fifo_count_t: 0..TOKEN_FIFO_SIZE;
   offer_t: enum { NOTHING, TRIANGLE, LAST_TRIANGLE, MARKER };
+  gap_t: 1..2;
 
   -- seq is the number of triangles of the invocation before this entry
   entry_t: record
-    marker: boolean;
-    last: boolean;
-    tag: tag_t;
-    seq: seq_t;
-  end;
-
-  -- a triangle slot can hold the marker that arrived behind it
-  slot_t: record
     marker: boolean;
     last: boolean;
     tag: tag_t;
@@ -55,23 +51,28 @@ type
     waiting: boolean;
   end;
 
+  -- gap: cycles left before the next first triangle, undefined when none
   producer_t: record
     position: number_t;
     active: boolean;
     tag: tag_t;
     formed: seq_t;
+    gap: gap_t;
   end;
 
   buffer_t: record
-    entries: array [0..BUFFER_SIZE-1] of slot_t;
+    entries: array [0..BUFFER_SIZE-1] of entry_t;
     count: buffer_count_t;
     ready: boolean;
   end;
 
-  -- waiting is set once an entry has spent a whole cycle at the queue's head
+  -- waiting is set once an entry has spent a whole cycle at the queue's head,
+  -- due on a first triangle that was queued before a cycle in which the last
+  -- triangle of an earlier invocation loaded
   queue_t: record
     entries: array [0..QUEUE_SIZE-1] of entry_t;
     waiting: array [0..QUEUE_SIZE-1] of boolean;
+    due: array [0..QUEUE_SIZE-1] of boolean;
     count: queue_count_t;
   end;
 
@@ -112,6 +113,7 @@ begin
   if queue[c].count = QUEUE_SIZE then return false; end;
   if !producer[c].active & NextInvocation(c) = INVOCATIONS then return false; end;
   if offer = MARKER then return true; end;
+  if !producer[c].active & !isundefined(producer[c].gap) then return false; end;
   if !producer[c].active then return offer = LAST_TRIANGLE | MAX_TRIANGLES > 1; end;
   if offer = TRIANGLE then return producer[c].formed + 1 < MAX_TRIANGLES; end;
   return producer[c].formed < MAX_TRIANGLES;
@@ -141,7 +143,7 @@ begin
 end;
 
 function CandidateValid(): boolean;
-var behind: slot_t;
+var behind: entry_t;
 begin
   if !HeadValid() then return false; end;
   if !LookThrough() then return true; end;
@@ -190,7 +192,7 @@ end;
 function QueueWaits(c: cluster_t): boolean;
 begin
   alias q: queue[c] do
-    return q.count > 0 & q.waiting[0] & !q.entries[0].marker;
+    return q.count > 0 & (q.waiting[0] | q.due[0]) & !q.entries[0].marker;
   end;
 end;
 
@@ -198,7 +200,8 @@ end;
 -- behind a single marker there when the token that follows the marker is in
 -- the registers. A triangle that is missing from the buffer is owed when it
 -- has spent a whole cycle at its slice's head, since the buffer could have
--- taken it in that cycle. A marker that follows another marker costs a cycle.
+-- taken it in that cycle, or when it is a first triangle that is due. A marker
+-- that follows another marker costs a cycle.
 function Owed(): boolean;
 var lookahead: token_t;
 begin
@@ -209,6 +212,37 @@ begin
   if !lookahead.valid then return false; end;
   if !BehindValid(lookahead) then return QueueWaits(lookahead.cluster); end;
   return !buffer[lookahead.cluster].entries[BehindIndex(lookahead)].marker;
+end;
+
+-- the slice has formed the entry that closes the invocation
+function Closed(c: cluster_t; tag: tag_t): boolean;
+begin
+  alias p: producer[c] do
+    if p.active then return p.tag > tag; end;
+    return p.position > tag;
+  end;
+end;
+
+-- A triangle without its last bit is the last of its invocation once the
+-- slice has closed the invocation behind it and no triangle of it is left.
+function LastTriangle(c: cluster_t; index: buffer_count_t): boolean;
+var entry: entry_t;
+begin
+  entry := buffer[c].entries[index];
+  if entry.marker then return false; end;
+  if entry.last then return true; end;
+  if !Closed(c, entry.tag) then return false; end;
+  for i := 0 to BUFFER_SIZE-1 do
+    if i > index & i < buffer[c].count then
+      if !buffer[c].entries[i].marker & buffer[c].entries[i].tag = entry.tag then return false; end;
+    end;
+  end;
+  for i := 0 to QUEUE_SIZE-1 do
+    if i < queue[c].count then
+      if !queue[c].entries[i].marker & queue[c].entries[i].tag = entry.tag then return false; end;
+    end;
+  end;
+  return true;
 end;
 
 function TailOpen(c: cluster_t): boolean;
@@ -248,15 +282,11 @@ begin
   end;
 end;
 
+-- a triangle may arrive with the trailing marker that its slice folded into it
 procedure Append(var b: buffer_t; entry: entry_t);
 begin
   assert b.count < BUFFER_SIZE "input buffer overflow";
-  b.entries[b.count].marker := entry.marker;
-  b.entries[b.count].last := entry.last;
-  b.entries[b.count].tag := entry.tag;
-  b.entries[b.count].seq := entry.seq;
-  b.entries[b.count].trailing := false;
-  undefine b.entries[b.count].trailing_tag;
+  b.entries[b.count] := entry;
   b.count := b.count + 1;
 end;
 
@@ -297,17 +327,25 @@ begin
       if i + 1 < q.count then
         q.entries[i] := q.entries[i+1];
         q.waiting[i] := q.waiting[i+1];
+        q.due[i] := q.due[i+1];
       end;
     end;
     undefine q.entries[q.count-1];
     undefine q.waiting[q.count-1];
+    undefine q.due[q.count-1];
     q.count := q.count - 1;
   end;
 end;
 
 procedure Produce(c: cluster_t; offer: offer_t);
+var folded: boolean;
 begin
   alias p: producer[c] do
+    -- gap before a first triangle
+    if !isundefined(p.gap) then
+      if p.gap = 1 then undefine p.gap; else p.gap := p.gap - 1; end;
+    end;
+
     if offer != NOTHING then
       if !p.active then
         p.tag := NextInvocation(c);
@@ -318,19 +356,46 @@ begin
 
       alias q: queue[c] do
         assert q.count < QUEUE_SIZE "slice queue overflow";
-        q.entries[q.count].marker := offer = MARKER;
-        q.entries[q.count].last := offer != TRIANGLE;
-        q.entries[q.count].tag := p.tag;
-        q.entries[q.count].seq := p.formed;
-        q.waiting[q.count] := false;
-        q.count := q.count + 1;
+        folded := false;
+
+        -- marker folded into the newest entry that stays
+        if offer = MARKER & q.count > 0 then
+          alias newest: q.entries[q.count-1] do
+            if CLOSE_FOLD & !newest.marker & !newest.last then
+              assert newest.tag = p.tag "closing marker folded into another invocation";
+              newest.last := true;
+              folded := true;
+            elsif TRAILING_FOLD & !newest.marker & newest.last & !newest.trailing then
+              newest.trailing := true;
+              newest.trailing_tag := p.tag;
+              folded := true;
+            end;
+          end;
+        end;
+
+        if !folded then
+          q.entries[q.count].marker := offer = MARKER;
+          q.entries[q.count].last := offer != TRIANGLE;
+          q.entries[q.count].tag := p.tag;
+          q.entries[q.count].seq := p.formed;
+          q.entries[q.count].trailing := false;
+          undefine q.entries[q.count].trailing_tag;
+          q.waiting[q.count] := false;
+          q.due[q.count] := false;
+          q.count := q.count + 1;
+        end;
       end;
 
       if offer != MARKER then p.formed := p.formed + 1; end;
+
+      -- The strip converter reads one record a cycle and forms a first triangle
+      -- only from the third vertex, so the next invocation's first triangle comes
+      -- in the third cycle after this closing entry at the earliest.
       if offer != TRIANGLE then
         p.active := false;
         undefine p.tag;
         undefine p.formed;
+        if FIRST_TRIANGLE_SPACING & NextInvocation(c) < INVOCATIONS then p.gap := 2; end;
       end;
     end;
   end;
@@ -407,12 +472,13 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
   ==>
   var look_through: boolean;
       candidate_valid: boolean;
-      candidate: slot_t;
+      candidate: entry_t;
       candidate_cluster: cluster_t;
       candidate_index: buffer_count_t;
-      head: slot_t;
+      head: entry_t;
       lookahead: token_t;
       load: boolean;
+      finishing: boolean;
       owed: boolean;
       retires: 0..2;
       retires_hold: 0..1;
@@ -456,6 +522,8 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
 
     -- load rule
     load := candidate_valid & Allowed(setup_ready, so_ready, bound_setup, bound_so);
+    finishing := false;
+    if load then finishing := LastTriangle(candidate_cluster, candidate_index); end;
 
     assert owed & Allowed(setup_ready, so_ready, bound_setup, bound_so) -> load & !candidate.marker
       "cycle lost at the output";
@@ -557,11 +625,14 @@ ruleset setup_ready: boolean; so_ready: boolean; bound_setup: boolean; bound_so:
       tokens_sent := tokens_sent + 1;
     end;
 
-    -- slice queue heads that wait
+    -- slice queue heads that wait, and first triangles formed before the last load
     for c: cluster_t do
       for i := 0 to QUEUE_SIZE-1 do
         if i < queue[c].count then
           queue[c].waiting[i] := i = 0 & !transfer[c];
+          if finishing & !queue[c].entries[i].marker & queue[c].entries[i].seq = 0 then
+            queue[c].due[i] := true;
+          end;
         end;
       end;
     end;

@@ -10,10 +10,11 @@ MODEL_CC ?= cc
 MODEL_DEADLOCK_gsoa_messages = stuck
 MODEL_DEADLOCK_gsoa_merge_pipeline = stuttering
 
-# The pipeline model runs three invocations on two slices, because four took
-# about five minutes. It leaves out orders that need four, such as an empty
-# invocation between two others on one slice behind an invocation on the other.
-# Readies held low let three invocations on one slice wait in the same way.
+# The pipeline model runs three invocations on two slices, of up to three
+# triangles each, because four invocations took about five minutes with two
+# triangles and a queue of two. It leaves out orders that need four, such as an
+# empty invocation between two others on one slice behind an invocation on the
+# other. Readies held low let three invocations on one slice wait in the same way.
 
 # configurations: model file and the constants that differ from the file
 MODEL_FILE_messages-base = gsoa_messages
@@ -21,44 +22,63 @@ MODEL_SET_messages-base =
 MODEL_FILE_messages-eco_b = gsoa_messages
 MODEL_SET_messages-eco_b = ECO_B=true
 MODEL_FILE_pipeline-base = gsoa_merge_pipeline
-MODEL_SET_pipeline-base = WAITING_TOKEN_OWES=false
+MODEL_SET_pipeline-base =
 MODEL_FILE_pipeline-eco_a = gsoa_merge_pipeline
-MODEL_SET_pipeline-eco_a = ECO_A=true WAITING_TOKEN_OWES=false
+MODEL_SET_pipeline-eco_a = ECO_A=true
 
 # seeded faults and the failure that each must produce
 MODEL_FILE_messages-table-one-free = gsoa_messages
 MODEL_SET_messages-table-one-free = TABLE_ONE_FREE=true
 MODEL_EXPECT_messages-table-one-free = invocation table overflow
 MODEL_FILE_pipeline-marker-load-slot = gsoa_merge_pipeline
-MODEL_SET_pipeline-marker-load-slot = MARKER_LOAD_SLOT=true WAITING_TOKEN_OWES=false
+MODEL_SET_pipeline-marker-load-slot = MARKER_LOAD_SLOT=true
 MODEL_EXPECT_pipeline-marker-load-slot = cycle lost at the output
 
 # the input buffer before trailing markers, in which every marker takes a slot
 MODEL_FILE_pipeline-marker-own-slot = gsoa_merge_pipeline
-MODEL_SET_pipeline-marker-own-slot = MARKER_OWN_SLOT=true WAITING_TOKEN_OWES=false
+MODEL_SET_pipeline-marker-own-slot = MARKER_OWN_SLOT=true
 MODEL_EXPECT_pipeline-marker-own-slot = cycle lost at the output
 
 # the input buffer before the head marker's pop made a full buffer ready
 MODEL_FILE_pipeline-no-head-pop-ready = gsoa_merge_pipeline
-MODEL_SET_pipeline-no-head-pop-ready = HEAD_POP_READY=false WAITING_TOKEN_OWES=false
+MODEL_SET_pipeline-no-head-pop-ready = HEAD_POP_READY=false
 MODEL_EXPECT_pipeline-no-head-pop-ready = cycle lost at the output
 
 # a full buffer made ready by a head marker whatever token the next cycle holds
 MODEL_FILE_pipeline-head-pop-any-token = gsoa_merge_pipeline
-MODEL_SET_pipeline-head-pop-any-token = HEAD_POP_ANY_TOKEN=true WAITING_TOKEN_OWES=false
+MODEL_SET_pipeline-head-pop-any-token = HEAD_POP_ANY_TOKEN=true
 MODEL_EXPECT_pipeline-head-pop-any-token = input buffer overflow
+
+# the triangle queue before the folds, in which every marker is queued, and each fold alone
+MODEL_FILE_pipeline-queue-no-fold = gsoa_merge_pipeline
+MODEL_SET_pipeline-queue-no-fold = CLOSE_FOLD=false TRAILING_FOLD=false
+MODEL_EXPECT_pipeline-queue-no-fold = cycle lost at the output
+MODEL_FILE_pipeline-queue-no-close-fold = gsoa_merge_pipeline
+MODEL_SET_pipeline-queue-no-close-fold = CLOSE_FOLD=false
+MODEL_EXPECT_pipeline-queue-no-close-fold = cycle lost at the output
+MODEL_FILE_pipeline-queue-no-trailing-fold = gsoa_merge_pipeline
+MODEL_SET_pipeline-queue-no-trailing-fold = TRAILING_FOLD=false
+MODEL_EXPECT_pipeline-queue-no-trailing-fold = cycle lost at the output
+
+# slices that form a first triangle in the cycle after the entry that closed
+# the invocation before it, faster than the strip converter can
+MODEL_FILE_pipeline-unspaced-first-triangle = gsoa_merge_pipeline
+MODEL_SET_pipeline-unspaced-first-triangle = FIRST_TRIANGLE_SPACING=false
+MODEL_EXPECT_pipeline-unspaced-first-triangle = cycle lost at the output
 
 # the first wording of the switch rule, which also owed a load to a token still in the FIFO; the design
 # takes one token a cycle into its registers, and the specification was settled on that.
 # A token waits a cycle in the FIFO behind an empty next register only when two invocations
-# retire in one cycle with two tokens queued, so this run needs four invocations.
+# retire in one cycle with two tokens queued, so this run needs four invocations, and it keeps
+# two triangles and queues of two to stay well inside the time-out.
 MODEL_FILE_pipeline-first-switch-rule = gsoa_merge_pipeline
-MODEL_SET_pipeline-first-switch-rule = WAITING_TOKEN_OWES=true INVOCATIONS=4
+MODEL_SET_pipeline-first-switch-rule = WAITING_TOKEN_OWES=true INVOCATIONS=4 MAX_TRIANGLES=2 QUEUE_SIZE=2
 MODEL_EXPECT_pipeline-first-switch-rule = cycle lost at the output
 
 MODEL_RUNS = messages-base messages-eco_b pipeline-base pipeline-eco_a
 MODEL_BAD_RUNS = messages-table-one-free pipeline-marker-load-slot pipeline-marker-own-slot pipeline-no-head-pop-ready \
-  pipeline-head-pop-any-token pipeline-first-switch-rule
+  pipeline-head-pop-any-token pipeline-queue-no-fold pipeline-queue-no-close-fold pipeline-queue-no-trailing-fold \
+  pipeline-unspaced-first-triangle pipeline-first-switch-rule
 
 .PHONY: model model-bad
 
