@@ -6,11 +6,29 @@ name = ["slice*_ready"]
 modes = ["func"]
 output_ns = [0.0, 0.720]
 
-# the partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
-# 25 ps after the mean clock arrival in every mode
+# The partition buses come from the slices' queue head registers, whose clock-to-output and port buffer keep them
+# 25 ps after the mean clock arrival in every mode. Their paths into the input buffers' next state take several
+# gates, so the merge takes 20 ps of the 180 ps that the top's corridor leaves unused.
 [[timing.port]]
 name = ["slice*"]
+modes = ["func"]
+input_ns = [0.025, 0.647]
+
+[[timing.port]]
+name = ["slice*"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+
+# the tokens come from the top's intake registers, which keep them 25 ps after the mean arrival as well
+[[timing.port]]
+name = ["token_valid", "token_data"]
+modes = ["func"]
 input_ns = [0.025, 0.667]
+
+[[timing.port]]
+name = ["token_valid", "token_data"]
+modes = ["shift"]
+input_ns = [0.025, 3.0]
 
 # setup's ready at 578 + 23 + 10 ps, and so_ready held to the same budget, since it reaches the same load enables
 [[timing.port]]
