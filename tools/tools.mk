@@ -85,7 +85,8 @@ eqcheck-merge: $(EQCHECK_DIR)/gsoa_merge/report.json
 eqcheck-top: $(EQCHECK_DIR)/gsoa/report.json
 
 # layout scripts and the testbench
-LAYPNR_RUN = $(LAYPNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
+PNR_HOOKS = tools/repair_effort.tcl
+LAYPNR_RUN = FLOW_REPAIR_HOOK=tools/repair_effort.tcl $(LAYPNR) -exit -no_init -no_splash -threads $(TOOL_THREADS)
 PNR = $(LAYPNR_RUN)
 POPPY_SIM = $(POPPY) sim
 bench_files = $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(wildcard rtl/models/*.v) \
