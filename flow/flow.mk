@@ -26,7 +26,7 @@ pnr_gds_top = $(foreach design,gsoa_slice gsoa_merge,$(PNR_DIR)/$(design)/final.
 
 floorplan_scripts = flow/common/init.tcl flow/common/procs.tcl flow/common/floorplan.tcl flow/common/scan_swap.tcl flow/common/pdn.tcl
 place_scripts = flow/common/init.tcl flow/common/procs.tcl flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl
-stage_scripts = flow/common/init.tcl flow/common/procs.tcl flow/$(1)/setup.tcl
+stage_scripts = flow/common/init.tcl flow/common/procs.tcl flow/$(1)/setup.tcl $(PNR_HOOKS)
 
 pnr_env = FLOW_HOME=$(FLOW_HOME) FLOW_LEVEL=$(1) FLOW_BUILD=$(PNR_DIR)/$(pnr_design_$(1)) \
 	FLOW_NETLIST=$(SYNTH_DIR)/$(pnr_design_$(1))/synth.v FLOW_SDC=constraints/$(pnr_design_$(1)).sdc \

@@ -22,8 +22,8 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # timing repair, setup at the slow corner, then hold at both
-if {[info exists area_per_period]} {
-  set_opt_config -area_per_period $area_per_period
+if {[info exists ::env(FLOW_REPAIR_HOOK)]} {
+  source $::env(FLOW_REPAIR_HOOK)
 }
 repair_timing -setup -setup_margin $setup_margin
 fix_port_buffers 1

@@ -39,8 +39,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 repair_design
 if {[sta::worst_slack_cmd max] < $setup_margin} {
-  if {[info exists area_per_period]} {
-    set_opt_config -area_per_period $area_per_period
+  if {[info exists ::env(FLOW_REPAIR_HOOK)]} {
+    source $::env(FLOW_REPAIR_HOOK)
   }
   repair_timing -setup -setup_margin $setup_margin
 }

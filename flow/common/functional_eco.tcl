@@ -889,7 +889,10 @@ if {$setup_miss || $hold_miss} {
   # the readies' paths cross into the top with less margin than the merge's
   # own run shows, so the repair may trade more area for slack than the base's.
   if {$setup_miss} {
-    set_opt_config -area_per_period 20
+    set area_per_period 20
+    if {[info exists ::env(FLOW_REPAIR_HOOK)]} {
+      source $::env(FLOW_REPAIR_HOOK)
+    }
     repair_timing -setup -setup_margin $repair_margin -skip_size_down
   }
   if {$hold_miss} {

@@ -15,8 +15,8 @@ global_route -congestion_report_file $build_dir/4_congestion.rpt -verbose
 # timing repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
-if {[info exists area_per_period]} {
-  set_opt_config -area_per_period $area_per_period
+if {[info exists ::env(FLOW_REPAIR_HOOK)]} {
+  source $::env(FLOW_REPAIR_HOOK)
 }
 repair_timing -setup -setup_margin $setup_margin
 fix_port_buffers 1
