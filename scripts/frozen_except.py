@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 
@@ -25,7 +26,7 @@ def layout_cells(path):
 def written_block(found):
     lines = [BEGIN]
     names = found["replaced"] + found["moved"]
-    quoted = [f'"{name}"' for name in names]
+    quoted = [json.dumps(name) for name in names]
     rows = []
     row = "except = ["
     for index, name in enumerate(quoted):

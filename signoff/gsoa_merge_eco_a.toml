@@ -14,10 +14,10 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 # except list: written by scripts/frozen_except.py from the revision's layout log, do not edit
 except = ["_11637_", "_11948_", "_14910_", "rebuffer1009", "rebuffer1010", "rebuffer5472", "rebuffer5473",
   "remap4554", "remap4571", "remap4713", "remap5567", "remap5604", "remap5610", "_11899_", "_11928_",
-  "g_input\[3\].u_input.g_entry\[1\].triangle\[474\]$_DFF_P_", "hold9628", "input1225", "input1233", "input1292",
-  "input1412", "input1744", "input1750", "input2821", "input2822", "input2827", "input2837", "input3296",
-  "output3469", "output3715", "rebuffer1143", "rebuffer4553", "rebuffer5484", "rebuffer5946", "rebuffer5955",
-  "remap4705", "remap5587"]
+  "g_input\\[3\\].u_input.g_entry\\[1\\].triangle\\[474\\]$_DFF_P_", "hold9628", "input1225", "input1233",
+  "input1292", "input1412", "input1744", "input1750", "input2821", "input2822", "input2827", "input2837",
+  "input3296", "output3469", "output3715", "rebuffer1143", "rebuffer4553", "rebuffer5484", "rebuffer5946",
+  "rebuffer5955", "remap4705", "remap5587"]
 # replaced in place: 13; moved by the repair to stay legal: 24
 # end of the written except list
 reason = "eco_a changes only how the readies reach the output stage, after netlist freeze; the cells replaced are the gates that the input buffers of setup_ready and so_ready drive, each replaced in place by a gate of the same function that takes the port's early term as well, and the cells moved were resized by the repair after the change and moved to stay legal"
