@@ -3,10 +3,10 @@ set partitions {}
 
 # floorplan
 set utilization 0.46
-# The outline is frozen with the cell area that the netlist had at RTL freeze
-# (release 1.1), so that later netlists keep the outline, pins and macro places
-# and start at the utilization that their own area gives in it.
-set outline_cell_area 1539.4
+# The outline is sized with the cell area of the netlist whose triangle queue
+# folds markers (release 1.4), so that later netlists keep the outline, pins and
+# macro places and start at the utilization that their own area gives in it.
+set outline_cell_area 1585.9
 set core_margin 0.54
 set macro_halo 2.16
 set tap_distance 25
