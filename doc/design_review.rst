@@ -252,3 +252,38 @@ The triangle queue of each slice now folds a marker into the newest triangle tha
      - low
      - The whole block's testbench is the specification's own and is not changed here. The slice queue testbench and the merge's directed testbench cover the fold.
      - ``make check-slice-queue`` (faulty copy ``slice_queue_no_trailing``) and the merge's directed testbench (``trailing_switch``).
+
+Review of the merge's port budgets
+----------------------------------
+
+The merge's timing budgets were changed for release 1.4: its slice bus inputs take 20 ps of the top's share of each bus (input delay 647 ps), its tokens are taken at least 25 ps after the mean clock arrival for hold, and its layout flow alone takes the bus inputs 10 ps and the readies 30 ps later than sign-off. The change was reviewed in one round by reading and arithmetic, and by timing the merge's netlist of the run ``release-1.4-rc2`` with its constraints. On that run's top-level timing the worst slice-to-merge setup slack is +261.5 ps (``slice0_vertices[24]``), every slice and token input of the merge arrives at least 36.8 ps after the top's mean clock arrival, and the worst top-level hold slack on them is +56.5 ps at FF. No target of the specification changes, and the flow's own budgets are stricter than sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B1
+     - In the layout flow's mode, the port budget call that takes the bus inputs 10 ps later also sets their hold minimum back to 0 after the line that sets it to 25 ps, so the flow's hold repair meets a minimum 25 ps lower than sign-off's on every slice bus input. The merge's netlist of ``release-1.4-rc2`` has 1,217 delay cells on those nets and at least +28.7 ps of hold slack on each of them at sign-off, against a flow margin of 2 ps.
+     - medium
+     - Open. The fix (the minimum set again after the flow's budgets) changes the merge's layout, and with it ``eco_a``, so it waits for the next layout of the merge. The cost is area and power, not timing: the release's merge signs off with positive setup and hold slack.
+     - The merge's sign-off, ``slack``, which passes with the extra cells.
+   * - B2
+     - The specification gave the corridor's 215 ps from slice 0 to the merge, measured on the layouts of commit ``797ecbd``. On the wider slices of ``release-1.4-rc2`` it is 236.8 ps, and 157.8 ps back for the ready, so the top keeps about 137 ps unused after a 10% margin, not 160.
+     - low
+     - The specification (section Partition buses) gives both figures with their runs.
+     - The top's sign-off, ``slack``, and ``make check-flat-timing``.
+   * - B3
+     - The specification and the merge's sign-off port configuration still stated that every partition spends at most a quarter period and that the top keeps 418 ps.
+     - low
+     - Both now give the merge's 242 ps on the bus inputs and the top's 398 ps.
+     - Reading.
+   * - B4
+     - The repair's trade of area for slack was set by an option that only the layout tool has, in the flow's scripts.
+     - medium
+     - The option stands in a hook in the tools folder, which the flow sources where it repairs. The layouts rebuilt with the hook equal those of ``release-1.4-rc2`` byte for byte.
+     - The final DEF hashes of the slice, the merge and ``eco_a``'s merge.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The assembler is delivered as one hard block, ``gsoa``, for each geometry engine of the chip. Its outline is a rectangle of 319.68 x 159.84 um, twice as wide as it is tall, with the emit ports along the south edge and the clock entering from the north. Inside it are four ring slices and the merge as hardened partitions, and 17 SRAM macros. The ports, registers and reset behaviour are specified in the interface specification, and the timing budgets at the pins in the specification (section Timing budgets).
+The assembler is delivered as one hard block, ``gsoa``, for each geometry engine of the chip. Its outline is a rectangle of 325.08 x 162.54 um, twice as wide as it is tall, with the emit ports along the south edge and the clock entering from the north. Inside it are four ring slices and the merge as hardened partitions, and 17 SRAM macros. The ports, registers and reset behaviour are specified in the interface specification, and the timing budgets at the pins in the specification (section Timing budgets).
 
 Hand-off views
 --------------

@@ -356,11 +356,11 @@ The setup outputs must leave the pin within 889 - 578 - 27 = 284 ps of the mean 
 Partition buses
 ~~~~~~~~~~~~~~~
 
-A partition bus runs register to register across the top, over up to about 300 um. Each partition spends at most a quarter of the period (222 ps) between its register and its pin. The top keeps 889 - 2 x 222 - 27 = 418 ps for the buffered route between the partitions.
+A partition bus runs register to register across the top, over up to about 300 um. Each slice spends at most a quarter of the period (222 ps) between its register and its pin, and the merge 242 ps on the buses into it (see below). The top keeps 889 - 222 - 242 - 27 = 398 ps for the buffered route to the merge, and 889 - 169 - 289 - 27 = 404 ps for the ready back.
 
 For hold, the merge takes its slice bus and token inputs at least 25 ps after the mean clock arrival, since they come from the slices' queue-head registers and the top's token intake registers through their clock-to-output delay and buffers. The top's own hold repair covers the rest of each bus.
 
-On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that leaves about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets, with two exceptions. The merge's bus inputs reach its input buffers' next state through several gates, and the readies' registers there stand on early leaves, so the merge takes 20 ps of the top's unused time for them (input delay 647 ps). The triangle ready also leaves a register at the merge's pin, and in the slice it enables the queue's clock gates, whose clock pins stand about a gate's delay ahead of the mean arrival. The merge therefore keeps 169 ps of it (output delay 720 ps) and the slice 289 ps (input delay 600 ps), which leaves the top 889 - 169 - 289 - 27 = 404 ps for the ready's route.
+On the layouts of commit ``797ecbd`` the corridor took up to 215 ps from slice 0 to the merge and 153 ps back for its ready (``make compare-views``). With a 10% margin that left about 180 ps of the top's 418 ps unused, so the buses keep the quarter-period budgets, with two exceptions. The merge's bus inputs reach its input buffers' next state through several gates, and the readies' registers there stand on early leaves, so the merge takes 20 ps of the top's unused time for them (input delay 647 ps). The triangle ready also leaves a register at the merge's pin, and in the slice it enables the queue's clock gates, whose clock pins stand about a gate's delay ahead of the mean arrival. The merge therefore keeps 169 ps of it (output delay 720 ps) and the slice 289 ps (input delay 600 ps), which leaves the top 889 - 169 - 289 - 27 = 404 ps for the ready's route. On the wider slices of release 1.4 (run ``release-1.4-rc2``) the corridor takes up to 236.8 ps from slice 0 to the merge and 157.8 ps back, which leaves about 137 ps of the top's 398 ps unused after a 10% margin.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -450,7 +450,7 @@ Partitions and floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,036 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 47.1 um, so the merge's core is at least 47.52 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The floorplan scripts take the counted cell areas as settings, so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The slice's (1,539.4 um2) is the area counted at RTL freeze. The merge's input buffers grew by about 125 um2 after it, in the repairs of the marker handling, so the merge's outline is sized from the area that the netlist of release 1.3 counts (2,530.9 um2), and the slices, whose width follows it, are reshaped with it.
+The outline is derived from the merge's west edge. That edge carries the buses of slices 0 and 1, 1,036 pins, and nothing else. At the densities that the side layers allow (11.5 pins per um on M4 and 10.5 on M6, see Pins) they need 47.1 um, so the merge's core is at least 47.52 um tall, a whole number of row pairs. The merge's counted cell area at 46%, with the token macro and its halo (12.7 x 35.8 um), then gives its width. A slice is half that width less the 10 um channel, and its own counted area at 46%, with its two macro stacks and their halos, gives its height. The die is the smallest 2:1 rectangle that holds the slice row, the merge over slices 2 and 3, the channel between them and 10 um of clearance on every side. Its height is set by the slice, the merge and three 10 um gaps, and the row of four slices is shorter than twice that height, so the corridor west of the slices holds the top's own logic. The floorplan scripts take the counted cell areas as settings, so that a later netlist keeps the outline, pins and macro places and starts at the utilization that its own area gives in them. The merge's input buffers grew by about 125 um2 after RTL freeze, in the repairs of the marker handling, so the merge's outline is sized from the area that the netlist of release 1.3 counts (2,530.9 um2), and the slices, whose width follows it, are reshaped with it. The slice's outline is sized from the area that its netlist of release 1.4 counts (1,585.9 um2), after its triangle queue began to fold markers.
 
 A wider merge does not work. At 135 um its core would be about 42 um tall, too short for the 1,036 pins of its west edge. With the control pins also on the west edge, the merge has to be taller still, so the slices and the die grow past their goals. The control pins therefore stand on the merge's north edge, west of the stream-out pins.
 
@@ -465,16 +465,16 @@ The outlines that the floorplan scripts derive in run ``release-1.4`` are these.
      - Area (um2)
      - Goal (um2)
    * - ``gsoa_slice``
-     - 58.212 x 81.540
-     - 4,746.6
+     - 58.212 x 83.700
+     - 4,872.3
      - at most 5,000
    * - ``gsoa_merge``
      - 126.468 x 48.600
      - 6,146.3
      - at most 6,200
    * - ``gsoa``
-     - 320.760 x 160.380
-     - 51,443
+     - 325.080 x 162.540
+     - 52,838
      - at most 54,000
 
 Placement

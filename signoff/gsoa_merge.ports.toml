@@ -1,5 +1,6 @@
-# port budgets of the merge: each path spends at most a quarter period between its register and its pin, and
-# the ports that face the die's edges keep the top's pin budget, the top's measured share and a margin
+# port budgets of the merge: each path spends at most a quarter period between its register and its pin, except on
+# the slice buses (below), and the ports that face the die's edges keep the top's pin budget, the top's measured
+# share and a margin
 # each slice's ready leaves a register at the pin, and the slice takes more of the cycle for it
 [[timing.port]]
 name = ["slice*_ready"]
