@@ -12,6 +12,8 @@ module gsoa_merge (
   input  logic [13:0]  slice0_tag,
   input  logic         slice0_last,
   input  logic         slice0_marker,
+  input  logic         slice0_trailing,
+  input  logic [13:0]  slice0_trailing_tag,
 
   input  logic         slice1_valid,
   output logic         slice1_ready,
@@ -23,6 +25,8 @@ module gsoa_merge (
   input  logic [13:0]  slice1_tag,
   input  logic         slice1_last,
   input  logic         slice1_marker,
+  input  logic         slice1_trailing,
+  input  logic [13:0]  slice1_trailing_tag,
 
   input  logic         slice2_valid,
   output logic         slice2_ready,
@@ -34,6 +38,8 @@ module gsoa_merge (
   input  logic [13:0]  slice2_tag,
   input  logic         slice2_last,
   input  logic         slice2_marker,
+  input  logic         slice2_trailing,
+  input  logic [13:0]  slice2_trailing_tag,
 
   input  logic         slice3_valid,
   output logic         slice3_ready,
@@ -45,6 +51,8 @@ module gsoa_merge (
   input  logic [13:0]  slice3_tag,
   input  logic         slice3_last,
   input  logic         slice3_marker,
+  input  logic         slice3_trailing,
+  input  logic [13:0]  slice3_trailing_tag,
 
   input  logic         token_valid,
   output logic         token_ready,
