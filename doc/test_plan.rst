@@ -85,7 +85,7 @@ In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word access
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.2`` (``make signoff`` on a clean checkout of ``c5da5b8``). The draw depends on the RTL, so the merge's input buffer and the AHB-Lite slave of release 1.2 changed it at the merge and the top. Every level also reached 100% of its lines and branches.
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.4`` (``make signoff`` on a clean checkout of ``6aad1e2``). The draw depends on the RTL, so the triangle queue and the merge's input buffer of release 1.4 changed it at every level. Every level also reached 100% of its lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -96,15 +96,15 @@ The sign-off command draws 30 mutants over all modules of a level and 20 more in
      - Caught in control logic (at least 70%)
      - Replaced as proved equivalent
    * - ``gsoa_slice``
-     - 28 of 30
+     - 27 of 30
      - 19 of 20
      - 1
    * - ``gsoa_merge``
-     - 28 of 30
-     - 19 of 20
+     - 27 of 30
+     - 18 of 20
      - 1
    * - ``gsoa``
-     - 29 of 30
+     - 28 of 30
      - 18 of 20
      - 0
 
@@ -132,30 +132,50 @@ The mutants that no run catches are the following. A mutant is called equivalent
      - Equivalent
      - The gate still passes the write clock only when a write is enabled, so no row is written that the design does not write. The one other effect of the pin is in the model's read port, which returns unknown data when a read meets the row at the write address. The read address is the table's read pointer and the write address its write pointer, and a read never addresses the row at the write pointer: the slice admits at most 32 closed invocations, and whenever entries wait in the macro at least one more is in the head registers or being read into them, so at most 31 wait, from the read pointer up to the row before the write pointer.
    * - ``gsoa_slice``
-     - 100
+     - 4
+     - In the triangle queue, the marker bit of the entry that stays in the top place stuck at 1 (``marker_kept`` of place 3)
+     - Equivalent
+     - The top place is the newest entry that stays only when the queue is full and nothing leaves, and the converter writes nothing into a full queue, so no fold is decided on it.
+   * - ``gsoa_slice``
+     - 99
      - ``start`` stuck at 1 as the load condition of the open invocation's ring base
      - Equivalent
      - The base is written into the invocation table and nothing reads it back. The strip converter reads the ring in order from its own pointer and takes only the count and the tag from the table.
    * - ``gsoa_merge``
-     - 0
+     - 4
+     - The slice that the next current token names after a retire, as the head-pop ready of slice 1 reads it, never slice 1 (``current_cluster_load[1]`` stuck at 1)
+     - Reachable
+     - Slice 1's full buffer is then not ready while its head marker pops after a retire, which costs a cycle and loses nothing. Cases ``marker_switch`` of the merge's directed testbench (``make check-merge-input``) build it on every slice and catch the mutant.
+   * - ``gsoa_merge``
+     - 7
      - Slice 3's ready formed as high whenever its bus is idle (``~&hold_none`` stuck at 1)
      - Reachable
-     - A transfer that follows would meet a full buffer, but no run leaves slice 3's buffer full of triangles whose token has not come while its bus is idle for a cycle. The merge's directed testbench (``make check-merge-input``, case ``idle_full``) builds that state on every slice and catches the mutant.
+     - A transfer that follows would meet a full buffer, but no run leaves slice 3's buffer full of triangles whose token has not come while its bus is idle for a cycle. Case ``idle_full`` of the merge's directed testbench builds that state on every slice and catches the mutant.
    * - ``gsoa_merge``
-     - 29
-     - Tag check of the entry behind a looked-through marker stuck at no mismatch, for slice 3's slot 0
+     - 15
+     - Slice 0's head-pop term stuck at 0 where a marker joins the tail (``popping_hold``)
      - Reachable
-     - The mismatch is then found one cycle later at the head, so nothing of the wrong invocation is delivered, and the merge stops a cycle late. The run ``errors`` places its mismatches behind markers by the old buffer's slots, and none falls in that slot now that a marker rides with the triangle before it. Case ``behind_wrong`` of the merge's directed testbench holds the stop to the cycle of the retire and catches the mutant.
+     - The buffer is then not ready in the cycle after a join while its head marker pops without a load, which costs a cycle. It needs the readies low in the cycle of the join, which no run of the testbench gives at that point. Case ``join_at_switch`` of the merge's directed testbench builds it on every slice and catches the mutant.
    * - ``gsoa_merge``
      - 99
      - Slice 1's ready formed as high after a marker joins (``~&hold_joined`` stuck at 1)
      - Reachable
-     - A full buffer that takes a waiting marker stays full, so the triangle after it would be lost. The run ``strips`` builds this state only on the clusters that it draws for its one-vertex endings, 3 and 0 in that run. Case ``join_full`` of the merge's directed testbench builds it on every slice and catches the mutant.
+     - A full buffer that takes a waiting marker stays full, so the triangle after it would be lost. Case ``join_full`` of the merge's directed testbench builds this state on every slice and catches the mutant.
+   * - ``gsoa_merge``
+     - 107
+     - Slice 2's read pointer after a load, as the head-pop ready reads it, stuck at 0 (``read_pointer_load``)
+     - Reachable
+     - The ready then looks for the head marker in the wrong slot after a load, which costs a cycle at a switch. Cases ``marker_switch`` of the merge's directed testbench catch the mutant on slice 2.
    * - ``gsoa``
      - 17
      - Enable of the clock gate of counter 7 (``DROPPED``) stuck at 1
      - Equivalent
      - With the gate always open the counter's registers load their own value plus a step of 0, so only the power changes.
+   * - ``gsoa``
+     - 26
+     - The merge's grant of a full buffer to a waiting marker never given in slice 0 (``~in_ready`` stuck at 0)
+     - Reachable
+     - A marker that waits at the slice's head while slice 0's buffer is full then waits until a slot frees, which costs a cycle. Case ``join_full`` of the merge's directed testbench catches the mutant.
    * - ``gsoa``
      - 96
      - Bit 30 of ``SETUP_TRIANGLES`` stuck at 0 at its adder input
