@@ -101,7 +101,9 @@ module gsoa_slice_queue #(
   end
 
   // A free place takes the push's bits in every cycle, as the entries do on a
-  // load, and a folded marker sets them on the newest entry.
+  // load, and a folded marker sets them on the newest entry. The trailing tag
+  // follows the push's tag there too, so that no bit keeps its power-up value
+  // past the reset.
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
       if (~kept[index]) begin
@@ -111,7 +113,7 @@ module gsoa_slice_queue #(
         last[index] <= last_kept[index] | (fold_close & newest[index]);
         trailing[index] <= trailing_kept[index] | (fold_trailing & newest[index]);
       end
-      if (fold_trailing & newest[index]) begin
+      if (~kept[index] | (fold_trailing & newest[index])) begin
         trailing_tag[index] <= push_tag;
       end else if (pop) begin
         trailing_tag[index] <= trailing_tag_kept[index];
