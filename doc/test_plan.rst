@@ -85,7 +85,7 @@ In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word access
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.4`` (``make signoff`` on a clean checkout of ``6aad1e2``). The draw depends on the RTL, so the triangle queue and the merge's input buffer of release 1.4 changed it at every level. Every level also reached 100% of its lines and branches.
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.5`` (``make signoff`` on a clean checkout of ``a9b6933``). The draw depends on the RTL. The triangle queue and the merge's input buffer of release 1.4 changed it at every level, and release 1.5's change of the queue changed the slice's draw again. The survivors at every level are those of release 1.4. Every level also reached 100% of its lines and branches.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The sign-off command draws 30 mutants over all modules of a level and 20 more in
    * - ``gsoa``
      - 28 of 30
      - 18 of 20
-     - 0
+     - 1
 
 Mutant 21 of the slice (the table's head taken as valid whenever the table has entries) is caught by the drain of empty invocations in the run ``empty_drops``. When the table pops its head in three cycles in a row and one invocation closes in the second of them, its head is empty for one cycle while an entry waits in its memory. The mutant then sends a marker from the empty head, with a tag that belongs to no invocation, and pops the table, so the merge stops on a tag mismatch and the strip behind the drained invocations is never delivered.
 
