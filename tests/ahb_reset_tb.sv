@@ -34,6 +34,17 @@ module ahb_reset_tb;
   // 0 holds rst_n low until the edge before H1
   localparam int  LOW_CYCLES [3] = '{1, 8, 0};
 
+  localparam logic [31:0] STOP_OLD_VALUE = 32'h00000083;
+  localparam logic [31:0] STOP_NEW_VALUE = 32'h000000C3;
+  localparam real FALL_DELAYS [4] = '{0.0537, 1.6037, 3.3537, 5.1037};
+  localparam int  PULSE_EDGES [4] = '{3, 4, 6, 10};
+  // -1 runs clk again while hresetn is still low
+  localparam int  RESUME_EDGES [9] = '{-1, 0, 1, 2, 4, 9, 20, 35, 50};
+  localparam real RESUME_OFFSETS [4] = '{0.1037, 0.7537, 1.4037, 2.0537};
+  // Wait states after a stopped clk are not specified, so only a bound is checked. It covers the core half's
+  // settling once clk runs, with a wide margin.
+  localparam int  STOP_TIMEOUT_EDGES = 24;
+
   typedef struct {
     logic        write;
     logic [11:0] address;
@@ -53,6 +64,8 @@ module ahb_reset_tb;
   } access_t;
 
   logic         clk = 1'b0;
+  logic         clk_grid = 1'b0;
+  bit           clk_running = 1'b1;
   logic         hclk = 1'b0;
   logic         rst_n = 1'b1;
   logic         hresetn = 1'b1;
@@ -83,7 +96,11 @@ module ahb_reset_tb;
   wire          ahb_hresp;
   wire [33:0]   scan_out;
 
-  always #(CLK_PERIOD / 2.0) clk = !clk;
+  // clk stops low and runs again on the grid, so that next_clk still holds while it runs
+  always #(CLK_PERIOD / 2.0) begin
+    clk_grid = !clk_grid;
+    clk = clk_grid & clk_running;
+  end
   always #(HCLK_PERIOD / 2.0) hclk = !hclk;
 
   gsoa dut (
@@ -153,6 +170,10 @@ module ahb_reset_tb;
   bit          request_edge_due = 1'b0;
   bit          request_vetoed = 1'b0;
   logic [31:0] control_now = CONTROL_RESET;
+  int          executed_index = -1;
+  // cut access executed in the core, not executed, ended before the fall
+  int          stop_counts [3];
+  int          longest_wait = 0;
 
   function automatic void fail(string message);
     errors++;
@@ -269,6 +290,12 @@ module ahb_reset_tb;
     end
   end
 
+  // An execution takes effect at the next rising clk edge, which a stopped clk delays.
+  always @(posedge clk) begin
+    if (executed_index >= 0 && executed_index < accesses.size()) accesses[executed_index].execution_time = $realtime;
+    executed_index = -1;
+  end
+
   // An execution must carry one access of the master whole, with write data that the master drove before its reset.
   function automatic void note_execution(logic write, logic [9:0] word, logic [9:0] data);
     int found = -1;
@@ -293,6 +320,7 @@ module ahb_reset_tb;
     end else begin
       accesses[found].executions++;
       accesses[found].execution_time = $realtime + CLK_PERIOD / 2.0;
+      executed_index = found;
       if (accesses[found].executions > 1) begin
         fail($sformatf("the %s of address %h is executed %0d times", write ? "write" : "read", accesses[found].address,
                        accesses[found].executions));
@@ -477,6 +505,7 @@ module ahb_reset_tb;
     accesses.delete();
     request_rises.delete();
     open_access = -1;
+    executed_index = -1;
     point++;
     case_points++;
   endtask
@@ -487,6 +516,8 @@ module ahb_reset_tb;
     case_points = 0;
     outcomes = '{0, 0, 0, 0};
     windows = '{0, 0, 0};
+    stop_counts = '{0, 0, 0};
+    longest_wait = 0;
   endtask
 
   task automatic end_case();
@@ -500,6 +531,11 @@ module ahb_reset_tb;
     if (windows.sum() > 0) begin
       counts = $sformatf("%s, H1 in the ERROR window %0d, at its end %0d, after it %0d", counts, windows[0], windows[1],
                          windows[2]);
+    end
+    if (stop_counts.sum() > 0) begin
+      counts = $sformatf("%s, cut access executed %0d, not executed %0d, ended before the fall %0d", counts, stop_counts[0],
+                         stop_counts[1], stop_counts[2]);
+      counts = $sformatf("%s, longest data phase %0d edges after clk runs", counts, longest_wait);
     end
     if (case_errors == 0) begin
       $display("CASE %s: pass (%s)", case_name, counts);
@@ -812,6 +848,203 @@ module ahb_reset_tb;
     if (value !== CONTROL_RESET) fail($sformatf("CONTROL reads %h after the core reset", value));
   endtask
 
+  // CONTROL as the core's executions left it before `moment`, from the value set at the start of the point
+  function automatic logic [31:0] control_at(realtime moment);
+    logic [31:0] value = STOP_OLD_VALUE & CONTROL_BITS;
+    realtime     latest = -1.0;
+
+    foreach (accesses[index]) begin
+      if (accesses[index].write && accesses[index].address == CONTROL_ADDRESS && accesses[index].executions == 1 &&
+          accesses[index].execution_time < moment && accesses[index].execution_time > latest) begin
+        latest = accesses[index].execution_time;
+        value = accesses[index].data & CONTROL_BITS;
+      end
+    end
+    return value;
+  endfunction
+
+  // waits until access `index` is taken, or has ended when `ended`, and fails past `deadline`
+  task automatic wait_until(int index, bit ended, realtime deadline, string what, output bit reached);
+    reached = 1'b0;
+    while (accesses.size() <= index || (ended && !accesses[index].done)) begin
+      if ($realtime > deadline) begin
+        fail($sformatf("%s is not %s within %0d hclk edges after clk runs again", what, ended ? "answered" : "taken",
+                       STOP_TIMEOUT_EDGES));
+        return;
+      end
+      @(negedge hclk);
+    end
+    reached = 1'b1;
+  endtask
+
+  function automatic realtime stop_deadline(realtime address_time, realtime restart);
+    return (address_time > restart ? address_time : restart) + STOP_TIMEOUT_EDGES * HCLK_PERIOD;
+  endfunction
+
+  // a word access after the release, made while clk may still be stopped
+  function automatic void judge_after_stop(int index, string what, realtime restart);
+    realtime from;
+
+    expect_okay(index, what, -1);
+    if (index < 0 || !accesses[index].done) return;
+    if (accesses[index].address_time < restart && accesses[index].end_time < restart) begin
+      fail($sformatf("%s made while clk is stopped ends at %.3f ns, before clk runs again at %.3f ns", what,
+                     accesses[index].end_time, restart));
+    end
+    from = accesses[index].address_time > restart ? accesses[index].address_time : restart;
+    if ($ceil((accesses[index].end_time - from) / HCLK_PERIOD) > longest_wait) begin
+      longest_wait = $rtoi($ceil((accesses[index].end_time - from) / HCLK_PERIOD));
+    end
+    if (!accesses[index].write && accesses[index].executions == 1 &&
+        accesses[index].read_data !== control_at(accesses[index].execution_time)) begin
+      fail($sformatf("%s returns %h, but CONTROL held %h when the core executed it", what, accesses[index].read_data,
+                     control_at(accesses[index].execution_time)));
+    end
+  endfunction
+
+  // An ID read or CONTROL write raises its request at H, and clk stops low after `stop_edge` rising edges from H.
+  // hresetn falls `fall_delay` after the stop, or after H when clk stopped before it, and clk runs again `resume_edges`
+  // hclk periods after the release (-1 while hresetn is low). The first access after the release is a CONTROL write
+  // with a CONTROL read waiting behind it, or that read alone.
+  task automatic stopped_clock(bit cut_write, int stop_edge, bit followed, real phase, real fall_delay, int edges,
+                               real release_delay, int first_edge, int resume_edges, real resume_offset, bit data_at_fall);
+    realtime     request_edge;
+    realtime     stop_time;
+    realtime     fall_at;
+    realtime     release_at;
+    realtime     resume_at;
+    realtime     restart;
+    realtime     deadline;
+    logic [31:0] value;
+    int          cut_index;
+    int          write_index;
+    int          read_index;
+    int          index;
+    bit          taken;
+    bit          reached;
+    bit          raised;
+
+    begin_point();
+    set_control(STOP_OLD_VALUE);
+    repeat (4) @(negedge hclk);
+    wait_phase(phase, 1);
+    request_edge = $realtime + 1.5 * HCLK_PERIOD;
+    stop_time = next_clk(request_edge) + stop_edge * CLK_PERIOD - CLK_PERIOD / 2.0;
+    fall_at = (stop_time > request_edge ? stop_time : request_edge) + fall_delay;
+    release_at = next_hclk(fall_at) + (edges - 1) * HCLK_PERIOD + release_delay;
+    if (resume_edges < 0) begin
+      resume_at = next_hclk(fall_at) + HCLK_PERIOD + resume_offset;
+    end else begin
+      resume_at = release_at + resume_edges * HCLK_PERIOD + resume_offset;
+    end
+    restart = next_clk(resume_at);
+    cut_index = -1;
+    write_index = -1;
+    read_index = -1;
+
+    fork
+      begin
+        #(stop_time + APART - $realtime);
+        clk_running = 1'b0;
+        #(resume_at - $realtime);
+        if (clk_grid) @(negedge clk_grid);
+        clk_running = 1'b1;
+      end
+      begin
+        fork
+          fabric_reset(fall_at, data_at_fall, edges, release_delay);
+          begin
+            cut_index = accesses.size();
+            drive_address(cut_write, cut_write ? CONTROL_ADDRESS : ID_ADDRESS, 3'd2);
+            wait_taken(cut_index, taken);
+            drive_idle();
+            if (taken) begin
+              if (cut_write) drive_data(cut_index, NEW_VALUE);
+              wait_done(cut_index);
+            end else begin
+              cut_index = -1;
+            end
+            if (master_reset) m_hwdata = LATE_DATA;
+          end
+        join
+        @(negedge hclk);
+        wait_before_edge(first_edge);
+
+        if (followed) begin
+          write_index = accesses.size();
+          drive_address(1'b1, CONTROL_ADDRESS, 3'd2);
+          wait_until(write_index, 1'b0, $realtime + HCLK_PERIOD, "the CONTROL write after the release", reached);
+          if (!reached) begin
+            write_index = -1;
+          end else begin
+            deadline = stop_deadline(accesses[write_index].address_time, restart);
+            read_index = accesses.size();
+            drive_address(1'b0, CONTROL_ADDRESS, 3'd2);
+            drive_data(write_index, STOP_NEW_VALUE);
+            wait_until(read_index, 1'b0, deadline, "the CONTROL read behind the write", reached);
+          end
+        end else begin
+          read_index = accesses.size();
+          drive_address(1'b0, CONTROL_ADDRESS, 3'd2);
+          wait_until(read_index, 1'b0, $realtime + HCLK_PERIOD, "the CONTROL read after the release", reached);
+        end
+        drive_idle();
+        if (read_index >= 0 && !reached) read_index = -1;
+        if (read_index >= 0) begin
+          wait_until(read_index, 1'b1, stop_deadline(accesses[read_index].address_time, restart),
+                     followed ? "the CONTROL read behind the write" : "the CONTROL read after the release", reached);
+        end
+      end
+    join
+    raised = 1'b0;
+    foreach (request_rises[rise]) begin
+      if (request_rises[rise] > request_edge - 0.1 && request_rises[rise] < request_edge + 0.1) raised = 1'b1;
+    end
+    if (!raised) fail("the request of the cut access does not rise at the first edge of its data phase");
+
+    // the access cut off by the reset
+    if (cut_index < 0) begin
+      fail("the address phase of the cut access is not taken");
+    end else if (accesses[cut_index].done && !accesses[cut_index].interrupted) begin
+      stop_counts[2]++;
+      expect_okay(cut_index, cut_write ? "the CONTROL write that ended before the fall" :
+                  "the ID read that ended before the fall", -1);
+      if (!cut_write && accesses[cut_index].read_data !== ID_VALUE) begin
+        fail($sformatf("the ID read that ended before the fall returns %h", accesses[cut_index].read_data));
+      end
+    end else begin
+      stop_counts[accesses[cut_index].executions > 0 ? 0 : 1]++;
+    end
+
+    // the first accesses after the release
+    if (followed) begin
+      judge_after_stop(write_index, "the CONTROL write after the release", restart);
+      judge_after_stop(read_index, "the CONTROL read behind the write", restart);
+      if (read_index >= 0 && accesses[read_index].done &&
+          accesses[read_index].read_data !== (STOP_NEW_VALUE & CONTROL_BITS)) begin
+        fail($sformatf("the CONTROL read behind the write returns %h, not %h", accesses[read_index].read_data,
+                       STOP_NEW_VALUE & CONTROL_BITS));
+      end
+    end else begin
+      judge_after_stop(read_index, "the CONTROL read after the release", restart);
+    end
+
+    // CONTROL once every execution has taken effect
+    @(negedge hclk);
+    bus_access(1'b0, CONTROL_ADDRESS, 3'd2, 32'd0, index);
+    expect_okay(index, "the CONTROL read after clk runs", -1);
+    if (index >= 0 && accesses[index].done) begin
+      value = accesses[index].read_data;
+      if (accesses[index].executions == 1 && value !== control_at(accesses[index].execution_time)) begin
+        fail($sformatf("CONTROL reads %h after clk runs, but the core's executions leave %h", value,
+                       control_at(accesses[index].execution_time)));
+      end
+      control_now = value;
+    end else begin
+      control_now = 'x;
+    end
+  endtask
+
   initial begin
     int         index;
     int         number;
@@ -903,6 +1136,40 @@ module ahb_reset_tb;
       end
     end
     end_case();
+
+    // clk stopped low between the start of an access and its acknowledge, hresetn pulsed while it is stopped
+    begin_case("stopped_clock_in_access");
+    number = 0;
+    for (int round = 0; round < 2; round++) begin
+      for (int cut = 0; cut < 2; cut++) begin
+        for (int phase = 0; phase < PHASE_COUNT; phase++) begin
+          for (int resume = 0; resume < 9; resume++) begin
+            stopped_clock(cut, 3, round == 0, PHASES[phase], FALL_DELAYS[number % 4], PULSE_EDGES[(number / 4) % 4],
+                          RELEASE_DELAYS[number % 3], 1 + (number / 2) % 3, RESUME_EDGES[resume],
+                          RESUME_OFFSETS[(number / 3) % 4], (number / 5) % 2);
+            number++;
+          end
+        end
+      end
+    end
+    end_case();
+
+    // clk stopped at every edge from before the request until after the acknowledge has fallen
+    for (int round = 0; round < 2; round++) begin
+      begin_case(round == 0 ? "stopped_clock_write_read" : "stopped_clock_read");
+      number = 0;
+      for (int cut = 0; cut < 2; cut++) begin
+        for (int stop = -2; stop <= 20; stop++) begin
+          for (int resume = 0; resume < 9; resume++) begin
+            stopped_clock(cut, stop, round == 0, PHASES[number % PHASE_COUNT], FALL_DELAYS[(number / 3) % 4],
+                          PULSE_EDGES[(number / 2) % 4], RELEASE_DELAYS[number % 3], 1 + (number / 4) % 3,
+                          RESUME_EDGES[resume], RESUME_OFFSETS[(number / 5) % 4], (number / 7) % 2);
+            number++;
+          end
+        end
+      end
+      end_case();
+    end
 
     if (errors == 0) begin
       $display("AHB RESET PASS");
