@@ -67,9 +67,11 @@ if {$mode eq "shift"} {
 }
 
 # The core half of the bridge reads hresetn through a reset synchronizer of its own on clk, which test_mode
-# bypasses into the register behind it. The path from the port into clk is bounded to one clk period after the
-# port's input delay: 1,250 + 889 ps in functional mode, 3,000 + 10,000 ps in shift.
-set fabric_sync_ends [concat [get_pins u_bridge_core.u_fabric_sync.*/RESETN] [get_pins u_bridge_core.fabric_stage*/D]]
+# bypasses into the registers behind it, fabric_stage and the asynchronous set of the acknowledge. The path from
+# the port into clk is bounded to one clk period after the port's input delay: 1,250 + 889 ps in functional
+# mode, 3,000 + 10,000 ps in shift.
+set fabric_sync_ends [concat [get_pins u_bridge_core.u_fabric_sync.*/RESETN] [get_pins u_bridge_core.fabric_stage*/D] \
+    [get_pins u_bridge_core.acknowledge*/SETN]]
 set fabric_sync_bound [expr {$mode eq "shift" ? 13000 : 2139}]
 set_max_delay $fabric_sync_bound -ignore_clock_latency -from [get_ports hresetn] -to $fabric_sync_ends
 # the synchronizer has no hold or removal check across the asynchronous clocks

@@ -205,8 +205,8 @@ Two later changes were reviewed in one round from the requirements, the plan and
    * - N2
      - ``clk`` stops, ``hresetn`` is held low across three ``hclk`` edges, and a write to ``CONTROL`` has its address phase at the first edge after the release. The fabric half raises the request at the seventh edge at which ``hresetn`` is high. The core half's synchronizer was cleared by the fall and releases only on ``clk`` edges. When ``clk`` runs again, ``fabric_reset`` is high at the second edge, where the request is seen, so the start at the third edge is refused and ``armed`` falls while the request stays high. ``fabric_reset`` falls a cycle later, but the request is never seen low, so the access never starts and is never acknowledged, and ``ahb_hreadyout`` stayed low for 200 ``hclk`` cycles until the run ended. The integration notes say that such an access stays in its data phase until ``clk`` runs, and the interface specification that no access is lost. The bridge before the change executed it when ``clk`` ran. The same happens whenever the request of an access taken after the release is already high when the core half's synchronizer still holds the fall.
      - high
-     - Fixed: after a fabric reset the core half starts no request, and disarms none, until ``fabric_reset`` has been low for seven ``clk`` cycles. A request raised after the fall has been withdrawn by the fabric half and seen low by then, and the first access after the release raises its request later still, so no wait-state count changes.
-     - No testbench case, because no testbench stops a clock. The review's case was run again on the changed unit in the simulator, and the write executed once ``clk`` ran.
+     - Fixed: after a fabric reset the core half starts no request, and disarms none, until ``fabric_reset`` has been low for seven ``clk`` cycles. It also holds its acknowledge from the fall of ``hresetn`` until ``fabric_reset`` has fallen and it has seen the request low, so the fabric half raises the first request after the release only once the core half can see it rise, and an access started before the fall cannot answer it. At the specified clocks no wait-state count changes.
+     - The fabric reset testbench (``make check-ahb-reset``), cases ``stopped_clock_in_access``, ``stopped_clock_write_read`` and ``stopped_clock_read``, which stop ``clk`` at every edge of the handshake across the fabric reset.
    * - N3
      - The first ``clk`` edge after the ``hclk`` edge that raises a write's request follows it by 20 ps, and ``hresetn`` falls 50 ps before that ``hclk`` edge. The synchronizer register's reset-to-output delay is 92 to 110 ps at SS in the library, so ``fabric_stage`` still takes the old value at that ``clk`` edge, ``fabric_reset`` stays low at the third edge and the access starts with the write data that the fabric half took 50 ps after the fall. The interface specification (section Resets) says that a request raised after ``hresetn`` falls is never executed. The window is about the synchronizer's delay and setup time wide and opens only at the phases where the ``clk`` edge lies within it after the request's edge.
      - low
@@ -287,3 +287,33 @@ The merge's timing budgets were changed for release 1.4: its slice bus inputs ta
      - medium
      - The option stands in a hook in the tools folder, which the flow sources where it repairs. The layouts rebuilt with the hook equal those of ``release-1.4-rc2`` byte for byte.
      - The final DEF hashes of the slice, the merge and ``eco_a``'s merge.
+
+Review of the core half's acknowledge after a fabric reset
+----------------------------------------------------------
+
+After a fabric reset the core half now raises its acknowledge as ``hresetn`` falls, through an asynchronous set from its own synchronizer, so that it rises also while ``clk`` is stopped, and the fabric half raises no request until that acknowledge falls. Before, an access that the core half had started just before ``clk`` stopped completed when ``clk`` ran again, and its acknowledge answered the first request raised after the release, which was then never executed. The change was reviewed in one round from the requirements, the plan, the interface specification and the changed units, by reading and by cases run in the simulator, all written for this review and not among the project's runs: ``clk`` stopped at every edge of a handshake across a fabric reset, pulses of three to eight ``hclk`` edges, core resets that overlap the fabric reset, power-up with both resets, at ``clk`` periods of 0.781, 0.889, 2.0 and 8.0 ns and ``hclk`` periods of 2.5 and 2.844 ns, and with 0.889 ns added on the acknowledge's path and on ``hresetn``'s path into the core half. No access was lost, executed twice or answered with another access's answer. Test mode, scan, metastable sampling and the new set's timing were worked through by reading alone. The first version of the change held the acknowledge until the core half's seven cycles had passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A1
+     - ``hresetn`` rises 1.15 ns after an ``hclk`` edge, at the specified clocks. The acknowledge of the first version falls at the twelfth ``clk`` edge after the rise, up to 11.8 ns after that ``hclk`` edge, and the 0.889 ns that the constraints allow on its path to the fabric half's synchronizer bring it past the fifth edge at which ``hresetn`` is high. The first request then rose at the eighth such edge, with 11 wait states for an access at the first edge, in 7 of 200 clock phases, where the interface specification gives the seventh at every phase. The same 0.889 ns on ``hresetn``'s path into the core half gave the same 7 phases.
+     - medium
+     - Fixed: the acknowledge is held only until ``fabric_reset`` falls and the request has been seen low, at the fifth ``clk`` edge after the rise, and a request seen before the seven cycles have passed waits armed for them. With 0.889 ns on both paths every phase raised the request at the seventh edge with 10 wait states.
+     - The fabric reset testbench (``make check-ahb-reset``) checks the count at zero delay in its short-pulse cases. The delayed runs are the review's alone.
+   * - A2
+     - With ``clk`` at 8 ns and ``hclk`` at 400 MHz, which the integration notes allow, the first request after a release rose at the 17th or 18th edge at which ``hresetn`` is high, and the interface specification gave no rule for clocks other than the specified ones.
+     - low
+     - The interface specification (section Resets) gives the rule: the acknowledge falls at the fifth ``clk`` edge after the rise, and the first access executes no earlier than the thirteenth.
+     - Not covered: the project's testbenches run at the specified clocks only.
+   * - A3
+     - The tools' notes named four flops with an asynchronous clear at the top, where the top has nine flops with an asynchronous clear or set.
+     - low
+     - Corrected.
+     - Reading.

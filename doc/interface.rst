@@ -386,7 +386,7 @@ A core reset loses every item held in the block, clears every register and count
 
 A core reset pulse of any length, however short, is seen by both halves, since the synchronizer is cleared asynchronously and the status is stretched.
 
-Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset. The fabric half sees the fall through its synchronizer and two registers, at the second ``hclk`` edge after it or at the third when the fall meets the first edge's setup window, which is why ``hresetn`` must stay low across three edges. Until then it may still raise the request of an access whose data phase was open, always whole. The core half reads ``hresetn`` through a synchronizer of its own and executes a request only if ``hresetn`` was still high at the first rising ``clk`` edge after the request rose. Otherwise it leaves the request, which the fabric half then withdraws, and never acknowledges it. Either can happen when the fall comes less than about 0.15 ns before that edge, the synchronizer's clear-to-output delay and setup time. After a fabric reset the core half starts no request until it has seen ``hresetn`` high for seven ``clk`` cycles, so an access made after the release while ``clk`` was stopped completes once ``clk`` runs. A request raised more than about 0.15 ns after ``hresetn`` falls is therefore never executed, so the core writes no data that the master drove after that. An access that the core half has started completes in the core, and its answer is discarded. After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and the core half has dropped its last answer, and then executes it. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
+Fabric reset (``hresetn``). The slave returns to idle. ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the moment ``hresetn`` falls until it rises, as the AHB-Lite protocol asks of a slave in reset. The fabric half sees the fall through its synchronizer and two registers, at the second ``hclk`` edge after it or at the third when the fall meets the first edge's setup window, which is why ``hresetn`` must stay low across three edges. Until then it may still raise the request of an access whose data phase was open, always whole. The core half reads ``hresetn`` through a synchronizer of its own and executes a request only if ``hresetn`` was still high at the first rising ``clk`` edge after the request rose. Otherwise it leaves the request, which the fabric half then withdraws, and never acknowledges it. Either can happen when the fall comes less than about 0.15 ns before that edge, the synchronizer's clear-to-output delay and setup time. After a fabric reset the core half starts no request until it has seen ``hresetn`` high for seven ``clk`` cycles, so an access made after the release while ``clk`` was stopped completes once ``clk`` runs. A request raised more than about 0.15 ns after ``hresetn`` falls is therefore never executed, so the core writes no data that the master drove after that. An access that the core half has started completes in the core, and its answer is discarded. The core half raises its acknowledge as ``hresetn`` falls, also while ``clk`` is stopped, and keeps it high until its synchronizer has released the reset and it has seen the request low, so that no answer of an access started before the fall can be taken for a later one. With no request high it drops the acknowledge at the fifth rising ``clk`` edge after ``hresetn`` rises (the sixth when the rise meets a ``clk`` edge's setup window). After the release, the slave takes an address phase from the first ``hclk`` edge at which ``hresetn`` is high, holds ``ahb_hreadyout`` low in that access's data phase until its own logic has left reset and it has seen that acknowledge fall, and then executes it. The request rises as for any word access (section AHB-Lite slave), with this acknowledge in place of the previous access's, and the core half executes it at the fourth rising ``clk`` edge after the ``hclk`` edge that raised it, but not before the thirteenth after ``hresetn`` rises (the fourteenth, as above). At the specified clocks the acknowledge falls at most 6.6 ns after the ``hclk`` edge before the release, and the thirteenth ``clk`` edge lies at most 13.7 ns after it, both counting the later edge, so the first word access after a release raises its request at the seventh edge at which ``hresetn`` is high and takes the wait states that the section AHB-Lite slave gives from there, at every phase of the clocks. With ``clk`` slower, the request can wait for the fall of the acknowledge and the execution for the thirteenth edge, and with ``clk`` stopped, both wait until ``clk`` runs. No access is lost and none is executed twice. The core keeps running through a fabric reset, and the ports other than the AHB-Lite slave are not affected.
 
 ``hresetn`` may fall at any time, but it must rise as AHB-Lite releases HRESETn: after a rising edge of ``hclk`` and at most 1.25 ns after it, the AHB-Lite input delay. The bus response registers (``ahb_hreadyout`` and ``ahb_hresp``) are cleared by ``hresetn`` itself rather than through the synchronizer, so that they leave reset at the next rising edge and hold the data phase of an address phase taken there. Every other register of the slave leaves reset through the synchronizer and two plain registers, and the flag of an open data phase takes an address phase at every edge at which ``ahb_hready`` is high while the slave is in reset. Their recovery and removal are timed against ``hclk`` with that input delay. A later release may keep them in reset for one more edge, and an address phase at that edge is then lost. The fabric half reads the core reset status only once its own logic has left reset, so an access whose address phase is at one of the first four ``hclk`` edges at which ``hresetn`` is high meets the windows of a core reset as if its address phase were at the fourth such edge, or the fifth after a later release.
 

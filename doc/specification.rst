@@ -240,7 +240,7 @@ The two clocks are asynchronous. The only crossings are the bridge's request and
 Resets
 ~~~~~~
 
-``rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. Two plain registers without an asynchronous clear follow each synchronizer (``reset_stage``, then ``core_reset`` or ``fabric_reset``). The first is the only register that samples the synchronizer's output, and the second drives the synchronous resets. The core's handshake gating registers take the first as well as the second, so that they assert at the same edge as the second rather than one edge later. This keeps an asynchronous edge off every path that a neighbour samples. Both core registers are in the top, and each partition registers its ``rst`` port once more before the reset fans out. Every other flop resets synchronously or has no reset (datapath), except the AHB-Lite slave's two response registers (``ahb_hreadyout`` and ``ahb_hresp``). ``hresetn`` forces these directly, because AHB-Lite wants a slave in reset to answer OKAY with ``ahb_hreadyout`` high. Inside the block they feed only the next state of ``ahb_hreadyout``, and the slave ignores ``ahb_hready`` while its own data phase is open, so their change as ``hresetn`` falls reaches no register through the bus either. The fabric half's data phase state, request and held bus are therefore loaded from ``hclk`` registers alone, and a fall of ``hresetn`` at any time launches a whole access to the core or none. A request raised at the first edge of a data phase cannot know of a fall in that cycle, after which the master's write data is no longer valid. The core half therefore has its own synchronizer on ``hresetn``, followed by two plain ``clk`` registers (``fabric_stage``, ``fabric_reset``), and starts a request only once ``fabric_reset`` has been low for seven cycles. Until then it neither starts nor disarms a request, because with ``clk`` stopped its view goes stale, and a request raised after the release may first be seen with ``fabric_reset`` still high. A fall before the request rose reaches ``fabric_reset`` by the second ``clk`` edge after the rise, before the third, at which an access starts. The fabric half sees a fall by the third ``hclk`` edge after it, so ``hresetn`` must stay low across three edges for the slave to leave every open data phase and take the first address phase after the release.
+``rst_n`` and ``hresetn`` are active low. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. Two plain registers without an asynchronous clear follow each synchronizer (``reset_stage``, then ``core_reset`` or ``fabric_reset``). The first is the only register that samples the synchronizer's output, and the second drives the synchronous resets. The core's handshake gating registers take the first as well as the second, so that they assert at the same edge as the second rather than one edge later. This keeps an asynchronous edge off every path that a neighbour samples. Both core registers are in the top, and each partition registers its ``rst`` port once more before the reset fans out. Every other flop resets synchronously or has no reset (datapath), except the AHB-Lite slave's two response registers (``ahb_hreadyout`` and ``ahb_hresp``) and the core half's acknowledge (below). ``hresetn`` forces the two response registers directly, because AHB-Lite wants a slave in reset to answer OKAY with ``ahb_hreadyout`` high. Inside the block they feed only the next state of ``ahb_hreadyout``, and the slave ignores ``ahb_hready`` while its own data phase is open, so their change as ``hresetn`` falls reaches no register through the bus either. The fabric half's data phase state, request and held bus are therefore loaded from ``hclk`` registers alone, and a fall of ``hresetn`` at any time launches a whole access to the core or none. A request raised at the first edge of a data phase cannot know of a fall in that cycle, after which the master's write data is no longer valid. The core half therefore has its own synchronizer on ``hresetn``, followed by two plain ``clk`` registers (``fabric_stage``, ``fabric_reset``), and starts a request only once ``fabric_reset`` has been low for seven cycles. Until then it neither starts nor disarms a request, because with ``clk`` stopped its view goes stale, and a request raised after the release may first be seen with ``fabric_reset`` still high. A fall before the request rose reaches ``fabric_reset`` by the second ``clk`` edge after the rise, before the third, at which an access starts. The core half's synchronizer output also sets the core half's acknowledge asynchronously, so the acknowledge rises as ``hresetn`` falls even while ``clk`` is stopped, and it stays high until ``fabric_reset`` has fallen and the request has been seen low. The fabric half raises no request while it sees the acknowledge, so an access started before the fall, which completes whenever ``clk`` runs, cannot answer a request raised after the release, and the core half sees every such request rise. A request that it sees before the seven cycles have passed stays armed and starts when they have. The set puts an asynchronous edge on the acknowledge, which only the fabric half's acknowledge synchronizer samples, as it samples every change of the acknowledge. The fabric half sees a fall by the third ``hclk`` edge after it, so ``hresetn`` must stay low across three edges for the slave to leave every open data phase and take the first address phase after the release.
 
 The handshake outputs are gated off from the cycle in which the reset takes effect inside the block until the cycle after every register behind them has left reset. No port therefore accepts a transfer while the logic behind it is in reset.
 

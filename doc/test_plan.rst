@@ -198,7 +198,7 @@ The following cases pass the testbench although a stricter reading of the specif
 * Clock gates left open. A gate whose enable is stuck high changes only the power, and the testbench checks the ports alone, so mutants 2 of the slice and 17 of the top pass. The workload power that each sign-off run reports is the only check that the register files' gates close.
 * Markers on one slice. The testbench's run ``strips`` builds five same-slice endings (an empty invocation between, a one-vertex tail, both, three triangles and a one-vertex tail, four triangles and a two-vertex tail), and the merge's directed testbench (``make check-merge-input``, cases ``marker_switch``, ``trailing_switch``, ``trailing_elsewhere`` and ``join_at_switch``) builds switches on every slice and head slot, with and without trailing markers. The whole block's testbench does not tell a slice without the trailing fold from the design, because none of its cases puts an empty invocation behind three waiting triangles on one slice (design review P5). The slice queue testbench (``make check-slice-queue``) and the merge's directed testbench cover the folds, each at its own unit. Both readies of the merge's directed testbench move together and it uses stream 0 alone. A buffer that takes an entry on a predicted pop that a tag mismatch stops overwrites its head marker, which is allowed, because nothing is delivered after the stop.
 * Folds in a full triangle queue. The queue's ``space`` is low while it is full, even in a cycle in which its head leaves, so no marker is written into a full queue and a fold while the head leaves is reached only when the queue has room. At depth 2 the slice queue testbench therefore never sees that fold, and at depth 4 it sees it only below four entries.
-* The fabric reset's edge. The four-state reset check drives unknown every register that samples the fall of ``hresetn`` at an ``hclk`` edge at which an access launches, and fails on a torn access. It runs on the RTL alone, because the top's netlist is flat, and the testbench's zero-delay runs cannot show the fault. The slave's refusal of ``ahb_hready`` while its own data phase is open is seen by that case alone. The fabric reset testbench at the port (``make check-ahb-reset``) sweeps the fall of ``hresetn`` over the data phase and the clock phase, and holds that no request that found ``hresetn`` low at its first ``clk`` edge executes. It reads ``request`` and the core half's access bus inside the design, so it runs on the RTL alone, and its zero-delay simulation accepts either outcome within 30 ps of a ``clk`` edge. A slave that ignores its own ``holding`` flag passes it, because any request that such a slave raises from a bus sampled after the fall comes after the fall and is dropped by the core half.
+* The fabric reset's edge. The four-state reset check drives unknown every register that samples the fall of ``hresetn`` at an ``hclk`` edge at which an access launches, and fails on a torn access. A register that samples only a reset synchronizer's output (the register behind the fabric half's synchronizer, and the fabric half's acknowledge synchronizer, which the core half's synchronizer sets) settles to its old or its new value instead, and the case runs once with each. It runs on the RTL alone, because the top's netlist is flat, and the testbench's zero-delay runs cannot show the fault. The slave's refusal of ``ahb_hready`` while its own data phase is open is seen by that case alone. The fabric reset testbench at the port (``make check-ahb-reset``) sweeps the fall of ``hresetn`` over the data phase and the clock phase, and holds that no request that found ``hresetn`` low at its first ``clk`` edge executes. Its cases ``stopped_clock_in_access``, ``stopped_clock_write_read`` and ``stopped_clock_read`` stop ``clk`` low at each edge from two before a request until after its acknowledge has fallen, pulse ``hresetn`` while ``clk`` is stopped, and run ``clk`` again while ``hresetn`` is low or up to 50 ``hclk`` periods after the release. A write of ``CONTROL`` with a read behind it, or a read alone, made after the release must end OKAY, be executed once, not end before ``clk`` runs, and return the value that the core's executions left, whether or not the access cut off by the reset was executed. These cases fail on the core half of release 1.5. The bench runs at the specified clocks only. It reads ``request`` and the core half's access bus inside the design, so it runs on the RTL alone, and its zero-delay simulation accepts either outcome within 30 ps of a ``clk`` edge. A slave that ignores its own ``holding`` flag passes it, because any request that such a slave raises from a bus sampled after the fall comes after the fall and is dropped by the core half.
 * High counter bits. The largest count in any run is that of ``SETUP_TRIANGLES`` in the run ``workload`` (8,084 in the sign-off runs under Mutants), so a fault in the upper bits of a counter, such as mutant 96 above, passes.
 
 Checks seen to fail

@@ -82,10 +82,11 @@ module gsoa_ahb_slave (
     end
   end
 
-  // A request cut off by a fabric reset can still be acknowledged about five
-  // clk cycles after it rose, which may be after the slave has left reset.
-  // Launching waits two edges after fabric_reset falls, so that this
-  // acknowledge is seen first.
+  // The core half holds its acknowledge from the fall of hresetn until its
+  // own reset has ended, and launching waits for it to fall. At the specified
+  // clocks that fall is seen by the fifth edge at which hresetn is high, and
+  // launching also waits two edges after fabric_reset falls, which puts the
+  // first request after a release at the seventh such edge at every phase.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       settle <= 2'd2;

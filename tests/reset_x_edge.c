@@ -73,9 +73,9 @@ static void compare_variable(vpiHandle variable, vpiHandle late, vpiHandle held,
   }
 
   // A bit that took another value because hresetn fell before the edge goes
-  // unknown, unless it changed only through the reset synchronizer's output.
-  // Such a bit belongs to the register behind the synchronizer, which settles
-  // to one of the two values.
+  // unknown, unless it changed only through a reset synchronizer's output.
+  // Such a bit belongs to a register that samples the synchronizer's output
+  // as an asynchronous input, which settles to one of the two values.
   width = strlen(under_bits);
   new_bits = strdup(under_bits);
   for (size_t bit = 0; bit < width; bit++) {

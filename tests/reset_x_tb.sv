@@ -92,7 +92,7 @@ module reset_x_tb;
 `ifndef NETLIST
   // Two more copies serve the torn access case as references. In copy 1
   // hresetn falls just after the edge, and in copy 2 just before it with the
-  // reset synchronizer's output held over the edge.
+  // outputs of both reset synchronizers on hresetn held over the edge.
   for (genvar copy = 1; copy < 3; copy++) begin : g_reference
     wire        hreadyout;
     wire [33:0] scan_out;
@@ -274,8 +274,10 @@ module reset_x_tb;
   // for the write's acknowledge to fall. hresetn falls 1 ps before h in the
   // copy under test and 1 ps after h in copy 1. A bit that then differs
   // between the two goes unknown after h, as in a timing simulation, unless
-  // copy 2 agrees with copy 1. Such a bit is behind the reset synchronizer and
-  // settles to one value instead.
+  // copy 2 agrees with copy 1. Such a bit changed only through a reset
+  // synchronizer's output, in the register behind the fabric half's
+  // synchronizer or in the acknowledge synchronizer, which the core half's
+  // synchronizer sets, and settles to one value instead.
   task automatic torn_access(int settle_new, bit behind_write);
     logic [31:0] value;
     logic        response;
@@ -347,12 +349,14 @@ module reset_x_tb;
     end
     #0.001;
     force g_reference[2].dut.u_ahb_slave.u_reset_sync.reset_n_sync = 1'b1;
+    force g_reference[2].dut.u_bridge_core.u_fabric_sync.reset_n_sync = 1'b1;
     #0.001;
     hresetn[0] = 1'b0;
     hresetn[2] = 1'b0;
     #0.002;
     hresetn[1] = 1'b0;
     release g_reference[2].dut.u_ahb_slave.u_reset_sync.reset_n_sync;
+    release g_reference[2].dut.u_bridge_core.u_fabric_sync.reset_n_sync;
     #0.001;
     if (g_reference[1].dut.u_bridge_core.request !== !behind_write) begin
       unknowns++;
@@ -386,7 +390,7 @@ module reset_x_tb;
       $error("the core executed %0d CONTROL writes of %0d and the RECORDS[0] read %0d times", writes_seen, writes,
              reads_seen);
     end
-    $display("RESET X TORN: read %s, register behind the synchronizer settled to its %s value, %0d bits unknown, %0d of %0d writes and %0d reads executed",
+    $display("RESET X TORN: read %s, registers behind the synchronizers settled to their %s values, %0d bits unknown, %0d of %0d writes and %0d reads executed",
              behind_write ? "behind the write" : "launched at the edge", settle_new ? "new" : "old", driven, writes_seen,
              writes, reads_seen);
   endtask
@@ -416,7 +420,7 @@ module reset_x_tb;
     repeat (RUN_CYCLES) @(posedge clk);
 
     // A fabric reset at the edge that launches a read or just before it, once
-    // for each value that the register behind the synchronizer can settle to.
+    // for each value that the registers behind the synchronizers can settle to.
     // The top's netlist is flat, so the case runs on the RTL only.
 `ifndef NETLIST
     for (int behind_write = 0; behind_write < 2; behind_write++) begin

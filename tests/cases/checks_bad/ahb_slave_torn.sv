@@ -75,9 +75,9 @@ module gsoa_ahb_slave (
     end
   end
 
-  // A request cut off by a fabric reset can still be acknowledged about five
-  // clk cycles after it rose, which may be after the slave has left reset.
-  // Launching waits three more edges so that this acknowledge is seen first.
+  // The core half holds its acknowledge from the fall of hresetn until its
+  // own reset has ended, and launching waits for it to fall and three more
+  // edges.
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       settle <= 2'd3;

@@ -76,10 +76,25 @@ module gsoa_bridge_core (
     if (rst | core_status) begin
       armed <= 1'b0;
       access_valid <= 1'b0;
-      acknowledge <= 1'b0;
     end else begin
       armed <= settled ? !request_seen : armed | !request_seen;
       access_valid <= start;
+    end
+  end
+
+  // The acknowledge is set as soon as hresetn falls, also with clk stopped,
+  // and held until fabric_reset has fallen and the request has been seen
+  // low. The fabric half launches nothing while it is high, so no answer of
+  // an access started before the fall can be taken for a request raised
+  // after it. A request seen before settled waits, armed, for settled.
+  always_ff @(posedge clk or negedge fabric_n_sync) begin
+    if (!fabric_n_sync) begin
+      acknowledge <= 1'b1;
+    end else if (fabric_reset) begin
+      acknowledge <= 1'b1;
+    end else if (rst | core_status) begin
+      acknowledge <= 1'b0;
+    end else begin
       acknowledge <= access_valid | (acknowledge & request_seen);
     end
   end

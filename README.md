@@ -29,7 +29,7 @@ What stays open or rests on estimates, with its reason:
 - Design review P1 (medium): after two tokens retire in one cycle, the token registers stay one short until a cycle without a retire, and each marker met before it costs a cycle. The interface specification states it; two tokens a cycle into the registers would change the token path.
 - The merge's setup margin is small: +9.4 ps in the base and +1.9 ps in `eco_a`, on paths from the slice bus pins into the input buffers.
 - The merge pipeline model runs three invocations of at most three triangles on two slices; the whole block's testbench cannot tell a slice without the trailing fold from the design (review P5), which the slice queue testbench and the merge's directed testbench cover.
-- The fabric reset testbench and the torn-access case of the four-state reset check run on the RTL alone, and no testbench stops a clock.
+- The fabric reset testbench and the torn-access case of the four-state reset check run on the RTL alone. The fabric reset testbench stops `clk` across a fabric reset, but every testbench runs at the specified clocks only, so the register bridge at the other clocks that the integration notes allow rests on reasoning and on the design review's own simulations (findings A1 and A2).
 - The SRAM macros have only a typical timing view, and their power is their Liberty's plus 2 mW each, so every timing figure through a macro, the power and the IR drop are estimates.
 - Sign-off's DRC runs the deck on a sample of each die's windows, and ASAP7 has no LVS deck, so LVS traces metal and vias to the cells' pins.
 - `eco_a` is held until the owners of stream-out approve its behaviour, and `eco_b` is meant for the next stepping.
