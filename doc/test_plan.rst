@@ -85,7 +85,7 @@ In the sign-off run of ``gsoa`` below, the twelve runs checked 1,963 word access
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.5`` (``make signoff`` on a clean checkout of ``a9b6933``). The draw depends on the RTL. The triangle queue and the merge's input buffer of release 1.4 changed it at every level, and release 1.5's change of the queue changed the slice's draw again. The survivors at every level are those of release 1.4. Every level also reached 100% of its lines and branches.
+The sign-off command draws 30 mutants over all modules of a level and 20 more in its control logic, and a mutant is caught when a run fails or hangs. The figures below come from the sign-off runs of the three levels in the run ``release-1.6`` (``make signoff`` on a clean checkout of ``7ffab8e``). The draw depends on the RTL. The triangle queue and the merge's input buffer of release 1.4 changed it at every level, and release 1.5's change of the queue changed the slice's draw again. Release 1.6 changed only the top's bridge, and the top's counts and survivors stayed as they were. The survivors at every level are those of release 1.4. Every level also reached 100% of its lines and branches.
 
 .. list-table::
    :header-rows: 1

@@ -1,49 +1,49 @@
 name,figure,value
 gsoa,bench_latency_cycles,6
 gsoa,bench_setup_triangles_per_cycle,1
-gsoa,cell_area_um2,809.38
+gsoa,cell_area_um2,844.532
 gsoa,core_area_um2,52313
 gsoa,die_area_um2,52838.5
-gsoa,excepted_endpoints,250
+gsoa,excepted_endpoints,254
 gsoa,exceptions,17
-gsoa,hold_slack_ns,0.00848
+gsoa,hold_slack_ns,0.008988
 gsoa,max_delays_ns,16.028
 gsoa,period_ns,0.889
-gsoa,power_mw,77.4251
-gsoa,setup_slack_ns,0.037197
-gsoa,synth_cells,2257
-gsoa,timed_endpoints,10746
-gsoa,wire_length_um,180643
+gsoa,power_mw,77.4718
+gsoa,setup_slack_ns,0.033791
+gsoa,synth_cells,2249
+gsoa,timed_endpoints,10745
+gsoa,wire_length_um,180021
 gsoa_eco_a,bench_latency_cycles,6
 gsoa_eco_a,bench_setup_triangles_per_cycle,1
-gsoa_eco_a,cell_area_um2,809.38
+gsoa_eco_a,cell_area_um2,844.532
 gsoa_eco_a,core_area_um2,52313
 gsoa_eco_a,die_area_um2,52838.5
-gsoa_eco_a,excepted_endpoints,250
+gsoa_eco_a,excepted_endpoints,254
 gsoa_eco_a,exceptions,17
-gsoa_eco_a,hold_slack_ns,0.00848
+gsoa_eco_a,hold_slack_ns,0.008988
 gsoa_eco_a,max_delays_ns,16.028
 gsoa_eco_a,period_ns,0.889
-gsoa_eco_a,power_mw,77.433
-gsoa_eco_a,setup_slack_ns,0.010339
-gsoa_eco_a,synth_cells,2257
-gsoa_eco_a,timed_endpoints,10746
-gsoa_eco_a,wire_length_um,180643
+gsoa_eco_a,power_mw,77.4796
+gsoa_eco_a,setup_slack_ns,0.005453
+gsoa_eco_a,synth_cells,2249
+gsoa_eco_a,timed_endpoints,10745
+gsoa_eco_a,wire_length_um,180021
 gsoa_eco_b,bench_latency_cycles,6
 gsoa_eco_b,bench_setup_triangles_per_cycle,1
-gsoa_eco_b,cell_area_um2,809.38
+gsoa_eco_b,cell_area_um2,844.532
 gsoa_eco_b,core_area_um2,52313
 gsoa_eco_b,die_area_um2,52838.5
-gsoa_eco_b,excepted_endpoints,250
+gsoa_eco_b,excepted_endpoints,254
 gsoa_eco_b,exceptions,17
-gsoa_eco_b,hold_slack_ns,0.00848
+gsoa_eco_b,hold_slack_ns,0.008988
 gsoa_eco_b,max_delays_ns,16.028
 gsoa_eco_b,period_ns,0.889
-gsoa_eco_b,power_mw,77.3862
-gsoa_eco_b,setup_slack_ns,0.037197
-gsoa_eco_b,synth_cells,2257
-gsoa_eco_b,timed_endpoints,10746
-gsoa_eco_b,wire_length_um,180643
+gsoa_eco_b,power_mw,77.4319
+gsoa_eco_b,setup_slack_ns,0.033791
+gsoa_eco_b,synth_cells,2249
+gsoa_eco_b,timed_endpoints,10745
+gsoa_eco_b,wire_length_um,180021
 gsoa_merge,bench_latency_cycles,6
 gsoa_merge,bench_setup_triangles_per_cycle,1
 gsoa_merge,cell_area_um2,3154.95
